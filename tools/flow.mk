@@ -1,0 +1,17 @@
+GATESYN = gatesyn
+LAYPNR = /usr/local/bin/laypnr
+FLOW_THREADS ?= 6
+
+# SYNTHESIS
+SYNTH_EFFORT = medium
+SYNTHESIZE = env DESIGN_NAME=$(DESIGN) SYNTH_OUT_DIR=$(RESULTS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_THREADS=$(FLOW_THREADS) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+  $(GATESYN) $(PROJECT_DIR)/tools/synth.tcl
+
+# PLACE AND ROUTE
+# The stock flow's stages run on laypnr, one make call a stage.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+PNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
