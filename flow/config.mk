@@ -1,0 +1,74 @@
+export DESIGN_NAME = mallow_rtx
+export DESIGN_NICKNAME = mallow_rtx
+export PLATFORM = sky130hd
+export FLOW_VARIANT = base
+
+PDK_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+
+# LIBRARIES
+# The SRAM view is a run-time copy without its 0.04 ns pin slew limit,
+# which no driver meets and which stops repair at the slow corner.
+export SRAM_LIB = $(FLOW_BUILD)/views/$(SRAM_MASTER)_TT_1p8V_25C.lib
+export SRAM_LIB_FAST = $(FLOW_BUILD)/views/$(SRAM_MASTER)_TT_1p8V_25C_fast.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(PDK_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_FAST)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SDC_FILE = $(PROJECT_DIR)/constraints/mallow_rtx.sdc
+export TX_WINDOW ?= 64
+
+# FLOORPLAN
+# The generator sizes the L-shaped core for 46% utilization over the L.
+export CORE_UTILIZATION_TARGET = 0.46
+# A placed cell area in um2 fixes the outline, else synthesis sizes it.
+export FLOORPLAN_CELL_AREA ?=
+export FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+-include $(FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+# No halo, so that the macro placer lays no soft blockages in the channels.
+export MACRO_PLACE_HALO = 0 0
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export RX_MACRO_PATTERN = *rx*
+export TX_MACRO_PATTERN = *tx*
+export SKIP_REPAIR_TIE_FANOUT = 0
+export TIE_SEPARATION = 5
+
+# TAPS
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
+export TAP_DISTANCE_UM = 14
+export MACRO_ROW_HALO_UM = 2
+export ROW_MIN_WIDTH_UM = 14
+
+# GRID
+export PDN_TCL = $(PROJECT_DIR)/flow/grid.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/post_grid.tcl
+export BAR_VIA_PITCH_UM = 20
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/macro_registers.tcl
+export MACRO_REGISTER_REACH_UM = 6
+export MACRO_REGISTER_SPREAD_UM = 120
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/cell_padding.tcl
+
+# SCAN
+export SCAN_CORE_CHAINS = 8
+export SCAN_STRIP_UM = 40
+export SCAN_SYNC_FIRST_STAGE = (^|[./])meta(\[\d+\])?($$|\$$)
+
+# ROUTING LAYERS
+# Signals stay on met1 to met4, and met5 carries only the grid.
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
