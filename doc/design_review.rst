@@ -1,0 +1,187 @@
+Mallow-RTX design review
+========================
+
+The architecture was reviewed against the requirements before any design work, by reviewers
+who had not written it. They worked concrete cases through ordinary operation, limits, errors
+and mode changes, and recomputed the budgets (findings R1 to R15). A second round on the revised
+plan found six more cases (S1 to S6). Every fault below was shown with a failing case, and the
+plan was changed as stated.
+
+The coverage names a testbench run, a protocol model or a flow check, and says "planned" where
+that test is not written yet. A test named without the mark is written, but none of them counts
+as a pass until the runs table records one.
+
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The count byte sat at byte 2, which enters the encoder long before a following packet
+       start tells how many bytes the DTU holds. A short packet followed by silence never closed
+       its DTU.
+     - serious
+     - Byte 2 holds only the packet-start flag and the count moves behind the data. A DTU is
+       closed when full, on a packet start, or by a framer request that finds nothing to send.
+     - packets run
+   * - R2
+     - With flop-only ports, ``tps_rx_ready`` falling in the cycle a byte is shown was seen a
+       cycle late, and a byte was lost or repeated.
+     - serious
+     - ``tps_rx_ready`` drives the output load enable and the FIFO read through one gate, the one
+       port path with logic.
+     - packets run with random back-pressure, sign-off port timing (planned)
+   * - R3
+     - With SID s lost and a far-end window of 64 or more, later DTUs filled every slot and the
+       retransmission of s found none until the delay bound.
+     - serious
+     - A slot reserve holds at most 60 DTUs besides the next SID, and keeps one slot for it and
+       three for arrival and decoding.
+     - reorder run with far-end windows of 64 and 96, message model
+   * - R4
+     - A register-port reset cleared the held address and data while the core was about to
+       perform the access, which wrote 0 to address 0. A core reset cleared read data that the
+       other side still showed.
+     - serious
+     - Only the handshake flags and synchronizers are reset. A write in flight takes effect once
+       or not at all, with the value sent.
+     - reset_reg and reset_core runs
+   * - R5
+     - After a far-end restart its ACK 255 retired all live entries here by the modulo-256
+       compare, and our receiver took its new SIDs for duplicates.
+     - serious
+     - RRC words with a SID outside [tail - 1, head] are discarded and counted. The receiver takes
+       a new base after a reset, and a far-end restart comes with a retrain, which resets us too.
+     - restart run
+   * - R6
+     - Over the R90 receive macros the met4 ring bars run parallel to met5, and no strap lands on
+       both bars. One rail of each macro was left open.
+     - serious
+     - The grid generator adds met5 straps on the ring bars, found from the macro power pins, and
+       ties them to the met4 straps beside.
+     - sign-off grid (planned), floorplan check
+   * - R7
+     - Macros placed flush with the core edge left pins on that face unroutable (``csb1`` and
+       ``addr1`` of the TX macros, the north pins of the RX array).
+     - serious
+     - Every macro keeps at least 25 um from the core edge and the notch.
+     - floorplan check, sign-off routing (planned)
+   * - R8
+     - With a full window, an ACK arriving between the pick of an entry and its read freed the
+       slot, the framer refilled it, and the far end received a mixed codeword.
+     - moderate
+     - A picked slot is not freed until its read ends.
+     - retransmit run, window pipeline model (planned)
+   * - R9
+     - Each NACK re-armed the entry, and a loss was sent again at least twice.
+     - moderate
+     - A NACK sets pending only when the last send is more than RETX_HOLDOFF symbols old. A NACK
+       and a pick in one cycle leave the entry not pending.
+     - retransmit run, copies per lost DTU, message model
+   * - R10
+     - Two requests in consecutive cycles both picked the same entry, because the eligible
+       register still showed it pending.
+     - moderate
+     - The current pick is masked out of the eligible value loaded, and the unsent pointer moves
+       in the pick cycle.
+     - retransmit run, window pipeline model (planned)
+   * - R11
+     - The plan counted one Golay stage and its unit table two, so the ACK reached the pick in
+       cycle 6 with no room for fan-out.
+     - moderate
+     - The pick reads the acknowledged bits directly. With a fan-out register the ACK reaches the
+       pick in cycle 5.
+     - retransmit run, no acknowledged DTU starting 13 or more cycles after its word
+   * - R12
+     - When the DTU holding a packet start was skipped, the rest of that packet was joined to the
+       packet before.
+     - moderate
+     - After a skipped or dropped SID, DTUs without the packet-start flag are discarded and
+       counted until the next one with it.
+     - reorder run
+   * - R13
+     - The cell estimate was close to the rule's midpoint. A little buffering would have
+       pushed TX_WINDOW to 48 with seven macros, which the floorplan did not cover.
+     - moderate
+     - The rule counts synthesized instances, takes 64 on a tie, and the generator places three
+       to six TX macros.
+     - runs record of the first synthesis (planned)
+   * - R14
+     - Soft blockages over the channels pushed the lower TX row's capture flops up to 1.3 mm from
+       ``dout1``, which drives only 27.6 fF in a half-period path.
+     - moderate
+     - Capture flops and macro input registers are placed by script before global placement,
+       soft blockages only at channel mouths, 100 um where two port faces share a channel.
+     - placed timing of the SRAM read paths (planned), floorplan check
+   * - R15
+     - Tap cells (0.06 to 0.12 mm2) were left out of the outline, so the first placement came out
+       at 47 to 48%.
+     - moderate
+     - Taps are counted in the outline, giving an L core of about 6.0 to 6.2 mm2.
+     - floorplan check
+   * - S1
+     - A destroyed RRC word decodes as valid in about 57% of cases with 3-error correction, and
+       about 14% of those retire live DTUs.
+     - serious
+     - RRC_MAX_ERRORS (reset 0) sets the most corrected bits an accepted word may have. Others are
+       discarded and counted. The decoder still corrects 3 for use on a clean line.
+     - golay run
+   * - S2
+     - After an outage longer than the delay bound, SIDs compared wrongly or the link hung.
+     - serious
+     - Expired entries are freed without an ACK. The receiver forgets its base after a delay bound
+       with no data DTU accepted and none held, and the next correct data DTU sets a new one.
+     - restart run, outage, retransmit run, expiry
+   * - S3
+     - After a core reset, a retransmission received first set a wrong timestamp offset and fresh
+       DTUs were dropped. Taking the first SID as the base acknowledged an earlier lost DTU.
+     - serious
+     - Ages are signed and a negative age lowers the offset. The base is next SID = first SID -
+       95, so earlier DTUs are accepted until the delay bound skips them.
+     - restart run
+   * - S4
+     - A change of DTU size left DTUs of the old size in both buffers.
+     - serious
+     - Disabling a direction finishes the transfer in progress, clears its window or release
+       table and output FIFO, and sets its idle bit. DTU_SIZE is written only while both idle
+       bits are set.
+     - resize run
+   * - S5
+     - A framer request during or just after a reset was lost.
+     - serious
+     - New registered output ``pms_tx_ready``, 0 in reset, while TX is disabled and while two
+       requests are outstanding. A request is taken only when it is 1.
+     - reset_core run, reset_both run
+   * - S6
+     - The throughput figures read 1000 with no user data, because idle DTUs were counted.
+     - moderate
+     - Only full first-time data DTUs count on transmit, and only DTUs delivered and compared at
+       the TPS-TC count on receive. Any idle DTU or discard in the interval fails the run.
+     - workload run
+
+
+Checked and sound
+-----------------
+
+The first round also recomputed these and found them sound:
+
+- pin counts per edge (22, 62, 11 and 107, now 63 on the notch's south-facing edge with
+  ``pms_tx_ready``),
+- the RRC information bits, the width of the DTU count and the RS parameters,
+- decoder throughput down to N = 64, where Chien has no spare cycle,
+- port 0 load on the reorder macros,
+- modulo-256 SID and timestamp compares for windows up to 96 and delay bounds up to 63,
+- port margins of 6.46, 8.06 and 9.6 ns (5.96 and 7.56 ns at 79 MHz),
+- about 2.9 ns left in the half-period SRAM read at 79 MHz against the model's 3 ns,
+- about 47 mA per rail.
+
+The size of the IR drop and whether 4% of instances is enough for the 79 MHz ECO were not
+checked.

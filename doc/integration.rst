@@ -1,0 +1,244 @@
+Mallow-RTX integration notes
+============================
+
+Mallow-RTX is delivered as one hard block, ``mallow_rtx``, for sky130hd. It sits between the
+TPS-TC on its west side and the PMS-TC framer and deframer, which the chip places in a notch at
+the block's northeast corner. These notes list what the chip team needs to place, power, clock
+and test it. The port behaviour is in the Mallow-RTX interface note, and the floorplan is
+derived in the Mallow-RTX design specification.
+
+
+Outline and pins
+----------------
+
+The block is an L. The die is its bounding box, about 2.75 mm wide by 2.95 mm tall, and the
+notch at the northeast corner is about 1.37 by 1.47 mm. These are the figures of the first
+floorplan. The outline is recomputed from the first synthesis and fixed at RTL freeze, and the
+LEF that is handed off gives the final values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - edge
+     - interface
+     - pins
+   * - west
+     - TPS-TC, transmit in the lower half and receive in the upper half
+     - 22
+   * - notch, south-facing edge
+     - PMS-TC framer (with ``pms_tx_ready``) and both RRC directions
+     - 63
+   * - notch, west-facing edge
+     - PMS-TC deframer
+     - 11
+   * - south
+     - register port, scan, and the clocks and resets in the centre
+     - 107
+
+No pins lie on the north or east edges. Every port is registered within 100 um of its pin,
+except ``tps_rx_ready``, which passes one gate before the output registers.
+
+The notch belongs to the chip. The block has no rows, no grid and no wires in it, and its
+abstract has no obstruction there. Most placers take the whole size of a macro as blocked, so
+the chip must open the notch explicitly (for example with a placement region for the framer and
+deframer). The framer and deframer should sit close to the notch's inner edges, because their
+ports have 4.7 ns of the period on the chip side.
+
+
+Port timing and loads
+---------------------
+
+The block was closed with the chip side using the following share of each period. Port delays
+count from the mean arrival of the block's clock at its port registers. A neighbour on a divided
+or derived clock must be given that clock, or its phase, at the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - interface
+     - clock
+     - chip side, in and out
+     - load on block outputs
+   * - TPS-TC
+     - ``clk_core``
+     - 6.3 ns
+     - 40 fF
+   * - PMS-TC framer, deframer, RRC
+     - ``clk_core``
+     - 4.7 ns
+     - 15 fF
+   * - register port
+     - ``clk_reg``
+     - 10 ns of 20 ns
+     - 20 fF
+   * - scan
+     - both, in ``shift``
+     - 10 ns of 40 ns
+     - 15 fF
+
+Inputs were timed as driven by a ``sky130_fd_sc_hd__buf_2``. A heavier load on an output needs a
+buffer on the chip side.
+
+
+Power
+-----
+
+The block has one supply pair (VDD and VSS), and the SRAM macros are on the same rails. The grid
+is on met4 (vertical) and met5 (horizontal), with 1.6 um straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - layer
+     - pitch
+     - offsets from the block origin
+   * - met4
+     - 55.2 um
+     - VDD at 13.8 um, VSS at 41.4 um
+   * - met5
+     - 54.4 um
+     - VDD at 13.6 um, VSS at 40.8 um
+
+The chip places the block's origin on its own strap grid (at a multiple of 55.2 um in x and 54.4
+um in y from the strap origin), so that its straps run on into the block. The block is fed where
+its straps reach the outer edges of the L. The met4 straps are fed on the south edge and on the
+north edge west of the notch, and the met5 straps on the west edge and on the east edge below
+the notch. The notch's inner edges carry no strap, and the chip powers the notch itself.
+
+The block draws about 84 mW (64 mW for the eight SRAM macros at 8 mW each, about 20 mW of logic),
+about 47 mA per rail at 1.8 V. This is an estimate. Its static drop is held to 3% per rail,
+counted from the feed points. Drops add across the hierarchy, so the chip's drop up to those
+points must fit in the chip's own share of the supply budget.
+
+Signals use met1 to met4 only. met5 over the block carries the grid alone.
+
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - clock
+     - period
+     - use
+   * - ``clk_core``
+     - 13.16 ns base, 12.66 ns ECO
+     - every port except the register port and scan
+   * - ``clk_reg``
+     - 20 ns
+     - register port and scan chain 8
+   * - both, ``shift`` mode
+     - 40 ns
+     - scan shift
+
+``clk_core`` and ``clk_reg`` are asynchronous, and the block assumes no phase or frequency
+relation between them. The only crossings are inside the register bridge. Each control flag
+crosses through a two-flop synchronizer, and the held address, data and read data are used only
+once the flag that qualifies them has crossed. The block's SDC bounds every crossing by one core
+period, without clock latency, and has no hold check between the two clocks. Tools at the chip
+level should treat the two clocks as asynchronous groups and keep those bounds.
+
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain, so the chip need not time the release. Each
+reset must last at least 8 ``clk_reg`` periods (160 ns), with both clocks running, and they can
+be released in either order.
+
+After a core reset both directions are disabled, and the TPS-TC and framer ports take nothing
+until software sets CONTROL. A register-port reset alone leaves the core, its configuration and
+its traffic as they were. The outcome of each reset during traffic and during a register access
+is specified in the interface note.
+
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - port
+     - use
+   * - ``scan_en``
+     - 1 during shift, 0 in functional mode and during capture
+   * - ``scan_mode``
+     - 1 for the whole test. It deselects every SRAM and bypasses the reset synchronizers, so the
+       resets act straight from their pins.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight chains on ``clk_core``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - one chain on ``clk_reg``
+
+In functional use ``scan_en`` and ``scan_mode`` must be held at 0. The chains are stitched by
+location after placement, and their order and lengths come with the netlist of each revision.
+The clock gates take ``scan_en`` as their test enable, and all flops shift in ``shift`` mode.
+The SRAM arrays are not covered by scan and the block has no memory self-test.
+
+
+SRAM timing
+-----------
+
+The sky130 SRAM macros come with a typical Liberty view only, and give read data after the
+falling edge of the clock, so the read path has half a period. Sign-off applies a 10% derate to
+the macros, and every figure that rests on them is an estimate. This covers the half-period read
+margin (about 2.6 ns with the derate at 79 MHz) and the macro power. The block's Liberty views at
+the slow and fast corners contain no macro arc at a port, because every port is registered.
+
+
+Hand-off views
+--------------
+
+The Makefile builds these views for each revision from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - view
+     - content
+   * - GDS
+     - the full layout, with the standard cells and the SRAM macros merged in
+   * - LEF
+     - abstract with the bounding box as its size, the pins, and obstructions over the L only
+   * - Liberty
+     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - netlist
+     - final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - the block's constraints for the revision (``func`` and ``shift``)
+
+
+Revisions
+---------
+
+Two revisions ship, because the customer qualifies the faster system clock later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - revision
+     - ``clk_core``
+     - notes
+   * - base
+     - 76 MHz (13.16 ns)
+     - signed off first, from the frozen RTL
+   * - ECO
+     - 79 MHz (12.66 ns)
+     - the base with ECO rounds that only resize, buffer and move cells
+
+The two share the RTL function, the outline, the pins, the macro placement, the grid and the
+clock tree, so the LEF has the same outline and pins and the chip can take either without
+changing its floorplan. The netlist, GDS, SPEF and Liberty views differ. At most 4% of the
+instances of the base are added or changed in the ECO revision. Every other target, hold
+included, is the same for both.

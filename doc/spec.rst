@@ -1,0 +1,752 @@
+Mallow-RTX design specification
+===============================
+
+Mallow-RTX is the physical layer retransmission engine of our VDSL2 CPE modem (ITU-T G.998.4).
+It is one flat sky130hd block of about 36,000 instances and, at the planned window of 64 DTUs,
+eight 512x32 SRAM macros. It is closed at 76 MHz for the base revision and at 79 MHz after a
+timing ECO.
+
+On transmit, a framer packs bytes from the TPS-TC into DTUs. Each DTU is a shortened
+Reed-Solomon codeword with a SID, a symbol timestamp and 16 check bytes. Coded DTUs are written
+to a retransmission queue of one SRAM macro for every 16 DTUs of the window. A window tracker
+keeps the state of every DTU in flops and applies the far end's RRC words. Whenever the PMS-TC
+framer asks, the block sends the oldest DTU that the far end has asked for again and that is
+still inside the delay bound, else a new DTU, else an idle DTU.
+
+On receive, every codeword from the deframer is written to a reorder buffer in four macros
+and corrected in place by an RS decoder (syndromes, an inversionless Berlekamp-Massey array,
+Chien search and Forney). A release tracker orders the DTUs by SID, passes them to the TPS-TC,
+drops those past the delay bound and forms the RRC word that goes back to the far end once a
+symbol.
+
+A register port on its own 50 MHz clock sets the DTU size and the timing rules and reads the
+counters. Everything seen at the ports and registers, including the DTU and RRC formats, is
+specified in the Mallow-RTX interface note. This document covers how the block is built and
+laid out.
+
+
+Levels, clocks and modes
+------------------------
+
+We build a single level, the top module ``mallow_rtx``, flat. No unit is hardened on its own.
+The largest dense unit, the Berlekamp-Massey array, is about 9,000 cells, and a flat block of
+this size lays out in minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - item
+     - name
+     - notes
+   * - level, top module
+     - ``mallow_rtx``
+     - limits in ``signoff/mallow_rtx.limits.toml``
+   * - core clock
+     - ``clk_core``
+     - 13.16 ns base, 12.66 ns ECO
+   * - register-port clock
+     - ``clk_reg``
+     - 20 ns, asynchronous to ``clk_core``
+   * - resets
+     - ``rst_core_n``, ``rst_reg_n``
+     - active low, asserted asynchronously, released through a synchronizer in their own domain
+   * - modes
+     - ``func``, ``shift``
+     - in ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns
+   * - revisions
+     - ``base``, ``eco``
+     - same RTL and limits, ``eco`` adds the 12.66 ns period, a [frozen] table and the 4% limit
+
+The constraints use no virtual clocks. Port delays refer to the mean arrival of the real clock at
+the registers once the tree is built. Paths between ``clk_core`` and ``clk_reg`` are bounded by a
+maximum delay of one core period without clock latency and have no hold check.
+
+
+Data formats
+------------
+
+The formats are defined bit by bit in the interface note. In short:
+
+- A DTU is one RS(255,239) codeword shortened to N bytes (64 to 128 in steps of 4, 128 after
+  reset). Bytes 0 to 2 hold the SID, the timestamp and a packet-start flag, and the count of
+  data bytes follows the data, so that it enters the encoder only once it is known. A DTU holds
+  at most N-20 data bytes (108 at N = 128).
+- An idle DTU is all zeros. It is a valid codeword, uses no SID, is never queued and is
+  discarded by the receiver.
+- An RRC word is a systematic extended Golay (24,12) codeword carrying ACK or NACK, a SID and a
+  3-bit run.
+- SIDs and timestamps count modulo 256. The transmit window (at most 96) and the delay bound (at
+  most 63 symbols) stay below 128, which keeps the signed comparisons unambiguous.
+
+Both SRAM buffers use one packing. Byte k of the DTU in slot s is in the word at address
+s*32 + k/4 of its macro, in byte lane k%4 (bits 8(k%4)+7 to 8(k%4)). A slot is 32 words and a
+macro holds 16 DTUs.
+
+
+Units
+-----
+
+Each unit is one module in one file, with the prefix ``mrtx_``. The cell counts are our first
+estimates in sky130hd cells and are replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 44 10
+
+   * - unit
+     - module
+     - function
+     - cells
+   * - TX framer
+     - ``mrtx_tx_framer``
+     - TPS-TC input skid buffer at the west edge, DTU assembly, SID and timestamp
+     - 900
+   * - RS encoder
+     - ``mrtx_rs_encoder``
+     - byte-serial LFSR with 16 constant multipliers
+     - 700
+   * - TX queue
+     - ``mrtx_tx_queue``
+     - TX_WINDOW/16 macros, write packing, read capture at each macro
+     - 900
+   * - window tracker
+     - ``mrtx_tx_window``
+     - entry state in flops, RRC apply, holdoff, expiry, head and tail, slot allocation
+     - 8,500
+   * - transmit pick
+     - ``mrtx_tx_pick``
+     - one-cycle oldest-eligible search from the tail
+     - 1,200
+   * - Golay codecs
+     - ``mrtx_golay_decoder``, ``mrtx_golay_encoder``
+     - two-stage decoder, combinational encoder
+     - 2,000, 100
+   * - TX output
+     - ``mrtx_tx_output``
+     - request queue and ``pms_tx_ready``, idle DTU, byte stream to the framer
+     - 500
+   * - RX input
+     - ``mrtx_rx_input``
+     - deframer capture, slot allocation, word packing, decoder feed
+     - 700
+   * - syndromes
+     - ``mrtx_rs_syndrome``
+     - 16 Horner accumulators, one byte a cycle
+     - 900
+   * - Berlekamp-Massey
+     - ``mrtx_rs_berlekamp``
+     - reformulated inversionless array, 25 processing elements with two GF multipliers each
+     - 9,000
+   * - Chien and Forney
+     - ``mrtx_rs_chien``, ``mrtx_rs_forney``
+     - one position a cycle, GF inverse, error values
+     - 2,200
+   * - correction
+     - ``mrtx_rs_correct``
+     - byte read-modify-write on SRAM port 0
+     - 400
+   * - reorder buffer
+     - ``mrtx_rx_buffer``
+     - four macros, port arbitration, read capture at each macro
+     - 900
+   * - release tracker
+     - ``mrtx_rx_release``
+     - SID table, base, in-order release, skip and drop, RRC builder
+     - 4,500
+   * - RX output
+     - ``mrtx_rx_output``
+     - byte unpacking, packet start, skid FIFO at the west edge
+     - 600
+   * - register block
+     - ``mrtx_reg_bridge``, ``mrtx_registers``
+     - ``clk_reg`` bridge and handshake, configuration and 32-bit counters in ``clk_core``
+     - 2,500
+   * - GF arithmetic
+     - ``mrtx_gf_multiplier``, ``mrtx_gf_inverse``
+     - used by the decoder units
+     -
+   * - wrappers
+     - ``mrtx_sram``, ``mrtx_clock_gate``, ``mrtx_synchronizer``, ``mrtx_reset_sync``
+     - SRAM macro, latch clock gate, 2-flop synchronizer, reset synchronizer
+     -
+
+The total is about 37,000 cells before buffering.
+
+
+Main loops and latencies
+------------------------
+
+Transmit pick
+~~~~~~~~~~~~~
+
+Each pick depends on the one before, so the pick is a one-cycle loop. An eligible vector (sent,
+pending, not expired) is registered every cycle, with the one-hot of the current pick already
+masked out of the value loaded. The pick ANDs it with the live and not acknowledged bits, masks
+it from the tail, finds the first set bit with a parallel prefix over TX_WINDOW bits, clears that
+entry's pending bit and returns its slot. This is about 15 gate levels, 6 ns at the slow corner.
+
+With no eligible entry the pick returns the oldest built and unsent DTU and moves the unsent
+pointer in the same cycle, else it asks for an idle DTU. Picks in consecutive cycles therefore
+never return one entry twice.
+
+Acknowledge to pick
+~~~~~~~~~~~~~~~~~~~
+
+An RRC word at the port in cycle 0 reaches every pick from cycle 5 on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - stage
+   * - 1
+     - port flop
+   * - 2, 3
+     - two Golay decoder stages, with the acceptance test against RRC_MAX_ERRORS
+   * - 4
+     - fan-out register across the window tracker
+   * - 5
+     - acknowledged and pending bits, read directly by the pick in cycle 5
+
+A NACK and a pick of the same entry in one cycle leave it not pending, because the NACK refers
+to the copy sent before. A NACK sets an entry pending only if its last pick was more than
+RETX_HOLDOFF symbols ago, so that one loss costs one retransmission per loop. An entry that is
+picked stays allocated until its read for the output ends, even if it is acknowledged or expires
+meanwhile.
+
+The decoder corrects up to 3 bit errors, but a destroyed word then decodes as a valid one in
+about 57% of cases, and about 14% of those would retire live DTUs. RRC_MAX_ERRORS therefore
+resets to 0, which accepts only error-free words. Software may allow correction on a clean line.
+
+Framer request
+~~~~~~~~~~~~~~
+
+``pms_tx_req`` is a pulse, taken only while the registered ``pms_tx_ready`` is 1. Ready is 0 in
+reset, while TX is disabled and while two requests are outstanding, so no request is lost around
+a reset. The pick is made when the output is ready to start the DTU. The first byte of a DTU for
+a request taken while the output is idle leaves within 8 cycles, and one queued request makes
+back-to-back DTUs gapless.
+
+Receive
+~~~~~~~
+
+Bytes are written to a free slot as they arrive, because the header is known only after
+correction. Syndromes are complete with the last byte. The Berlekamp-Massey array takes 16
+cycles, Chien and Forney take N cycles, and the corrections follow as byte writes through port 0.
+Three codewords are in flight, one in each of these stages, so the decoder keeps up with one
+byte a cycle down to N = 64, where Chien has no spare cycle. The done record of a codeword comes
+within 2N + 48 cycles of its last byte. A slot can be released only after its last correction
+write.
+
+Release and slot reserve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release tracker finds the slot that holds the next SID, reads its count word and then its
+data through SRAM port 1, and sends the bytes to the skid FIFO at the west edge. The path from
+the macros to the FIFO is 0.8 mm and has a register stage at the macro and another near the
+FIFO.
+
+At most 60 decoded DTUs other than the next SID are held. One more slot is kept for the next SID
+and three for arrival and decoding (60 + 1 + 3 = 64). An arriving DTU therefore always finds a
+slot, and a retransmission of the next SID is never refused, whatever the far end's window.
+
+Receive base
+~~~~~~~~~~~~
+
+After a core reset or a re-enable, and after a delay bound with no data DTU accepted and none
+held, the first correct data DTU sets the base. Its SID s gives next SID = s - 95. The window of
+the far end holds at most 96 DTUs, so any DTU sent before s that is still live at the far end
+can arrive and is accepted until the delay bound skips it. The first SID seen is not taken as the
+base because it may be a retransmission, and using it would acknowledge an earlier lost DTU. The
+timestamp offset is set from the same DTU. Ages are signed, and a DTU that arrives with a
+negative age lowers the offset, so that a retransmission received first after a reset cannot
+make fresh DTUs look too old.
+
+The base rule has three effects that a reader would not expect. They follow from the rule as
+written and are open issues of the design:
+
+- The first DTU after a new base waits one delay bound before it is released, because the 95
+  SIDs below it are missing until they are skipped.
+- Until that first skip only SIDs up to s + 32 lie ahead of the next SID. Later DTUs read as
+  older and are discarded as duplicates, so most of the first delay bound's traffic is sent
+  again or lost.
+- The base is also forgotten after a pause in the traffic longer than the delay bound. A late
+  retransmission of a SID that was already released, arriving first after such a pause, sets
+  the new base and is released a second time.
+
+The transmit side frees expired entries without an acknowledgement, so an outage longer than the
+delay bound can no longer leave stale SIDs to be compared. Together with the base rule this lets
+data flow again after an outage without a reset.
+
+RRC out
+~~~~~~~
+
+Once a receive symbol, while the base is known, the release tracker forms ACK of next SID - 1, or
+NACK of the first missing SID with its run, Golay-encodes it and sends it through a three-stage
+pipeline to the notch, 1.4 mm east of the release logic.
+
+Enable, disable and the DTU size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Disabling a direction finishes the transfer in progress, then clears the window or the release
+table and output FIFO, and sets the direction's idle bit in STATUS. DTU_SIZE is written only while
+both idle bits are set. A size change therefore never leaves DTUs of the old size in either
+buffer.
+
+
+Memories
+--------
+
+The eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um), each behind
+``mrtx_sram``. Port 0 is read-write and port 1 is read-only, and both run on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - buffer
+     - port 0
+     - port 1
+   * - TX queue
+     - framer writes, one word every 4 cycles
+     - reads for the output
+   * - reorder buffer
+     - arriving words (one in 4 cycles), correction reads and masked byte writes (at most 16 a
+       codeword)
+     - release reads
+
+The macro samples its inputs at the rising edge of cycle c and gives read data after the falling
+edge in cycle c+1. The behavioural model gives them 3 ns after that edge and the Liberty 0.5 ns,
+so we budget 3 ns. Every ``dout`` bit is captured by a flop at the rising edge that ends cycle
+c+1. Read data are unknown at any other time and must not be used. Port 0 returns the old data
+on a write, and port 1 must never read an address that port 0 writes in the same cycle.
+
+Because ``dout`` may drive only 27.6 fF, each capture flop is placed within 50 um of its pin. The
+capture flops and the registers that drive the macro inputs are placed by script before global
+placement.
+
+The macros come with a typical Liberty view only. Sign-off applies a 10% derate to them, and
+every SRAM timing figure in this document is an estimate. The Liberty sets a 40 ps slew limit on
+the address and mask pins at the slow corner. Strong drivers at the pins (inv_12 or larger) can
+meet it, and a pin becomes a listed exception only where no cell does.
+
+In ``shift`` mode ``scan_mode`` holds every chip select inactive.
+
+
+Clocks, modes and resets
+------------------------
+
+``clk_core`` runs every unit except the clk_reg side of the register bridge. The bridge is the
+only unit with two clock domains. Each control bit that crosses it goes through a two-flop
+synchronizer, and the held address, write data and read data are qualified by those bits.
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode both are 1, every scan
+flop takes its scan input, the SRAMs are deselected and the reset synchronizers are bypassed, so
+the resets come straight from their pins.
+
+Each reset is asserted asynchronously and released by a two-flop synchronizer in its own domain.
+Control flops have an asynchronous reset. Datapath flops have none where their value is not used
+before it is written. In the bridge only the handshake flags and the synchronizers are reset,
+so a reset of one side can never change an access that the other side has already taken. The
+minimum reset length (160 ns) and the outcome of each reset alone are given in the interface
+note.
+
+
+Scan and clock gating
+---------------------
+
+The block has full scan with ``sdfrtp`` and ``sdfxtp`` flops. There are eight chains on
+``clk_core`` and one on ``clk_reg``, stitched by location after the first global placement. No
+chain ends on the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``mrtx_clock_gate``, with the test
+enable on ``scan_en``. There is one gate for each group of registers with a common enable:
+
+- the Berlekamp-Massey array,
+- Chien and Forney,
+- the syndromes,
+- the window entries, in groups of 16,
+- the release entries,
+- the configuration,
+- the counters.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L. The PMS-TC framer and deframer of the modem sit in a notch at the northeast
+corner, about a quarter of the bounding box. We size the L from a utilization of 46%, counted as
+standard cells, taps and macros over the L core (not its bounding box) at the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - standard cells (36,000 instances, estimate)
+     - 0.43 mm2
+   * - well taps
+     - 0.06 to 0.12 mm2
+   * - eight macros, 8 x 683.1 x 416.54 um
+     - 2.28 mm2
+   * - sum
+     - 2.77 to 2.83 mm2
+   * - L core at 46%
+     - 6.0 to 6.2 mm2
+   * - bounding box, with the notch a quarter of it
+     - about 8.1 mm2
+
+The first floorplan is a core of 2.75 mm wide by 2.95 mm tall (8.11 mm2) with a notch of 1.37 by
+1.47 mm (2.01 mm2), which leaves an L core of 6.10 mm2. The outline is recomputed from the first
+synthesis and its tap count, and is fixed at RTL freeze. The die is the bounding box.
+
+The notch holds no rows, no grid and no wires. It carries a hard placement blockage and routing
+obstructions on met1 to met5.
+
+Macros
+~~~~~~
+
+In R0 a macro has the data pins of port 0 (``din0``, ``dout0``, ``wmask0``) on its south face,
+the address and controls of port 0 on its west face, the data pins of port 1 (``dout1``) on its
+north face and the address and controls of port 1 on its east face. Because every face carries
+signal pins, each macro keeps at least 25 um from the core edge and the notch. Channels are at
+least 60 um wide, and 100 um where the data pins of a read port and a write port face the same
+channel, which leaves room for the capture flops and the input drivers of both.
+
+- The four reorder-buffer macros form a 2 x 2 array in the northwest arm, rotated R90 so
+  that port 0 data face east to the deframer pins and port 1 data face west to the release logic.
+  The channel between the columns is faced by port 0 data on one side and port 1 data on the
+  other, so it is 100 um. The channel between the rows carries only address and control pins and
+  is 60 um. The array is 933 x 1426 um and may reach below the notch line. East of it a strip
+  holds the RX input, syndromes and correction, and west of it the release tracker and RX output
+  sit beside the TPS-TC receive pins.
+- The TX queue macros form an array under the notch, R0, 25 um from the east edge, with
+  port 1 facing north. At TX_WINDOW = 64 it is 2 x 2, 1426 um wide and 933 um tall, with 60 um
+  between the columns (controls only) and 100 um between the rows. The read-capture flops of the
+  lower row sit in the channel between the rows, which the upper row's port 0 data also face. The
+  array reaches about 80 um west of the notch line. Between the array and the notch a strip of
+  about 0.5 mm holds the window tracker, pick, Golay decoder and TX output, beside the framer and
+  RRC pins.
+- The southwest holds the TX framer and RS encoder at the west edge, the register block and scan
+  logic at the south edge, and the Berlekamp-Massey array, Chien and Forney just south of the
+  receive arm.
+
+The floorplan generator places three to six TX queue macros from the same rules, since the
+window size is fixed only after the first synthesis. Rows in channels stay over 14 um wide so
+that they get taps. Soft blockages go only at channel mouths, so that the placed capture flops
+stay inside the channels and the placer does not crowd the mouths.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 10
+
+   * - edge
+     - ports
+     - pins
+   * - west, lower half
+     - ``tps_tx_data[7:0]``, ``tps_tx_valid``, ``tps_tx_sop``, ``tps_tx_ready``
+     - 11
+   * - west, upper half
+     - ``tps_rx_data[7:0]``, ``tps_rx_valid``, ``tps_rx_sop``, ``tps_rx_ready``
+     - 11
+   * - notch, south-facing
+     - ``pms_tx_req``, ``pms_tx_ready``, ``pms_tx_sym``, ``pms_tx_data[7:0]``, ``pms_tx_valid``,
+       ``pms_tx_sod``, ``rrc_rx_word[23:0]``, ``rrc_rx_valid``, ``rrc_tx_word[23:0]``,
+       ``rrc_tx_valid``
+     - 63
+   * - notch, west-facing
+     - ``pms_rx_data[7:0]``, ``pms_rx_valid``, ``pms_rx_sod``, ``pms_rx_sym``
+     - 11
+   * - south
+     - ``reg_*`` (83), ``scan_*`` (20), and the clocks and resets in the centre (4)
+     - 107
+
+That is 203 pins. Every input and output is registered within 100 um of its pin, and a port path
+is one flop and its buffering. The exception is ``tps_rx_ready``, which drives the load enable of
+the ``tps_rx_*`` output registers and the read of the skid FIFO behind them through one gate
+level.
+
+
+Power grid and IR drop
+----------------------
+
+The grid is on met4 (vertical) and met5 (horizontal) and is aligned to the straps of the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - width
+     - pitch
+     - offsets from the block origin (VDD, VSS)
+   * - met4
+     - 1.6 um
+     - 55.2 um
+     - 13.8 um, 41.4 um
+   * - met5
+     - 1.6 um
+     - 54.4 um
+     - 13.6 um, 40.8 um
+
+The standard cell rows have met1 follow-pins. Over the macros only met5 runs, joined to their
+met4 rings. Over an R90 macro the met4 ring bars on its short sides run parallel to met5, and no
+strap position lands on both the VDD and the VSS bar. There the generator adds met5 straps on
+the bars, found by querying the macro's power pins, and ties them to the met4 straps beside the
+macro.
+
+The block is fed where its straps reach the outer edges of the L (south, west, the north edge of
+the arm and the east edge below the notch). Sign-off reads these points as the power sources.
+
+We take 8 mW for each SRAM macro (64 mW) and about 20 mW of logic, which is about 47 mA per rail
+at 1.8 V. The limit is 3% of the rail, 54 mV at 1.8 V (48 mV at the 1.60 V of the slow corner).
+At this current the grid drop is far below the limit, so the check mainly guards against a
+macro that is not connected. The macro power is an assumption and not a model figure, so the IR
+result is an estimate.
+
+
+Timing budgets
+--------------
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+Setup is checked at ss, 1.60 V, 100 C with 5% OCV and 0.4 ns of uncertainty. A scan flop costs
+about 0.6 ns from clock to Q and 0.2 ns of setup at that corner. What is left for logic and wire,
+after the late derate, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - revision
+     - derivation
+     - logic and wire
+   * - base, 76 MHz
+     - (13.16 - 0.4 - 0.8) / 1.05
+     - 11.39 ns
+   * - ECO, 79 MHz
+     - (12.66 - 0.4 - 0.8) / 1.05
+     - 10.91 ns
+
+The RTL is pipelined for 79 MHz, so the ECO needs only sizing and buffering. We aim for at most
+9 ns of logic per stage, which leaves about 1.9 ns at 79 MHz for wire and clock skew. A full
+adder or a mux4 takes about 1.2 ns at the slow corner. Long paths across the die get a register
+stage at both ends:
+
+- release data, 0.8 mm west,
+- RRC out, 1.4 mm east,
+- framer to TX queue, 1.5 mm east,
+- configuration fan-out.
+
+Hold is checked at the slow and the fast corner with 50 ps of uncertainty, and input minimum
+delays are 0 ns.
+
+Ports
+~~~~~
+
+Each port gets what the neighbour leaves of the period, less the uncertainty. That time covers
+the path from the pin to the first flop, or from the last flop to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 28 14 14
+
+   * - interface
+     - external delay
+     - derivation at 76 MHz
+     - 76 MHz
+     - 79 MHz
+   * - TPS-TC, distant neighbour
+     - 6.3 ns
+     - 13.16 - 6.3 - 0.4
+     - 6.46 ns
+     - 5.96 ns
+   * - PMS-TC framer, deframer, RRC
+     - 4.7 ns
+     - 13.16 - 4.7 - 0.4
+     - 8.06 ns
+     - 7.56 ns
+   * - register port, on ``clk_reg``
+     - 10 ns
+     - 20 - 10 - 0.4
+     - 9.6 ns
+     - 9.6 ns
+
+``tps_rx_ready`` has one gate level inside its budget, 5.96 ns at 79 MHz.
+
+SRAM read
+~~~~~~~~~
+
+Read data leave the macro after the falling edge and are captured at the next rising edge, so
+the path has half a period. We budget the model's 3 ns after the falling edge, and sign-off adds
+its 10% macro derate. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - revision
+     - half period
+     - left with 3 ns and 0.4 ns uncertainty
+     - left with the derated 3.3 ns
+   * - base, 76 MHz
+     - 6.58 ns
+     - 3.18 ns
+     - 2.88 ns
+   * - ECO, 79 MHz
+     - 6.33 ns
+     - 2.93 ns
+     - 2.63 ns
+
+The margin covers the ``dout`` wire and the setup of the capture flop, which is why that flop is
+placed within 50 um of the pin.
+
+
+Transmit window size
+--------------------
+
+The top has one sizing parameter, ``TX_WINDOW`` (48, 64, 80 or 96), with TX_WINDOW/16 TX queue
+macros. The receive side stays at 64 DTUs and four macros. Throughput does not depend on it.
+
+We synthesize first at 64. We then set ``TX_WINDOW`` to the value whose synthesized instance
+count (every cell and macro in the netlist) comes nearest 36,000, taking 64 on a tie. A step of
+16 moves about 2,400 cells and one macro. The count and the choice go into the runs record of
+the first synthesis, and the outline is recomputed from them.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - value
+     - checked by
+   * - setup, base
+     - 13.16 ns (76 MHz) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty
+     - sign-off, base revision
+   * - setup, ECO
+     - 12.66 ns (79 MHz), other targets unchanged
+     - sign-off, ECO revision
+   * - hold
+     - slow and fast corners, 50 ps uncertainty
+     - sign-off
+   * - register-port clock
+     - 20 ns (50 MHz)
+     - sign-off
+   * - scan shift
+     - 40 ns (25 MHz), both clocks
+     - sign-off, ``shift`` mode
+   * - port budgets
+     - TPS-TC 6.3 ns, PMS-TC and RRC 4.7 ns, register port 10 ns of 20 ns
+     - sign-off
+   * - throughput
+     - one byte a cycle each way (1000 bytes per 1000 cycles)
+     - testbench, workload run
+   * - size
+     - about 36,000 instances and eight macros
+     - runs record of the first synthesis
+   * - utilization
+     - 46% over the L core at the first placement
+     - floorplan check
+   * - static IR drop
+     - 3% per rail, 8 mW per SRAM macro
+     - sign-off grid and IR
+   * - layers
+     - signals on met1 to met4, grid on met4 and met5
+     - sign-off routing, floorplan check
+   * - ECO
+     - at most 4% of instances added or changed over all rounds
+     - ECO round count against the base total
+
+The measured results stand in the runs table and in the README.
+
+
+Verification plan
+-----------------
+
+The specification, a Python reference model and two protocol models come before the RTL.
+
+- The reference model (``model/mrtx_model.py``) covers the codes, DTU building, the transmit
+  window and the release rules. It writes the test vectors in ``tests/cases/``.
+- Two Murphi models are checked with ``make model``, outside CI. One holds the messages
+  (transmit window, lossy channel, reorder buffer and RRC) at the smallest size where requests
+  collide. The other steps the window tracker's update pipeline cycle by cycle. Each runs in
+  under five minutes. Their findings, and what each leaves out, go into this document.
+- The self-checking testbench is written from the interface note by an engineer other than the
+  RTL's authors, and checks the block against the model's vectors.
+
+The testbench has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - covers
+   * - workload
+     - sustained traffic both ways at N = 128, throughput and the activity for power
+   * - rs_errors
+     - 0 to 8 byte errors, 9 and more, corrupted headers, N = 64 and 128
+   * - golay
+     - RRC words with 0 to 4 bit errors at RRC_MAX_ERRORS 0 and 3, lost and repeated words, SIDs
+       outside the window
+   * - retransmit
+     - NACK runs, holdoff, acknowledgement between pick and read, no double pick, expiry
+   * - reorder
+     - lost DTUs, skip, drop, splice discard, slot reserve with far-end windows of 64 and 96,
+       duplicates
+   * - packets
+     - packets across DTU boundaries at N = 64 and 128, a short packet then silence, back-pressure
+       on both TPS-TC ports
+   * - registers
+     - every register, reset values, unmapped words, write rules, counters
+   * - reset_core
+     - core reset alone in mid-traffic, an access on each port in the first cycle after it, the
+       reset in each cycle of a register access
+   * - reset_reg
+     - register-port reset alone, the same way
+   * - reset_both
+     - both resets at the minimum length from a random start state, then traffic
+   * - restart
+     - far-end restart with and without a local reset, an outage longer than the delay bound, a
+       retransmission received first after a reset
+   * - resize
+     - DTU size change with DTUs waiting in both buffers
+
+The workload run prints ``FIGURE tx_bytes_per_kcycle`` and ``FIGURE rx_bytes_per_kcycle``, and
+both must be at least 1000. Each figure is 1000 times 32 DTU lengths divided by the cycles
+between the ends of DTU k and DTU k+32 in steady state, with the framer asking and the deframer
+sending back to back. On transmit only full data DTUs sent for the first time count. On receive
+only DTUs delivered completely at the TPS-TC and compared count. Any idle DTU or discard in the
+measured interval fails the run, so that the figures cannot be met without user data.
+
+Besides the testbench, a four-state simulation checks that no control output is unknown after
+both resets, and a scan simulation shifts through every chain. CI runs the lock, design and
+bench checks of sign-off (mutants from the first landing whose testbench passes, coverage from
+RTL freeze on), the flow through global placement with the early sign-off and the floorplan
+check, and an equivalence proof of the last netlist of that flow against the RTL. The full
+sign-off runs outside CI. The tools that run each step are listed in ``tools/README.rst``.
+
+
+ECO plan
+--------
+
+The base is closed at 76 MHz and its RTL, floorplan, pins, macro placement and clock tree are
+frozen. For 79 MHz each ECO round is a script on the routed base database that resizes, buffers
+and moves cells. Every round counts the instances it adds or changes against 4% of the base
+total over all rounds, and its netlist is proved equivalent to the frozen RTL. The ECO revision
+has its own sign-off configuration with the same limits, a [frozen] table and the 12.66 ns
+period. The runs record names the round that reached 79 MHz.
