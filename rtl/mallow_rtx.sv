@@ -314,7 +314,6 @@ module mallow_rtx #(
   logic [7:0]  dec_in_data;
   logic        dec_in_first;
   logic        dec_in_last;
-  logic [5:0]  dec_in_slot;
   logic        dec_abort;
 
   logic        rx_run;
@@ -362,25 +361,19 @@ module mallow_rtx #(
   // RS DECODER
 
   logic             dec_fix_valid;
-  logic [5:0]       dec_fix_slot;
   logic [6:0]       dec_fix_index;
   logic [7:0]       dec_fix_value;
   logic             dec_done_valid;
-  logic [5:0]       dec_done_slot;
   logic [1:0]       dec_done_status;
-  logic [3:0]       dec_done_count;
-  logic [3:0]       unused_done_count;
 
   logic             syndrome_valid;
   logic [15:0][7:0] syndrome;
-  logic [5:0]       syndrome_slot;
   logic [6:0]       syndrome_last_index;
   logic             locator_valid;
   logic [8:0][7:0]  locator;
   logic [7:0][7:0]  evaluator;
   logic [3:0]       locator_degree;
   logic             locator_fail;
-  logic [5:0]       locator_slot;
   logic [6:0]       locator_last_index;
   logic             chien_gated_clk;
   logic             forney_busy;
@@ -389,7 +382,6 @@ module mallow_rtx #(
   logic [6:0]       position_index;
   logic [7:0]       position_odd;
   logic [7:0]       position_omega;
-  logic [5:0]       position_slot;
   logic [3:0]       position_degree;
   logic             position_fail;
 
@@ -401,11 +393,9 @@ module mallow_rtx #(
     .dec_in_data         (dec_in_data),
     .dec_in_first        (dec_in_first),
     .dec_in_last         (dec_in_last),
-    .dec_in_slot         (dec_in_slot),
     .dec_abort           (dec_abort),
     .syndrome_valid      (syndrome_valid),
     .syndrome            (syndrome),
-    .syndrome_slot       (syndrome_slot),
     .syndrome_last_index (syndrome_last_index)
   );
 
@@ -416,14 +406,12 @@ module mallow_rtx #(
     .dec_abort           (dec_abort),
     .syndrome_valid      (syndrome_valid),
     .syndrome            (syndrome),
-    .syndrome_slot       (syndrome_slot),
     .syndrome_last_index (syndrome_last_index),
     .locator_valid       (locator_valid),
     .locator             (locator),
     .evaluator           (evaluator),
     .locator_degree      (locator_degree),
     .locator_fail        (locator_fail),
-    .locator_slot        (locator_slot),
     .locator_last_index  (locator_last_index)
   );
 
@@ -437,7 +425,6 @@ module mallow_rtx #(
     .evaluator          (evaluator),
     .locator_degree     (locator_degree),
     .locator_fail       (locator_fail),
-    .locator_slot       (locator_slot),
     .locator_last_index (locator_last_index),
     .forney_busy        (forney_busy),
     .gated_clk          (chien_gated_clk),
@@ -446,7 +433,6 @@ module mallow_rtx #(
     .position_index     (position_index),
     .position_odd       (position_odd),
     .position_omega     (position_omega),
-    .position_slot      (position_slot),
     .position_degree    (position_degree),
     .position_fail      (position_fail)
   );
@@ -461,22 +447,15 @@ module mallow_rtx #(
     .position_index  (position_index),
     .position_odd    (position_odd),
     .position_omega  (position_omega),
-    .position_slot   (position_slot),
     .position_degree (position_degree),
     .position_fail   (position_fail),
     .forney_busy     (forney_busy),
     .dec_fix_valid   (dec_fix_valid),
-    .dec_fix_slot    (dec_fix_slot),
     .dec_fix_index   (dec_fix_index),
     .dec_fix_value   (dec_fix_value),
     .dec_done_valid  (dec_done_valid),
-    .dec_done_slot   (dec_done_slot),
-    .dec_done_status (dec_done_status),
-    .dec_done_count  (dec_done_count)
+    .dec_done_status (dec_done_status)
   );
-
-  // The receive side counts corrected DTUs, not bytes
-  assign unused_done_count = dec_done_count;
 
   // RECEIVE UNITS
 
@@ -497,7 +476,6 @@ module mallow_rtx #(
     .dec_in_data  (dec_in_data),
     .dec_in_first (dec_in_first),
     .dec_in_last  (dec_in_last),
-    .dec_in_slot  (dec_in_slot),
     .dec_abort    (dec_abort),
     .in_write     (rx_in_write),
     .in_slot      (rx_in_slot),

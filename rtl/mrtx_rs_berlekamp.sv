@@ -6,14 +6,12 @@ module mrtx_rs_berlekamp (
   input  logic             dec_abort,
   input  logic             syndrome_valid,
   input  logic [15:0][7:0] syndrome,
-  input  logic [5:0]       syndrome_slot,
   input  logic [6:0]       syndrome_last_index,
   output logic             locator_valid,       // one cycle; outputs hold until the next syndromes
   output logic [8:0][7:0]  locator,             // scaled error locator, constant term first
   output logic [7:0][7:0]  evaluator,           // scaled high-order evaluator
   output logic [3:0]       locator_degree,      // register length L, valid when locator_fail is 0
   output logic             locator_fail,        // L above 8
-  output logic [5:0]       locator_slot,
   output logic [6:0]       locator_last_index
 );
 
@@ -94,7 +92,6 @@ module mrtx_rs_berlekamp (
       end
       gamma <= 8'h01;
       k <= '0;
-      locator_slot <= syndrome_slot;
       locator_last_index <= syndrome_last_index;
     end else begin
       delta <= delta_next;

@@ -9,7 +9,6 @@ module mrtx_rs_chien (
   input  logic [7:0][7:0] evaluator,
   input  logic [3:0]      locator_degree,
   input  logic            locator_fail,
-  input  logic [5:0]      locator_slot,
   input  logic [6:0]      locator_last_index,
   input  logic            forney_busy,
   output logic            gated_clk,          // also clocks the Forney registers
@@ -18,7 +17,6 @@ module mrtx_rs_chien (
   output logic [6:0]      position_index,     // byte index, N - 1 down to 0
   output logic [7:0]      position_odd,       // odd part of the locator, x * locator'(x)
   output logic [7:0]      position_omega,     // x^16 * evaluator(x)
-  output logic [5:0]      position_slot,      // held from the last position to the next one
   output logic [3:0]      position_degree,
   output logic            position_fail
 );
@@ -36,7 +34,6 @@ module mrtx_rs_chien (
   logic            evaluate;       // locator worth a search: 1 to 8 errors
   logic [6:0]      counter;
   logic            counter_last;
-  logic [5:0]      codeword_slot;
   logic [3:0]      codeword_degree;
   logic            codeword_fail;
 
@@ -79,7 +76,6 @@ module mrtx_rs_chien (
 
   always_ff @(posedge clk) begin
     if (locator_valid) begin
-      codeword_slot <= locator_slot;
       codeword_degree <= locator_degree;
       codeword_fail <= locator_fail;
     end
@@ -143,7 +139,6 @@ module mrtx_rs_chien (
 
   always_ff @(posedge clk) begin
     if (scanning & counter_last) begin
-      position_slot <= codeword_slot;
       position_degree <= codeword_degree;
       position_fail <= codeword_fail;
     end

@@ -9,18 +9,14 @@ module mrtx_rs_forney (
   input  logic [6:0] position_index,
   input  logic [7:0] position_odd,
   input  logic [7:0] position_omega,
-  input  logic [5:0] position_slot,
   input  logic [3:0] position_degree,
   input  logic       position_fail,
   output logic       forney_busy,
   output logic       dec_fix_valid,
-  output logic [5:0] dec_fix_slot,
   output logic [6:0] dec_fix_index,
   output logic [7:0] dec_fix_value,
   output logic       dec_done_valid,
-  output logic [5:0] dec_done_slot,
-  output logic [1:0] dec_done_status,
-  output logic [3:0] dec_done_count
+  output logic [1:0] dec_done_status
 );
 
   localparam logic [1:0] STATUS_CLEAN = 2'd0;
@@ -47,7 +43,6 @@ module mrtx_rs_forney (
   logic [3:0] emit_pointer;
   logic [3:0] emit_total;
   logic [1:0] emit_status;
-  logic [5:0] emit_slot;
 
   assign forney_busy = position_root | stage_root | stage_last | emit_active;
 
@@ -155,16 +150,10 @@ module mrtx_rs_forney (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stage_last) begin
-      emit_slot <= position_slot;
-    end
     if (emit_active) begin
-      dec_fix_slot <= emit_slot;
       dec_fix_index <= fix_index[emit_bank][emit_pointer[2:0]];
       dec_fix_value <= fix_value[emit_bank][emit_pointer[2:0]];
-      dec_done_slot <= emit_slot;
       dec_done_status <= emit_status;
-      dec_done_count <= emit_total;
     end
   end
 

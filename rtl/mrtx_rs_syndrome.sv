@@ -7,11 +7,9 @@ module mrtx_rs_syndrome (
   input  logic [7:0]       dec_in_data,
   input  logic             dec_in_first,
   input  logic             dec_in_last,
-  input  logic [5:0]       dec_in_slot,
   input  logic             dec_abort,
   output logic             syndrome_valid,      // one cycle, the cycle after the last byte
   output logic [15:0][7:0] syndrome,
-  output logic [5:0]       syndrome_slot,
   output logic [6:0]       syndrome_last_index  // N - 1
 );
 
@@ -51,10 +49,9 @@ module mrtx_rs_syndrome (
     end
   end
 
-  // BYTE COUNT AND SLOT
+  // BYTE COUNT
   always_ff @(posedge gated_clk) begin
     syndrome_last_index <= dec_in_first ? 7'd0 : syndrome_last_index + 7'd1;
-    syndrome_slot <= dec_in_slot;
   end
 
   // CONTROL

@@ -16,7 +16,6 @@ module mrtx_rx_input (
   output logic [7:0]  dec_in_data,
   output logic        dec_in_first,
   output logic        dec_in_last,
-  output logic [5:0]  dec_in_slot,
   output logic        dec_abort,
   output logic        in_write,
   output logic [5:0]  in_slot,
@@ -176,7 +175,6 @@ module mrtx_rx_input (
       dec_in_data <= port_data;
       dec_in_first <= starts;
       dec_in_last <= byte_last;
-      dec_in_slot <= byte_slot;
     end
   end
 

@@ -36,6 +36,7 @@ module mrtx_rx_release (
   localparam int         RESERVE = 60;
   localparam int         CREDITS = 4;
   localparam logic [7:0] BASE_BACKOFF = 8'd95;
+  localparam int         SPAN = 191;             // distances 0 .. 2 * BASE_BACKOFF
 
   // RECEIVE SYMBOLS
   logic       sym_pulse_q;
@@ -86,6 +87,8 @@ module mrtx_rx_release (
   logic [7:0] in_ts;
   logic       in_flag;
   logic [7:0] in_count;
+  logic [7:0] done_age;
+  logic       in_reached;          // age at or above the bound
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,15 +106,18 @@ module mrtx_rx_release (
       in_ts <= done_ts;
       in_flag <= done_flag;
       in_count <= done_count;
+      in_reached <= !done_age[7] && done_age[6:0] >= {1'b0, cfg_delay_bound};
     end
   end
 
   // RELEASE STATE
   logic              base_valid;
+  logic              offset_valid;     // kept over a quiet forget
   logic [7:0]        next_sid;
   logic [7:0]        ts_offset;
+  logic [7:0]        reach;            // furthest distance still ahead
   logic              splice;
-  logic [127:0]      present;          // bit d: SID next_sid + d is in the table
+  logic [SPAN-1:0]   present;          // bit d: SID next_sid + d is in the table
   logic [6:0]        table_count;
   logic [5:0]        quiet_symbols;
   logic [SLOTS-1:0]  entry_valid;
@@ -131,6 +137,7 @@ module mrtx_rx_release (
   logic [6:0] held_others;
   logic       in_duplicate;
   logic       in_overflow;
+  logic       in_stale;
   logic       in_accept;
   logic       base_set;
   logic [7:0] in_age;
@@ -140,13 +147,27 @@ module mrtx_rx_release (
   assign in_idle = !in_bad && in_count == 8'd0;
   assign in_data = !in_bad && in_count != 8'd0;
   assign in_distance = in_sid - next_sid;
-  assign in_present = present[in_distance[6:0]];
+  assign in_present = in_distance < 8'(SPAN) && present[in_distance];
   assign held_others = table_count + {6'd0, reader_busy} - {6'd0, present[0]};
-  assign in_duplicate = in_data && base_valid && (in_distance[7] || in_present);
-  assign in_overflow = in_data && base_valid && !in_duplicate && in_distance != 8'd0 && held_others >= 7'(RESERVE);
-  assign in_accept = in_valid && in_data && !in_duplicate && !in_overflow;
-  assign base_set = in_valid && in_data && !base_valid;
   assign in_age = sym_now - in_ts - ts_offset;
+
+  // The bound check of in_reached is made a stage early to keep it off the accept path.
+  // The offset can change at that edge only while the base is valid, where in_reached
+  // is not used.
+  assign done_age = sym_count - done_ts - ts_offset;
+
+  // A new base at s sets next_sid to s - 95, so SIDs up to s + 95 must still count as
+  // ahead. The reach starts at 190 and shrinks with every step of next_sid until it
+  // meets the signed rule at 127, which keeps the far edge at s + 95 through the skips.
+  assign in_duplicate = in_data && base_valid && (in_distance > reach || in_present);
+  assign in_overflow = in_data && base_valid && !in_duplicate && in_distance != 8'd0 && held_others >= 7'(RESERVE);
+
+  // After a quiet forget the kept offset still ages the first DTU. Every DTU accepted
+  // before the forget has reached the bound by then, so one that has reached it is
+  // dropped rather than taken as the new base, even at an age equal to the bound.
+  assign in_stale = in_data && !base_valid && offset_valid && in_reached;
+  assign in_accept = in_valid && in_data && !in_duplicate && !in_overflow && !in_stale;
+  assign base_set = in_valid && in_data && !base_valid && !in_stale;
 
   // RELEASE SEQUENCER
   typedef enum logic {LOOK, DECIDE} state_t;
@@ -163,6 +184,7 @@ module mrtx_rx_release (
   logic       base_stale;
   logic       skip;
   logic       forget;
+  logic       offset_expire;
   logic       act;
   logic       act_drop;
   logic       act_splice;
@@ -187,6 +209,7 @@ module mrtx_rx_release (
   // classified against a stable table.
   assign skip = rx_run && state == LOOK && base_valid && !present[0] && table_count != 7'd0 && reached_any && !in_valid;
   assign forget = rx_run && state == LOOK && base_valid && table_count == 7'd0 && !reader_busy && base_stale && !in_valid;
+  assign offset_expire = rx_run && !base_valid && offset_valid && base_stale && !in_valid;
   assign act = rx_run && state == DECIDE && !reader_busy && !in_valid;
   assign act_drop = act && cur_late;
   assign act_splice = act && !cur_late && splice && !cur_flag;
@@ -216,36 +239,61 @@ module mrtx_rx_release (
   end
 
   // BASE, NEXT SID AND OFFSET
+  // A quiet forget clears the next SID but keeps the offset. The offset goes as well
+  // after a second quiet delay bound with no base, so a far end whose timestamps have
+  // jumped is not locked out by its stale age.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_valid <= 1'b0;
+      offset_valid <= 1'b0;
       next_sid <= 8'd0;
       ts_offset <= 8'd0;
+      reach <= 8'd127;
       splice <= 1'b0;
       present <= '0;
       table_count <= 7'd0;
       quiet_symbols <= 6'd0;
-    end else if (!rx_run || forget) begin
+    end else if (!rx_run) begin
+      base_valid <= 1'b0;
+      offset_valid <= 1'b0;
+      splice <= 1'b0;
+      present <= '0;
+      table_count <= 7'd0;
+      quiet_symbols <= 6'd0;
+    end else if (forget) begin
       base_valid <= 1'b0;
       splice <= 1'b0;
       present <= '0;
       table_count <= 7'd0;
       quiet_symbols <= 6'd0;
     end else begin
+      if (offset_expire) begin
+        offset_valid <= 1'b0;
+      end
+
       if (base_set) begin
         base_valid <= 1'b1;
+        offset_valid <= 1'b1;
         next_sid <= in_sid - BASE_BACKOFF;
-        ts_offset <= sym_now - in_ts;
+        reach <= 8'd190;
         present <= '0;
-        present[BASE_BACKOFF[6:0]] <= 1'b1;
+        present[BASE_BACKOFF] <= 1'b1;
+        if (!offset_valid) begin
+          ts_offset <= sym_now - in_ts;
+        end else if (in_age[7]) begin
+          ts_offset <= ts_offset + in_age;
+        end
       end else if (in_accept) begin
-        present[in_distance[6:0]] <= 1'b1;
+        present[in_distance] <= 1'b1;
         if (in_age[7]) begin
           ts_offset <= ts_offset + in_age;
         end
       end else if (skip || act) begin
         next_sid <= next_sid + 8'd1;
-        present <= {1'b0, present[127:1]};
+        present <= {1'b0, present[SPAN-1:1]};
+        if (reach != 8'd127) begin
+          reach <= reach - 8'd1;
+        end
       end
 
       if (in_accept) begin
@@ -260,7 +308,7 @@ module mrtx_rx_release (
         splice <= 1'b0;
       end
 
-      if (in_accept) begin
+      if (in_accept || offset_expire) begin
         quiet_symbols <= 6'd0;
       end else if (sym_pulse_q && quiet_symbols != 6'd63) begin
         quiet_symbols <= quiet_symbols + 6'd1;
@@ -441,7 +489,7 @@ module mrtx_rx_release (
       rx_events[2] <= in_valid && in_bad;
       rx_events[3] <= in_valid && in_idle;
       rx_events[4] <= act_release;
-      rx_events[5] <= act_drop;
+      rx_events[5] <= act_drop || (in_valid && in_stale);
       rx_events[6] <= in_valid && in_duplicate;
       rx_events[7] <= in_valid && in_overflow;
       rx_events[8] <= act_splice;
