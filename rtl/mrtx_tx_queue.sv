@@ -102,6 +102,15 @@ module mrtx_tx_queue #(
     data_macro <= read_macro_q2;
   end
 
-  assign read_data = macro_data[data_macro];
+  // An AND-OR select gives 0 for the codes above the last macro at window
+  // sizes that are not a power of two, instead of an out-of-range read.
+  always_comb begin
+    read_data = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      if (data_macro == MACRO_BITS'(m)) begin
+        read_data = read_data | macro_data[m];
+      end
+    end
+  end
 
 endmodule
