@@ -35,8 +35,6 @@ module mrtx_rx_release (
   localparam int         SLOTS = 64;
   localparam int         RESERVE = 60;
   localparam int         CREDITS = 4;
-  localparam logic [7:0] BASE_BACKOFF = 8'd95;
-  localparam int         SPAN = 191;             // distances 0 .. 2 * BASE_BACKOFF
 
   // RECEIVE SYMBOLS
   logic       sym_pulse_q;
@@ -115,11 +113,12 @@ module mrtx_rx_release (
   logic              offset_valid;     // kept over a quiet forget
   logic [7:0]        next_sid;
   logic [7:0]        ts_offset;
-  logic [7:0]        reach;            // furthest distance still ahead
   logic              splice;
-  logic [SPAN-1:0]   present;          // bit d: SID next_sid + d is in the table
+  logic [127:0]      present;          // bit d: SID next_sid + d is in the table
   logic [6:0]        table_count;
-  logic [5:0]        quiet_symbols;
+  logic [6:0]        quiet_symbols;
+  logic [2:0]        lost_count;       // uncorrectable codewords while the base is unknown
+  logic              behind;           // duplicate seen since the last kept DTU
   logic [SLOTS-1:0]  entry_valid;
   logic [SLOTS-1:0][7:0] entry_sid;
   logic [SLOTS-1:0][7:0] entry_ts;
@@ -147,7 +146,7 @@ module mrtx_rx_release (
   assign in_idle = !in_bad && in_count == 8'd0;
   assign in_data = !in_bad && in_count != 8'd0;
   assign in_distance = in_sid - next_sid;
-  assign in_present = in_distance < 8'(SPAN) && present[in_distance];
+  assign in_present = present[in_distance[6:0]];
   assign held_others = table_count + {6'd0, reader_busy} - {6'd0, present[0]};
   assign in_age = sym_now - in_ts - ts_offset;
 
@@ -156,10 +155,7 @@ module mrtx_rx_release (
   // is not used.
   assign done_age = sym_count - done_ts - ts_offset;
 
-  // A new base at s sets next_sid to s - 95, so SIDs up to s + 95 must still count as
-  // ahead. The reach starts at 190 and shrinks with every step of next_sid until it
-  // meets the signed rule at 127, which keeps the far edge at s + 95 through the skips.
-  assign in_duplicate = in_data && base_valid && (in_distance > reach || in_present);
+  assign in_duplicate = in_data && base_valid && (in_distance[7] || in_present);
   assign in_overflow = in_data && base_valid && !in_duplicate && in_distance != 8'd0 && held_others >= 7'(RESERVE);
 
   // After a quiet forget the kept offset still ages the first DTU. Every DTU accepted
@@ -201,7 +197,7 @@ module mrtx_rx_release (
   end
 
   assign reached_any = |reached;
-  assign base_stale = quiet_symbols >= cfg_delay_bound;
+  assign base_stale = quiet_symbols >= {1'b0, cfg_delay_bound} + 7'd2;
   assign cur_age = sym_now - cur_ts - ts_offset;
   assign cur_late = !cur_age[7] && cur_age[6:0] > {1'b0, cfg_delay_bound};
 
@@ -239,61 +235,60 @@ module mrtx_rx_release (
   end
 
   // BASE, NEXT SID AND OFFSET
-  // A quiet forget clears the next SID but keeps the offset. The offset goes as well
-  // after a second quiet delay bound with no base, so a far end whose timestamps have
-  // jumped is not locked out by its stale age.
+  // The base is forgotten only two symbols past the bound, because the far end may still
+  // send a retransmission at an age equal to the bound and the line adds a symbol. A forget
+  // clears the next SID but keeps the offset. The offset goes as well after a second
+  // quiet period with no base, so a far end whose timestamps have jumped is not locked
+  // out by its stale age.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_valid <= 1'b0;
       offset_valid <= 1'b0;
       next_sid <= 8'd0;
       ts_offset <= 8'd0;
-      reach <= 8'd127;
       splice <= 1'b0;
       present <= '0;
       table_count <= 7'd0;
-      quiet_symbols <= 6'd0;
+      quiet_symbols <= 7'd0;
     end else if (!rx_run) begin
       base_valid <= 1'b0;
       offset_valid <= 1'b0;
       splice <= 1'b0;
       present <= '0;
       table_count <= 7'd0;
-      quiet_symbols <= 6'd0;
+      quiet_symbols <= 7'd0;
     end else if (forget) begin
       base_valid <= 1'b0;
       splice <= 1'b0;
       present <= '0;
       table_count <= 7'd0;
-      quiet_symbols <= 6'd0;
+      quiet_symbols <= 7'd0;
     end else begin
       if (offset_expire) begin
         offset_valid <= 1'b0;
       end
 
+      // Codewords lost just before the base may be real DTUs, so the next SID starts
+      // that many SIDs early and the first RRC word NACKs them.
       if (base_set) begin
         base_valid <= 1'b1;
         offset_valid <= 1'b1;
-        next_sid <= in_sid - BASE_BACKOFF;
-        reach <= 8'd190;
+        next_sid <= in_sid - {5'd0, lost_count};
         present <= '0;
-        present[BASE_BACKOFF] <= 1'b1;
+        present[{4'd0, lost_count}] <= 1'b1;
         if (!offset_valid) begin
           ts_offset <= sym_now - in_ts;
         end else if (in_age[7]) begin
           ts_offset <= ts_offset + in_age;
         end
       end else if (in_accept) begin
-        present[in_distance] <= 1'b1;
+        present[in_distance[6:0]] <= 1'b1;
         if (in_age[7]) begin
           ts_offset <= ts_offset + in_age;
         end
       end else if (skip || act) begin
         next_sid <= next_sid + 8'd1;
-        present <= {1'b0, present[SPAN-1:1]};
-        if (reach != 8'd127) begin
-          reach <= reach - 8'd1;
-        end
+        present <= {1'b0, present[127:1]};
       end
 
       if (in_accept) begin
@@ -302,17 +297,42 @@ module mrtx_rx_release (
         table_count <= table_count - 7'd1;
       end
 
-      if (skip || act_drop) begin
+      if (base_set || skip || act_drop) begin
         splice <= 1'b1;
       end else if (act_release) begin
         splice <= 1'b0;
       end
 
-      if (in_accept || offset_expire) begin
-        quiet_symbols <= 6'd0;
-      end else if (sym_pulse_q && quiet_symbols != 6'd63) begin
-        quiet_symbols <= quiet_symbols + 6'd1;
+      // Idle DTUs restart the count only while the base is known, so a kept offset still
+      // expires on a line that carries idle DTUs between stale ones. They stop counting
+      // once a duplicate arrives, because a far end that restarted alone sends SIDs behind
+      // the next SID with idle DTUs between them and would stay locked out until its SIDs
+      // pass the old next SID.
+      if (in_accept || offset_expire || (in_valid && in_idle && base_valid && !behind)) begin
+        quiet_symbols <= 7'd0;
+      end else if (sym_pulse_q && quiet_symbols != 7'd127) begin
+        quiet_symbols <= quiet_symbols + 7'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      behind <= 1'b0;
+    end else if (!rx_run || forget || in_accept) begin
+      behind <= 1'b0;
+    end else if (in_valid && in_duplicate) begin
+      behind <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_count <= 3'd0;
+    end else if (!rx_run || base_valid) begin
+      lost_count <= 3'd0;
+    end else if (in_valid && in_bad && lost_count != 3'd7) begin
+      lost_count <= lost_count + 3'd1;
     end
   end
 
