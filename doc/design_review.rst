@@ -4,8 +4,9 @@ Mallow-RTX design review
 The architecture was reviewed against the requirements before any design work, by reviewers
 who had not written it. They worked concrete cases through ordinary operation, limits, errors
 and mode changes, and recomputed the budgets (findings R1 to R15). A second round on the revised
-plan found six more cases (S1 to S6). Every fault below was shown with a failing case, and the
-plan was changed as stated.
+plan found six more cases (S1 to S6). The protocol models then found three faults in the receive
+base rules (M1 to M3), which changed the design after the RTL was written. Every fault below was
+shown with a failing case, and the plan or the RTL was changed as stated.
 
 The coverage names a testbench run, a protocol model or a flow check, and says "planned" where
 that test is not written yet. A test named without the mark is written, but none of them counts
@@ -67,39 +68,40 @@ Findings
      - serious
      - The grid generator adds met5 straps on the ring bars, found from the macro power pins, and
        ties them to the met4 straps beside.
-     - sign-off grid (planned), floorplan check
+     - sign-off grid, floorplan check
    * - R7
      - Macros placed flush with the core edge left pins on that face unroutable (``csb1`` and
        ``addr1`` of the TX macros, the north pins of the RX array).
      - serious
      - Every macro keeps at least 25 um from the core edge and the notch.
-     - floorplan check, sign-off routing (planned)
+     - floorplan check, sign-off routing
    * - R8
      - With a full window, an ACK arriving between the pick of an entry and its read freed the
        slot, the framer refilled it, and the far end received a mixed codeword.
      - moderate
-     - A picked slot is not freed until its read ends.
-     - retransmit run, window pipeline model (planned)
+     - A picked slot is not freed until its read ends, whether it is acknowledged or expires.
+     - retransmit run, window pipeline model
    * - R9
      - Each NACK re-armed the entry, and a loss was sent again at least twice.
      - moderate
      - A NACK sets pending only when the last send is more than RETX_HOLDOFF symbols old. A NACK
        and a pick in one cycle leave the entry not pending.
-     - retransmit run, copies per lost DTU, message model
+     - retransmit run, copies per lost DTU, message model, window pipeline model
    * - R10
      - Two requests in consecutive cycles both picked the same entry, because the eligible
        register still showed it pending.
      - moderate
      - The current pick is masked out of the eligible value loaded, and the unsent pointer moves
        in the pick cycle.
-     - retransmit run, window pipeline model (planned)
+     - retransmit run, window pipeline model
    * - R11
      - The plan counted one Golay stage and its unit table two, so the ACK reached the pick in
        cycle 6 with no room for fan-out.
      - moderate
      - The pick reads the acknowledged bits directly. With a fan-out register the ACK reaches the
        pick in cycle 5.
-     - retransmit run, no acknowledged DTU starting 13 or more cycles after its word
+     - retransmit run, no acknowledged DTU starting 13 or more cycles after its word, window
+       pipeline model
    * - R12
      - When the DTU holding a packet start was skipped, the rest of that packet was joined to the
        packet before.
@@ -112,8 +114,9 @@ Findings
        pushed TX_WINDOW to 48 with seven macros, which the floorplan did not cover.
      - moderate
      - The rule counts synthesized instances, takes 64 on a tie, and the generator places three
-       to six TX macros.
-     - runs record of the first synthesis (planned)
+       to six TX macros. Synthesis counted 40,206 instances at 64 and 36,922 at 48, so the
+       window is 48 with seven macros.
+     - runs record of the first synthesis (planned), floorplan check at three TX macros
    * - R14
      - Soft blockages over the channels pushed the lower TX row's capture flops up to 1.3 mm from
        ``dout1``, which drives only 27.6 fF in a half-period path.
@@ -137,16 +140,19 @@ Findings
    * - S2
      - After an outage longer than the delay bound, SIDs compared wrongly or the link hung.
      - serious
-     - Expired entries are freed without an ACK. The receiver forgets its base after a delay bound
-       with no data DTU accepted and none held, and the next correct data DTU sets a new one.
+     - Expired entries are freed without an ACK. The receiver forgets its base after a quiet
+       delay bound with none held (DELAY_BOUND + 2 symbols since M1), and the next correct data
+       DTU sets a new one.
      - restart run, outage, retransmit run, expiry
    * - S3
      - After a core reset, a retransmission received first set a wrong timestamp offset and fresh
        DTUs were dropped. Taking the first SID as the base acknowledged an earlier lost DTU.
      - serious
-     - Ages are signed and a negative age lowers the offset. The base is next SID = first SID -
-       95, so earlier DTUs are accepted until the delay bound skips them.
-     - restart run
+     - Ages are signed and a negative age lowers the offset. The base is next SID = s - u, with
+       u the uncorrectable codewords since the base was lost (at most 7), so codewords that
+       arrived damaged are asked for again. A DTU before s that never arrived is acknowledged by
+       the first word, which we accept to avoid the cycle of M3.
+     - restart run, retransmissions first after a core reset
    * - S4
      - A change of DTU size left DTUs of the old size in both buffers.
      - serious
@@ -166,6 +172,46 @@ Findings
      - Only full first-time data DTUs count on transmit, and only DTUs delivered and compared at
        the TPS-TC count on receive. Any idle DTU or discard in the interval fails the run.
      - workload run
+   * - M1
+     - DTU 1 was lost and skipped, and its retransmission, sent at an age equal to the bound,
+       arrived after the receiver had kept nothing for a delay bound. The base was forgotten, the
+       late copy set a new one and was released after DTU 2.
+     - serious
+     - The base is forgotten only after DELAY_BOUND + 2 receive symbols with no DTU kept and no
+       correct idle DTU, and only with an empty release table and no read in progress.
+     - message model (``make model``), restart run with an outage that starts right after a skip
+       and lasts one delay bound (planned)
+   * - M2
+     - After a retrain the first DTUs of the new run were lost, and a later DTU without a packet
+       start set the base and was released. The TPS-TC joined it to the partial packet it last
+       received.
+     - moderate
+     - Setting the base sets the splice-discard state, so the first DTU released after a base
+       carries flag bit 0.
+     - message model, reset_core run with the core reset inside a long packet and the first
+       bytes at ``tps_rx`` checked for ``tps_rx_sop`` (planned)
+   * - M3
+     - With the base at s - 95 and a far-end window above the 60-DTU reserve, each window arrived
+       while the receiver waited on the gap left by the one before. The far end expired the gap
+       DTUs as the receiver skipped them, every RRC word fell outside its window, and the link
+       stayed in that cycle (24% of the line rate at a far-end window of 96).
+     - serious
+     - The base is next SID = s - u (see S3), and correct idle DTUs hold the base, so a pause in
+       the data no longer sets a new one. After a duplicate, idle DTUs stop holding the base, so
+       a far end that restarted alone is taken again.
+     - reorder run with full far-end windows of 64 and 96, restart run, delivered share after a
+       base at a far-end window of 96 (planned)
+
+
+Open points
+-----------
+
+Three effects of the final rules remain, and the interface note states them as rules for
+software and the TPS-TC. A receiver reset alone can deliver up to 7 DTUs twice, and clearing
+RX_ENABLE while the far end keeps sending up to a window. TX_ENABLE must stay cleared for a
+minimum time so that the SID counter cannot move past DTUs still held at the far end. The
+TPS-TC may hold ``tps_rx_ready`` at 0 only for a limited time, for the same reason on the
+receive side.
 
 
 Checked and sound
@@ -181,7 +227,7 @@ The first round also recomputed these and found them sound:
 - modulo-256 SID and timestamp compares for windows up to 96 and delay bounds up to 63,
 - port margins of 6.46, 8.06 and 9.6 ns (5.96 and 7.56 ns at 79 MHz),
 - about 2.9 ns left in the half-period SRAM read at 79 MHz against the model's 3 ns,
-- about 47 mA per rail.
+- about 47 mA per rail, with the eight macros of the plan.
 
 The size of the IR drop and whether 4% of instances is enough for the 79 MHz ECO were not
 checked.

@@ -11,10 +11,10 @@ derived in the Mallow-RTX design specification.
 Outline and pins
 ----------------
 
-The block is an L. The die is its bounding box, about 2.75 mm wide by 2.95 mm tall, and the
-notch at the northeast corner is about 1.37 by 1.47 mm. These are the figures of the first
-floorplan. The outline is recomputed from the first synthesis and fixed at RTL freeze, and the
-LEF that is handed off gives the final values.
+The block is an L. The die is its bounding box, about 2.58 mm wide by 2.77 mm tall, and the
+notch at the northeast corner is about 1.29 by 1.38 mm. These are the figures of the layouts so
+far, with a transmit window of 48 and seven SRAM macros. The outline is fixed at RTL freeze, and
+the LEF that is handed off gives the final values.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,8 @@ or derived clock must be given that clock, or its phase, at the boundary.
      - 15 fF
 
 Inputs were timed as driven by a ``sky130_fd_sc_hd__buf_2``. A heavier load on an output needs a
-buffer on the chip side.
+buffer on the chip side. The block's constraints hold every net, the port nets included, to a
+transition of 0.75 ns, and the chip's drivers of its inputs must meet that limit too.
 
 
 Power
@@ -108,8 +109,8 @@ its straps reach the outer edges of the L. The met4 straps are fed on the south 
 north edge west of the notch, and the met5 straps on the west edge and on the east edge below
 the notch. The notch's inner edges carry no strap, and the chip powers the notch itself.
 
-The block draws about 84 mW (64 mW for the eight SRAM macros at 8 mW each, about 20 mW of logic),
-about 47 mA per rail at 1.8 V. This is an estimate. Its static drop is held to 3% per rail,
+The block draws about 76 mW (56 mW for the seven SRAM macros at 8 mW each, about 20 mW of logic),
+about 42 mA per rail at 1.8 V. This is an estimate. Its static drop is held to 3% per rail,
 counted from the feed points. Drops add across the hierarchy, so the chip's drop up to those
 points must fit in the chip's own share of the supply budget.
 
@@ -156,6 +157,23 @@ After a core reset both directions are disabled, and the TPS-TC and framer ports
 until software sets CONTROL. A register-port reset alone leaves the core, its configuration and
 its traffic as they were. The outcome of each reset during traffic and during a register access
 is specified in the interface note.
+
+
+Software and the TPS-TC
+-----------------------
+
+Three points of the interface note concern the chip's software and its TPS-TC, because the block
+cannot guard against them:
+
+- TX_ENABLE must stay cleared for at least 2 x DELAY_BOUND + 2 symbols before it is set again
+  (Enabling and disabling).
+- Clearing RX_ENABLE while the far end keeps sending can deliver DTUs twice (Enabling and
+  disabling).
+- The TPS-TC must not hold ``tps_rx_ready`` at 0 for longer than the limit given under TPS-TC
+  receive output.
+
+A change of DTU size needs both directions disabled and idle, and the far end must change its
+size at the same time.
 
 
 Test

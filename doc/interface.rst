@@ -359,10 +359,10 @@ after a request. A closed DTU is a live entry of the transmit window.
 Transmit window
 ~~~~~~~~~~~~~~~
 
-The window holds TX_WINDOW entries (64 in this revision). An entry is live from the close of
+The window holds TX_WINDOW entries (48 in this revision). An entry is live from the close of
 its DTU until the DTU is acknowledged or expired. The tail is the SID of the oldest live entry
 and the head the SID of the newest closed DTU. While no entry is live the tail is the SID that
-the next DTU will get, which is head + 1.
+the next DTU will get, which is head + 1. After a core reset the head is 255 and the tail 0.
 
 The age of an entry is the transmit symbol count minus its timestamp. An entry whose age is
 above DELAY_BOUND has expired. It is never sent again and is freed without an acknowledgement.
@@ -454,28 +454,39 @@ Every complete DTU is corrected. A DTU that is uncorrectable, or whose count is 
 discarded and counted as uncorrectable. A DTU with a count of 0 is discarded and counted as
 idle. The rest are correct data DTUs, which are ordered by the receive base.
 
-The base is the next SID expected and a timestamp offset. It is unknown after a core reset,
-after RX is enabled, and once no data DTU has been accepted for DELAY_BOUND receive symbols and
-none is held or being released. The first correct data DTU with SID s then sets:
+The base is the next SID expected and a timestamp offset. It is unknown after a core reset and
+after RX is enabled, and it is lost again by a quiet forget (below). The first correct data DTU
+with SID s that arrives while the base is unknown sets:
 
-- next SID = s - 95, so that DTUs sent before s can still arrive and are accepted until the
-  delay bound skips them,
-- timestamp offset = receive symbol count - its timestamp.
+- next SID = s - u, where u is the number of codewords counted as RX_DTUS_UNCORRECTABLE since the
+  core reset, the enable or the forget, at most 7,
+- the timestamp offset = receive symbol count - its timestamp, unless an offset was kept by a
+  forget,
+- the splice-discard state, so that the first DTU released after the base carries flag bit 0.
+
+The DTU s itself is held. With u = 0 it is the next SID, and the first RRC word is ACK s - 1.
+With u > 0 the first word is NACK s - u with run u - 1.
 
 The age of a DTU is the receive symbol count - (its timestamp + offset), read as signed. When a
 DTU is accepted with a negative age, the offset is lowered by that amount, which brings its age
 to 0 and raises the ages of the DTUs already held. Duplicates and discarded DTUs leave the
 offset alone.
 
-Note two effects of the base at s - 95:
+The base is forgotten after DELAY_BOUND + 2 receive symbols in which no DTU was kept in the
+release table and no correct idle DTU arrived, once the release table is empty and no DTU is
+being read out. Duplicates, reserve discards and stale drops are not kept DTUs. A correct idle
+DTU (count 0, decoded with no error or corrected) restarts that count while the base is known,
+so a line that carries only idle DTUs keeps its base. After a data DTU has been discarded as a
+duplicate, idle DTUs no longer restart the count until the next DTU is kept. A far end that
+restarted alone is therefore taken again at most DELAY_BOUND + 2 symbols after its first DTU.
 
-- The DTU that sets the base is released only when it reaches the delay bound, because the 95
-  SIDs before it are missing until then.
-- Until the first skip, only SIDs up to s + 32 lie after the next SID. Later DTUs read as before
-  it and are discarded as duplicates, so most of the traffic in the first delay bound after a
-  base must be sent again or is lost.
+A forget keeps the timestamp offset. While the base is unknown and an offset is kept, a correct
+data DTU whose age with that offset is DELAY_BOUND or more is dropped and counted as
+RX_DTUS_DROPPED, and the base stays unknown. The kept offset is dropped after a further
+DELAY_BOUND + 2 symbols without a new base, whatever idle DTUs arrive. A core reset and clearing
+RX_ENABLE keep no offset.
 
-A correct data DTU is then handled as follows:
+While the base is known, a correct data DTU is handled as follows:
 
 - A DTU whose SID is before the next SID, or whose SID is already held, is a duplicate and is
   discarded.
@@ -490,11 +501,11 @@ Release
 DTUs are released in SID order. When the DTU with the next SID is held, it is released and the
 next SID moves on by one. If its age is above DELAY_BOUND at that moment it is dropped instead.
 When the next SID is missing and the oldest held later DTU has reached an age of DELAY_BOUND or
-more, the next SID is skipped. Each SID skipped adds one to RX_SIDS_SKIPPED, including those
-below the SID that set the base.
+more, the next SID is skipped. Each SID skipped adds one to RX_SIDS_SKIPPED, including the u SIDs
+below the one that set the base when they do not arrive.
 
-After a skipped or dropped SID, DTUs without flag bit 0 are discarded instead of released until
-the next one with flag bit 0, so that no packet is joined to another.
+After a new base and after a skipped or dropped SID, DTUs without flag bit 0 are discarded instead
+of released until the next one with flag bit 0, so that no packet is joined to another.
 
 A DTU is judged against the bound when its release starts. A long stall on ``tps_rx_ready``
 therefore delays the DTUs behind it and can turn them into drops.
@@ -510,6 +521,10 @@ that is shown stays, with its ``tps_rx_sop``, until it moves. ``tps_rx_ready`` i
 same cycle and may change in any cycle. It drives the output registers without a flop. A
 byte shown in cycle c that moves at the end of cycle c is followed in cycle c + 1 by the next
 byte, if one is waiting. While ``tps_rx_ready`` stays 1 the output keeps up with one byte a cycle.
+
+The TPS-TC must not hold ``tps_rx_ready`` at 0 for longer than about (256 - W) / W x
+(DELAY_BOUND + 1) symbols, where W is the far-end window in DTUs. After that the far end's SIDs can
+wrap past DTUs still held here, and a new DTU is discarded as a duplicate and acknowledged.
 
 RRC output
 ~~~~~~~~~~
@@ -675,7 +690,8 @@ Each counter adds 1 for each event below. An event that is not listed changes no
    * - 13
      - 0x0054
      - RX_DTUS_DROPPED
-     - a held DTU is dropped past the delay bound
+     - a held DTU is dropped past the delay bound, or a data DTU is dropped as stale while the base
+       is unknown and an offset is kept
    * - 14
      - 0x0058
      - RX_DUPLICATES
@@ -687,7 +703,8 @@ Each counter adds 1 for each event below. An event that is not listed changes no
    * - 16
      - 0x0060
      - RX_SPLICE_DISCARDS
-     - a DTU is discarded after a skipped or dropped SID because it has no flag bit 0
+     - a DTU is discarded after a new base or a skipped or dropped SID because it has no flag
+       bit 0
    * - 17
      - 0x0064
      - RX_SIDS_SKIPPED
@@ -703,7 +720,8 @@ direction from an empty state.
 Clearing TX_ENABLE has these effects, in order:
 
 1. ``pms_tx_ready`` and ``tps_tx_ready`` fall. The open DTU, and bytes that have moved but are
-   not yet in a DTU, are discarded without a count.
+   not yet in a DTU, are discarded without a count. A DTU whose count byte has already been
+   written is finished and closed, and counts as built.
 2. Requests already taken are served with idle DTUs. A DTU that is on ``pms_tx_data`` is
    completed.
 3. The window is cleared, including DTUs that were built but never sent, and TX_IDLE rises.
@@ -712,12 +730,24 @@ Clearing TX_ENABLE has these effects, in order:
 The SID counter and the transmit symbol count are kept. The SIDs of DTUs cleared unsent never
 appear on the line, so the far end sees a gap in the SIDs after a re-enable.
 
+Software must keep TX_ENABLE cleared for at least 2 x DELAY_BOUND + 2 symbols before setting it
+again. Each disable can move the SID counter by up to a window, and two of them within the time
+for which the far end holds a DTU let a new DTU meet an old one with the same SID there. The far
+end then discards the new DTU as a duplicate and acknowledges it.
+
 Clearing RX_ENABLE has these effects, in order:
 
 1. Deframer bytes are ignored from the next cycle, and decoding in flight is abandoned.
 2. A byte shown on ``tps_rx_data`` stays until it moves.
-3. The buffer, the release table and the output FIFO are cleared, the base is forgotten, no
-   more RRC words are sent and RX_IDLE rises.
+3. The buffer, the release table and the output FIFO are cleared, the base and the offset are
+   forgotten, no more RRC words are sent and RX_IDLE rises.
+
+The receiver keeps no record of the SIDs it released before. If the far end goes on sending
+while the receiver is disabled, or while this block alone is reset, DTUs that were released
+before can be released a second time after the new base. The first RRC words of the base ask
+again for at most 7 of them (SIDs s - u to s - 1). Software should allow for up to a window of
+DTUs delivered twice when it clears RX_ENABLE while the far end is sending, the bound found by
+the protocol models of the Mallow-RTX design specification (verification plan).
 
 An enable written while its idle bit is still 0 takes effect once the clearing has finished.
 

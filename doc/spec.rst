@@ -2,8 +2,8 @@ Mallow-RTX design specification
 ===============================
 
 Mallow-RTX is the physical layer retransmission engine of our VDSL2 CPE modem (ITU-T G.998.4).
-It is one flat sky130hd block of about 36,000 instances and, at the planned window of 64 DTUs,
-eight 512x32 SRAM macros. It is closed at 76 MHz for the base revision and at 79 MHz after a
+It is one flat sky130hd block with a transmit window of 48 DTUs, about 38,500 instances and
+seven 512x32 SRAM macros. It is closed at 76 MHz for the base revision and at 79 MHz after a
 timing ECO.
 
 On transmit, a framer packs bytes from the TPS-TC into DTUs. Each DTU is a shortened
@@ -88,7 +88,7 @@ Units
 -----
 
 Each unit is one module in one file, with the prefix ``mrtx_``. The cell counts are our first
-estimates in sky130hd cells and are replaced by the first synthesis.
+estimates in sky130hd cells.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,15 @@ estimates in sky130hd cells and are replaced by the first synthesis.
      - SRAM macro, latch clock gate, 2-flop synchronizer, reset synchronizer
      -
 
-The total is about 37,000 cells before buffering.
+The total is about 37,000 cells before buffering. Synthesized alone at the slow corner for
+12.66 ns, several units came out above their estimates:
+
+- The receive path is about 10,800 cells against 7,100. Most of the difference is the release
+  table (64 entries of SID, timestamp, flag and count) and the fix FIFO of the correction unit.
+- The window tracker is about 10,100 cells at a window of 64 against 8,500, because each entry
+  compares its own SID, holdoff and age.
+
+The count of the whole block is given under `Transmit window size`_.
 
 
 Main loops and latencies
@@ -237,7 +245,8 @@ correction. Syndromes are complete with the last byte. The Berlekamp-Massey arra
 cycles, Chien and Forney take N cycles, and the corrections follow as byte writes through port 0.
 Three codewords are in flight, one in each of these stages, so the decoder keeps up with one
 byte a cycle down to N = 64, where Chien has no spare cycle. The done record of a codeword comes
-within 2N + 48 cycles of its last byte. A slot can be released only after its last correction
+within 2N + 48 cycles of its last byte (N + 22 cycles plus one for each fix as built, at most
+N + 30). A slot can be released only after its last correction
 write.
 
 Release and slot reserve
@@ -255,26 +264,49 @@ slot, and a retransmission of the next SID is never refused, whatever the far en
 Receive base
 ~~~~~~~~~~~~
 
-After a core reset or a re-enable, and after a delay bound with no data DTU accepted and none
-held, the first correct data DTU sets the base. Its SID s gives next SID = s - 95. The window of
-the far end holds at most 96 DTUs, so any DTU sent before s that is still live at the far end
-can arrive and is accepted until the delay bound skips it. The first SID seen is not taken as the
-base because it may be a retransmission, and using it would acknowledge an earlier lost DTU. The
-timestamp offset is set from the same DTU. Ages are signed, and a DTU that arrives with a
-negative age lowers the offset, so that a retransmission received first after a reset cannot
-make fresh DTUs look too old.
+The base is the next SID expected and a timestamp offset. It is unknown after a core reset, after
+a re-enable and after a quiet period, and the first correct data DTU that arrives then sets it.
+With that DTU's SID s, next SID becomes s - u, where u counts the uncorrectable codewords since
+the base was lost, at most 7. Those codewords may have been DTUs sent just before s, so the
+first RRC word asks for them again (NACK s - u, run u - 1). With u = 0 it is ACK s - 1. The
+offset is set from the same DTU. Ages are signed, and a DTU accepted with a negative age lowers
+the offset, so that a retransmission received first after a reset cannot make fresh DTUs look
+too old. Setting the base also sets the splice-discard state, so the first DTU released after a
+base always starts a packet.
 
-The base rule has three effects that a reader would not expect. They follow from the rule as
-written and are open issues of the design:
+The base is forgotten only after DELAY_BOUND + 2 receive symbols in which no DTU was kept and no
+correct idle DTU arrived, and only while the release table is empty and nothing is being read
+out. The two extra symbols cover a retransmission sent at an age equal to the bound and one
+symbol of line delay. Idle DTUs hold the base, so a line that carries no data keeps it. Once a
+data DTU has been discarded as a duplicate, idle DTUs stop holding the base until a DTU is kept
+again. A far end that restarted alone sends SIDs behind our next SID with idle DTUs between
+them, and would otherwise be locked out until its SIDs passed the old next SID.
 
-- The first DTU after a new base waits one delay bound before it is released, because the 95
-  SIDs below it are missing until they are skipped.
-- Until that first skip only SIDs up to s + 32 lie ahead of the next SID. Later DTUs read as
-  older and are discarded as duplicates, so most of the first delay bound's traffic is sent
-  again or lost.
-- The base is also forgotten after a pause in the traffic longer than the delay bound. A late
-  retransmission of a SID that was already released, arriving first after such a pause, sets
-  the new base and is released a second time.
+A forget clears the next SID and keeps the offset. Every DTU kept before the forget has reached
+the bound by then, so the first data DTU after it is dropped if its age with the kept offset has
+reached the bound, and cannot set a new base. The kept offset expires after a further
+DELAY_BOUND + 2 symbols without a base, whatever idle DTUs arrive, so that a far end whose
+timestamps have jumped back is not locked out. The quiet count is 7 bits wide and stops at 127.
+
+Earlier revisions set next SID = s - 95, so that a DTU sent before s and still live in a far-end
+window of 96 was accepted after the base. That rule held the first DTU for a whole delay bound
+while SIDs that were never sent were skipped, and read SIDs beyond s + 32 as duplicates. With a
+far-end window above the 60-DTU reserve the link settled into a cycle that it did not leave,
+because each window arrived while the receiver still waited on the gap left by the one before
+(`Protocol models`_). A load test of the receive path at a far-end window of 96 and N = 128
+moved 24% of the line rate with s - 95 and all of it with s - u. The s - u base asks again only
+for codewords that were really lost.
+
+The s - u base has two costs. A DTU sent before s that never arrived, because it was on the line
+during the reset, is acknowledged by the first RRC word and is not recovered, and a copy of it
+that comes after the base is a duplicate. The guard against data delivered twice is also weaker.
+
+After a receiver reset alone, or a re-enable of RX alone, the far end may still hold SIDs that
+were released before. If u uncorrectable codewords come ahead of the first correct DTU, the
+NACKed SIDs s - u to s - 1 can be sent again and released a second time, at most 7 DTUs. The
+message model, which places the base a window back, delivered DTUs twice when RX_ENABLE was
+cleared while the far end kept sending, so for that case we state up to a window of DTUs. A
+receiver reset that comes with a retrain of the link also resets the far end and is not affected.
 
 The transmit side frees expired entries without an acknowledgement, so an outage longer than the
 delay bound can no longer leave stale SIDs to be compared. Together with the base rule this lets
@@ -299,8 +331,8 @@ buffer.
 Memories
 --------
 
-The eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um), each behind
-``mrtx_sram``. Port 0 is read-write and port 1 is read-only, and both run on ``clk_core``.
+At TX_WINDOW = 48 the block has seven macros, three for the TX queue and four for the reorder
+buffer. Each is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um) behind ``mrtx_sram``. Port 0 is read-write and port 1 is read-only, and both run on ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +360,10 @@ capture flops and the registers that drive the macro inputs are placed by script
 placement.
 
 The macros come with a typical Liberty view only. Sign-off applies a 10% derate to them, and
-every SRAM timing figure in this document is an estimate. The Liberty sets a 40 ps slew limit on
-the address and mask pins at the slow corner. Strong drivers at the pins (inv_12 or larger) can
-meet it, and a pin becomes a listed exception only where no cell does.
+every SRAM timing figure in this document is an estimate. The Liberty also sets a 40 ps slew
+limit on the address and mask pins, which no cell of the library meets. The layout flow reads a
+copy of the view without that limit, and the constraints hold the whole design to a 0.75 ns
+transition instead.
 
 In ``shift`` mode ``scan_mode`` holds every chip select inactive.
 
@@ -359,7 +392,8 @@ Scan and clock gating
 
 The block has full scan with ``sdfrtp`` and ``sdfxtp`` flops. There are eight chains on
 ``clk_core`` and one on ``clk_reg``, stitched by location after the first global placement. No
-chain ends on the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+chain ends on the first stage of a synchronizer. The flow finds those stages by their register
+name ``meta``, so the synchronizer wrappers must keep it. ``scan_en`` gets its own buffer tree.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``mrtx_clock_gate``, with the test
 enable on ``scan_en``. There is one gate for each group of registers with a common enable:
@@ -372,6 +406,10 @@ enable on ``scan_en``. There is one gate for each group of registers with a comm
 - the configuration,
 - the counters.
 
+A gate whose registers have a reset value that matters is held open while ``rst_n`` is 0. In a
+simulation that starts with the reset synchronizer output at 0 the reset has no falling edge, and
+flops behind a closed gate would otherwise never take their reset value.
+
 
 Floorplan
 ---------
@@ -382,6 +420,7 @@ Outline
 The outline is an L. The PMS-TC framer and deframer of the modem sit in a notch at the northeast
 corner, about a quarter of the bounding box. We size the L from a utilization of 46%, counted as
 standard cells, taps and macros over the L core (not its bounding box) at the first placement.
+The plan sized it for the planned window of 64 and eight macros:
 
 .. list-table::
    :header-rows: 1
@@ -402,9 +441,14 @@ standard cells, taps and macros over the L core (not its bounding box) at the fi
    * - bounding box, with the notch a quarter of it
      - about 8.1 mm2
 
-The first floorplan is a core of 2.75 mm wide by 2.95 mm tall (8.11 mm2) with a notch of 1.37 by
-1.47 mm (2.01 mm2), which leaves an L core of 6.10 mm2. The outline is recomputed from the first
-synthesis and its tap count, and is fixed at RTL freeze. The die is the bounding box.
+That first floorplan was a core of 2.75 mm wide by 2.95 mm tall (8.11 mm2) with a notch of 1.37
+by 1.47 mm (2.01 mm2), which leaves an L core of 6.10 mm2.
+
+The floorplan generator recomputes the outline from the synthesized cell area and the macro
+count, keeping the shares of the notch. At TX_WINDOW = 48 the seven macros take 1.99 mm2. For the
+layouts in the runs table (about 37,300 instances) it gave a die of 2.58 mm by 2.77 mm with a
+notch of 1.29 by 1.38 mm, which leaves an L core of 5.34 mm2. The outline is fixed at RTL freeze,
+and the die is the bounding box.
 
 The notch holds no rows, no grid and no wires. It carries a hard placement blockage and routing
 obstructions on met1 to met5.
@@ -427,18 +471,18 @@ channel, which leaves room for the capture flops and the input drivers of both.
   holds the RX input, syndromes and correction, and west of it the release tracker and RX output
   sit beside the TPS-TC receive pins.
 - The TX queue macros form an array under the notch, R0, 25 um from the east edge, with
-  port 1 facing north. At TX_WINDOW = 64 it is 2 x 2, 1426 um wide and 933 um tall, with 60 um
-  between the columns (controls only) and 100 um between the rows. The read-capture flops of the
-  lower row sit in the channel between the rows, which the upper row's port 0 data also face. The
-  array reaches about 80 um west of the notch line. Between the array and the notch a strip of
-  about 0.5 mm holds the window tracker, pick, Golay decoder and TX output, beside the framer and
-  RRC pins.
+  port 1 facing north. At TX_WINDOW = 48 it holds three macros, two in the lower row and one
+  above the eastern one, about 1426 um wide and 934 um tall. There are 60 um between the columns
+  (controls only) and 100 um between the rows. The read-capture flops of the lower row sit in the
+  channel between the rows, which the upper macro's port 0 data also face. The array reaches
+  about 170 um west of the notch line. Between the array and the notch a strip of about 0.42 mm
+  holds the window tracker, pick, Golay decoder and TX output, beside the framer and RRC pins.
 - The southwest holds the TX framer and RS encoder at the west edge, the register block and scan
   logic at the south edge, and the Berlekamp-Massey array, Chien and Forney just south of the
   receive arm.
 
-The floorplan generator places three to six TX queue macros from the same rules, since the
-window size is fixed only after the first synthesis. Rows in channels stay over 14 um wide so
+The floorplan generator places three to six TX queue macros from the same rules, filling the
+eastern columns first, so that any legal window can be laid out. Rows in channels stay over 14 um wide so
 that they get taps. Soft blockages go only at channel mouths, so that the placed capture flops
 stay inside the channels and the placer does not crowd the mouths.
 
@@ -502,13 +546,15 @@ The standard cell rows have met1 follow-pins. Over the macros only met5 runs, jo
 met4 rings. Over an R90 macro the met4 ring bars on its short sides run parallel to met5, and no
 strap position lands on both the VDD and the VSS bar. There the generator adds met5 straps on
 the bars, found by querying the macro's power pins, and ties them to the met4 straps beside the
-macro.
+macro. Core met4 straps inside the 2 um row halo of an R90 macro are removed, because one ran
+0.34 um beside the port 0 pins and left the router too little room to reach them. Every strap
+stops 1 um short of the notch obstruction.
 
 The block is fed where its straps reach the outer edges of the L (south, west, the north edge of
 the arm and the east edge below the notch). Sign-off reads these points as the power sources.
 
-We take 8 mW for each SRAM macro (64 mW) and about 20 mW of logic, which is about 47 mA per rail
-at 1.8 V. The limit is 3% of the rail, 54 mV at 1.8 V (48 mV at the 1.60 V of the slow corner).
+We take 8 mW for each SRAM macro (56 mW for seven) and about 20 mW of logic, which is about
+42 mA per rail at 1.8 V. The limit is 3% of the rail, 54 mV at 1.8 V (48 mV at the 1.60 V of the slow corner).
 At this current the grid drop is far below the limit, so the check mainly guards against a
 macro that is not connected. The macro power is an assumption and not a model figure, so the IR
 result is an estimate.
@@ -618,10 +664,27 @@ Transmit window size
 The top has one sizing parameter, ``TX_WINDOW`` (48, 64, 80 or 96), with TX_WINDOW/16 TX queue
 macros. The receive side stays at 64 DTUs and four macros. Throughput does not depend on it.
 
-We synthesize first at 64. We then set ``TX_WINDOW`` to the value whose synthesized instance
-count (every cell and macro in the netlist) comes nearest 36,000, taking 64 on a tie. A step of
-16 moves about 2,400 cells and one macro. The count and the choice go into the runs record of
-the first synthesis, and the outline is recomputed from them.
+We synthesized first at 64 and set ``TX_WINDOW`` to the value whose synthesized instance count
+(every cell and macro in the netlist) comes nearest 36,000, taking 64 on a tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - TX_WINDOW
+     - instances
+     - macros
+   * - 64
+     - 40,206
+     - 8
+   * - 48
+     - 36,922
+     - 7
+
+The block therefore has a window of 48, three TX queue macros and seven macros in all. A step of
+16 moves about 3,300 instances, one of them a macro. Later RTL changes raised the count at 48 to
+about 38,500, which is still much nearer 36,000 than the count at 64. The runs record of the
+first synthesis gives the final count, and the outline is recomputed from it.
 
 
 Targets
@@ -656,7 +719,7 @@ Targets
      - one byte a cycle each way (1000 bytes per 1000 cycles)
      - testbench, workload run
    * - size
-     - about 36,000 instances and eight macros
+     - TX_WINDOW whose instance count is nearest 36,000 (48, about 38,500 instances, seven macros)
      - runs record of the first synthesis
    * - utilization
      - 46% over the L core at the first placement
@@ -684,9 +747,10 @@ The specification, a Python reference model and two protocol models come before 
 - Two Murphi models are checked with ``make model``, outside CI. One holds the messages
   (transmit window, lossy channel, reorder buffer and RRC) at the smallest size where requests
   collide. The other steps the window tracker's update pipeline cycle by cycle. Each runs in
-  under five minutes. Their findings, and what each leaves out, go into this document.
-- The self-checking testbench is written from the interface note by an engineer other than the
-  RTL's authors, and checks the block against the model's vectors.
+  under five minutes. Their findings, and what each leaves out, are given under
+  `Protocol models`_.
+- The self-checking testbench is written from the interface note alone, independently of the
+  RTL, and checks the block against the model's vectors.
 
 The testbench has twelve runs:
 
@@ -737,8 +801,194 @@ Besides the testbench, a four-state simulation checks that no control output is 
 both resets, and a scan simulation shifts through every chain. CI runs the lock, design and
 bench checks of sign-off (mutants from the first landing whose testbench passes, coverage from
 RTL freeze on), the flow through global placement with the early sign-off and the floorplan
-check, and an equivalence proof of the last netlist of that flow against the RTL. The full
-sign-off runs outside CI. The tools that run each step are listed in ``tools/README.rst``.
+check, and an equivalence proof of the last netlist of that flow against the RTL, with both
+clocks running and ``scan_en`` and ``scan_mode`` held at 0. A copy of the netlist with one gate
+changed must fail that proof. The full sign-off runs outside CI. The tools that run each step are
+listed in ``tools/README.rst``.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The message model (``model/rtx_messages.m``) holds the transmit window, a lossy channel in both
+directions, the reorder buffer and the RRC. The pipeline model (``model/window_pipeline.m``)
+steps the window tracker's RRC apply, eligible register and pick cycle by cycle. ``make model``
+checks the two defaults with two threads, in 227 s together. Each variant below is the same file
+with one constant changed, run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - model and configuration
+     - result
+     - states
+     - time
+   * - message model, default: 16 SIDs from 13, window 3, 5 DTUs, bound 2, holdoff 1, reserve 1,
+       TX disable and retrain
+     - no error, liveness proved, both covers reached
+     - 9.35 M
+     - 172 s
+   * - pipeline model, default: 6 SIDs, window 3, bound 2, holdoff 1, 2 reads, any RRC word
+     - no error, cover reached
+     - 0.61 M
+     - 50 s
+   * - pipeline, pick not masked out of the eligible register (MASK_PICK off)
+     - entry picked twice without a new NACK
+     - 68 k
+     - 2 s
+   * - pipeline, pick uses only the eligible register (PICK_READS_LIVE off)
+     - acknowledged or expired entry picked
+     - 37 k
+     - 1 s
+   * - pipeline, NACK wins over a pick in the same cycle (PICK_BEATS_NACK off)
+     - entry resent within the holdoff
+     - 262 k
+     - 16 s
+   * - pipeline, allocation ignores reads in progress (ALLOC_CHECKS_READ off)
+     - picked slot refilled before its read ends
+     - 15 k
+     - 1 s
+   * - message, base forgotten after DELAY_BOUND quiet symbols
+     - DTU released twice or out of order
+     - 2.06 M
+     - 17 s
+   * - message, base does not set the splice-discard state
+     - packet continued after a gap
+     - 1.22 M
+     - 9 s
+   * - message, receiver restarted alone
+     - DTU released twice or out of order
+     - 4.20 M
+     - 38 s
+   * - message, transmitter restarted alone
+     - two DTUs with one SID in the release table
+     - 46 k
+     - 1 s
+   * - message, idle DTUs hold the base
+     - no error
+     - 9.67 M
+     - 206 s
+   * - message, DTUs may expire unsent
+     - no error
+     - 9.36 M
+     - 179 s
+   * - message, the TPS-TC may stall a release (earlier build of the file, one thread)
+     - no error
+     - 27.7 M
+     - 832 s
+
+The message model checks that no DTU is released twice or out of order, that no packet continues
+after a gap, that the release table never holds two DTUs under one SID, that an ACK retires a
+live DTU only if the receiver kept it or skipped its SID, that no DTU is acknowledged before it
+was sent, and the slot reserve. It also proves that from every state all DTUs can be resolved.
+The pipeline model checks that no acknowledged or expired entry is picked, that a retransmission
+is picked only with its pending bit, that no retransmission falls within the holdoff, and that no
+slot is allocated while its read is in progress.
+
+Each counterexample and what we did about it:
+
+1. Base forgotten too early. DTUs 0 and 1 are sent and 1 is lost. The receiver keeps 2, skips 1
+   when 2 reaches the bound and releases 2. The transmitter resends 1 at an age equal to the
+   bound. The receiver has kept nothing for a delay bound and its table is empty, so it forgets
+   the base, and the late copy of 1 sets a new base and is released after 2. The base is now
+   forgotten only after DELAY_BOUND + 2 symbols with nothing kept, and only with an empty table.
+2. First release after a base continues a packet. After a retrain the first DTUs of the new run
+   are lost or discarded by the reserve, and a later DTU without a packet start sets the base and
+   is released. The TPS-TC joins it to the partial packet it last received. Setting the base now
+   sets the splice-discard state.
+3. Receiver restarted alone. A DTU released before the restart is sent again, because its ACK was
+   lost or the new base NACKs it, and is released a second time. A re-enable of RX is the same
+   case. We kept the behaviour and state its bound under `Receive base`_.
+4. Transmitter restarted alone. New SIDs from 0 meet old DTUs still held in the far release
+   table. A transmitter restarts only with a retrain of the link, which resets both ends, so
+   nothing was changed.
+5. Pick pipeline. Each of the four pipeline rules of the window tracker, switched off, gives a
+   short trace. Without the mask, picks in two consecutive cycles both return a NACKed entry
+   (review R10). Without the direct live bits, an entry that expires at a symbol, or is
+   acknowledged at edge 5, is picked from the stale eligible register (R11). If a NACK wins over
+   a pick in the same cycle, the entry is sent again two cycles later, within the holdoff (R9).
+   Without the read check, an entry picked in the cycle it expires has its slot refilled while
+   its read is in progress (R8), so expiry as well as an ACK must wait for the read. The holdoff
+   test takes the last-send time of the apply cycle (cycle 4), so that a pick in cycle 3 is seen
+   and a pick in cycle 4 is covered by the pick-beats-NACK rule.
+
+The reference model also runs a link simulation at DTU level. On an error-free line (N = 128, 24
+requests a symbol, load 0.5, bound 16, holdoff 4, one symbol of line and RRC delay, a second burst
+of 60 symbols after 40 idle symbols) the base at s - 95 fell into the lossy cycle described
+under `Receive base`_ whenever the far-end window exceeded the reserve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - far-end window
+     - delivered / built, base at s - 95
+     - delivered / built, base at s
+   * - 48
+     - 480 / 514
+     -
+   * - 60
+     - 577 / 625
+     -
+   * - 64
+     - 149 / 256
+     - 1176 / 1196
+   * - 96
+     - 149 / 384
+     - 1187 / 1211
+
+The first burst after start-up lost as much (148 of 256 at a window of 64). The load test of the
+receive path alone (N = 128) then compared the RTL before and after the change to s - u, counting
+DTUs built by the far end in 1920 DTU times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - far-end window
+     - base at s - 95
+     - base at s - u
+   * - 64
+     - 1654
+     - 1706
+   * - 96
+     - 467
+     - 1920
+
+Neither the link simulation nor the load test is part of the repository.
+
+With 8 SIDs the message model reaches SID reuse. Three more findings need it, and at full size
+each needs the far-end window plus the SIDs sent during one hold time to come near 256. They are
+hand estimates from the traces, not proofs at full size.
+
+- A NACK of s - 95 fell inside [tail - 1, head] once the transmitter had run about 161 SIDs past
+  s, and retired live DTUs that were never received. This needs an outage right after a base set
+  by a late retransmission. With the s - u base the word points at most 7 SIDs back, which would
+  need a run of about 249 SIDs, more than two far-end windows.
+- Clearing and setting TX_ENABLE twice within a far-end hold time moves the SID counter by up to
+  two windows, so a new DTU can meet an old one with the same SID at the far end. It is discarded
+  there as a duplicate and later acknowledged. Software must therefore keep TX_ENABLE cleared for
+  at least 2 x DELAY_BOUND + 2 symbols.
+- A TPS-TC that holds ``tps_rx_ready`` at 0 for longer than about (256 - W) / W x
+  (DELAY_BOUND + 1) symbols, with W the far-end window, lets the far transmitter's SIDs wrap past
+  DTUs held in the reorder buffer, with the same effect. The receiver cannot prevent this alone.
+
+What each model leaves out:
+
+- The message model has no SID reuse at the default size (5 DTUs against 16 SIDs, although a run
+  crosses the wrap), no idle DTUs as messages, no byte errors (an uncorrectable codeword is a lost
+  one), no RRC bit errors, no timestamp wrap, no decoding slots and no byte timing within a
+  symbol. It assumes that every DTU and RRC word is delivered or lost before the second symbol
+  boundary after it was sent, that release decisions come before the next arrival or symbol, and
+  that no DTU expires unsent unless a variant allows it.
+- The runs above were made before the base moved to s - u. The message model then placed the base
+  a window back, the scaled form of s - 95, and with no byte errors it cannot form u. The s - u
+  base and the rule that idle DTUs stop holding the base after a duplicate were not checked in
+  it.
+- The pipeline model has one RRC word in flight at a time, no SRAM read (a read is a slot held
+  from its pick until the read ends), no byte counts, no counters and no disable. Its RRC words
+  are arbitrary, so stale and out-of-window words are covered.
+- The reference model works at DTU level, without cycle timing, pipelines or the SRAM buffers.
 
 
 ECO plan
