@@ -117,7 +117,7 @@ module mrtx_rx_release (
   logic [127:0]      present;          // bit d: SID next_sid + d is in the table
   logic [6:0]        table_count;
   logic [6:0]        quiet_symbols;
-  logic [2:0]        lost_count;       // uncorrectable codewords while the base is unknown
+  logic [2:0]        lost_count;       // uncorrectable codewords since the last kept DTU
   logic              behind;           // duplicate seen since the last kept DTU
   logic [SLOTS-1:0]  entry_valid;
   logic [SLOTS-1:0][7:0] entry_sid;
@@ -326,10 +326,12 @@ module mrtx_rx_release (
     end
   end
 
+  // The count runs from the last kept DTU and survives a quiet forget, so a
+  // codeword lost just before the forget is still asked for by the new base.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count <= 3'd0;
-    end else if (!rx_run || base_valid) begin
+    end else if (!rx_run || in_accept) begin
       lost_count <= 3'd0;
     end else if (in_valid && in_bad && lost_count != 3'd7) begin
       lost_count <= lost_count + 3'd1;
