@@ -1,6 +1,6 @@
 GATESYN = gatesyn
 LAYPNR = /usr/local/bin/laypnr
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 
 # SYNTHESIS
 SYNTH_EFFORT = medium
@@ -15,3 +15,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 PNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
+
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/tools/parasitics.tcl
