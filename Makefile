@@ -11,6 +11,7 @@ RESULTS = $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/base
 LOGS = $(FLOW_BUILD)/logs/sky130hd/$(DESIGN)/base
 REPORTS = $(FLOW_BUILD)/reports/sky130hd/$(DESIGN)/base
 KEYS = $(FLOW_BUILD)/keys
+KLAYOUT_TECH = $(FLOW_BUILD)/views/sky130hd.lyt
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
 SHELL := /bin/bash
@@ -19,37 +20,62 @@ SHELL := /bin/bash
 
 include $(PROJECT_DIR)/flow/config.mk
 include $(PROJECT_DIR)/tools/flow.mk
+-include $(PROJECT_DIR)/tools/equiv.mk
 -include $(PROJECT_DIR)/model/model.mk
 -include $(PROJECT_DIR)/tools/sim.mk
 
-.PHONY: synth floorplan place place-global ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place place-global cts global-route route gds final picture power-sources signoff \
+  ci-flow check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place-global: $(RESULTS)/3_3_place_gp.def
 place: $(RESULTS)/3_place.def $(REPORTS)/3_place_timing.rpt
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_clock.rpt
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def $(REPORTS)/6_clock.rpt
+gds: $(RESULTS)/6_final.gds
+picture: $(PROJECT_DIR)/doc/layout.png
 
 # CONTENT KEYS
 # A key file changes its date only when the content of a stage's inputs
-# changes, so a stage is redone on an edit and never on a touch.
+# changes, so a stage is redone on an edit and never on a touch. Each key
+# holds the stage's scripts and its own section of flow/config.mk, which is
+# laid out by stage, and the key of the stage before it.
 update_key = mkdir -p $(@D); \
   { cat $(filter-out FORCE,$^); echo '$(1)'; } | md5sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(KEYS)/synth.key: $(RTL_FILES) $(SDC_FILE) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/config.mk FORCE
-	@$(call update_key,$(RTL_FILES) $(TX_WINDOW) $(SYNTH_EFFORT) $(SLOW_LIB_FILES))
+config_section = $(shell awk '/^\# $(1)$$/ { on = 1 } /^\# $(2)$$/ { on = 0 } on' $(PROJECT_DIR)/flow/config.mk | md5sum)
+
+$(KEYS)/synth.key: $(RTL_FILES) $(SDC_FILE) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/flow.mk FORCE
+	@$(call update_key,$(RTL_FILES) $(TX_WINDOW) $(call config_section,LIBRARIES,FLOORPLAN))
 
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(PROJECT_DIR)/flow/floorplan.py $(PROJECT_DIR)/flow/scan_swap.tcl \
   $(PROJECT_DIR)/flow/taps.tcl $(PROJECT_DIR)/flow/grid.tcl $(PROJECT_DIR)/flow/post_grid.tcl \
-  $(PROJECT_DIR)/flow/routing_layers.tcl $(PROJECT_DIR)/flow/checks.tcl $(PROJECT_DIR)/flow/config.mk
+  $(PROJECT_DIR)/flow/routing_layers.tcl $(PROJECT_DIR)/flow/checks.tcl $(PROJECT_DIR)/tools/parasitics.tcl
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key $(FLOORPLAN_INPUTS) FORCE
-	@$(call update_key,$(FLOORPLAN_CELL_AREA))
+	@$(call update_key,$(FLOORPLAN_CELL_AREA) $(call config_section,FLOORPLAN,PLACEMENT))
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key $(PROJECT_DIR)/flow/macro_registers.tcl $(PROJECT_DIR)/flow/scan_stitch.tcl \
   $(PROJECT_DIR)/flow/cell_padding.tcl $(PROJECT_DIR)/flow/timing_report.tcl FORCE
-	@$(call update_key,)
+	@$(call update_key,$(call config_section,PLACEMENT,CLOCK TREE))
+
+$(KEYS)/cts.key: $(KEYS)/place.key $(PROJECT_DIR)/flow/clock_tree.tcl $(PROJECT_DIR)/flow/post_clock_tree.tcl \
+  $(PROJECT_DIR)/flow/slew_limit.tcl FORCE
+	@$(call update_key,$(call config_section,CLOCK TREE,GLOBAL ROUTE))
+
+$(KEYS)/grt.key: $(KEYS)/cts.key $(PROJECT_DIR)/flow/global_route.tcl $(PROJECT_DIR)/flow/post_global_route.tcl FORCE
+	@$(call update_key,$(call config_section,GLOBAL ROUTE,DETAILED ROUTE))
+
+$(KEYS)/route.key: $(KEYS)/grt.key FORCE
+	@$(call update_key,$(call config_section,DETAILED ROUTE,FINISH))
+
+$(KEYS)/final.key: $(KEYS)/route.key FORCE
+	@$(call update_key,$(call config_section,FINISH,END))
 
 # VIEWS
 # The fast corner gets its own library name, or the timer drops the second read.
@@ -58,8 +84,23 @@ $(SRAM_LIB) $(SRAM_LIB_FAST): $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 	sed -e '/max_transition *: *0.04 *;/d' \
 	  -e '$(if $(findstring fast,$@),s/^library *(\(.*\))/library(\1_fast)/)' $< > $@
 
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;' $< > $@
+
+# The stock layer table names no fill layers, so the metal fill would not
+# land on the kit's fill layers, and it streams placement blockages to a
+# stray layer. The copy maps each metal's fill to the kit's fill layer and
+# leaves the blockages out.
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e "s|'met1.blockage : 68/10';|'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';&|" \
+	  -e 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' $< > $@
+	grep -q "met5.FILL : 59/28" $@
+	grep -q "<produce-placement-blockages>false<" $@
+
 # SYNTHESIS
-$(RESULTS)/1_2_yosys.v: $(KEYS)/synth.key $(SRAM_LIB) $(SRAM_LIB_FAST)
+$(RESULTS)/1_2_yosys.v: $(KEYS)/synth.key $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 	mkdir -p $(RESULTS) $(LOGS)
 	@start=$$(date +%s); \
 	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_1_synth.log; \
@@ -100,15 +141,78 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 $(REPORTS)/3_place_timing.rpt: $(RESULTS)/3_place.odb
 	env CHECK_ODB=$< $(PNR_SCRIPT) $(PROJECT_DIR)/flow/timing_report.tcl 2>&1 | tee $@
 
+# CLOCK TREE
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(RESULTS)/3_place.odb
+	@start=$$(date +%s); \
+	$(ORFS) do-4_1_cts do-4_cts; \
+	echo "clock tree took $$(( $$(date +%s) - start )) s"
+
+$(REPORTS)/4_clock.rpt: $(RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/clock_report.tcl
+	env CHECK_ODB=$< CLOCK_REPORT=$@ $(PNR_SCRIPT) $(PROJECT_DIR)/flow/clock_report.tcl > $(LOGS)/4_2_clock_report.log 2>&1
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow.
+# The final route writes any overflow as markers, and none may be left.
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key $(RESULTS)/4_cts.odb
+	rm -f $(REPORTS)/congestion*.rpt
+	@start=$$(date +%s); \
+	$(ORFS) do-5_1_grt; \
+	echo "global route took $$(( $$(date +%s) - start )) s"
+	@if grep -q 'violation type' $(REPORTS)/congestion_final.rpt 2>/dev/null; then \
+	  echo "global route left overflow: $(REPORTS)/congestion_final.rpt"; \
+	  mv $@ $(RESULTS)/5_1_grt-overflow.odb; exit 1; fi
+
+$(RESULTS)/5_2_route.odb: $(KEYS)/route.key $(RESULTS)/5_1_grt.odb
+	@start=$$(date +%s); \
+	$(ORFS) do-5_2_route; \
+	echo "detailed route took $$(( $$(date +%s) - start )) s"
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+$(RESULTS)/6_final.def: $(KEYS)/final.key $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(REPORTS)/6_clock.rpt: $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/clock_report.tcl
+	env CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT=$@ \
+	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/clock_report.tcl > $(LOGS)/6_clock_report.log 2>&1
+
+# The layout is streamed by KLayout from the final DEF, and the pin shapes
+# are copied to the drawing datatype, or the kit's checks see no metal there.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(KLAYOUT_TECH) $(PROJECT_DIR)/flow/gds_pins.py
+	$(ORFS) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-klayout_tech do-klayout do-gds-merged
+	klayout -zz -rd in_gds=$(RESULTS)/6_1_merged.gds -rd out_gds=$@ \
+	  -r $(PROJECT_DIR)/flow/gds_pins.py 2>&1 | tee $(LOGS)/6_2_gds_pins.log
+
+# The sign-off feed points, where the straps meet the outer edges of the L,
+# are written for the [power] table of the sign-off configuration.
+power-sources: $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/power_sources.tcl
+	env CHECK_ODB=$(RESULTS)/6_final.odb POWER_SOURCES=$(REPORTS)/power_sources.toml \
+	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/power_sources.tcl
+	@echo "feed points in $(REPORTS)/power_sources.toml"
+
+# PICTURE
+$(PROJECT_DIR)/doc/layout.png: $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/picture.tcl
+	env PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(PROJECT_DIR)/flow/picture.tcl \
+	  > $(LOGS)/6_picture.log 2>&1
+
+# SIGN-OFF
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/mallow_rtx
+
+signoff: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
+	signoff run signoff/mallow_rtx.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)
+
 # CHECKS
 CHECK_PLACED ?= $(RESULTS)/3_3_place_gp.def
 
-check-floorplan: $(CHECK_PLACED)
+check-floorplan: $(CHECK_PLACED) $(SRAM_LEF)
 	python3 $(PROJECT_DIR)/tests/check_floorplan.py --def $(CHECK_PLACED) \
 	  --config $(PROJECT_DIR)/flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(ADDITIONAL_LEFS)
 
 # The bad case must fail, and for the reason it was written for.
-check-floorplan-bad:
+check-floorplan-bad: $(SRAM_LEF)
 	! python3 $(PROJECT_DIR)/tests/check_floorplan.py --def $(PROJECT_DIR)/tests/cases/floorplan_bad.def \
 	  --config $(PROJECT_DIR)/flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(ADDITIONAL_LEFS) \
 	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1

@@ -12,16 +12,25 @@ export SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
 # which no driver meets and which stops repair at the slow corner.
 export SRAM_LIB = $(FLOW_BUILD)/views/$(SRAM_MASTER)_TT_1p8V_25C.lib
 export SRAM_LIB_FAST = $(FLOW_BUILD)/views/$(SRAM_MASTER)_TT_1p8V_25C_fast.lib
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+# The SRAM LEF states no antenna gate area, so a run-time copy gives each
+# input pin one and the router protects the nets into it.
+export SRAM_LEF = $(FLOW_BUILD)/views/$(SRAM_MASTER).lef
+export SRAM_ANTENNA_GATE_AREA = 0.06
+export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PDK_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 export FAST_LIB_FILES = $(PDK_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB_FAST)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# PARASITICS
+# Estimates and the final extraction take the kit's calibrated rules for the
+# slow corner.
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # SYNTHESIS
 export SDC_FILE = $(PROJECT_DIR)/constraints/mallow_rtx.sdc
-export TX_WINDOW ?= 64
+export TX_WINDOW ?= 48
 
 # FLOORPLAN
 # The generator sizes the L-shaped core for 46% utilization over the L.
@@ -50,9 +59,19 @@ export ROW_MIN_WIDTH_UM = 14
 export PDN_TCL = $(PROJECT_DIR)/flow/grid.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/post_grid.tcl
 export BAR_VIA_PITCH_UM = 20
+export NOTCH_CLEARANCE_UM = 1.0
+
+# ROUTING LAYERS
+# Signals stay on met1 to met4, and met5 carries only the grid.
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# At 0.5 and above a few gcells at the corners of the receive array ended
+# global routing over capacity.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/macro_registers.tcl
@@ -66,9 +85,42 @@ export SCAN_CORE_CHAINS = 8
 export SCAN_STRIP_UM = 40
 export SCAN_SYNC_FIRST_STAGE = (^|[./])meta(\[\d+\])?($$|\$$)
 
-# ROUTING LAYERS
-# Signals stay on met1 to met4, and met5 carries only the grid.
-export MIN_ROUTING_LAYER = met1
-export MIN_CLK_ROUTING_LAYER = met3
-export MAX_ROUTING_LAYER = met4
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
+# CLOCK TREE
+# Skew is bounded because the tree builder otherwise spends it on timing.
+# Timing repair waits until the constraints are read again with the tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CLOCK_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_*
+export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SLEW = 0.17
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_clock_tree.tcl
+# The stock flow drops SDC_FILE after synthesis, so the hook after the tree
+# finds the constraints under a name of its own.
+export MRTX_SDC_FILE = $(SDC_FILE)
+# The flow holds slews to 0.6 ns, under the 0.75 ns of sign-off, because
+# wires over the SRAMs see the macros' met2 and met3 obstructions as metal
+# in the sign-off extraction and not in the flow's.
+export DESIGN_MAX_TRANSITION = 0.6
+
+# TIMING REPAIR
+# Repairs keep 30% of the slew limit and a fifth of the load limit in hand,
+# because the routed extraction reads long nets slower than the estimates.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+export ANTENNA_RATIO_MARGIN = 30
+export MAX_WIRE_LENGTH_UM = 700
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+export USE_FILL = 1

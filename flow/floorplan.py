@@ -31,6 +31,7 @@ CHANNEL = 60.0             # between macros
 CHANNEL_FACING = 100.0     # where a read port and a write port face one channel
 TOP_EDGE_GRID = 6.9        # SRAM top edge routes best 0.8 um above this grid
 TOP_EDGE_OFFSET = 0.8
+EAST_EDGE_PHASE = (0.3, 1.2)    # R90 east edge past a 6.9 um line
 NOTCH_OBSTRUCTION_INSET = 1.0
 MOUTH_DEPTH = 30.0         # soft blockage at each channel mouth
 RX_WEST_SHARE = 0.6        # of the free arm width, west of the receive array
@@ -125,6 +126,15 @@ def align_top_edge(y_top, mode):
     return snap(y_top, TOP_EDGE_GRID, TOP_EDGE_OFFSET, mode)
 
 
+def align_east_edge(x, width, step):
+    """Steps a column by whole sites until its east edge lies just past a 6.9 um
+    line, as the top edges do. The east faces carry the port 0 pins, and an edge
+    late in its routing cell leaves that cell only a sliver beside the pins."""
+    while not EAST_EDGE_PHASE[0] <= round((x + width) % TOP_EDGE_GRID, 4) <= EAST_EDGE_PHASE[1]:
+        x = round(x + step, 4)
+    return x
+
+
 def clear_of_met5(bar_spans):
     """True where no chip met5 strap comes within spacing of the given y spans."""
     for low, high in bar_spans:
@@ -155,7 +165,9 @@ def place_rx(args, plan):
     array_width = 2 * width + CHANNEL_FACING
     free = notch[0] - KEEPOUT - core[0] - KEEPOUT - array_width
     x_west = snap(core[0] + KEEPOUT + free * RX_WEST_SHARE, SITE_WIDTH, core[0], "down")
-    columns = [x_west, snap(x_west + width + CHANNEL_FACING, SITE_WIDTH, core[0], "up")]
+    x_west = align_east_edge(x_west, width, -SITE_WIDTH)
+    x_east = snap(x_west + width + CHANNEL_FACING, SITE_WIDTH, core[0], "up")
+    columns = [x_west, align_east_edge(x_east, width, SITE_WIDTH)]
 
     # Step the upper row down the 6.9 um grid until its bar straps clear the chip straps.
     y_top = align_top_edge(core[3] - KEEPOUT, "down")
@@ -330,7 +342,7 @@ def pins_tcl(plan):
             f"set y [expr {{{(low + high) / 2:.3f} + ([llength $names] - 1) * {WEST_PIN_PITCH} / 2.0}}]",
             "foreach name $names {",
             f"  set track [expr {{round(($y - {MET3_OFFSET}) / {MET3_PITCH}) * {MET3_PITCH} + {MET3_OFFSET}}}]",
-            f"  place_pin -pin_name $name -layer met3 -location [list {die[0]:g} $track] -pin_size {{{2 * PIN_DEPTH} 0.3}}",
+            f"  place_pin -pin_name $name -layer met3 -location [list {die[0] + PIN_DEPTH / 2:g} $track] -pin_size {{{PIN_DEPTH} 0.3}}",
             f"  set y [expr {{$y - {WEST_PIN_PITCH}}}]",
             "}",
             "",
@@ -356,7 +368,7 @@ def pins_tcl(plan):
         "}",
         "foreach {name x} $south {",
         f"  set track [expr {{round(($x - {MET2_OFFSET}) / {MET2_PITCH}) * {MET2_PITCH} + {MET2_OFFSET}}}]",
-        f"  place_pin -pin_name $name -layer met2 -location [list $track {die[1]:g}] -pin_size {{0.28 {2 * PIN_DEPTH}}}",
+        f"  place_pin -pin_name $name -layer met2 -location [list $track {die[1] + PIN_DEPTH / 2:g}] -pin_size {{0.28 {PIN_DEPTH}}}",
         "}",
         "",
     ]

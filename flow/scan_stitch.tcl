@@ -101,12 +101,15 @@ proc stitch {chain index} {
     if {!$used} { odb::dbInst_destroy $tie }
   }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] scan_out_buffer_$index]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out_net
+  # The chain end reaches its port through an AND with scan_en, so that the
+  # scan outputs stay 0 in functional mode, as the RTL's tie-off does.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2] scan_out_gate_$index]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm X] connect $out_net
   lassign [[lindex $chain end] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 # Falling-edge flops go last in their chain, so that no lockup latch is needed.

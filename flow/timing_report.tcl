@@ -6,7 +6,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(CHECK_ODB)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # SUMMARY

@@ -266,6 +266,8 @@ def check_pins(design, core, notch, report):
         x1, y1, x2, y2 = pin["box"]
         if pin["layer"] not in SIGNAL_LAYERS:
             report.fail(f"pin {name} is on {pin['layer']}, outside {SIGNAL_LAYERS[0]}..{SIGNAL_LAYERS[-1]}")
+        if x1 < die[0] or y1 < die[1] or x2 > die[2] or y2 > die[3]:
+            report.fail(f"pin {name} reaches outside the die")
         sides = [side for pattern, side in PIN_SIDES if fnmatch(name, pattern)]
         if not sides:
             report.fail(f"pin {name} has no side in the floorplan targets")
@@ -331,11 +333,14 @@ def check_scan(design, masters, settings, report):
                 found += next_flop(net_of.get((component, out)), seen)
         return found
 
+    def is_scan_out_gate(component, pin):
+        return pin == "A" and re.search(r"__and2_", components[component]["master"]) is not None
+
     def reaches_port(net, port, seen):
         if net == port_nets.get(port):
             return True
         for component, pin in loads.get(net, []):
-            if is_buffer(component) and component not in seen:
+            if (is_buffer(component) or is_scan_out_gate(component, pin)) and component not in seen:
                 seen.add(component)
                 out = next(p for p in masters[components[component]["master"]]["outputs"])
                 if reaches_port(net_of.get((component, out)), port, seen):
