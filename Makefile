@@ -23,6 +23,7 @@ include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/tools/equiv.mk
 -include $(PROJECT_DIR)/model/model.mk
 -include $(PROJECT_DIR)/tools/sim.mk
+-include $(PROJECT_DIR)/tests/scan.mk
 
 .PHONY: synth floorplan place place-global cts global-route route gds final picture power-sources signoff \
   ci-flow check-floorplan check-floorplan-bad FORCE
