@@ -149,7 +149,7 @@ Findings
        DTUs were dropped. Taking the first SID as the base acknowledged an earlier lost DTU.
      - serious
      - Ages are signed and a negative age lowers the offset. The base is next SID = s - u, with
-       u the uncorrectable codewords since the base was lost (at most 7), so codewords that
+       u the uncorrectable codewords since the last kept DTU (at most 7), so codewords that
        arrived damaged are asked for again. A DTU before s that never arrived is acknowledged by
        the first word, which we accept to avoid the cycle of M3.
      - restart run, retransmissions first after a core reset

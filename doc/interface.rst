@@ -459,7 +459,8 @@ after RX is enabled, and it is lost again by a quiet forget (below). The first c
 with SID s that arrives while the base is unknown sets:
 
 - next SID = s - u, where u is the number of codewords counted as RX_DTUS_UNCORRECTABLE since the
-  core reset, the enable or the forget, at most 7,
+  last DTU kept in the release table (or since the core reset or the enable), at most 7. The
+  count is not cleared by a quiet forget,
 - the timestamp offset = receive symbol count - its timestamp, unless an offset was kept by a
   forget,
 - the splice-discard state, so that the first DTU released after the base carries flag bit 0.

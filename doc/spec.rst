@@ -267,8 +267,10 @@ Receive base
 The base is the next SID expected and a timestamp offset. It is unknown after a core reset, after
 a re-enable and after a quiet period, and the first correct data DTU that arrives then sets it.
 With that DTU's SID s, next SID becomes s - u, where u counts the uncorrectable codewords since
-the base was lost, at most 7. Those codewords may have been DTUs sent just before s, so the
-first RRC word asks for them again (NACK s - u, run u - 1). With u = 0 it is ACK s - 1. The
+the last DTU that was kept (or since the reset or re-enable), at most 7. The count survives a
+quiet forget, because a codeword lost just before the forget may be the DTU that comes before s.
+Those codewords may have been DTUs sent just before s, so the first RRC word asks for them again
+(NACK s - u, run u - 1). With u = 0 it is ACK s - 1. The
 offset is set from the same DTU. Ages are signed, and a DTU accepted with a negative age lowers
 the offset, so that a retransmission received first after a reset cannot make fresh DTUs look
 too old. Setting the base also sets the splice-discard state, so the first DTU released after a
