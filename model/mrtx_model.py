@@ -506,63 +506,104 @@ class TxWindow:
 RX_EVENTS = ("received", "corrected", "uncorrectable", "idle", "released", "dropped",
              "duplicates", "reserve_discards", "splice_discards", "skipped")
 
-BASE_SID_OFFSET = 95
+LOST_MAX = 7
 QUIET_MARGIN = 2
+QUIET_MAX = 127
 
 
 class RxRelease:
     """Reorder buffer contents, release order and RRC builder, one DTU at a time."""
 
-    def __init__(self, delay_bound=16, slots=64):
+    def __init__(self, delay_bound=16, slots=64, idle_keeps_base=True):
         self.delay_bound = delay_bound
         self.reserve = slots - 4
+        self.idle_keeps_base = idle_keeps_base
         self.symbol_count = 0
+        self.counts = dict.fromkeys(RX_EVENTS, 0)
+        self.reset()
+
+    def reset(self):
+        """Core reset or re-enable: base and offset both unknown."""
         self.base_known = False
+        self.offset_known = False
         self.next_sid = 0
         self.offset = 0
         self.quiet_symbols = 0
+        self.lost = 0
+        self.behind = False
         self.splice = False
         self.table = {}
-        self.counts = dict.fromkeys(RX_EVENTS, 0)
 
     def age(self, dtu):
         return signed8(self.symbol_count - dtu.timestamp - self.offset)
 
+    def quiet_limit(self):
+        return self.delay_bound + QUIET_MARGIN
+
     def forget_base(self):
+        """Quiet forget. The offset stays for a further quiet limit, so that a late copy
+        of a DTU released or skipped before is dropped instead of setting a new base.
+        The count of uncorrectable codewords also stays, so a DTU lost just before the
+        forget is still asked for by the next base."""
         self.base_known = False
         self.splice = False
         self.table = {}
+        self.quiet_symbols = 0
+        self.behind = False
+
+    def check_quiet(self):
+        if self.quiet_symbols < self.quiet_limit():
+            return
+        if self.base_known and not self.table:
+            self.forget_base()
+        elif not self.base_known and self.offset_known:
+            self.offset_known = False
+            self.quiet_symbols = 0
 
     def rx_symbol(self):
-        """The base is forgotten two symbols after a full delay bound, so that a late copy
-        of a DTU skipped before can no longer arrive and be released out of order."""
         self.symbol_count = (self.symbol_count + 1) & 0xFF
-        if self.base_known:
-            self.quiet_symbols += 1
-            if self.quiet_symbols >= self.delay_bound + QUIET_MARGIN and not self.table:
-                self.forget_base()
+        self.quiet_symbols = min(self.quiet_symbols + 1, QUIET_MAX)
+        self.check_quiet()
 
     def receive(self, codeword):
         """Decode and file one received codeword; return the event that it caused."""
         self.counts["received"] += 1
         result = rs_decode(codeword)
-        if result.status == STATUS_UNCORRECTABLE:
+        size = len(codeword)
+
+        # a count byte beyond the data field is treated as a decoder failure
+        count_bad = result.decoded[size - 17] > size - DTU_OVERHEAD
+        if result.status == STATUS_UNCORRECTABLE or count_bad:
             self.counts["uncorrectable"] += 1
+            self.lost = min(self.lost + 1, LOST_MAX)
             return "uncorrectable"
         if result.status == STATUS_CORRECTED:
             self.counts["corrected"] += 1
         dtu = parse_dtu(result.decoded)
         if not dtu.data:
             self.counts["idle"] += 1
+            self.idle()
             return "idle"
         return self.accept(dtu)
 
+    def idle(self):
+        """A correct idle DTU holds the base, except after a duplicate: a far end that
+        restarted alone sends SIDs behind the next SID and must not be locked out."""
+        if self.idle_keeps_base and self.base_known and not self.behind:
+            self.quiet_symbols = 0
+
     def accept(self, dtu):
         if not self.base_known:
+            if self.offset_known and self.age(dtu) >= self.delay_bound:
+                self.counts["dropped"] += 1
+                return "stale"
+            if not self.offset_known:
+                self.offset = (self.symbol_count - dtu.timestamp) & 0xFF
             self.base_known = True
-            self.next_sid = (dtu.sid - BASE_SID_OFFSET) & 0xFF
-            self.offset = (self.symbol_count - dtu.timestamp) & 0xFF
+            self.offset_known = True
+            self.next_sid = (dtu.sid - self.lost) & 0xFF
             self.quiet_symbols = 0
+            self.behind = False
             self.splice = True
         age = self.age(dtu)
         if age < 0:
@@ -571,6 +612,7 @@ class RxRelease:
         ahead = signed8(dtu.sid - self.next_sid)
         if ahead < 0 or dtu.sid in self.table:
             self.counts["duplicates"] += 1
+            self.behind = True
             return "duplicate"
         others = len(self.table) - (1 if self.next_sid in self.table else 0)
         if ahead > 0 and others >= self.reserve:
@@ -578,6 +620,8 @@ class RxRelease:
             return "reserve"
         self.table[dtu.sid] = dtu
         self.quiet_symbols = 0
+        self.lost = 0
+        self.behind = False
         return "kept"
 
     def release_step(self):
@@ -611,6 +655,7 @@ class RxRelease:
         while True:
             event, dtu = self.release_step()
             if event is None:
+                self.check_quiet()
                 return events
             events.append((event, dtu))
 
@@ -639,17 +684,27 @@ class RxRelease:
 # LINK SIMULATION
 
 
-def run_link(symbols=400, requests=4, load=0.8, loss=0.05, rrc_loss=0.05, size=64,
-             window=16, delay_bound=8, holdoff=2, seed=1):
-    """One direction at DTU level: framer, window, lossy line, release and RRC back.
+def corrupt(codeword, generator):
+    """Nine byte errors, one more than the code corrects."""
+    damaged = bytearray(codeword)
+    for index in generator.sample(range(len(codeword)), RS_MAX_ERRORS + 1):
+        damaged[index] ^= generator.randrange(1, 256)
+    return bytes(damaged)
 
-    Every DTU and every RRC word takes one symbol across. Returns the DTUs built, the DTUs
-    released at the far end, and both sets of counters.
+
+def run_link(symbols=400, requests=4, load=0.8, loss=0.05, rrc_loss=0.05, size=64,
+             window=16, delay_bound=8, holdoff=2, seed=1, phases=None, idle_keeps_base=True):
+    """One direction at DTU level: framer, window, noisy line, release and RRC back.
+
+    Every DTU and every RRC word takes one symbol across. A DTU hit by noise arrives as an
+    uncorrectable codeword and an RRC word hit by noise is lost. phases is a list of
+    (symbols, load) and replaces symbols and load when given. Returns the DTUs built, the
+    DTUs released at the far end, and both sets of counters.
     """
     generator = random.Random(seed)
     framer = TxFramer(size)
     sender = TxWindow(window, delay_bound, holdoff)
-    receiver = RxRelease(delay_bound)
+    receiver = RxRelease(delay_bound, idle_keeps_base=idle_keeps_base)
     built = []
     delivered = []
     line = []
@@ -665,50 +720,70 @@ def run_link(symbols=400, requests=4, load=0.8, loss=0.05, rrc_loss=0.05, size=6
     def deliver(events):
         delivered.extend(dtu for event, dtu in events if event == "released")
 
-    for _ in range(symbols):
-        # TPS-TC bytes, held back while no entry is free for a new DTU
-        budget = min(budget + load * requests * (size - DTU_OVERHEAD), 4.0 * size)
-        while budget >= 1:
-            sop = packet_left == 0
-            reserved = 1 if framer.open_data else 0
-            if framer.needs_entry(sop) and sender.free_entries() <= reserved:
-                break
-            if sop:
-                packet_left = generator.randint(1, 3 * (size - DTU_OVERHEAD))
-            packet_left -= 1
-            budget -= 1
-            close_into_window(framer.push(generator.randrange(256), sop, sender.symbol_count))
+    for phase_symbols, phase_load in phases or [(symbols, load)]:
+        rate = phase_load * requests * (size - DTU_OVERHEAD)
+        for _ in range(phase_symbols):
+            # TPS-TC bytes, held back while no entry is free for a new DTU
+            budget = min(budget + rate, max(4.0 * size, 2.0 * rate))
+            while budget >= 1:
+                sop = packet_left == 0
+                reserved = 1 if framer.open_data else 0
+                if framer.needs_entry(sop) and sender.free_entries() <= reserved:
+                    break
+                if sop:
+                    packet_left = generator.randint(1, 3 * (size - DTU_OVERHEAD))
+                packet_left -= 1
+                budget -= 1
+                close_into_window(framer.push(generator.randrange(256), sop,
+                                              sender.symbol_count))
 
-        # framer requests
-        arrived, line = line, []
-        for _ in range(requests):
-            kind, entry = sender.pick()
-            if kind == "idle":
-                close_into_window(framer.close())
-                codeword = idle_dtu(size)
-            else:
-                codeword = build_dtu(size, *entry.dtu)
-                sender.read_done(entry)
-            if generator.random() >= loss:
+            # framer requests
+            arrived, line = line, []
+            for _ in range(requests):
+                kind, entry = sender.pick()
+                if kind == "idle":
+                    close_into_window(framer.close())
+                    codeword = idle_dtu(size)
+                else:
+                    codeword = build_dtu(size, *entry.dtu)
+                    sender.read_done(entry)
+                if generator.random() < loss:
+                    codeword = corrupt(codeword, generator)
                 line.append(codeword)
 
-        # far end
-        for codeword in arrived:
-            receiver.receive(codeword)
+            # far end
+            for codeword in arrived:
+                receiver.receive(codeword)
+                deliver(receiver.release_all())
+            receiver.rx_symbol()
             deliver(receiver.release_all())
-        receiver.rx_symbol()
-        deliver(receiver.release_all())
-        words, rrc_path = rrc_path, []
-        word = receiver.rrc_word()
-        if word is not None and generator.random() >= rrc_loss:
-            rrc_path.append(word)
+            words, rrc_path = rrc_path, []
+            word = receiver.rrc_word()
+            if word is not None and generator.random() >= rrc_loss:
+                rrc_path.append(word)
 
-        # near end
-        for word in words:
-            sender.apply_rrc(word)
-        sender.tx_symbol()
+            # near end
+            for word in words:
+                sender.apply_rrc(word)
+            sender.tx_symbol()
 
     return built, delivered, sender.counts, receiver.counts
+
+
+BURSTS = [(60, 0.5), (40, 0.0), (60, 0.5), (4, 0.0)]
+
+
+def burst_table(windows, idle_keeps_base=True):
+    """Two bursts with an idle gap between, error-free line, N = 128, 24 DTUs a symbol."""
+    rows = []
+    for window in windows:
+        built, delivered, sent, received = run_link(
+            requests=24, loss=0, rrc_loss=0, size=128, window=window, delay_bound=16,
+            holdoff=4, seed=3, phases=BURSTS, idle_keeps_base=idle_keeps_base)
+        check_delivery(built, delivered)
+        rows.append((window, len(built), len(delivered), sent["retransmits"],
+                     sent["expired"], received["skipped"], received["duplicates"]))
+    return rows
 
 
 def check_delivery(built, delivered):
@@ -821,21 +896,64 @@ def _test_window():
 
 def _test_release():
     release = RxRelease(delay_bound=4)
-    release.accept(Dtu(100, 0, True, b"a"))
-    assert release.next_sid == 5
-    assert release.rrc_message() == RrcMessage(RRC_NACK, 5, 7)
+    bad = corrupt(build_dtu(64, 7, 0, True, b"z"), random.Random(1))
+    for _ in range(3):
+        assert release.receive(bad) == "uncorrectable"
+    message = bytearray(48)
+    message[47] = 45
+    assert release.receive(bytes(message) + rs_encode(message)) == "uncorrectable"
+
+    # base at s - u, first release needs a packet start
+    assert release.accept(Dtu(50, 0, False, b"a")) == "kept"
+    assert release.next_sid == 46
+    assert release.rrc_message() == RrcMessage(RRC_NACK, 46, 3)
     for _ in range(4):
         release.rx_symbol()
     events = [event for event, _ in release.release_all()]
-    assert events == ["skipped"] * 95 + ["released"]
-    release.accept(Dtu(102, 4, False, b"c"))
-    assert release.rrc_message() == RrcMessage(RRC_NACK, 101, 0)
-    for _ in range(4):
+    assert events == ["skipped"] * 4 + ["splice"]
+
+    # after a duplicate, idle DTUs no longer hold the base
+    assert release.accept(Dtu(49, 4, True, b"d")) == "duplicate"
+    assert release.receive(idle_dtu(64)) == "idle"
+    release.rx_symbol()
+    assert release.base_known
+    release.rx_symbol()
+    assert not release.base_known and release.offset_known
+
+    # the kept offset drops a stale DTU, and the next one sets the base at s
+    assert release.accept(Dtu(51, 2, True, b"e")) == "stale"
+    assert release.accept(Dtu(52, 3, True, b"f")) == "kept"
+    assert release.rrc_message() == RrcMessage(RRC_ACK, 51, 0)
+    assert [event for event, _ in release.release_all()] == ["released"]
+
+    # the kept offset expires a quiet limit after the forget
+    for _ in range(2 * release.quiet_limit()):
         release.rx_symbol()
-    events = [event for event, _ in release.release_all()]
-    assert events == ["skipped", "splice"]
-    assert release.accept(Dtu(101, 4, True, b"b")) == "duplicate"
-    return "base, skip, splice discard, duplicate, NACK run"
+    assert not release.base_known and not release.offset_known
+    assert release.accept(Dtu(60, 0, True, b"g")) == "kept"
+    assert [event for event, _ in release.release_all()] == ["released"]
+
+    # idle DTUs alone hold the base
+    for _ in range(5 * release.quiet_limit()):
+        release.receive(idle_dtu(64))
+        release.rx_symbol()
+    assert release.base_known and release.counts["dropped"] == 1
+
+    # a DTU corrupted before a quiet forget is asked for by the next base
+    release = RxRelease(delay_bound=4)
+    assert release.accept(Dtu(13, 0, True, b"h")) == "kept"
+    assert [event for event, _ in release.release_all()] == ["released"]
+    assert release.receive(bad) == "uncorrectable"
+    for _ in range(release.quiet_limit()):
+        release.rx_symbol()
+    assert not release.base_known and release.offset_known
+    assert release.accept(Dtu(15, 6, False, b"i")) == "kept"
+    assert release.rrc_message() == RrcMessage(RRC_NACK, 14, 0)
+    assert release.accept(Dtu(14, 6, True, b"j")) == "kept"
+    assert [event for event, _ in release.release_all()] == ["released"] * 2
+    assert release.rrc_message() == RrcMessage(RRC_ACK, 15, 0)
+    return "base at s - u, splice at base, quiet forget, kept offset, idle hold, " \
+        "loss before a forget"
 
 
 def _test_link():
@@ -845,7 +963,11 @@ def _test_link():
         check_delivery(built, delivered)
         assert len(delivered) > 0.9 * len(built)
         results.append((len(delivered), len(built), sent["retransmits"]))
-    return ", ".join("%d of %d DTUs (%d resent)" % result for result in results)
+    built, delivered, _, received = run_link(loss=0, rrc_loss=0, phases=BURSTS)
+    check_delivery(built, delivered)
+    assert len(delivered) == len(built) and received["skipped"] == 0
+    return ", ".join("%d of %d DTUs (%d resent)" % result for result in results) + \
+        ", bursts %d of %d" % (len(delivered), len(built))
 
 
 SELF_TESTS = (
@@ -873,9 +995,18 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--bursts", action="store_true",
+                        help="link simulation of two bursts at far-end windows 48 to 96")
+    parser.add_argument("--idle-ignored", action="store_true",
+                        help="with --bursts: idle DTUs do not hold the receive base")
     arguments = parser.parse_args()
     if arguments.self_test:
         return self_test()
+    if arguments.bursts:
+        print("window  built  delivered  resent  expired  skipped  duplicates")
+        for row in burst_table((48, 60, 64, 96), not arguments.idle_ignored):
+            print("%6d %6d %10d %7d %8d %8d %11d" % row)
+        return 0
     parser.print_help()
     return 0
 

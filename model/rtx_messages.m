@@ -1,9 +1,11 @@
--- Left out at this size: reuse of a SID by a later DTU (5 DTUs against 16 SIDs, although a
--- run crosses the wrap from 15 to 0), idle DTUs as messages (only their effect on the base
--- timer, when IDLE_KEEPS_BASE is set), byte errors (an uncorrectable codeword is a lost one),
--- RRC words with bit errors (RRC_MAX_ERRORS = 0 makes them lost words), the mod-256 wrap of
--- timestamps (ages are kept relative, and the delay bound stays below 128), decoding slots
--- (arrival and decoding are one step) and byte timing inside a symbol.
+-- Left out at this size: reuse of a SID by a later DTU (4 DTUs against 16 SIDs, although a
+-- run crosses the wrap from 15 to 0), idle DTUs on the line (only their effect on the base
+-- timer and on the count of uncorrectable codewords), byte errors (a DTU is either correct
+-- or uncorrectable), silent loss of a DTU (the deframer hands over a codeword for every DTU,
+-- so a lost DTU is an uncorrectable one), RRC words with bit errors (RRC_MAX_ERRORS = 0
+-- makes them lost words), the mod-256 wrap of timestamps and a far end whose timestamps jump
+-- (ages are kept relative, and the delay bound stays below 128), decoding slots (arrival and
+-- decoding are one step) and byte timing inside a symbol.
 --
 -- Timing assumptions: every DTU and RRC word is delivered or lost before the second symbol
 -- boundary after it was sent, release decisions are taken before the next arrival or symbol,
@@ -14,11 +16,11 @@ const
   SIDS: 16;                 -- SID modulus
   FIRST_SID: 13;            -- so that a run crosses the wrap
   WINDOW: 3;                -- transmit window entries
-  DTUS: 5;                  -- DTUs built in one run
+  DTUS: 4;                  -- DTUs built in one run
   BOUND: 2;                 -- delay bound, symbols
   HOLDOFF: 1;               -- retransmission holdoff, symbols
   RESERVE: 1;               -- decoded DTUs held besides the next SID
-  BASE_BACK: WINDOW - 1;    -- scaled from 95 for a far-end window of 96
+  LOST_MAX: WINDOW - 1;     -- cap of the uncorrectable count, scaled from 7
   RUN_MAX: 7;
   LINE_DEPTH: 2;
   RRC_DEPTH: 2;
@@ -35,7 +37,7 @@ const
   -- CHOICES
   BASE_SETS_SPLICE: true;   -- the first DTU released after a base must start a packet
   QUIET_LIMIT: BOUND + 2;   -- symbols without a kept DTU before the base is forgotten
-  IDLE_KEEPS_BASE: false;   -- a correct idle DTU restarts that count
+  IDLE_KEEPS_BASE: true;    -- a correct idle DTU restarts that count, until a duplicate
 
 type
   sid_t: 0..SIDS - 1;
@@ -98,8 +100,11 @@ var
   rx_base: boolean;
   rx_next: sid_t;
   rx_offset: 0..BOUND + 1;
+  rx_offset_kept: boolean;                  -- offset valid while the base is forgotten
   rx_quiet: 0..QUIET_LIMIT;
   rx_splice: boolean;
+  rx_lost: 0..LOST_MAX;                     -- uncorrectable codewords since the last kept DTU
+  rx_behind: boolean;                       -- duplicate since the last kept DTU
   rx_table: array [sid_t] of slot_t;
   released: -1..DTUS - 1;                   -- ghost: last DTU released
 
@@ -286,13 +291,8 @@ begin
   return held;
 end;
 
-procedure rx_forget();
+procedure rx_clear_table();
 begin
-  rx_base := false;
-  undefine rx_next;
-  undefine rx_offset;
-  undefine rx_quiet;
-  undefine rx_splice;
   for sid: sid_t do
     rx_table[sid].present := false;
     undefine rx_table[sid].seq;
@@ -301,17 +301,59 @@ begin
   endfor;
 end;
 
+-- core reset or re-enable
+procedure rx_reset();
+begin
+  rx_base := false;
+  undefine rx_next;
+  undefine rx_offset;
+  rx_offset_kept := false;
+  undefine rx_quiet;
+  undefine rx_splice;
+  rx_lost := 0;
+  rx_behind := false;
+  rx_clear_table();
+end;
+
+-- quiet forget, which keeps the offset for a further QUIET_LIMIT symbols and the count of
+-- uncorrectable codewords until the next kept DTU
+procedure rx_forget();
+begin
+  rx_base := false;
+  undefine rx_next;
+  rx_offset_kept := true;
+  rx_quiet := 0;
+  undefine rx_splice;
+  rx_behind := false;
+  rx_clear_table();
+end;
+
+procedure rx_count_lost();
+begin
+  if rx_lost < LOST_MAX then
+    rx_lost := rx_lost + 1;
+  endif;
+end;
+
 procedure rx_receive(dtu: dtu_t);
 var
   others: 0..SIDS;
 begin
-  -- base from the first correct data DTU
+  -- base from the first correct data DTU, unless the kept offset makes it stale
   if !rx_base then
+    if rx_offset_kept then
+      if rx_age(dtu.age) >= BOUND then
+        return;
+      endif;
+    else
+      rx_offset := dtu.age;
+    endif;
     rx_base := true;
-    rx_next := minus(dtu.sid, BASE_BACK);
-    rx_offset := dtu.age;
+    rx_offset_kept := false;
+    rx_next := minus(dtu.sid, rx_lost);
     rx_quiet := 0;
     rx_splice := BASE_SETS_SPLICE;
+    rx_behind := false;
   endif;
   if rx_age(dtu.age) < 0 then
     rx_offset := dtu.age;
@@ -319,12 +361,14 @@ begin
 
   -- duplicates
   if ahead(rx_next, dtu.sid) < 0 then
+    rx_behind := true;
     return;
   endif;
   if rx_table[dtu.sid].present then
     if rx_table[dtu.sid].seq != dtu.seq then
       error "two DTUs with one SID in the release table";
     endif;
+    rx_behind := true;
     return;
   endif;
 
@@ -342,6 +386,8 @@ begin
   rx_table[dtu.sid].packet_start := dtu.packet_start;
   rx_table[dtu.sid].age := dtu.age;
   rx_quiet := 0;
+  rx_lost := 0;
+  rx_behind := false;
   tx_mark(dtu.seq, dtu.sid, true);
 end;
 
@@ -427,6 +473,14 @@ begin
     endif;
   endfor;
   if !rx_base then
+    if rx_offset_kept then
+      rx_quiet := rx_quiet + 1;
+      if rx_quiet = QUIET_LIMIT then
+        rx_offset_kept := false;
+        undefine rx_offset;
+        undefine rx_quiet;
+      endif;
+    endif;
     return;
   endif;
   if rx_quiet < QUIET_LIMIT then
@@ -568,16 +622,24 @@ end;
 
 -- idle DTUs go out only when nothing waits to be sent
 rule "idle DTU arrives"
-  IDLE_KEEPS_BASE & rx_base & settled() & !tx_has_work()
+  IDLE_KEEPS_BASE & rx_base & !rx_behind & settled() & !tx_has_work()
 ==>
 begin
   rx_quiet := 0;
 end;
 
-rule "line loses"
-  line_count > 0
+rule "idle DTU corrupted"
+  rx_lost < LOST_MAX & settled() & !tx_has_work()
 ==>
 begin
+  rx_count_lost();
+end;
+
+rule "line corrupts"
+  line_count > 0 & settled()
+==>
+begin
+  rx_count_lost();
   line_pop();
 end;
 
@@ -641,7 +703,7 @@ begin
 end;
 
 rule "retrain"
-  RETRAIN & (tx_count > 0 | rx_base)
+  RETRAIN & (tx_count > 0 | rx_base | rx_offset_kept)
 ==>
 begin
   tx_clear();
@@ -650,14 +712,14 @@ begin
   undefine line;
   rrc_count := 0;
   undefine rrc;
-  rx_forget();
+  rx_reset();
 end;
 
 rule "receiver restart"
-  RX_RESTART_ALONE & rx_base
+  RX_RESTART_ALONE & (rx_base | rx_offset_kept)
 ==>
 begin
-  rx_forget();
+  rx_reset();
 end;
 
 rule "transmitter restart"
@@ -677,7 +739,7 @@ begin
   undefine line;
   rrc_count := 0;
   undefine rrc;
-  rx_forget();
+  rx_reset();
   released := -1;
 end;
 
@@ -694,3 +756,6 @@ cover "DTU released after the SID wrap"
 
 cover "NACK with a run"
   rrc_count > 0 & rrc[0].nack & rrc[0].run > 0;
+
+cover "DTU arrives at a forgotten base with the offset kept"
+  !rx_base & rx_offset_kept & line_count > 0;
