@@ -814,8 +814,12 @@ Protocol models
 The message model (``model/rtx_messages.m``) holds the transmit window, a lossy channel in both
 directions, the reorder buffer and the RRC. The pipeline model (``model/window_pipeline.m``)
 steps the window tracker's RRC apply, eligible register and pick cycle by cycle. ``make model``
-checks the two defaults with two threads, in 227 s together. Each variant below is the same file
-with one constant changed, run by hand.
+checks the two defaults with two threads. Each variant below is the same file with one constant
+changed, run by hand. The variants were run before the base moved to s - u. The first row is the
+message model at its final rules (s - u base, u counted from the last kept DTU over a forget,
+idle DTUs holding the base, corrupted codewords as messages), which had to be cut from 5 DTUs to
+4 to stay under five minutes; the 5-DTU run was stopped at 10 minutes and 44.8 M states with no
+error, which is not a pass.
 
 .. list-table::
    :header-rows: 1
@@ -825,8 +829,16 @@ with one constant changed, run by hand.
      - result
      - states
      - time
-   * - message model, default: 16 SIDs from 13, window 3, 5 DTUs, bound 2, holdoff 1, reserve 1,
-       TX disable and retrain
+   * - message model, final rules: 16 SIDs from 13, window 3, 4 DTUs, bound 2, holdoff 1,
+       reserve 1, at most 2 lost codewords counted, TX disable and retrain
+     - no error, liveness proved, all covers reached
+     - 11.40 M
+     - 265 s
+   * - message model, final rules with at most 1 lost codeword counted
+     - live DTU retired without being received (the cap of u, seen at its scaled size)
+     - small
+     - 1 s
+   * - message model, the earlier rules: base a window back, 5 DTUs
      - no error, liveness proved, both covers reached
      - 9.35 M
      - 172 s
@@ -977,16 +989,19 @@ hand estimates from the traces, not proofs at full size.
 
 What each model leaves out:
 
-- The message model has no SID reuse at the default size (5 DTUs against 16 SIDs, although a run
-  crosses the wrap), no idle DTUs as messages, no byte errors (an uncorrectable codeword is a lost
-  one), no RRC bit errors, no timestamp wrap, no decoding slots and no byte timing within a
+- The message model has no SID reuse at the default size (4 DTUs against 16 SIDs, although a run
+  crosses the wrap), and corrupted codewords only as counted messages, no RRC bit errors, no timestamp wrap, no decoding slots and no byte timing within a
   symbol. It assumes that every DTU and RRC word is delivered or lost before the second symbol
   boundary after it was sent, that release decisions come before the next arrival or symbol, and
   that no DTU expires unsent unless a variant allows it.
-- The runs above were made before the base moved to s - u. The message model then placed the base
-  a window back, the scaled form of s - 95, and with no byte errors it cannot form u. The s - u
-  base and the rule that idle DTUs stop holding the base after a duplicate were not checked in
-  it.
+- The variant runs above were made before the base moved to s - u, with the base a window back
+  (the scaled form of s - 95) and no byte errors. Only the first row checks the final rules. The
+  idle-after-duplicate rule and the splice-at-base rule were not rerun as variants at the final
+  rules. More than 7 live DTUs corrupted before the first correct one after a base still lose a
+  DTU without a count (the cap of u, shown at its scaled size with a cap of 1).
+- Corrupted idle DTUs between the last kept DTU and a forget also count in u, so the new base
+  can ask for SIDs that were released and have expired at the far end. Nothing is resent, and the
+  receiver skips them once the first new DTU reaches the delay bound, one bound late.
 - The pipeline model has one RRC word in flight at a time, no SRAM read (a read is a slot held
   from its pick until the read ends), no byte counts, no counters and no disable. Its RRC words
   are arbitrary, so stale and out-of-window words are covered.
