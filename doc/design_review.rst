@@ -116,7 +116,7 @@ Findings
      - The rule counts synthesized instances, takes 64 on a tie, and the generator places three
        to six TX macros. Synthesis counted 40,206 instances at 64 and 36,922 at 48, so the
        window is 48 with seven macros.
-     - runs record of the first synthesis (planned), floorplan check at three TX macros
+     - runs record R00 (first synthesis), floorplan check at three TX macros
    * - R14
      - Soft blockages over the channels pushed the lower TX row's capture flops up to 1.3 mm from
        ``dout1``, which drives only 27.6 fF in a half-period path.
@@ -180,7 +180,7 @@ Findings
      - The base is forgotten only after DELAY_BOUND + 2 receive symbols with no DTU kept and no
        correct idle DTU, and only with an empty release table and no read in progress.
      - message model (``make model``), restart run with an outage that starts right after a skip
-       and lasts one delay bound (planned)
+       and lasts one delay bound
    * - M2
      - After a retrain the first DTUs of the new run were lost, and a later DTU without a packet
        start set the base and was released. The TPS-TC joined it to the partial packet it last
@@ -189,7 +189,7 @@ Findings
      - Setting the base sets the splice-discard state, so the first DTU released after a base
        carries flag bit 0.
      - message model, reset_core run with the core reset inside a long packet and the first
-       bytes at ``tps_rx`` checked for ``tps_rx_sop`` (planned)
+       bytes at ``tps_rx`` checked for ``tps_rx_sop``
    * - M3
      - With the base at s - 95 and a far-end window above the 60-DTU reserve, each window arrived
        while the receiver waited on the gap left by the one before. The far end expired the gap
@@ -199,8 +199,8 @@ Findings
      - The base is next SID = s - u (see S3), and correct idle DTUs hold the base, so a pause in
        the data no longer sets a new one. After a duplicate, idle DTUs stop holding the base, so
        a far end that restarted alone is taken again.
-     - reorder run with full far-end windows of 64 and 96, restart run, delivered share after a
-       base at a far-end window of 96 (planned)
+     - reorder run with full far-end windows of 64 and 96 and the delivered share after a base
+       (at least 80% of 200 DTU times), restart run
 
 
 Open points

@@ -465,7 +465,8 @@ with SID s that arrives while the base is unknown sets:
   forget,
 - the splice-discard state, so that the first DTU released after the base carries flag bit 0.
 
-The DTU s itself is held. With u = 0 it is the next SID, and the first RRC word is ACK s - 1.
+The DTU s itself is held. With u = 0 it is the next SID, and the first RRC word is ACK s - 1, or
+ACK s or later once DTU s and those after it have been released before that word is formed.
 With u > 0 the first word is NACK s - u with run u - 1.
 
 The age of a DTU is the receive symbol count - (its timestamp + offset), read as signed. When a
@@ -781,6 +782,9 @@ While ``rst_core_n`` is asserted, and for two ``clk_core`` cycles after its rele
 - ``tps_tx_ready``, ``pms_tx_ready``, ``pms_tx_valid``, ``pms_tx_sod``, ``tps_rx_valid``,
   ``tps_rx_sop`` and ``rrc_tx_valid`` are 0. A DTU or packet on the way out is cut short.
 - Inputs on ``tps_tx``, ``pms_tx_req``, ``rrc_rx``, ``pms_rx`` and both symbol pulses are ignored.
+
+Inputs are taken from the third ``clk_core`` cycle after the release, counting the cycle in which
+``rst_core_n`` rises as cycle 0.
 
 The reset returns every register to its reset value, clears the counters, empties the window,
 the buffer and the output FIFO, forgets the base, and sets the SID counter and both symbol counts
