@@ -684,9 +684,34 @@ We synthesized first at 64 and set ``TX_WINDOW`` to the value whose synthesized 
      - 7
 
 The block therefore has a window of 48, three TX queue macros and seven macros in all. A step of
-16 moves about 3,300 instances, one of them a macro. Later RTL changes raised the count at 48 to
-about 38,500, which is still much nearer 36,000 than the count at 64. The runs record of the
-first synthesis gives the final count, and the outline is recomputed from it.
+16 moves about 3,300 to 4,700 instances, one of them a macro. The frozen RTL counts 37,179 at 48
+and 40,821 at 64 (runs record R00), so the choice stands.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at TX_WINDOW = 48 with 37,179 synthesized instances (37,172 cells and seven
+macros). The outline that 46% utilization over the L core gives is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die (bounding box)
+     - 2583.82 x 2771.68 um, die_area_um2 = 7,161,522
+   * - core (bounding box)
+     - 2572.78 x 2760.80 um, 5.52 um inside the die in x and 5.44 um in y
+   * - notch (northeast)
+     - 1287.08 x 1381.76 um, 24.8% of the core bounding box
+   * - L-shaped core
+     - 5.339 mm2
+   * - utilization at the first placement
+     - 46.97% over the L core (standard cells, taps and macros)
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 
 Targets
