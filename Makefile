@@ -25,7 +25,7 @@ include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/tools/sim.mk
 -include $(PROJECT_DIR)/tests/scan.mk
 
-.PHONY: synth floorplan place place-global cts global-route route gds final picture power-sources signoff \
+.PHONY: synth floorplan place place-global cts global-route route hold-eco gds final picture power-sources signoff \
   ci-flow check-floorplan check-floorplan-bad FORCE
 FORCE:
 
@@ -36,6 +36,7 @@ place: $(RESULTS)/3_place.def $(REPORTS)/3_place_timing.rpt
 cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_clock.rpt
 global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
+hold-eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def $(REPORTS)/6_clock.rpt
 gds: $(RESULTS)/6_final.gds
 picture: $(PROJECT_DIR)/doc/layout.png
@@ -73,9 +74,12 @@ $(KEYS)/grt.key: $(KEYS)/cts.key $(PROJECT_DIR)/flow/global_route.tcl $(PROJECT_
 	@$(call update_key,$(call config_section,GLOBAL ROUTE,DETAILED ROUTE))
 
 $(KEYS)/route.key: $(KEYS)/grt.key FORCE
-	@$(call update_key,$(call config_section,DETAILED ROUTE,FINISH))
+	@$(call update_key,$(call config_section,DETAILED ROUTE,HOLD ECO))
 
-$(KEYS)/final.key: $(KEYS)/route.key FORCE
+$(KEYS)/hold_eco.key: $(KEYS)/route.key $(PROJECT_DIR)/flow/hold_eco.tcl $(PROJECT_DIR)/flow/routing_layers.tcl FORCE
+	@$(call update_key,$(call config_section,HOLD ECO,FINISH))
+
+$(KEYS)/final.key: $(KEYS)/hold_eco.key FORCE
 	@$(call update_key,$(call config_section,FINISH,END))
 
 # VIEWS
@@ -168,8 +172,18 @@ $(RESULTS)/5_2_route.odb: $(KEYS)/route.key $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route; \
 	echo "detailed route took $$(( $$(date +%s) - start )) s"
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route.sdc
+
+# HOLD ECO
+# The routed database gets delay cells in front of port registers that miss
+# hold at the fast corner, and is copied unchanged when none does. The final
+# stage reads its result as the routed database.
+$(RESULTS)/5_route.odb: $(KEYS)/hold_eco.key $(RESULTS)/5_3_fillcell.odb
+	env HOLD_ECO_INPUT=$(RESULTS)/5_3_fillcell.odb HOLD_ECO_OUTPUT=$@ \
+	  HOLD_ECO_SPEF=$(RESULTS)/5_4_hold_eco.spef HOLD_ECO_DRC=$(REPORTS)/5_4_hold_eco_drc.rpt \
+	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_4_hold_eco.log
+	rm -f $(RESULTS)/5_4_hold_eco.spef
 
 # FINISH
 $(RESULTS)/6_final.def: $(KEYS)/final.key $(RESULTS)/5_route.odb
@@ -201,9 +215,11 @@ $(PROJECT_DIR)/doc/layout.png: $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/pictur
 
 # SIGN-OFF
 SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/mallow_rtx
+SIGNOFF_ARGS ?=
 
 signoff: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
-	signoff run signoff/mallow_rtx.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) --out $(SIGNOFF_OUT)
+	signoff run signoff/mallow_rtx.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) \
+	  --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # CHECKS
 CHECK_PLACED ?= $(RESULTS)/3_3_place_gp.def

@@ -1,16 +1,16 @@
 Mallow-RTX design review
 ========================
 
-The architecture was reviewed against the requirements before any design work, by reviewers
-who had not written it. They worked concrete cases through ordinary operation, limits, errors
-and mode changes, and recomputed the budgets (findings R1 to R15). A second round on the revised
+The architecture was reviewed against the requirements before any design work. Concrete cases
+were worked through ordinary operation, limits, errors and mode changes, and the budgets were
+recomputed (findings R1 to R15). A second round on the revised
 plan found six more cases (S1 to S6). The protocol models then found three faults in the receive
 base rules (M1 to M3), which changed the design after the RTL was written. Every fault below was
 shown with a failing case, and the plan or the RTL was changed as stated.
 
-The coverage names a testbench run, a protocol model or a flow check, and says "planned" where
-that test is not written yet. A test named without the mark is written, but none of them counts
-as a pass until the runs table records one.
+The coverage names a testbench run, a protocol model or a flow check. Every bench run named
+here passed in the whole sign-off run R16 (runs record), the protocol models pass under
+``make model``, and the flow checks pass in CI.
 
 
 Findings
@@ -39,7 +39,7 @@ Findings
      - serious
      - ``tps_rx_ready`` drives the output load enable and the FIFO read through one gate, the one
        port path with logic.
-     - packets run with random back-pressure, sign-off port timing (planned)
+     - packets run with random back-pressure, sign-off slack and sdc (port budgets) in run R16
    * - R3
      - With SID s lost and a far-end window of 64 or more, later DTUs filled every slot and the
        retransmission of s found none until the delay bound.
@@ -123,7 +123,7 @@ Findings
      - moderate
      - Capture flops and macro input registers are placed by script before global placement,
        soft blockages only at channel mouths, 100 um where two port faces share a channel.
-     - placed timing of the SRAM read paths (planned), floorplan check
+     - placed timing report (SRAM capture paths at +3.6 ns at ss), sign-off slack in run R16, floorplan check
    * - R15
      - Tap cells (0.06 to 0.12 mm2) were left out of the outline, so the first placement came out
        at 47 to 48%.

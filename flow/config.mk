@@ -122,5 +122,15 @@ export MAX_WIRE_LENGTH_UM = 700
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# HOLD ECO
+# Port registers are clocked up to 0.5 ns from the mean arrival that the
+# port budgets count from, and only a port buffer lies in front of them. A
+# delay cell goes in front of each one that holds less than the margin at
+# the fast corner, which covers the spread between the flow's extraction and
+# sign-off's.
+export HOLD_ECO_MARGIN = 0.08
+export HOLD_ECO_CORNER = fast
+export HOLD_ECO_CELL = sky130_fd_sc_hd__dlygate4sd3_1
+
 # FINISH
 export USE_FILL = 1

@@ -14,3 +14,4 @@ R11,head,48,final,2.619,0,0.079,0,0,479210,sign-off subset,700 um wires and timi
 R12,head,48,final,2.853,0,0.108,0,0,,sign-off quick,new placement; slew repair also after the last timing repair; 2 pins at 0.751 ns over a transmit SRAM
 R13,head,48,final,2.697,0,0.114,0,0,,sign-off quick,flow slew limit 0.6 ns under the 0.75 ns of sign-off; worst slew 0.437 ns
 R14,head,48,final,2.241,0,0.090,0,0,,sign-off subset,scan outputs gated by scan_en; gatesim 24 of 24; drc lvs power ir passed; IR 0.42%
+R15,head,48,final,2.899,0,0.099,0,0,502504,sign-off whole,hold repair stage after routing: one delay cell before u_rx_input.port_data[4]; all checks pass but record

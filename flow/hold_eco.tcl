@@ -1,0 +1,140 @@
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(HOLD_ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+
+set margin $::env(HOLD_ECO_MARGIN)
+set corner $::env(HOLD_ECO_CORNER)
+set block [ord::get_db_block]
+
+# Extraction and timing set-up, run before and after the change. The
+# constraints are read again with each extraction, because the port delays
+# count from the clock arrivals of the layout in hand.
+proc time_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(MRTX_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Register data pins reached from an input port with less hold slack than
+# the margin at the given corner, with their slack.
+proc port_hold_misses {corner margin} {
+  set data_pins {}
+  foreach pin [all_registers -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+  }
+  set misses {}
+  set ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes $corner \
+    -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {![dict exists $data_pins $name]} continue
+    set slack [get_property $end slack]
+    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+      dict set misses $name $slack
+    }
+  }
+  return $misses
+}
+
+# BEFORE
+time_routed $::env(HOLD_ECO_SPEF)
+set misses [port_hold_misses $corner $margin]
+puts "hold eco: [dict size $misses] port register pin(s) under $margin ns of hold slack at $corner"
+dict for {name slack} $misses {
+  puts [format "  before  %8.4f ns  %s" $slack $name]
+}
+
+# NOTHING TO MEND
+if {![dict size $misses]} {
+  file copy -force $::env(HOLD_ECO_INPUT) $::env(HOLD_ECO_OUTPUT)
+  exit
+}
+
+# FILLERS OUT
+set filler_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} { dict set filler_masters [$master getName] 1 }
+}
+remove_fillers
+
+# DELAY CELLS
+source $::env(PROJECT_DIR)/flow/routing_layers.tcl
+source $::env(PROJECT_DIR)/flow/global_route.tcl
+global_route -start_incremental
+
+set added {}
+dict for {name slack} $misses {
+  set inst [insert_buffer -buffer_cell $::env(HOLD_ECO_CELL) -load_pins [get_pins $name] \
+    -buffer_name hold_eco -net_name hold_eco]
+  lappend added [$block findInst [get_full_name $inst]]
+}
+
+# LEGALIZE NEW CELLS ONLY
+# Every other placed cell is locked, so that detailed placement moves only
+# the new delay cells and no routed neighbour loses its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst in $added} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE TOUCHED NETS
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "hold eco: rerouting $name"
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(HOLD_ECO_DRC) -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(HOLD_ECO_DRC) -verbose 1
+}
+check_antennas
+
+# FILLERS BACK
+filler_placement [dict keys $filler_masters]
+global_connect
+check_placement -verbose
+
+# AFTER
+time_routed $::env(HOLD_ECO_SPEF)
+dict for {name slack} $misses {
+  set end [find_timing_paths -to [get_pins $name] -path_delay min -scenes $corner]
+  puts [format "  after   %8.4f ns  %s" [get_property $end slack] $name]
+}
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+set left [port_hold_misses $corner $margin]
+if {[dict size $left]} {
+  error "hold eco: [dict size $left] port register pin(s) still under $margin ns of hold slack"
+}
+
+write_db $::env(HOLD_ECO_OUTPUT)
