@@ -15,3 +15,4 @@ R12,head,48,final,2.853,0,0.108,0,0,,sign-off quick,new placement; slew repair a
 R13,head,48,final,2.697,0,0.114,0,0,,sign-off quick,flow slew limit 0.6 ns under the 0.75 ns of sign-off; worst slew 0.437 ns
 R14,head,48,final,2.241,0,0.090,0,0,,sign-off subset,scan outputs gated by scan_en; gatesim 24 of 24; drc lvs power ir passed; IR 0.42%
 R15,head,48,final,2.899,0,0.099,0,0,502504,sign-off whole,hold repair stage after routing: one delay cell before u_rx_input.port_data[4]; all checks pass but record
+R16,858be34,48,signoff,2.899,0,0.099,0,0,502504,sign-off whole,SIGNOFF PASS at 13.16 ns; hold repair stage on the routed database; figures recorded
