@@ -24,6 +24,10 @@ include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/model/model.mk
 -include $(PROJECT_DIR)/tools/sim.mk
 -include $(PROJECT_DIR)/tests/scan.mk
+-include $(PROJECT_DIR)/tests/own_checks.mk
+-include $(PROJECT_DIR)/flow/views.mk
+-include $(PROJECT_DIR)/flow/worst_paths.mk
+include $(PROJECT_DIR)/eco/eco.mk
 
 .PHONY: synth floorplan place place-global cts global-route route hold-eco gds final picture power-sources signoff \
   ci-flow check-floorplan check-floorplan-bad FORCE
@@ -60,7 +64,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(PROJECT_DIR)/flow/floorplan.py $(PRO
   $(PROJECT_DIR)/flow/routing_layers.tcl $(PROJECT_DIR)/flow/checks.tcl $(PROJECT_DIR)/tools/parasitics.tcl
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key $(FLOORPLAN_INPUTS) FORCE
-	@$(call update_key,$(FLOORPLAN_CELL_AREA) $(call config_section,FLOORPLAN,PLACEMENT))
+	@$(call update_key,$(call config_section,FLOORPLAN,PLACEMENT))
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key $(PROJECT_DIR)/flow/macro_registers.tcl $(PROJECT_DIR)/flow/scan_stitch.tcl \
   $(PROJECT_DIR)/flow/cell_padding.tcl $(PROJECT_DIR)/flow/timing_report.tcl FORCE
@@ -121,8 +125,8 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key $(RESULTS)/1_synth.odb
 	python3 $(PROJECT_DIR)/flow/floorplan.py --count $(RESULTS)/synth_count.txt \
 	  --macro-lef $(ADDITIONAL_LEFS) --macro-name $(SRAM_MASTER) \
 	  --rx-pattern '$(RX_MACRO_PATTERN)' --tx-pattern '$(TX_MACRO_PATTERN)' \
-	  --utilization $(CORE_UTILIZATION_TARGET) --tap-distance $(TAP_DISTANCE_UM) \
-	  $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA)) --out $(FLOORPLAN_DIR)
+	  --die $(DIE_AREA) --core $(CORE_AREA) --notch $(NOTCH_AREA) \
+	  --utilization $(CORE_UTILIZATION_TARGET) --tap-distance $(TAP_DISTANCE_UM) --out $(FLOORPLAN_DIR)
 	@start=$$(date +%s); \
 	$(ORFS) do-floorplan; \
 	echo "floorplan took $$(( $$(date +%s) - start )) s"

@@ -446,11 +446,15 @@ The plan sized it for the planned window of 64 and eight macros:
 That first floorplan was a core of 2.75 mm wide by 2.95 mm tall (8.11 mm2) with a notch of 1.37
 by 1.47 mm (2.01 mm2), which leaves an L core of 6.10 mm2.
 
-The floorplan generator recomputes the outline from the synthesized cell area and the macro
-count, keeping the shares of the notch. At TX_WINDOW = 48 the seven macros take 1.99 mm2. For the
-layouts in the runs table (about 37,300 instances) it gave a die of 2.58 mm by 2.77 mm with a
-notch of 1.29 by 1.38 mm, which leaves an L core of 5.34 mm2. The outline is fixed at RTL freeze,
-and the die is the bounding box.
+At TX_WINDOW = 48 the seven macros take 1.99 mm2. We derived the frozen outline from the
+synthesized cell area (364,651 um2, grown by 12% for scan flops, port and repair buffers), the
+seven macros and the taps (1.6% of the free row area), solved for 46% over the L, with the core's
+aspect and the notch's shares of width and height kept from the first floorplan. That gave a die
+of 2.58 mm by 2.77 mm with a notch of 1.29 by 1.38 mm, which leaves an L core of 5.34 mm2. These
+figures were fixed at RTL freeze and are written into the floorplan settings as numbers, so that
+no change of synthesis settings or tool version moves the outline. The generator only places the
+macros, pins and blockages on them, and the floorplan check compares every layout with them. The
+die is the bounding box.
 
 The notch holds no rows, no grid and no wires. It carries a hard placement blockage and routing
 obstructions on met1 to met5.

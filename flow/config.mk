@@ -33,12 +33,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/mallow_rtx.sdc
 export TX_WINDOW ?= 48
 
 # FLOORPLAN
-# The generator sizes the L-shaped core for 46% utilization over the L.
+# The outline was fixed at RTL freeze. The specification derives it from the
+# synthesized cell area at 46% utilization over the L core; the generator
+# places macros, pins and blockages on these figures (x1 y1 x2 y2 in um, the
+# notch up to the die's northeast corner).
+export DIE_AREA = 0 0 2583.82 2771.68
+export CORE_AREA = 5.52 5.44 2578.3 2766.24
+export NOTCH_AREA = 1296.74 1389.92 2583.82 2771.68
 export CORE_UTILIZATION_TARGET = 0.46
-# A placed cell area in um2 fixes the outline, else synthesis sizes it.
-export FLOORPLAN_CELL_AREA ?=
 export FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
--include $(FLOORPLAN_DIR)/outline.mk
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 # No halo, so that the macro placer lays no soft blockages in the channels.
