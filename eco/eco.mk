@@ -1,0 +1,75 @@
+ECO_RESULTS ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/eco
+ECO_LOGS = $(FLOW_BUILD)/logs/sky130hd/$(DESIGN)/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/sky130hd/$(DESIGN)/eco
+ECO_DIR = $(PROJECT_DIR)/eco
+
+# ROUND SETTINGS
+# 79 MHz in the functional mode. A setup endpoint is changed when it holds
+# less than 0.1 ns at the slow corner, which covers the spread between the
+# flow's extraction and sign-off's. Hold does not depend on the period, so
+# only a real hold miss calls for a change.
+export ECO_PERIOD = 12.66
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.0
+export ECO_RCX_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_RCX_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_LIMIT_PERCENT = 4
+
+.PHONY: eco eco-count eco-count-bad eco-equiv eco-signoff
+
+eco: $(ECO_RESULTS)/6_final.gds eco-count
+
+# Section of this file that a round's key holds.
+eco_settings = $(shell awk '/^\# ROUND SETTINGS$$/ { on = 1 } /^\.PHONY/ { on = 0 } on' $(ECO_DIR)/eco.mk | md5sum)
+
+$(KEYS)/eco_round_1.key: $(KEYS)/final.key $(ECO_DIR)/round_1.tcl $(PROJECT_DIR)/flow/routing_layers.tcl \
+  $(PROJECT_DIR)/flow/global_route.tcl FORCE
+	@$(call update_key,$(eco_settings))
+
+# ROUND 1
+# The frozen routed base database at 79 MHz: the round changes only what
+# its reports call for, and writes its own database.
+$(ECO_RESULTS)/round_1.odb: $(KEYS)/eco_round_1.key $(RESULTS)/6_final.def
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	env ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_SPEF_DIR=$(ECO_RESULTS)/round_1_spef \
+	  ECO_DRC=$(ECO_REPORTS)/round_1_drc.rpt \
+	  $(PNR_SCRIPT) $(ECO_DIR)/round_1.tcl 2>&1 | tee $(ECO_LOGS)/round_1.log
+	rm -rf $(ECO_RESULTS)/round_1_spef
+
+# FINAL
+# The last round's database is the revision's final layout.
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/round_1.odb $(ECO_DIR)/final.tcl
+	env ECO_FINAL_INPUT=$< ECO_FINAL_ODB=$(ECO_RESULTS)/6_final.odb ECO_FINAL_DEF=$@ \
+	  $(PNR_SCRIPT) $(ECO_DIR)/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(KLAYOUT_TECH) $(PROJECT_DIR)/flow/gds_pins.py
+	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-klayout_tech do-klayout do-gds-merged
+	klayout -zz -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd out_gds=$@ \
+	  -r $(PROJECT_DIR)/flow/gds_pins.py 2>&1 | tee $(ECO_LOGS)/6_2_gds_pins.log
+
+# INSTANCE COUNT
+# Added, removed, resized and moved instances over all rounds, against the
+# frozen routed database's cells and macros without taps, fill and decaps.
+eco-count: $(ECO_RESULTS)/6_final.def
+	python3 $(ECO_DIR)/count_changes.py --base $(RESULTS)/6_final.def --eco $< \
+	  --limit-percent $(ECO_LIMIT_PERCENT) | tee $(ECO_REPORTS)/instance_count.rpt
+
+# The bad case changes 2 of 25 cells (8%) and must fail.
+eco-count-bad:
+	! python3 $(ECO_DIR)/count_changes.py --base $(PROJECT_DIR)/tests/cases/eco_count_base.def \
+	  --eco $(PROJECT_DIR)/tests/cases/eco_count_bad.def --limit-percent $(ECO_LIMIT_PERCENT) \
+	  > $(FLOW_BUILD)/eco_count_bad.log 2>&1
+	grep -q 'eco instances FAIL: 2 of 25 changed' $(FLOW_BUILD)/eco_count_bad.log
+	@echo "eco-count-bad: failed as expected"
+
+# EQUIVALENCE
+# The final ECO netlist against the frozen RTL, with scan held off.
+eco-equiv: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory equiv EQUIV_ODB=$(ECO_RESULTS)/6_final.odb EQUIV_DIR=$(PROJECT_DIR)/build/equiv-eco
+
+# SIGN-OFF
+ECO_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/mallow_rtx-eco
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	signoff run eco/mallow_rtx-eco.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) \
+	  --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
