@@ -83,7 +83,7 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(KEYS)/hold_eco.key: $(KEYS)/route.key $(PROJECT_DIR)/flow/hold_eco.tcl $(PROJECT_DIR)/flow/routing_layers.tcl FORCE
 	@$(call update_key,$(call config_section,HOLD ECO,FINISH))
 
-$(KEYS)/final.key: $(KEYS)/hold_eco.key FORCE
+$(KEYS)/final.key: $(KEYS)/hold_eco.key $(PROJECT_DIR)/flow/post_fill.tcl FORCE
 	@$(call update_key,$(call config_section,FINISH,END))
 
 # VIEWS

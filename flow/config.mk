@@ -137,3 +137,4 @@ export HOLD_ECO_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 
 # FINISH
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/post_fill.tcl
