@@ -214,26 +214,83 @@ the slow and fast corners contain no macro arc at a port, because every port is 
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision from a clean checkout.
+Each revision is handed off as the views below, made from its routed database. ``make views-base``
+and ``make views-eco`` build one revision each into ``build/views/base`` or ``build/views/eco``, and
+``make views`` builds both. The abstract and the three timing models are also committed under
+``views/base`` and ``views/eco``. ``make views-commit`` (or ``views-commit-base``,
+``views-commit-eco``) copies them there from the build, and the sign-off run compares the
+committed copies with the build. The LEF, Liberty, netlist and SDC files begin with a comment that
+names their generator and the revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 36 52
 
    * - view
+     - file
      - content
    * - GDS
-     - the full layout, with the standard cells and the SRAM macros merged in
+     - ``mallow_rtx.gds``
+     - the final layout, with the standard cells and the SRAM macros merged in
    * - LEF
-     - abstract with the bounding box as its size, the pins, and obstructions over the L only
+     - ``mallow_rtx.lef``
+     - abstract with the bounding box as its size, the signal pins on met2 and met3 at the outer
+       and notch edges, VDD and VSS on the met4 and met5 straps, and each layer's obstruction
+       grown from the block's own shapes
    * - Liberty
-     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``mallow_rtx_ss_100C_1v60.lib``, ``mallow_rtx_tt_025C_1v80.lib``,
+       ``mallow_rtx_ff_n40C_1v95.lib``
+     - timing model of functional mode at each corner; each library has the name of its file, so
+       that a chip can load all three
    * - netlist
-     - final Verilog netlist with the scan chains stitched
+     - ``mallow_rtx.v``, ``mallow_rtx.pg.v``
+     - final netlist with the scan chains stitched, without tap and fill cells; the second has
+       every instance and its supply connections, for LVS
    * - SPEF
-     - parasitics extracted from the final layout
+     - ``mallow_rtx_max.spef``, ``mallow_rtx_nom.spef``, ``mallow_rtx_min.spef``
+     - parasitics extracted with the kit's calibrated maximum, nominal and minimum rules, for the
+       ss, tt and ff corners
    * - SDC
-     - the block's constraints for the revision (``func`` and ``shift``)
+     - ``mallow_rtx_func_base.sdc``, ``mallow_rtx_shift_base.sdc`` (``_eco`` for the ECO)
+     - the block's constraints in each mode, with the revision's period and with the port delays'
+       reference registers resolved on its layout
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - revision
+     - ``clk_core``
+     - routed database and views
+   * - base
+     - 13.16 ns
+     - ``build/flow/results/sky130hd/mallow_rtx/base/6_final.odb``, views in ``build/views/base``
+       and ``views/base``
+   * - ECO
+     - 12.66 ns
+     - ``build/flow/results/sky130hd/mallow_rtx/eco/6_final.odb``, views in ``build/views/eco`` and
+       ``views/eco``
+
+A revision can be built from another results folder with ``VIEWS_RESULTS_base=DIR`` or
+``VIEWS_RESULTS_eco=DIR``. Building the views never starts a stage of the layout flow.
+
+Each timing model is written in a session that loads only its own corner's libraries and
+parasitics. The model is timed from a copy of the functional constraints without the input
+driving cell, because the writer counts that cell's delay into every arc. The SRAM macros have a
+typical view only, which serves every corner, as in sign-off. Note the following about the models:
+
+- Setup, hold and the minimum period include the constraints' 5% derate (10% on the SRAMs), while
+  the clock-to-output arcs and the clock-tree latencies do not.
+- The writer leaves out exceptions with ``-to`` or ``-through``, so the bound of one core period on
+  crossings between ``clk_core`` and ``clk_reg`` and their waived hold checks are not in the model.
+  The chip keeps them by treating the two clocks as asynchronous.
+- The period is not part of the model. The two revisions' models differ only where their layouts
+  differ.
+
+The SDC of ``shift`` runs both clocks at 40 ns in either revision. The hand-off SDC is written with
+all three corners loaded, so the reference register of each port group is the one nearest the mean
+clock arrival at every corner. Its driving cells and SRAM derates name no library, so that it can
+be read at each corner on its own.
 
 
 Revisions

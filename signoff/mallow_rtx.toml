@@ -23,3 +23,14 @@ sdc = ["constraints/mallow_rtx.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal those that make views
+# builds from this layout.
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/base/*.lib"
