@@ -30,6 +30,7 @@ include $(PROJECT_DIR)/tools/flow.mk
 include $(PROJECT_DIR)/eco/eco.mk
 
 .PHONY: synth floorplan place place-global cts global-route route hold-eco gds final picture power-sources signoff \
+  own-checks-base own-checks-eco \
   ci-flow check-floorplan check-floorplan-bad FORCE
 FORCE:
 
@@ -221,9 +222,34 @@ $(PROJECT_DIR)/doc/layout.png: $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/pictur
 SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/mallow_rtx
 SIGNOFF_ARGS ?=
 
-signoff: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
+SIGNOFF_LOGS = $(PROJECT_DIR)/build/signoff/logs
+
+.PHONY: signoff-base
+
+signoff-base: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
 	signoff run signoff/mallow_rtx.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) \
 	  --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# Both revisions are built to GDS with their views, each is signed off in a
+# run of its own, and the project's own checks run on each. Every step runs
+# even when an earlier one fails; each prints one line, and the target fails
+# if any step failed.
+SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv
+
+own-checks-base own-checks-eco: own-checks-%:
+	$(MAKE) --no-print-directory own-checks REVISION=$*
+
+signoff: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; failed="$$failed $$step"; fi; \
+	  echo "make signoff: $$step $$verdict ($$(( $$(date +%s) - start )) s, log build/signoff/logs/$$step.log)"; \
+	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: ' $(SIGNOFF_LOGS)/$$step.log || true; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # CHECKS
 CHECK_PLACED ?= $(RESULTS)/3_3_place_gp.def

@@ -13,6 +13,7 @@ export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.0
 export ECO_RCX_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_RCX_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ECO_FILL_CONFIG = $(PLATFORM_DIR)/fill.json
 ECO_LIMIT_PERCENT = 4
 
 .PHONY: eco eco-count eco-count-bad eco-equiv eco-signoff
@@ -69,7 +70,8 @@ eco-equiv: $(ECO_RESULTS)/6_final.def
 
 # SIGN-OFF
 ECO_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff/mallow_rtx-eco
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run eco/mallow_rtx-eco.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) \
-	  --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	  --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)

@@ -27,6 +27,10 @@ sdc = ["constraints/mallow_rtx.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# The power workload runs the core clock at the revision's period.
+[power]
+workload = "+test=workload +seed=1 +period_ns=12.66"
+
 # ECO TARGETS
 [[goal]]
 figure = "period_ns"
@@ -46,3 +50,12 @@ max = 1978
 [frozen]
 start = "$flow/results/sky130hd/mallow_rtx/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views/eco/*.lib"

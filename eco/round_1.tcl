@@ -128,6 +128,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# METAL FILL OUT
+# Fill would stand in the way of rerouted nets; it is laid again at the end.
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
 # REPAIR
 source $::env(PROJECT_DIR)/flow/routing_layers.tcl
 source $::env(PROJECT_DIR)/flow/global_route.tcl
@@ -183,10 +189,20 @@ if {[check_antennas]} {
   error "eco round 1: antenna violations remain"
 }
 
-# FILLERS BACK
+# FILLERS AND METAL FILL BACK
 filler_placement [dict keys $filler_masters]
 global_connect
 check_placement -verbose
+density_fill -rules $::env(ECO_FILL_CONFIG)
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($::env(NOTCH_CLEARANCE_UM) * $dbu)}]
+lassign [lmap value $::env(NOTCH_AREA) {expr {round($value * $dbu)}}] notch_x1 notch_y1 notch_x2 notch_y2
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  if {[$rect xMax] > $notch_x1 - $clearance && [$rect yMax] > $notch_y1 - $clearance} {
+    odb::dbFill_destroy $fill
+  }
+}
 
 # AFTER
 time_routed after
