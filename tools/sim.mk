@@ -45,3 +45,23 @@ xcheck: $(SIM_DIR)/design.f
 	  +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/xcheck.log 2>&1 || true
 	@grep '^BENCH ' $(SIM_DIR)/xcheck.log | tail -n 1
 	@$(call sim_verdict,$(SIM_DIR)/xcheck.log)
+
+# FOUR-STATE RESET CHECK ON A NETLIST
+# The same bench on a netlist, from unknowns, with the kit's cell models
+# and no specify blocks. The flop models get a delay of 1 ns, as in the scan
+# shift test, so that a register whose clock passes more tree buffers than
+# its data never races it.
+SIM_NETLIST ?=
+XCHECK_NETLIST_LOG ?= $(SIM_DIR)/xcheck_netlist.log
+
+.PHONY: xcheck-netlist
+
+xcheck-netlist: $(SIM_DIR)/sram_quiet.v
+	test -s "$(SIM_NETLIST)" || { echo "xcheck-netlist: no netlist at SIM_NETLIST=$(SIM_NETLIST)"; exit 1; }
+	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=\#1' \
+	  -v $(SIM_KIT)/primitives.v -v $(SIM_KIT)/sky130_fd_sc_hd.v -v $(SIM_DIR)/sram_quiet.v \
+	  $(SIM_NETLIST) > $(SIM_DIR)/netlist.f
+	$(POPPY) sim -f $(SIM_DIR)/netlist.f tb/xcheck_tb.sv --top xcheck_tb -nospecify $(SIM_OPTIONS) \
+	  +period_ns=$(SIM_PERIOD) > $(XCHECK_NETLIST_LOG) 2>&1 || true
+	@grep '^BENCH ' $(XCHECK_NETLIST_LOG) | tail -n 3
+	@$(call sim_verdict,$(XCHECK_NETLIST_LOG))
