@@ -239,7 +239,7 @@ SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco ec
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
 
-signoff: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt $(ECO_RESULTS)/6_final.gds
+signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \

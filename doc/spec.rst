@@ -377,6 +377,21 @@ Clocks, modes and resets
 only unit with two clock domains. Each control bit that crosses it goes through a two-flop
 synchronizer, and the held address, write data and read data are qualified by those bits.
 
+Both clock trees are held to three targets, which the clock report of every final layout checks:
+
+- Every register on a port path is clocked within 0.3 ns of the mean arrival at the registers,
+  from which the port budgets count, at every corner (0.4 ns for ``clk_reg``). This is the
+  sign-off's clock rule of 2% of the period or 300 ps, whichever is larger, without the wider
+  allowance it gives to blocks with macros, because every port path starts or ends at a flop.
+- Clock pins see a transition of at most 150 ps at the typical corner, as in sign-off.
+- The mean insertion delay of each clock is at most 4.0 ns at ss. The chip balances its
+  registers beside our ports to our mean arrival, so it must delay their clock by our insertion
+  delay, and over that delay the launch and capture clocks of a port path share no cell or wire.
+  The 5% early and late derates then cost each port path a tenth of the insertion delay at the
+  chip level, and that loss must stay within the 0.4 ns of setup uncertainty in the port budgets.
+
+The skew between registers and the spread of the SRAM clock pins are reported without a target.
+
 In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode both are 1, every scan
 flop takes its scan input, the SRAMs are deselected and the reset synchronizers are bypassed, so
 the resets come straight from their pins.

@@ -38,10 +38,19 @@ $(ECO_RESULTS)/round_1.odb: $(KEYS)/eco_round_1.key $(RESULTS)/6_final.def
 	rm -rf $(ECO_RESULTS)/round_1_spef
 
 # FINAL
-# The last round's database is the revision's final layout.
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/round_1.odb $(ECO_DIR)/final.tcl
-	env ECO_FINAL_INPUT=$< ECO_FINAL_ODB=$(ECO_RESULTS)/6_final.odb ECO_FINAL_DEF=$@ \
-	  $(PNR_SCRIPT) $(ECO_DIR)/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+# The last round's database goes through the flow's own final stage, as the
+# base's routed database does, so that both revisions' DEF, netlist and
+# parasitics are written alike.
+eco_final_section = $(shell awk '/^\# FINAL$$/ { on = 1 } /^\# INSTANCE COUNT$$/ { on = 0 } on' $(ECO_DIR)/eco.mk | md5sum)
+
+$(KEYS)/eco_final.key: $(KEYS)/eco_round_1.key FORCE
+	@$(call update_key,$(eco_final_section))
+
+$(ECO_RESULTS)/6_final.def: $(KEYS)/eco_final.key $(ECO_RESULTS)/round_1.odb
+	cp $(ECO_RESULTS)/round_1.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(KLAYOUT_TECH) $(PROJECT_DIR)/flow/gds_pins.py
 	$(ORFS) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-klayout_tech do-klayout do-gds-merged

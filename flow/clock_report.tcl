@@ -1,31 +1,79 @@
-define_corners {*}$::env(CORNERS)
+set corners [concat $::env(CORNERS) typical]
+define_corners {*}$corners
 foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
 }
+
+# TYPICAL CORNER
+# The clock pin slew target is stated at the typical corner. The SRAM's
+# only view is typical, and the timer drops a second read of a library
+# under the same name, so the corner reads a renamed copy of it.
+read_liberty -corner typical $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set source [open $::env(SRAM_LIB)]
+set text [read $source]
+close $source
+if {![regsub {^library *\(([^)]*)\)} $text {library (\1_typical)} text]} {
+  error "clock report: no library name in $::env(SRAM_LIB)"
+}
+set copy [file tempfile sram_typical .lib]
+puts -nonewline $copy $text
+close $copy
+read_liberty -corner typical $sram_typical
+file delete $sram_typical
+
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# A routed layout comes with its extracted parasitics, an earlier one is
-# estimated from placement.
+# A routed layout comes with its extracted parasitics or is extracted here,
+# an earlier one is estimated from placement and not judged.
+set judged 1
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
+} elseif {[info exists ::env(CHECK_EXTRACT)]} {
+  # The flow's final stage extracts with the notch obstructions deleted.
+  foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(CHECK_EXTRACT)
+  read_spef $::env(CHECK_EXTRACT)
 } else {
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
+  set judged 0
+}
+
+# LIMITS
+# The specification's clock tree targets. The bad case tightens them.
+set latency_limit 4.0                    ;# mean at the slow corner, ns
+set slew_limit 0.150                     ;# clock pins at the typical corner, ns
+set offset_limit 0.3                     ;# port registers from the mean, ns, or 2% of the period
+set offset_share 0.02
+foreach {name variable} {CLOCK_LATENCY_LIMIT latency_limit CLOCK_SLEW_LIMIT slew_limit
+    CLOCK_OFFSET_LIMIT offset_limit CLOCK_OFFSET_SHARE offset_share} {
+  if {[info exists ::env($name)]} { set $variable $::env($name) }
 }
 
 # Latency of the rising edge at a clock pin, midway between early and late.
 proc latency {pin clock corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text - early late]} {
-    return {}
+    error "clock report: no arrival of $clock at [get_full_name $pin] ($corner)"
   }
   expr {($early + $late) / 2.0}
+}
+
+# Greatest rising or falling slew at a pin.
+proc slew {pin corner} {
+  with_output_to_variable text { report_slews -scenes $corner -digits 4 $pin }
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text - rise fall]} {
+    error "clock report: no slew at [get_full_name $pin] ($corner)"
+  }
+  expr {max($rise, $fall)}
 }
 
 # Registers one flop away from a port, by their clock pins. Test and reset
@@ -63,10 +111,15 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set report [open $::env(CLOCK_REPORT) w]
-puts $report "Clock tree of [file tail $::env(CHECK_ODB)], latencies in ns at the clock pins\n"
-puts $report [format "%-9s %-6s %6s %7s %7s %7s %6s %7s %6s %8s %6s" \
-  clock corner sinks min mean max skew macros spread ports offset]
+# MEASURE
+set rows {}
+set results {}
+set misses 0
+proc judge {text value limit} {
+  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL" && $::judged} { incr ::misses }
+  lappend ::results [format "%-4s %-48s %6.3f ns, limit %.3f ns" $verdict $text $value $limit]
+}
 
 foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
   set period [get_property [get_clocks $clock] period]
@@ -80,8 +133,12 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
     }
   }
   set ports [port_registers $clock]
+  if {![llength $registers] || ![llength $ports]} {
+    error "clock report: $clock reaches [llength $registers] registers, [llength $ports] of them on port paths"
+  }
+  set clock_offset_limit [expr {max($offset_limit, $offset_share * $period)}]
 
-  foreach corner $::env(CORNERS) {
+  foreach corner $corners {
     set flop_times [lmap pin $registers { latency $pin $clock $corner }]
     set macro_times [lmap pin $macros { latency $pin $clock $corner }]
     set average [mean $flop_times]
@@ -101,18 +158,45 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
         set worst [get_full_name $pin]
       }
     }
-    puts $report [format "%-9s %-6s %6d %7.3f %7.3f %7.3f %6.3f %7d %6.3f %8d %6.3f" \
+
+    set worst_slew 0.0
+    foreach pin [concat $registers $macros] { set worst_slew [expr {max($worst_slew, [slew $pin $corner])}] }
+
+    lappend rows [format "%-9s %-8s %6d %7.3f %7.3f %7.3f %6.3f %7d %6.3f %8d %6.3f %6.3f" \
       $clock $corner [llength $registers] $low $average $high [expr {$high - $low}] \
-      [llength $macros] $spread [llength $ports] $offset]
+      [llength $macros] $spread [llength $ports] $offset $worst_slew]
     dict set farthest $clock $corner $worst
+
+    judge "$clock $corner, port registers from the mean" $offset $clock_offset_limit
+    if {$corner eq "slow"} { judge "$clock slow, mean insertion delay" $average $latency_limit }
+    if {$corner eq "typical"} { judge "$clock typical, clock pin slew" $worst_slew $slew_limit }
   }
 }
 
+# REPORT
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "Clock tree of [file tail $::env(CHECK_ODB)], latencies and slews in ns at the clock pins"
+puts $report "(the typical corner is timed with the slow corner's extraction)\n"
+puts $report [format "%-9s %-8s %6s %7s %7s %7s %6s %7s %6s %8s %6s %6s" \
+  clock corner sinks min mean max skew macros spread ports offset slew]
+puts $report [join $rows "\n"]
+
 puts $report "\nPort register farthest from the mean"
-dict for {clock corners} $farthest {
-  dict for {corner pin} $corners {
+dict for {clock by_corner} $farthest {
+  dict for {corner pin} $by_corner {
     puts $report "  $clock $corner: $pin"
   }
 }
+
+puts $report "\nTargets"
+foreach line $results { puts $report "  $line" }
+if {!$judged} {
+  puts $report "\nclock tree not judged: parasitics estimated from placement"
+} elseif {$misses} {
+  puts $report "\nclock tree FAIL: $misses of [llength $results] targets missed"
+} else {
+  puts $report "\nclock tree PASS: [llength $results] targets met"
+}
 close $report
 puts [exec cat $::env(CLOCK_REPORT)]
+if {$misses} { exit 1 }

@@ -3,7 +3,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from fnmatch import fnmatch
 
 UTILIZATION = 0.46
@@ -13,9 +13,16 @@ ROW_HEIGHT_UM = 2.72
 SCAN_CHAINS = 9
 CLOCK_CENTRE_SHARE = 0.15          # clocks and resets within this share of the edge from its centre
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+PIN_ACCESS_LAYER = "li1"           # cell pins, reached by a via alone
+PASS_CELL = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|inv|clkinv|clkinvlp|bufinv)_\d+$")
+NOTCH_EDGE_UM = 1.0                # the notch's obstructions start this far inside it
 ORIENTATIONS = {"rx": "R90", "tx": "R0"}
 DEF_ORIENT = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
               "FN": "MY", "FW": "MXR90", "FS": "MX", "FE": "MYR90"}
+OUTLINE_SETTINGS = {"die": "DIE_AREA", "core": "CORE_AREA", "notch": "NOTCH_AREA"}
+ROUTE_WORDS = {"+", ";", "SHAPE", "STYLE", "MASK", "TAPER", "TAPERRULE", "VIRTUAL", "RING", "PADRING", "BLOCKRING",
+               "STRIPE", "FOLLOWPIN", "IOWIRE", "COREWIRE", "BLOCKWIRE", "BLOCKAGEWIRE", "FILLWIRE",
+               "FILLWIREOPC", "DRCFILL"}
 
 # Port patterns and the edge each must sit on.
 PIN_SIDES = [
@@ -44,13 +51,22 @@ def read_config(path):
 
 def read_lefs(paths):
     masters = {}
+    vias = {}
     for path in paths:
-        name = pin = None
+        name = pin = via = None
         for line in open(path):
             words = line.replace(";", " ").split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "VIA" and name is None:
+                via = words[1]
+                vias[via] = set()
+            elif via is not None:
+                if words[0] == "LAYER":
+                    vias[via].add(words[1])
+                elif words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = None
+            elif words[0] == "MACRO":
                 name, pin = words[1], None
                 masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set(), "inputs": set()}
             elif name is None:
@@ -67,15 +83,37 @@ def read_lefs(paths):
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-    return masters
+    return masters, vias
 
 
 def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "obstructions": [], "nets": []}
+class Metal:
+    """Wires, grid and fill of a routed DEF: the layers used, and what lies inside a box."""
+
+    def __init__(self, box):
+        self.box = box
+        self.wire_layers = Counter()
+        self.vias = Counter()
+        self.inside = Counter()
+        self.first_inside = {}
+
+    def add(self, group, layer, kind, box):
+        if kind == "via":
+            self.vias[(group, layer)] += 1
+        else:
+            self.wire_layers[(group, layer)] += 1
+        # Wires are centre lines and vias points, so one on the box's edge is outside.
+        if box[0] < self.box[2] and box[2] > self.box[0] and box[1] < self.box[3] and box[3] > self.box[1]:
+            self.inside[(group, layer)] += 1
+            self.first_inside.setdefault((group, layer), box)
+
+
+def read_def(path, metal=None, nets=True):
+    """Reads the floorplan sections; given a Metal, also the wires, grid and fill."""
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "obstructions": [], "nets": [], "vias": {}}
     section = None
     statement = []
     for line in open(path):
@@ -93,11 +131,13 @@ def read_def(path):
                 x, y, count = float(words[3]), float(words[4]), int(words[7])
                 step = float(words[11])
                 design["rows"].append((x, y, x + count * step))
-            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS", "FILLS", "VIAS"):
                 section = words[0]
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
+            continue
+        if metal is None and section in ("SPECIALNETS", "FILLS", "VIAS") or not nets and section == "NETS":
             continue
         statement.append(stripped)
         if not stripped.endswith(";"):
@@ -111,7 +151,15 @@ def read_def(path):
         elif section == "BLOCKAGES":
             parse_blockage(design, text)
         elif section == "NETS":
-            design["nets"].append(text)
+            design["nets"].append(text.partition(" + ")[0])
+            if metal is not None:
+                parse_routes(metal, "wires", text)
+        elif section == "SPECIALNETS":
+            parse_routes(metal, "grid", text)
+        elif section == "FILLS":
+            parse_fill(metal, text)
+        elif section == "VIAS":
+            parse_via(design, text)
     return design
 
 
@@ -152,6 +200,51 @@ def parse_blockage(design, text):
         design["obstructions"].append((text.split()[2], rect))
 
 
+def parse_via(design, text):
+    layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+    found = set(layers.groups()) if layers else set(re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text))
+    design["vias"][re.match(r"- (\S+)", text).group(1)] = found
+
+
+def parse_fill(metal, text):
+    layer = re.match(r"- LAYER (\S+)", text)
+    if layer is None:
+        return
+    for corners in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        metal.add("fill", layer.group(1), "fill", [float(v) for v in corners])
+
+
+def parse_routes(metal, group, text):
+    """Each route statement as wires (centre lines), patches and vias, with '*' taken from the point before."""
+    for segment in re.split(r"(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW) ", text)[1:]:
+        words = segment.replace("(", " ( ").replace(")", " ) ").split()
+        layer = words[0]
+        points = []
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word == "(":
+                x, y = words[index + 1:index + 3]
+                last = points[-1] if points else (0.0, 0.0)
+                points.append((last[0] if x == "*" else float(x), last[1] if y == "*" else float(y)))
+                index = words.index(")", index) + 1
+            elif word == "RECT":
+                close = words.index(")", index)
+                dx1, dy1, dx2, dy2 = (float(v) for v in words[index + 2:close])
+                x, y = points[-1]
+                metal.add(group, layer, "patch", [x + dx1, y + dy1, x + dx2, y + dy2])
+                index = close + 1
+            elif word in ROUTE_WORDS or word in DEF_ORIENT or re.fullmatch(r"-?\d+", word):
+                index += 1
+            else:
+                x, y = points[-1]
+                metal.add(group, word, "via", [x, y, x, y])
+                index += 1
+        for start, end in zip(points, points[1:]):
+            metal.add(group, layer, "wire", [min(start[0], end[0]), min(start[1], end[1]),
+                                             max(start[0], end[0]), max(start[1], end[1])])
+
+
 # CHECKS
 
 class Report:
@@ -180,30 +273,59 @@ def distance(a, b):
     return max(dx, dy) if dx == 0 or dy == 0 else (dx * dx + dy * dy) ** 0.5
 
 
-def outline(design, report):
+def frozen_outline(settings, report):
+    """Die, core and notch boxes of the floorplan settings, in um."""
+    boxes = {}
+    for part, name in OUTLINE_SETTINGS.items():
+        values = settings.get(name, "").split()
+        if len(values) == 4 and all(re.fullmatch(r"-?\d+(\.\d*)?", v) for v in values):
+            boxes[part] = [float(v) for v in values]
+        else:
+            report.fail(f"the floorplan settings give no {name} as four numbers")
+            boxes[part] = None
+    return boxes
+
+
+def outline(design, frozen, stage, report):
     """Core bounding box from the rows, notch from the hard placement blockage at its northeast corner."""
-    row_height = ROW_HEIGHT_UM * design["dbu"]
+    dbu = design["dbu"]
+    row_height = ROW_HEIGHT_UM * dbu
     rows = design["rows"]
     core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height]
     notch = None
     for box in design["blockages"]:
         if abs(box[2] - design["die"][2]) < 1 and abs(box[3] - design["die"][3]) < 1:
             notch = box
+    found = {"die": design["die"], "core": core, "notch": notch}
+    for part, box in found.items():
+        if frozen[part] is None or box is None:
+            continue
+        target = [round(v * dbu) for v in frozen[part]]
+        worst = max(abs(a - b) for a, b in zip(box, target))
+        if worst > 1:
+            text = " ".join(f"{v / dbu:g}" for v in box)
+            report.fail(f"{part} is ( {text} ) um, the frozen outline has {OUTLINE_SETTINGS[part]} = "
+                        f"{' '.join(f'{v:g}' for v in frozen[part])} ({worst / dbu:g} um apart)")
     if notch is None:
         report.fail("no hard placement blockage at the northeast corner (the notch)")
         return core, [core[2], core[3], core[2], core[3]]
     share = area(overlap(notch, core)) / area(core)
-    report.note(f"notch {(notch[2] - notch[0]) / design['dbu']:.1f} x {(notch[3] - notch[1]) / design['dbu']:.1f} um, "
+    report.note(f"die {(design['die'][2] - design['die'][0]) / dbu:.2f} x {(design['die'][3] - design['die'][1]) / dbu:.2f} um, "
+                f"core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um")
+    report.note(f"notch {(notch[2] - notch[0]) / dbu:.1f} x {(notch[3] - notch[1]) / dbu:.1f} um, "
                 f"{100 * share:.1f}% of the core bounding box")
     if not 0.18 <= share <= 0.32:
         report.fail(f"notch takes {100 * share:.1f}% of the core bounding box, not about a quarter")
-    for layer in ["met1", "met2", "met3", "met4", "met5"]:
-        if not any(name == layer and area(overlap(box, notch)) >= 0.95 * area(notch) for name, box in design["obstructions"]):
-            report.fail(f"notch has no routing obstruction on {layer}")
+    # The final stage of the flow deletes routing obstructions, and the
+    # routed layout is checked for metal in the notch instead.
+    if stage == "placed":
+        for layer in ["met1", "met2", "met3", "met4", "met5"]:
+            if not any(name == layer and area(overlap(box, notch)) >= 0.95 * area(notch) for name, box in design["obstructions"]):
+                report.fail(f"notch has no routing obstruction on {layer}")
     return core, notch
 
 
-def check_utilization(design, masters, core, notch, report):
+def check_utilization(design, masters, core, notch, stage, report):
     dbu2 = design["dbu"] ** 2
     total = 0.0
     for component in design["components"].values():
@@ -216,8 +338,9 @@ def check_utilization(design, masters, core, notch, report):
         total += master["size"][0] * master["size"][1]
     l_area = (area(core) - area(overlap(core, notch))) / dbu2
     utilization = total / l_area
-    report.note(f"utilization {100 * utilization:.2f}% over the L core of {l_area / 1e6:.3f} mm2")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    judged = "" if stage == "placed" else ", not judged after the first placement"
+    report.note(f"utilization {100 * utilization:.2f}% over the L core of {l_area / 1e6:.3f} mm2{judged}")
+    if stage == "placed" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         report.fail(f"utilization {100 * utilization:.2f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points of "
                     f"{100 * UTILIZATION:.0f}%")
 
@@ -318,8 +441,10 @@ def check_scan(design, masters, settings, report):
     for net, (component, pin) in drivers.items():
         net_of[(component, pin)] = net
 
+    # Hold repair puts delay cells on scan paths, and repair may rebuild a
+    # buffer as a pair of inverters.
     def is_buffer(component):
-        return re.search(r"__(buf|clkbuf|inv|clkinv)_", components[component]["master"]) is not None
+        return PASS_CELL.search(components[component]["master"]) is not None
 
     def next_flop(net, seen):
         """Scan flops whose SCD this net reaches, through buffers."""
@@ -413,30 +538,105 @@ def check_layers(settings, report):
     report.note(f"routing layers: signals {low}..{high}, clocks {clock_low}..{high}")
 
 
+def check_routes(design, metal, vias, report):
+    """Signal wires on the signal layers, and no wire, grid or fill in the notch."""
+    vias = {**vias, **design["vias"]}
+    allowed = set(SIGNAL_LAYERS)
+    used = Counter()
+    for (group, layer), count in metal.wire_layers.items():
+        if group == "wires":
+            used[layer] += count
+            if layer not in allowed:
+                report.fail(f"{count} signal wires on {layer}, outside {SIGNAL_LAYERS[0]}..{SIGNAL_LAYERS[-1]}")
+    for (group, name), count in metal.vias.items():
+        if group != "wires":
+            continue
+        layers = vias.get(name)
+        if layers is None:
+            report.fail(f"signal via {name} is defined in no LEF or DEF that was read")
+        elif not layers <= allowed | {PIN_ACCESS_LAYER, "mcon", "via", "via2", "via3"}:
+            report.fail(f"{count} signal vias {name} reach {', '.join(sorted(layers - allowed))}")
+    if not used:
+        report.fail("the DEF holds no routed signal wire")
+    report.note("routed signal wires: " + ", ".join(f"{layer} {count}" for layer, count in sorted(used.items())))
+    for (group, layer), count in sorted(metal.inside.items()):
+        box = " ".join(f"{v / design['dbu']:g}" for v in metal.first_inside[(group, layer)])
+        kind = {"wires": "signal wires or vias", "grid": "grid shapes", "fill": "fill shapes"}[group]
+        report.fail(f"notch holds {count} {kind} on {layer} (first at {box} um)")
+
+
+def check_reference(design, reference, masters, report):
+    """Macros keep their place and orientation, and pins their layer and shape."""
+    def in_um(values):
+        return " ".join(f"{v / design['dbu']:g}" for v in values)
+
+    macros = {name for name, c in reference["components"].items()
+              if masters.get(c["master"], {}).get("class") == "BLOCK"}
+    for name in sorted(macros):
+        was = reference["components"][name]
+        now = design["components"].get(name)
+        if now is None:
+            report.fail(f"macro {name} of the reference is missing")
+            continue
+        if (now["x"], now["y"]) != (was["x"], was["y"]):
+            report.fail(f"macro {name} moved from ( {in_um((was['x'], was['y']))} ) to ( {in_um((now['x'], now['y']))} ) um")
+        if now["orient"] != was["orient"]:
+            report.fail(f"macro {name} turned from {was['orient']} to {now['orient']}")
+    extra = {name for name, c in design["components"].items()
+             if masters.get(c["master"], {}).get("class") == "BLOCK"} - macros
+    for name in sorted(extra):
+        report.fail(f"macro {name} is not in the reference")
+    for name in sorted(set(reference["pins"]) | set(design["pins"])):
+        was, now = reference["pins"].get(name), design["pins"].get(name)
+        if was is None or now is None:
+            report.fail(f"pin {name} is {'not placed in the reference' if now else 'missing or not placed'}")
+        elif now["layer"] != was["layer"]:
+            report.fail(f"pin {name} moved from {was['layer']} to {now['layer']}")
+        elif now["box"] != was["box"]:
+            report.fail(f"pin {name} changed its shape from ( {in_um(was['box'])} ) to ( {in_um(now['box'])} ) um")
+    report.note(f"reference: {len(macros)} macros and {len(reference['pins'])} pins compared")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Checks a placed mallow_rtx against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Checks a placed or final mallow_rtx against its floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--stage", choices=["placed", "final"], default="placed",
+                        help="placed: first placement, where utilization is judged; final: routed layout")
+    parser.add_argument("--reference", help="DEF whose macros and pins the layout must keep")
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    masters = read_lefs(args.lef)
-    design = read_def(args.def_path)
+    masters, vias = read_lefs(args.lef)
     report = Report()
+    frozen = frozen_outline(settings, report)
+    metal = None
+    if args.stage == "final":
+        # Metal is looked for in the frozen notch, less the strip along its
+        # inner edges that its obstructions leave to the rails of the edge rows.
+        # The outline check ties the DEF's notch to the frozen one.
+        x1, y1, x2, y2 = frozen["notch"] or [0.0] * 4
+        dbu = next((float(line.split()[3]) for line in open(args.def_path) if line.startswith("UNITS")), 1000.0)
+        metal = Metal([(x1 + NOTCH_EDGE_UM) * dbu, (y1 + NOTCH_EDGE_UM) * dbu, x2 * dbu, y2 * dbu])
+    design = read_def(args.def_path, metal)
 
-    core, notch = outline(design, report)
-    check_utilization(design, masters, core, notch, report)
+    core, notch = outline(design, frozen, args.stage, report)
+    check_utilization(design, masters, core, notch, args.stage, report)
     check_macros(design, masters, settings, core, notch, report)
     check_pins(design, core, notch, report)
     check_scan(design, masters, settings, report)
     check_layers(settings, report)
+    if metal is not None:
+        check_routes(design, metal, vias, report)
+    if args.reference:
+        check_reference(design, read_def(args.reference, nets=False), masters, report)
 
     for line in report.lines:
         print(line)
     for failure in report.failures:
         print(f"FAIL: {failure}")
-    print(f"{len(report.failures)} failed" if report.failures else "floorplan check passed")
+    print(f"{len(report.failures)} failed" if report.failures else f"floorplan check passed ({args.stage})")
     sys.exit(1 if report.failures else 0)
 
 

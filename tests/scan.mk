@@ -1,7 +1,7 @@
 include $(PROJECT_DIR)/tools/scan_sim.mk
 
-SCAN_DIR = $(PROJECT_DIR)/build/scan
-SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_DIR ?= $(PROJECT_DIR)/build/scan
+SCAN_ODB ?= $(RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/$(notdir $(SCAN_ODB:.odb=.v))
 SCAN_CHAINS = 9
 SCAN_BAD_CHAIN ?= 3
@@ -14,9 +14,9 @@ SCAN_TRACE = python3 $(PROJECT_DIR)/tests/scan_chains.py --chains $(SCAN_CHAINS)
 .PHONY: scan-sim scan-sim-bad
 
 # NETLIST AND CHAIN LENGTHS
-$(SCAN_DIR)/%.v: $(RESULTS)/%.odb $(PROJECT_DIR)/tests/scan_netlist.tcl
+$(SCAN_NETLIST): $(SCAN_ODB) $(PROJECT_DIR)/tests/scan_netlist.tcl
 	mkdir -p $(@D)
-	$(call scan_write_netlist,$<,$@) > $(SCAN_DIR)/$*.netlist.log 2>&1
+	$(call scan_write_netlist,$<,$@) > $(basename $@).netlist.log 2>&1
 
 $(SCAN_LENGTHS): $(SCAN_NETLIST) $(PROJECT_DIR)/tests/scan_chains.py
 	mkdir -p $(@D)

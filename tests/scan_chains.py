@@ -134,18 +134,27 @@ class Netlist:
         return "SCD" in self.pins[instance] and "CLK" in self.pins[instance]
 
 
+# Repair can rebuild the scan_en tree from pairs of inverters, so each net
+# is followed with its polarity and only the true ones are returned.
 def scan_enable_nets(netlist):
-    nets = {netlist.resolve("scan_en")}
-    queue = list(nets)
+    polarity = {netlist.resolve("scan_en"): 0}
+    queue = list(polarity)
     while queue:
         net = queue.pop()
         for instance, pin in netlist.loads[net]:
-            if PASS_CELL.search(netlist.cells[instance]) and pin == "A":
-                output = netlist.net_of(instance, "X")
-                if output and output not in nets:
-                    nets.add(output)
-                    queue.append(output)
-    return nets
+            if pin != "A":
+                continue
+            master = netlist.cells[instance]
+            if PASS_CELL.search(master):
+                output, inverted = netlist.net_of(instance, "X"), polarity[net]
+            elif INVERT_CELL.search(master):
+                output, inverted = netlist.net_of(instance, "Y"), polarity[net] ^ 1
+            else:
+                continue
+            if output and output not in polarity:
+                polarity[output] = inverted
+                queue.append(output)
+    return {net for net, inverted in polarity.items() if not inverted}
 
 
 def next_links(netlist, net, enable_nets):

@@ -1,100 +1,173 @@
 #!/usr/bin/env python3
 
+import re
+from copy import deepcopy
 from pathlib import Path
 
+HERE = Path(__file__).parent
+CONFIG = HERE.parents[1] / "flow" / "config.mk"
 DBU = 1000
 SITE, ROW = 0.46, 2.72
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 MACRO_W, MACRO_H = 683.1, 416.54
 FLOP = "sky130_fd_sc_hd__sdfxtp_1"
 
-PORTS = (
-    [("clk_core", 1), ("rst_core_n", 1), ("clk_reg", 1), ("rst_reg_n", 1)],
-    [("tps_tx_data", 8), ("tps_tx_valid", 1), ("tps_tx_sop", 1), ("tps_tx_ready", 1)],
-    [("tps_rx_data", 8), ("tps_rx_valid", 1), ("tps_rx_sop", 1), ("tps_rx_ready", 1)],
-    [("pms_tx_req", 1), ("pms_tx_ready", 1), ("pms_tx_sym", 1), ("pms_tx_data", 8), ("pms_tx_valid", 1),
-     ("pms_tx_sod", 1), ("rrc_rx_word", 24), ("rrc_rx_valid", 1), ("rrc_tx_word", 24), ("rrc_tx_valid", 1)],
-    [("pms_rx_data", 8), ("pms_rx_valid", 1), ("pms_rx_sod", 1), ("pms_rx_sym", 1)],
-    [("reg_req", 1), ("reg_we", 1), ("reg_addr", 16), ("reg_wdata", 32), ("reg_ack", 1), ("reg_rdata", 32),
-     ("scan_en", 1), ("scan_mode", 1), ("scan_in", 9), ("scan_out", 9)],
-)
+# Two ports of each group, on their edges.
+PINS = {
+    "west_lower": ["tps_tx_data[0]", "tps_tx_ready"],
+    "west_upper": ["tps_rx_data[0]", "tps_rx_ready"],
+    "notch_south": ["pms_tx_req", "rrc_tx_valid"],
+    "notch_west": ["pms_rx_data[0]", "pms_rx_sym"],
+    "south": ["reg_req", "reg_ack"],
+    "south_centre": ["clk_core", "clk_reg", "rst_core_n", "rst_reg_n"],
+}
 
 
 def um(value):
     return int(round(value * DBU))
 
 
-def names(group):
-    out = []
-    for base, width in group:
-        out += [base] if width == 1 else [f"{base}[{k}]" for k in range(width)]
-    return out
+def frozen_outline():
+    text = CONFIG.read_text()
+    return [[float(v) for v in re.search(rf"^export {name} = (.*)$", text, re.M).group(1).split()]
+            for name in ("DIE_AREA", "CORE_AREA", "NOTCH_AREA")]
 
 
-def main():
-    # Core of 950 rows, notch of half its width and height.
-    core = [5.52, 5.44, 5.52 + 5584 * SITE, 5.44 + 950 * ROW]
-    die = [0, 0, core[2] + 5.52, core[3] + 5.44]
-    notch = [core[0] + 2792 * SITE, core[1] + 475 * ROW, die[2], die[3]]
+def base_layout():
+    die, core, notch = frozen_outline()
+    sites = round((core[2] - core[0]) / SITE)
+    rows = round((core[3] - core[1]) / ROW)
+    notch_sites = round((notch[0] - core[0]) / SITE)
 
     macros = []
     for row, y in enumerate((1100.0, 1100.0 + MACRO_W + 60)):
         for column, x in enumerate((250.0, 250.0 + MACRO_H + 100)):
-            macros.append((f"u_rx_buffer.g_macro[{2 * row + column}].u_sram.u_macro", x, y, "W"))
+            macros.append([f"u_rx_buffer.g_macro[{2 * row + column}].u_sram.u_macro", x, y, "W"])
     east = core[2] - 25 - MACRO_W
     for row, y in enumerate((40.0, 40.0 + MACRO_H + 100)):
         for column, x in enumerate((east, east - MACRO_W - 60)):
-            macros.append((f"u_tx_queue.g_macro[{2 * row + column}].u_sram.u_macro", x, y, "N"))
-    # The one fault: the lower east transmit SRAM sits 10 um from the core edge.
-    name, x, y, orient = macros[4]
-    macros[4] = (name, x + 15, y, orient)
+            macros.append([f"u_tx_queue.g_macro[{2 * row + column}].u_sram.u_macro", x, y, "N"])
 
+    # Pin shapes lie inside the die and touch their edge.
+    pins = {}
+    for side, ports in PINS.items():
+        for k, port in enumerate(ports):
+            if side.startswith("west"):
+                y = 300 + 10 * k if side == "west_lower" else 2000 + 10 * k
+                pins[port] = ["met3", (0, -140, 1000, 140), (0.0, y)]
+            elif side == "notch_south":
+                pins[port] = ["met2", (-140, -1000, 140, 0), (notch[0] + 100 + 10 * k, notch[1])]
+            elif side == "notch_west":
+                pins[port] = ["met3", (-1000, -140, 0, 140), (notch[0], notch[1] + 300 + 10 * k)]
+            else:
+                x = die[2] / 2 - 10 * (k + 1) if side == "south_centre" else 300 + 10 * k
+                pins[port] = ["met2", (-140, 0, 140, 1000), (x, 0.0)]
+
+    # One flop on each chain, a wire from its scan input pin.
+    flops = [(f"chain_{k}_flop", 600 + 40 * k, 600) for k in range(9)]
+    nets = {}
+    for k, (flop, x, y) in enumerate(flops):
+        nets[f"scan_in[{k}]"] = {"pins": [("PIN", f"scan_in[{k}]"), (flop, "SCD")],
+                                 "routes": [f"met2 ( {um(x)} {um(y - 100)} ) ( * {um(y)} ) M1M2_PR"]}
+        nets[f"scan_out[{k}]"] = {"pins": [("PIN", f"scan_out[{k}]"), (flop, "Q")],
+                                  "routes": [f"met1 ( {um(x + 5)} {um(y)} ) ( {um(x + 20)} * )"]}
+    nets["clk_core"] = {"pins": [("PIN", "clk_core")] + [(flop, "CLK") for flop, _, _ in flops[:8]], "routes": []}
+    nets["clk_reg"] = {"pins": [("PIN", "clk_reg"), (flops[8][0], "CLK")], "routes": []}
+
+    return {"die": die, "core": core, "notch": notch, "sites": sites, "rows": rows, "notch_sites": notch_sites,
+            "macros": macros, "flops": flops, "pins": pins, "nets": nets}
+
+
+def write_def(layout, name, fault):
+    die, core, notch = layout["die"], layout["core"], layout["notch"]
+    top_row = core[1] + (layout["rows"] - 1) * ROW
     lines = [
-        "# generated by tests/cases/make_floorplan_bad.py",
+        f"# generated by tests/cases/make_floorplan_bad.py: {fault}",
         "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN mallow_rtx ;",
         f"UNITS DISTANCE MICRONS {DBU} ;",
-        f"DIEAREA ( 0 0 ) ( {um(die[2])} {um(die[3])} ) ;",
-        f"ROW ROW_0 unithd {um(core[0])} {um(core[1])} N DO 5584 BY 1 STEP 460 0 ;",
-        f"ROW ROW_949 unithd {um(core[0])} {um(core[3] - ROW)} FS DO 2792 BY 1 STEP 460 0 ;",
-        f"COMPONENTS {len(macros) + 9} ;",
+        f"DIEAREA ( {um(die[0])} {um(die[1])} ) ( {um(die[2])} {um(die[3])} ) ;",
+        f"ROW ROW_0 unithd {um(core[0])} {um(core[1])} N DO {layout['sites']} BY 1 STEP {um(SITE)} 0 ;",
+        f"ROW ROW_{layout['rows'] - 1} unithd {um(core[0])} {um(top_row)} FS DO {layout['notch_sites']} BY 1 "
+        f"STEP {um(SITE)} 0 ;",
+        f"COMPONENTS {len(layout['macros']) + len(layout['flops'])} ;",
     ]
-    for name, x, y, orient in macros:
-        escaped = name.replace("[", "\\[").replace("]", "\\]")
+    for macro, x, y, orient in layout["macros"]:
+        escaped = macro.replace("[", "\\[").replace("]", "\\]")
         lines.append(f"    - {escaped} {MACRO} + FIXED ( {um(x)} {um(y)} ) {orient} ;")
-    for k in range(9):
-        lines.append(f"    - chain_{k}_flop {FLOP} + PLACED ( {um(600 + 40 * k)} {um(600)} ) N ;")
+    for flop, x, y in layout["flops"]:
+        lines.append(f"    - {flop} {FLOP} + PLACED ( {um(x)} {um(y)} ) N ;")
     lines.append("END COMPONENTS")
 
-    # Pins on their edges: west, south, and the two inner edges of the notch.
-    sides = {
-        "south": (names(PORTS[5]) + names(PORTS[0]), lambda k, n: (die[2] / 2 - 10 * (n - k), 0, "met2")),
-        "west_lower": (names(PORTS[1]), lambda k, n: (0, 300 + 10 * k, "met3")),
-        "west_upper": (names(PORTS[2]), lambda k, n: (0, 2000 + 10 * k, "met3")),
-        "notch_south": (names(PORTS[3]), lambda k, n: (notch[0] + 100 + 10 * k, notch[1] - 1, "met2")),
-        "notch_west": (names(PORTS[4]), lambda k, n: (notch[0] - 1, notch[1] + 300 + 10 * k, "met3")),
-    }
-    pins = []
-    for side, (ports, place) in sides.items():
-        for k, port in enumerate(ports):
-            x, y, layer = place(k, len(ports))
-            pins.append(f"    - {port} + NET {port} + DIRECTION INPUT + USE SIGNAL\n"
-                        f"      + LAYER {layer} ( -140 0 ) ( 140 1000 ) + FIXED ( {um(x)} {um(y)} ) N ;")
-    lines += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
+    lines.append(f"PINS {len(layout['pins'])} ;")
+    for port, (layer, (x1, y1, x2, y2), (x, y)) in layout["pins"].items():
+        lines.append(f"    - {port} + NET {port} + DIRECTION INPUT + USE SIGNAL\n"
+                     f"      + LAYER {layer} ( {x1} {y1} ) ( {x2} {y2} ) + FIXED ( {um(x)} {um(y)} ) N ;")
+    lines.append("END PINS")
 
     blockages = [f"    - PLACEMENT RECT ( {um(notch[0])} {um(notch[1])} ) ( {um(notch[2])} {um(notch[3])} ) ;"]
     for layer in ("met1", "met2", "met3", "met4", "met5"):
-        blockages.append(f"    - LAYER {layer} RECT ( {um(notch[0]) + 1000} {um(notch[1]) + 1000} ) "
+        blockages.append(f"    - LAYER {layer} RECT ( {um(notch[0] + 1)} {um(notch[1] + 1)} ) "
                          f"( {um(notch[2])} {um(notch[3])} ) ;")
     lines += [f"BLOCKAGES {len(blockages)} ;"] + blockages + ["END BLOCKAGES"]
 
-    nets = []
-    for k in range(9):
-        clock = "clk_reg" if k == 8 else "clk_core"
-        nets.append(f"    - scan_in[{k}] ( PIN scan_in[{k}] ) ( chain_{k}_flop SCD ) ;")
-        nets.append(f"    - scan_out[{k}] ( PIN scan_out[{k}] ) ( chain_{k}_flop Q ) ;")
-        nets.append(f"    - clock_{k} ( PIN {clock} ) ( chain_{k}_flop CLK ) ;")
-    lines += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN", ""]
-    Path(__file__).with_name("floorplan_bad.def").write_text("\n".join(lines))
+    lines.append(f"NETS {len(layout['nets'])} ;")
+    for net, body in layout["nets"].items():
+        text = f"    - {net} " + " ".join(f"( {a} {b} )" for a, b in body["pins"]) + " + USE SIGNAL"
+        for index, route in enumerate(body["routes"]):
+            text += f"\n      {'+ ROUTED' if index == 0 else 'NEW'} {route}"
+        lines.append(text + " ;")
+    lines += ["END NETS", "END DESIGN", ""]
+    (HERE / f"{name}.def").write_text("\n".join(lines))
+
+
+def main():
+    base = base_layout()
+
+    # A clean layout. Its macros and a few cells fill 42.6% of the L core,
+    # so it passes as a final layout and fails at first placement on
+    # utilization alone. The ECO cases are compared with it.
+    write_def(base, "floorplan_bad_utilization", "utilization under 44% (a clean final layout otherwise)")
+
+    layout = deepcopy(base)
+    layout["macros"][4][1] += 15
+    write_def(layout, "floorplan_bad", "a transmit SRAM 10 um from the core edge")
+
+    layout = deepcopy(base)
+    layout["die"][0] -= 1.0
+    write_def(layout, "floorplan_bad_die", "the die reaches 1 um further west than the frozen outline")
+
+    layout = deepcopy(base)
+    layout["rows"] -= 1
+    write_def(layout, "floorplan_bad_core", "the core is one row lower than the frozen outline")
+
+    layout = deepcopy(base)
+    layout["notch"][0] -= SITE
+    write_def(layout, "floorplan_bad_notch", "the notch starts one site further west than the frozen outline")
+
+    layout = deepcopy(base)
+    layout["nets"]["scan_out[0]"]["routes"].append(f"met3 ( {um(1500)} {um(1500)} ) ( {um(2000)} * )")
+    write_def(layout, "floorplan_bad_notch_wire", "a signal wire crosses the notch")
+
+    layout = deepcopy(base)
+    x, y = um(1000), um(100)
+    layout["nets"]["scan_out[1]"]["routes"] += [f"met4 ( {x} {y} ) M4M5_PR", f"met5 ( {x} {y} ) ( {x + um(100)} * )"]
+    write_def(layout, "floorplan_bad_met5_wire", "a signal wire on met5")
+
+    layout = deepcopy(base)
+    layout["macros"][5][1] -= 10 * SITE
+    write_def(layout, "floorplan_bad_macro_moved", "an ECO layout with a transmit SRAM moved 4.6 um west")
+
+    layout = deepcopy(base)
+    layout["macros"][0][3] = "FW"
+    write_def(layout, "floorplan_bad_macro_turned", "an ECO layout with a receive SRAM mirrored")
+
+    layout = deepcopy(base)
+    layout["pins"]["pms_tx_req"][0] = "met3"
+    write_def(layout, "floorplan_bad_pin_layer", "an ECO layout with pms_tx_req on met3")
+
+    layout = deepcopy(base)
+    layout["pins"]["reg_req"][1] = (-170, 0, 170, 1000)
+    write_def(layout, "floorplan_bad_pin_shape", "an ECO layout with reg_req 0.06 um wider")
 
 
 if __name__ == "__main__":
