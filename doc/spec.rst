@@ -814,13 +814,15 @@ The testbench has twelve runs:
      - RRC words with 0 to 4 bit errors at RRC_MAX_ERRORS 0 and 3, lost and repeated words, SIDs
        outside the window
    * - retransmit
-     - NACK runs, holdoff, acknowledgement between pick and read, no double pick, expiry
+     - NACK runs, holdoff, acknowledgement between pick and read, no double pick, expiry, an ACK
+       of the tail while it is sent at a full window, a NACK of an entry that wrapped below a
+       tail being sent, a NACK that meets its pick in the first cycle, at every slot
    * - reorder
      - lost DTUs, skip, drop, splice discard, slot reserve with far-end windows of 64 and 96,
        duplicates
    * - packets
      - packets across DTU boundaries at N = 64 and 128, a short packet then silence, back-pressure
-       on both TPS-TC ports
+       on both TPS-TC ports, RRC words through a release stalled past the delay bound
    * - registers
      - every register, reset values, unmapped words, write rules, counters
    * - reset_core
@@ -1050,6 +1052,84 @@ What each model leaves out:
   from its pick until the read ends), no byte counts, no counters and no disable. Its RRC words
   are arbitrary, so stale and out-of-window words are covered.
 - The reference model works at DTU level, without cycle timing, pipelines or the SRAM buffers.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and the
+testbench must catch 85% and 70% of them. R16 (commit 858be34) caught 26 of 30 and 16 of 20. For
+the eight survivors we added three scenarios to the retransmit run and one check to the packets
+run, and left the RTL as it was. Each new test was first run in the simulator on a copy of the
+RTL with its mutation made by hand, where it failed, and on the real RTL, where it passed. The
+mutants check of a sign-off run limited to the design, bench, coverage and mutants checks, on
+the bench with these tests and the draw of R16, then caught 27 of 30 and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 26 50
+
+   * - mutant
+     - place
+     - change
+     - outcome
+   * - 27
+     - ``mrtx_tx_pick.sv:34``
+     - Bit 35 of the first prefix level of the search below the tail is stuck at 1, so a pending
+       entry in slots 36 to 47 that wrapped below the tail is not found and slot 0 is sent.
+     - Caught by retransmit (seed 4). The tail stands at slot 41 and is sent again, and while it
+       is sent a NACK asks for the entry in slot 38. The request queued behind the tail must get
+       that entry. The mutant sent an acknowledged DTU instead.
+   * - 95
+     - ``mrtx_tx_window.sv:408``
+     - The slot held for the read is never loaded, so a picked tail that is acknowledged is freed
+       while it is still read.
+     - Caught by retransmit (seed 4). At a full window the tail is sent again and acknowledged
+       while it is sent, and no TPS-TC byte may move before its last byte. The mutant took 93.
+   * - 101
+     - ``mrtx_tx_window.sv:70``
+     - The send-time write of entry 17 takes the inverted pick flag, so a pick made in the first
+       cycle its NACK is seen keeps the entry's old send time.
+     - Caught by retransmit (seed 4). At every slot a NACK meets its pick in the first cycle,
+       and a second NACK within the holdoff must not send the DTU again. The mutant sent it.
+   * - 104
+     - ``mrtx_rx_release.sv:207``
+     - The base may be forgotten while a DTU is being read out.
+     - Caught by packets (seed 6). While a release is stalled past DELAY_BOUND + 2 symbols, an
+       RRC word must come in every symbol. The mutant left out two.
+   * - 7
+     - ``mrtx_tx_window.sv:248``
+     - Bit 6 of entry 25's SID difference is stuck at 0 in the NACK run test.
+     - Cannot change an output at TX_WINDOW = 48, because a word is applied only with its SID
+       in [tail - 1, head], so a live SID is at most 48 past it and the difference never reaches
+       64, which only a window of 64 entries can.
+   * - 16
+     - ``mrtx_clock_gate.sv:9``, gate of release entry 37
+     - The gate's clock is inverted, so the entry's SID, timestamp, flag and count load at the
+       falling edge instead of the next rising edge.
+     - Cannot change an output, because the SID search and the age scan ignore an entry whose
+       valid bit is 0, and that bit, on the free-running clock, rises only at the next rising
+       edge, so nothing reads the fields in the half cycle in which they change early.
+   * - 18
+     - ``mrtx_rs_forney.sv:61``
+     - The decoder abort, which is the receive side stopping after RX_ENABLE is cleared and not
+       an error limit, no longer masks the end of a Chien scan.
+     - Cannot change an output, because the end of a scan that the mask would remove falls in a
+       cycle where the abort, held for at least eight cycles, takes priority over it in the fix
+       count, the bank select and the emitter, and it only gives the Chien clock gate one more
+       edge that loads nothing used before the next codeword.
+   * - 103
+     - ``mrtx_rx_input.sv:137``
+     - Deframer bytes are taken while the receive side is stopped.
+     - Cannot change an output, because such a byte reaches only registers that the stop holds
+       cleared (byte count, slot allocation, header and fix pointers, the decoder through its
+       abort) or that the next start byte rewrites, and its one possible word write goes to a
+       free slot that is written again before it is read.
+
+For the last four we also ran the real RTL and each mutant side by side in the simulator over
+the twelve runs, comparing every output in every cycle, and found no difference. Entry 37 was
+written in the reorder run. A further run that cleared RX_ENABLE at every offset from a
+codeword start reached the condition of mutant 18 four times over five seeds, and that of 103 a
+few hundred times, also without a difference. Neither setup is part of the repository.
 
 
 ECO plan
