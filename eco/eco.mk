@@ -66,6 +66,7 @@ eco-count: $(ECO_RESULTS)/6_final.def
 
 # The bad case changes 2 of 25 cells (8%) and must fail.
 eco-count-bad:
+	mkdir -p $(FLOW_BUILD)
 	! python3 $(ECO_DIR)/count_changes.py --base $(PROJECT_DIR)/tests/cases/eco_count_base.def \
 	  --eco $(PROJECT_DIR)/tests/cases/eco_count_bad.def --limit-percent $(ECO_LIMIT_PERCENT) \
 	  > $(FLOW_BUILD)/eco_count_bad.log 2>&1

@@ -1,18 +1,18 @@
 run,rtl,tx_window,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,judged_by,note
 R00,1c8678d,48,synthesis,,,,,,,synthesis count,37179 instances at 48 and 40821 at 64: TX_WINDOW = 48
-R01,snapshot,64,detailed route,2.138,0,0.102,9,2+50,,flow estimate,pins half outside the die; met4 strap beside R90 port 0 pins; strap ends at the notch
-R02,snapshot,64,detailed route,,,,0,0,,flow,pins inside; straps cut in R90 halos and at the notch; east edges on the gcell grid; density 0.5
-R03,head,48,final,1.692,0,0.071,0,0,,sign-off quick,clock slew 157 ps at typical; macro pin list named a fourth transmit macro
-R04,head,48,final,2.085,0,0.093,0,0,,sign-off quick,CTS max slew 0.2; SRAM pins want a design max transition in the SDC
-R05,head,48,clock tree,,,,,,,flow clock report,SRAM pins hung on leaf parents after the tree: macro spread 0.733 ns; rejected
-R06,head,48,final,2.324,0,0.081,0,0,,sign-off quick,SRAM pins on own buffers before the tree; 4 long nets over 0.75 ns slew
-R07,head,48,final,2.584,0,0.045,0,0,,sign-off quick,slew margin 20; second slew repair after antennas; final full route
-R08,head,48,final,2.880,0,0.101,0,0,478300,sign-off subset,hold margin 0.15; clock slew 151 ps on 13 pins
-R09,head,48,final,1.428,0,0.084,0,0,478300,sign-off subset,CTS max slew 0.17; 2 nets at 0.785 ns slew
-R10,head,48,final,0.493,0,0.050,0,0,,sign-off quick,slew margin 30 and 500 um wires: long rs_correct path lost 2 ns
-R11,head,48,final,2.619,0,0.079,0,0,479210,sign-off subset,700 um wires and timing repair after the slew repair; drc and lvs passed
-R12,head,48,final,2.853,0,0.108,0,0,,sign-off quick,new placement; slew repair also after the last timing repair; 2 pins at 0.751 ns over a transmit SRAM
-R13,head,48,final,2.697,0,0.114,0,0,,sign-off quick,flow slew limit 0.6 ns under the 0.75 ns of sign-off; worst slew 0.437 ns
-R14,head,48,final,2.241,0,0.090,0,0,,sign-off subset,scan outputs gated by scan_en; gatesim 24 of 24; drc lvs power ir passed; IR 0.42%
-R15,head,48,final,2.899,0,0.099,0,0,502504,sign-off whole,hold repair stage after routing: one delay cell before u_rx_input.port_data[4]; all checks pass but record
+R01,49c4b99 + working tree,64,detailed route,2.138,0,0.102,9,2+50,,flow estimate,pins half outside the die; met4 strap beside R90 port 0 pins; strap ends at the notch
+R02,49c4b99 + working tree,64,detailed route,,,,0,0,,flow,pins inside; straps cut in R90 halos and at the notch; east edges on the gcell grid; density 0.5
+R03,138fe91 + working tree,48,final,1.692,0,0.071,0,0,,sign-off quick,clock slew 157 ps at typical; macro pin list named a fourth transmit macro
+R04,138fe91 + working tree,48,final,2.085,0,0.093,0,0,,sign-off quick,CTS max slew 0.2; SRAM pins want a design max transition in the SDC
+R05,138fe91 + working tree,48,clock tree,,,,,,,flow clock report,SRAM pins hung on leaf parents after the tree: macro spread 0.733 ns; rejected
+R06,138fe91 + working tree,48,final,2.324,0,0.081,0,0,,sign-off quick,SRAM pins on own buffers before the tree; 4 long nets over 0.75 ns slew
+R07,138fe91 + working tree,48,final,2.584,0,0.045,0,0,,sign-off quick,slew margin 20; second slew repair after antennas; final full route
+R08,138fe91 + working tree,48,final,2.880,0,0.101,0,0,478300,sign-off subset,hold margin 0.15; clock slew 151 ps on 13 pins
+R09,138fe91 + working tree,48,final,1.428,0,0.084,0,0,478300,sign-off subset,CTS max slew 0.17; 2 nets at 0.785 ns slew
+R10,138fe91 + working tree,48,final,0.493,0,0.050,0,0,,sign-off quick,slew margin 30 and 500 um wires: long rs_correct path lost 2 ns
+R11,138fe91 + working tree,48,final,2.619,0,0.079,0,0,479210,sign-off subset,700 um wires and timing repair after the slew repair; drc and lvs passed
+R12,138fe91 + working tree,48,final,2.853,0,0.108,0,0,,sign-off quick,new placement; slew repair also after the last timing repair; 2 pins at 0.751 ns over a transmit SRAM
+R13,894b0d9 + working tree,48,final,2.697,0,0.114,0,0,,sign-off quick,flow slew limit 0.6 ns under the 0.75 ns of sign-off; worst slew 0.437 ns
+R14,894b0d9 + working tree,48,final,2.241,0,0.090,0,0,,sign-off subset,scan outputs gated by scan_en; gatesim 24 of 24; drc lvs power ir passed; IR 0.42%
+R15,356f798 + working tree,48,final,2.899,0,0.099,0,0,502504,sign-off whole,hold repair stage after routing: one delay cell before u_rx_input.port_data[4]; all checks pass but record
 R16,858be34,48,signoff,2.899,0,0.099,0,0,502504,sign-off whole,SIGNOFF PASS at 13.16 ns; hold repair stage on the routed database; figures recorded
