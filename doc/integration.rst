@@ -83,6 +83,112 @@ buffer on the chip side. The block's constraints hold every net, the port nets i
 transition of 0.75 ns, and the chip's drivers of its inputs must meet that limit too.
 
 
+Port slack at 76 and 79 MHz
+---------------------------
+
+Each interface keeps its external delay at both clock rates, and the block has what is left of the
+period, less 0.4 ns of uncertainty, as the Mallow-RTX design specification derives under Timing
+budgets. The table gives the worst setup slack of each interface at ss_100C_1v60 in ``func``,
+which is what remains of the block's share. R16 is the base at 13.16 ns, and R17 is the same
+frozen layout timed at 12.66 ns. Both were measured by ``flow/worst_paths.tcl`` (``make
+worst-paths``) in each run's own sign-off setup. Hold does not depend on the period and is the
+same in both runs. It is given at ff_n40C_1v95, with a minimum external delay of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 14 12 12 12
+
+   * - interface
+     - clock
+     - external delay
+     - block share, 76 / 79 MHz
+     - setup, R16
+     - setup, R17
+     - hold, ff
+   * - TPS-TC transmit in (``tps_tx_data``, ``tps_tx_valid``, ``tps_tx_sop``)
+     - ``clk_core``
+     - 6.3 ns
+     - 6.46 / 5.96 ns
+     - +4.447 ns
+     - +3.947 ns
+     - +0.152 ns
+   * - TPS-TC ``tps_tx_ready`` out
+     - ``clk_core``
+     - 6.3 ns
+     - 6.46 / 5.96 ns
+     - +3.782 ns
+     - +3.282 ns
+     - +0.758 ns
+   * - TPS-TC receive out (``tps_rx_data``, ``tps_rx_valid``, ``tps_rx_sop``)
+     - ``clk_core``
+     - 6.3 ns
+     - 6.46 / 5.96 ns
+     - +4.253 ns
+     - +3.753 ns
+     - +0.462 ns
+   * - TPS-TC ``tps_rx_ready`` in
+     - ``clk_core``
+     - 6.3 ns
+     - 6.46 / 5.96 ns
+     - +3.312 ns
+     - +2.812 ns
+     - +0.184 ns
+   * - PMS-TC framer in (``pms_tx_req``, ``pms_tx_sym``)
+     - ``clk_core``
+     - 4.7 ns
+     - 8.06 / 7.56 ns
+     - +6.041 ns
+     - +5.541 ns
+     - +0.197 ns
+   * - PMS-TC framer out (``pms_tx_ready``, ``pms_tx_data``, ``pms_tx_valid``, ``pms_tx_sod``)
+     - ``clk_core``
+     - 4.7 ns
+     - 8.06 / 7.56 ns
+     - +5.426 ns
+     - +4.926 ns
+     - +0.333 ns
+   * - PMS-TC deframer in (``pms_rx_*``)
+     - ``clk_core``
+     - 4.7 ns
+     - 8.06 / 7.56 ns
+     - +5.781 ns
+     - +5.281 ns
+     - +0.101 ns
+   * - RRC in (``rrc_rx_word``, ``rrc_rx_valid``)
+     - ``clk_core``
+     - 4.7 ns
+     - 8.06 / 7.56 ns
+     - +5.678 ns
+     - +5.178 ns
+     - +0.168 ns
+   * - RRC out (``rrc_tx_word``, ``rrc_tx_valid``)
+     - ``clk_core``
+     - 4.7 ns
+     - 8.06 / 7.56 ns
+     - +6.552 ns
+     - +6.052 ns
+     - +0.235 ns
+   * - register port in
+     - ``clk_reg``
+     - 10 ns of 20 ns
+     - 9.6 / 9.6 ns
+     - +8.193 ns
+     - +8.193 ns
+     - +0.134 ns
+   * - register port out
+     - ``clk_reg``
+     - 10 ns of 20 ns
+     - 9.6 / 9.6 ns
+     - +7.576 ns
+     - +7.576 ns
+     - +0.310 ns
+
+Every ``clk_core`` interface loses exactly the 0.5 ns of the shorter period at 79 MHz, and the
+register port does not move. The least slack is that of ``tps_rx_ready``, whose input passes
+about ten gate levels to the output unit's byte count, with +2.81 ns at 79 MHz. The deframer
+inputs hold with the least margin, because their registers are clocked up to 0.23 ns after the
+mean arrival that the port delays count from.
+
 Power
 -----
 
@@ -144,6 +250,87 @@ once the flag that qualifies them has crossed. The block's SDC bounds every cros
 period, without clock latency, and has no hold check between the two clocks. Tools at the chip
 level should treat the two clocks as asynchronous groups and keep those bounds.
 
+
+Clock latency
+-------------
+
+The clock tree is frozen with the layout, so both revisions have the same insertion delays. The
+table gives the arrival of the rising edge at the clock pins, counted from the block's clock port
+and taken midway between the early and the late arrival under the 5% derates. The register means
+are the sign-off's ``clock_arrival`` figures of R16. The SRAM means and every minimum and maximum
+were measured by ``flow/worst_paths.tcl`` (``make worst-paths``) on R16's layout, with the
+extracted parasitics and the libraries of each corner, in the sign-off's own setup. R17 gave
+identical values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 12 12 12
+
+   * - clock pins
+     - corner
+     - mean
+     - min
+     - max
+     - spread
+   * - ``clk_core``, 7,961 registers
+     - ss_100C_1v60
+     - 3.323 ns
+     - 3.222 ns
+     - 3.602 ns
+     - 0.380 ns
+   * -
+     - tt_025C_1v80
+     - 1.876 ns
+     - 1.786 ns
+     - 2.044 ns
+     - 0.258 ns
+   * -
+     - ff_n40C_1v95
+     - 1.271 ns
+     - 1.195 ns
+     - 1.370 ns
+     - 0.175 ns
+   * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (14 pins)
+     - ss_100C_1v60
+     - 3.418 ns
+     - 3.251 ns
+     - 3.587 ns
+     - 0.337 ns
+   * -
+     - tt_025C_1v80
+     - 1.930 ns
+     - 1.789 ns
+     - 2.032 ns
+     - 0.243 ns
+   * -
+     - ff_n40C_1v95
+     - 1.299 ns
+     - 1.195 ns
+     - 1.359 ns
+     - 0.163 ns
+   * - ``clk_reg``, 85 registers
+     - ss_100C_1v60
+     - 0.734 ns
+     - 0.731 ns
+     - 0.740 ns
+     - 0.009 ns
+   * -
+     - tt_025C_1v80
+     - 0.424 ns
+     - 0.420 ns
+     - 0.427 ns
+     - 0.007 ns
+   * -
+     - ff_n40C_1v95
+     - 0.295 ns
+     - 0.291 ns
+     - 0.298 ns
+     - 0.007 ns
+
+The port delays count from the register means, and the registers on port paths lie within
+0.278 ns of them (R16). A chip-level tree that balances the block's clock port as a plain sink
+must therefore allow for the mean insertion delay of each corner, so that the neighbours'
+registers are clocked together with the block's own.
 
 Resets
 ------
