@@ -1141,3 +1141,16 @@ and moves cells. Every round counts the instances it adds or changes against 4% 
 total over all rounds, and its netlist is proved equivalent to the frozen RTL. The ECO revision
 has its own sign-off configuration with the same limits, a [frozen] table and the 12.66 ns
 period. The runs record names the round that reached 79 MHz.
+
+The instance count of the 4% limit is taken against the frozen routed database's cells and
+macros without taps, fill and decaps: 49,460 instances, so at most 1,978 may be added, removed,
+resized or moved over all rounds. ``eco/count_changes.py`` compares the two final DEFs by
+instance name, master and place, and the ECO configuration holds the sign-off's frozen figures
+to the same bound.
+
+A round changes a cell only where its reports call for it: a setup endpoint under 0.1 ns at the
+slow corner and 12.66 ns (the spread we have seen between the flow's extraction and sign-off's),
+a hold miss, or a slew, load or fanout violation. Hold and every electrical limit do not depend
+on the period, and the base has 0.5 ns less for every path at 79 MHz (0.25 ns on the SRAM
+reads, which have half a period). The base's worst setup slack of 2.9 ns at 76 MHz therefore
+left 2.4 ns at 79 MHz, and round 1 found nothing to change. It is the only round.
