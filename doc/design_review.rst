@@ -37,8 +37,9 @@ Findings
      - With flop-only ports, ``tps_rx_ready`` falling in the cycle a byte is shown was seen a
        cycle late, and a byte was lost or repeated.
      - serious
-     - ``tps_rx_ready`` drives the output load enable and the FIFO read through one gate, the one
-       port path with logic.
+     - ``tps_rx_ready`` drives the output load enable and the FIFO read in the cycle it is
+       sampled, the one port path with logic. The plan's one gate level was not kept: the layout
+       has about ten (2.2 ns at ss), inside the budget (specification, Floorplan, Pins).
      - packets run with random back-pressure, sign-off slack and sdc (port budgets) in run R16
    * - R3
      - With SID s lost and a far-end window of 64 or more, later DTUs filled every slot and the
@@ -121,8 +122,10 @@ Findings
      - Soft blockages over the channels pushed the lower TX row's capture flops up to 1.3 mm from
        ``dout1``, which drives only 27.6 fF in a half-period path.
      - moderate
-     - Capture flops and macro input registers are placed by script before global placement,
-       soft blockages only at channel mouths, 100 um where two port faces share a channel.
+     - Soft blockages only at channel mouths, 100 um where two port faces share a channel.
+       The planned placement of capture flops and macro input registers by script before global
+       placement was not built: capture flops lie up to 0.48 mm from ``dout`` (specification,
+       Memories), and the flow buffers those nets.
      - placed timing report (SRAM capture paths at +3.6 ns at ss), sign-off slack in run R16, floorplan check
    * - R15
      - Tap cells (0.06 to 0.12 mm2) were left out of the outline, so the first placement came out

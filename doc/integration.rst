@@ -11,10 +11,10 @@ derived in the Mallow-RTX design specification.
 Outline and pins
 ----------------
 
-The block is an L. The die is its bounding box, about 2.58 mm wide by 2.77 mm tall, and the
-notch at the northeast corner is about 1.29 by 1.38 mm. These are the figures of the layouts so
-far, with a transmit window of 48 and seven SRAM macros. The outline is fixed at RTL freeze, and
-the LEF that is handed off gives the final values.
+The block is an L. The die is its bounding box, 2583.82 um wide by 2771.68 um tall, and the notch
+at the northeast corner is 1287.08 by 1381.76 um (from x = 1296.74 um and y = 1389.92 um to the
+die's corner). The outline was fixed at RTL freeze with a transmit window of 48 and seven SRAM
+macros, and both revisions share it; the LEF abstracts under ``views/`` give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,10 @@ the LEF that is handed off gives the final values.
      - register port, scan, and the clocks and resets in the centre
      - 107
 
-No pins lie on the north or east edges. Every port is registered within 100 um of its pin,
-except ``tps_rx_ready``, which passes one gate before the output registers.
+No pins lie on the north or east edges. Every port is registered, except ``tps_rx_ready``, which
+passes about ten gate levels (2.2 ns at ss) to the output unit's registers. Registers are not all
+near their pins: those of ``tps_tx_valid``, ``tps_tx_ready`` and ``pms_tx_data[4]`` lie 1.3, 1.5 and
+0.9 mm away behind buffers. The port slack below includes that wire.
 
 The notch belongs to the chip. The block has no rows, no grid and no wires in it, and its
 abstract has no obstruction there. Most placers take the whole size of a macro as blocked, so
@@ -215,9 +217,12 @@ its straps reach the outer edges of the L. The met4 straps are fed on the south 
 north edge west of the notch, and the met5 straps on the west edge and on the east edge below
 the notch. The notch's inner edges carry no strap, and the chip powers the notch itself.
 
-The block draws about 76 mW (56 mW for the seven SRAM macros at 8 mW each, about 20 mW of logic),
-about 42 mA per rail at 1.8 V. This is an estimate. Its static drop is held to 3% per rail,
-counted from the feed points. Drops add across the hierarchy, so the chip's drop up to those
+Sign-off's power analysis of the final layouts, with the switching of the sign-off workload
+(``workload`` test, seed 1, at the revision's period), gives 113.8 mW for the base at 76 MHz (run
+R19) and 116.1 mW for the ECO revision at 79 MHz (run R17), about 63 and 65 mA per rail at 1.8 V.
+The plan's estimate had been 76 mW. The SRAM macros' power rests on their typical-only view. The
+static drop is held to 3% per rail, counted from the feed points, and sign-off found 0.81% (base,
+R19) and 0.83% (ECO, R17). Drops add across the hierarchy, so the chip's drop up to those
 points must fit in the chip's own share of the supply budget.
 
 Signals use met1 to met4 only. met5 over the block carries the grid alone.
@@ -393,8 +398,13 @@ SRAM timing
 
 The sky130 SRAM macros come with a typical Liberty view only, and give read data after the
 falling edge of the clock, so the read path has half a period. Sign-off applies a 10% derate to
-the macros, and every figure that rests on them is an estimate. This covers the half-period read
-margin (about 2.6 ns with the derate at 79 MHz) and the macro power. The block's Liberty views at
+the macros, and every figure that rests on them is an estimate. That covers the half-period read
+margin, the macro pins' hold, the macro power and the block's power figure. Sign-off times the
+read with the view's read arc of 0.40 ns (0.44 ns derated) and finds +3.70 ns at 76 MHz (R16) and
++3.45 ns at 79 MHz (R17) on the worst read. The macro's behavioural model gives read data 3 ns
+after the falling edge; with that figure derated in place of the arc, about 0.84 ns and 0.59 ns
+would be left. The same view serves the ss and ff corners, so the SRAM arcs do not scale with
+the corner. The block's Liberty views at
 the slow and fast corners contain no macro arc at a port, because every port is registered.
 
 
@@ -501,6 +511,11 @@ Two revisions ship, because the customer qualifies the faster system clock later
 
 The two share the RTL function, the outline, the pins, the macro placement, the grid and the
 clock tree, so the LEF has the same outline and pins and the chip can take either without
-changing its floorplan. The netlist, GDS, SPEF and Liberty views differ. At most 4% of the
-instances of the base are added or changed in the ECO revision. Every other target, hold
-included, is the same for both.
+changing its floorplan. At most 4% of the instances of the base may be added or changed in the
+ECO revision. Every other target, hold included, is the same for both.
+
+The frozen base already met every target at 12.66 ns (run R17), so the one ECO round found no
+path to repair and changed no instance (0 of 49,460, run R18). The ECO revision's layout, netlist
+and parasitics are therefore the base's, and its views differ from the base's only in the comment
+that names the revision and period. The chip still takes the view set of the revision it runs at,
+because only the ECO revision is signed off at 79 MHz.

@@ -357,9 +357,14 @@ so we budget 3 ns. Every ``dout`` bit is captured by a flop at the rising edge t
 c+1. Read data are unknown at any other time and must not be used. Port 0 returns the old data
 on a write, and port 1 must never read an address that port 0 writes in the same cycle.
 
-Because ``dout`` may drive only 27.6 fF, each capture flop is placed within 50 um of its pin. The
-capture flops and the registers that drive the macro inputs are placed by script before global
-placement.
+``dout`` may drive only 27.6 fF. The plan placed each capture flop within 50 um of its pin, by a
+script ahead of global placement; that script was never written, and the global placer places
+the capture flops and the registers that drive the macro inputs with the rest. In the base layout
+(run R16, unchanged in R19) 20, 31 and 32 of the 32 capture flops of TX queue macros 0, 1 and 2
+lie more than 50 um from the nearer of their two ``dout`` pins, up to 0.48 mm. The layout flow
+buffers those nets, sign-off's load and slew limits on the macro pins pass, and the worst SRAM
+read keeps +3.70 ns at 76 MHz and +3.45 ns at 79 MHz (run R17) on the Liberty's read arc. This
+departure from the plan is listed among the weaknesses in the README.
 
 The macros come with a typical Liberty view only. Sign-off applies a 10% derate to them, and
 every SRAM timing figure in this document is an estimate. The Liberty also sets a 40 ps slew
@@ -535,10 +540,19 @@ Pins
      - ``reg_*`` (83), ``scan_*`` (20), and the clocks and resets in the centre (4)
      - 107
 
-That is 203 pins. Every input and output is registered within 100 um of its pin, and a port path
-is one flop and its buffering. The exception is ``tps_rx_ready``, which drives the load enable of
-the ``tps_rx_*`` output registers and the read of the skid FIFO behind them through one gate
-level.
+That is 203 pins. Every input and output is registered, and a port path is one flop and its
+buffering. The exception is ``tps_rx_ready``, which drives the load enable of the ``tps_rx_*``
+output registers and the read of the skid FIFO behind them in the cycle it is sampled.
+
+The plan also placed each port register within 100 um of its pin and gave ``tps_rx_ready`` one
+gate level. The layout keeps neither, and the port budgets are met without them (sign-off's
+port budget check in R16 and R19). The global placer put the registers of ``tps_tx_valid``,
+``tps_tx_ready`` and ``pms_tx_data[4]`` 1.3, 1.5 and 0.9 mm from their pins, behind three to six
+buffers, and ``tps_rx_ready`` reaches the output unit's byte count through about ten gate levels
+(2.2 ns at ss), because in the RTL the ready term also decides the skid buffer's pop, which
+enters the byte count's add and subtract (``byte_pop`` in the receive output unit). The worst port
+slack at ss is +3.31 ns at 76 MHz and +2.81 ns at 79 MHz, both on ``tps_rx_ready`` (runs R16 and
+R17).
 
 
 Power grid and IR drop
@@ -649,7 +663,8 @@ the path from the pin to the first flop, or from the last flop to the pin.
      - 9.6 ns
      - 9.6 ns
 
-``tps_rx_ready`` has one gate level inside its budget, 5.96 ns at 79 MHz.
+``tps_rx_ready`` has its logic inside its budget, 5.96 ns at 79 MHz: about ten gate levels and
+2.2 ns at ss in the base layout, with +2.81 ns left at 79 MHz (run R17).
 
 SRAM read
 ~~~~~~~~~
@@ -675,8 +690,11 @@ its 10% macro derate. These figures are estimates.
      - 2.93 ns
      - 2.63 ns
 
-The margin covers the ``dout`` wire and the setup of the capture flop, which is why that flop is
-placed within 50 um of the pin.
+The margin covers the ``dout`` wire and the setup of the capture flop. Sign-off times the read
+with the Liberty's read arc (0.40 ns, 0.44 ns derated), not the model's 3 ns, and finds +3.70 ns
+at 76 MHz (R16) and +3.45 ns at 79 MHz (R17), with the ``dout`` wire and buffers included. Had the
+derated 3.3 ns stood in place of the arc, about 0.84 ns and 0.59 ns would be left. No check of
+sign-off uses the 3 ns figure; the columns above are the budget's hand calculation.
 
 
 Transmit window size

@@ -36,7 +36,7 @@ Lines of the report::
 The same make then ran the ECO revision's sign-off with ``--release
 --record``, which the command refuses (``SIGNOFF ERROR: CI and releases
 compare figures with the record; write it in a run of your own``), so the
-ECO revision was recorded and released in runs of their own (R20).
+ECO revision was recorded and released in runs of their own (R20 and R21).
 
 Against R16
 -----------

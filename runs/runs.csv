@@ -16,3 +16,7 @@ R13,894b0d9 + working tree,48,final,2.697,0,0.114,0,0,,sign-off quick,flow slew 
 R14,894b0d9 + working tree,48,final,2.241,0,0.090,0,0,,sign-off subset,scan outputs gated by scan_en; gatesim 24 of 24; drc lvs power ir passed; IR 0.42%
 R15,356f798 + working tree,48,final,2.899,0,0.099,0,0,502504,sign-off whole,hold repair stage after routing: one delay cell before u_rx_input.port_data[4]; all checks pass but record
 R16,858be34,48,signoff,2.899,0,0.099,0,0,502504,sign-off whole,SIGNOFF PASS at 13.16 ns; hold repair stage on the routed database; figures recorded
+R17,3ff2334 (ECO configuration) on the layout of R16,48,signoff at 12.66 ns,2.399,0,0.099,0,0,502504,sign-off timing groups,frozen base timed at 79 MHz: every timing check passes; the ECO's starting point
+R18,97afa52,48,ECO round 1,2.307,0,0.109,0,0,502504,round script estimate,no endpoint under its margin and no electrical violation: 0 of 49460 instances changed; equivalence passed
+R19,97afa52,48,signoff,2.899,0,0.099,0,0,502504,sign-off whole --release,SIGNOFF PASS mallow_rtx 31 passed with the die-area goal; own checks of both revisions pass; ECO run refused --release with --record
+R20,97afa52,48,signoff at 12.66 ns,2.399,0,0.099,0,0,502504,sign-off whole --record,ECO revision recorded in runs/signoff.csv (mallow_rtx-eco rows); its log was lost with the machine
