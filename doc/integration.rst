@@ -220,7 +220,9 @@ the notch. The notch's inner edges carry no strap, and the chip powers the notch
 Sign-off's power analysis of the final layouts, with the switching of the sign-off workload
 (``workload`` test, seed 1, at the revision's period), gives 113.8 mW for the base at 76 MHz (run
 R19) and 116.1 mW for the ECO revision at 79 MHz (run R17), about 63 and 65 mA per rail at 1.8 V.
-The plan's estimate had been 76 mW. The SRAM macros' power rests on their typical-only view. The
+Of the base's figure, the seven SRAM macros take 85.5 mW and the logic 28.3 mW (11.5 mW of it
+in the clock tree). The plan's estimate had been 76 mW. The SRAM macros' power rests on their
+typical-only view and is an estimate. The
 static drop is held to 3% per rail, counted from the feed points, and sign-off found 0.81% (base,
 R19) and 0.83% (ECO, R17). Drops add across the hierarchy, so the chip's drop up to those
 points must fit in the chip's own share of the supply budget.
@@ -481,6 +483,12 @@ typical view only, which serves every corner, as in sign-off. Note the following
 - The writer leaves out exceptions with ``-to`` or ``-through``, so the bound of one core period on
   crossings between ``clk_core`` and ``clk_reg`` and their waived hold checks are not in the model.
   The chip keeps them by treating the two clocks as asynchronous.
+- The views' SPEF and models come from the layout flow's extractor with the kit's rules, not from
+  sign-off's extraction. On the base layout (run R21) the maximum-rule SPEF holds 508.8 pF of
+  net capacitance against sign-off's 464.3 pF at ss (9.6% more), and the minimum-rule SPEF
+  399.3 pF against 383.1 pF at ff (4.2% more). The slow model is therefore a little pessimistic.
+  At the fast corner the extra load slows the clock-to-output arcs, so hold at the chip read
+  from the fast model can be a few picoseconds more optimistic than sign-off's own timing.
 - The period is not part of the model. The two revisions' models differ only where their layouts
   differ.
 
@@ -518,4 +526,7 @@ The frozen base already met every target at 12.66 ns (run R17), so the one ECO r
 path to repair and changed no instance (0 of 49,460, run R18). The ECO revision's layout, netlist
 and parasitics are therefore the base's, and its views differ from the base's only in the comment
 that names the revision and period. The chip still takes the view set of the revision it runs at,
-because only the ECO revision is signed off at 79 MHz.
+because only the ECO revision is timed at 79 MHz. The ECO revision meets every target, but the
+sign-off command's frozen check refuses a final layout identical to its start, so that revision
+stands open on two tool rows of the sign-off's pending list, with the project's own instance
+count, floorplan check and equivalence check in their place (runs R21 and R22).
