@@ -21,3 +21,4 @@ R18,97afa52,48,ECO round 1,2.307,0,0.109,0,0,502504,round script estimate,no end
 R19,97afa52,48,signoff,2.899,0,0.099,0,0,502504,sign-off whole --release,SIGNOFF PASS mallow_rtx 31 passed with the die-area goal; own checks of both revisions pass; ECO run refused --release with --record
 R20,97afa52,48,signoff at 12.66 ns,2.399,0,0.099,0,0,502504,sign-off whole --record,ECO revision recorded in runs/signoff.csv (mallow_rtx-eco rows); its log was lost with the machine
 R21,3088845,48,signoff both revisions,2.899 / 2.399,0,0.099,0,0,502504,sign-off whole --release,base SIGNOFF PASS 31; eco SIGNOFF FAIL only on frozen (start equals final: tool) and the instance goal that adds its figures; every own script passes
+R22,e2bec4f,48,signoff both revisions,2.899 / 2.399,0,0.099,0,0,502504,sign-off whole (base --release),release 1.0: base SIGNOFF PASS 31; eco SIGNOFF OPEN on the two tool rows (FAIL with --release); every own script passes
