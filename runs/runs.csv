@@ -22,3 +22,4 @@ R19,97afa52,48,signoff,2.899,0,0.099,0,0,502504,sign-off whole --release,SIGNOFF
 R20,97afa52,48,signoff at 12.66 ns,2.399,0,0.099,0,0,502504,sign-off whole --record,ECO revision recorded in runs/signoff.csv (mallow_rtx-eco rows); its log was lost with the machine
 R21,3088845,48,signoff both revisions,2.899 / 2.399,0,0.099,0,0,502504,sign-off whole --release,base SIGNOFF PASS 31; eco SIGNOFF FAIL only on frozen (start equals final: tool) and the instance goal that adds its figures; every own script passes
 R22,e2bec4f,48,signoff both revisions,2.899 / 2.399,0,0.099,0,0,502504,sign-off whole (base --release),release 1.0: base SIGNOFF PASS 31; eco SIGNOFF OPEN on the two tool rows (FAIL with --release); every own script passes
+R23,e2bec4f,48,signoff ECO revision,2.399,0,0.099,0,0,502504,sign-off whole (eco),tool rows tried again on the build of R22: frozen and the instance goal stop as in R21; SIGNOFF OPEN 30 passed
