@@ -16,5 +16,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 PNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 
+# ECO REPAIR
+# Options of the router's timing repair that keep an ECO round's repair
+# where it is called: no cell is moved or placed again, no logic cone is
+# rebuilt and no register is copied.
+export ECO_REPAIR_OPTIONS = -skip_remap -skip_cell_moves -skip_placing_again -copy_registers off
+
 # PARASITICS
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/tools/parasitics.tcl
