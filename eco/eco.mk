@@ -16,6 +16,19 @@ export ECO_RCX_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130
 export ECO_FILL_CONFIG = $(PLATFORM_DIR)/fill.json
 ECO_LIMIT_PERCENT = 4
 
+# Round 2 restores the SRAM read margin. A capture flop belongs within
+# 50 um of its dout pin, and every read keeps 1.5 ns against the
+# specification's 3 ns read budget, 3.3 ns with the macro derate. Moves
+# must keep the clock tree's targets: 150 ps clock pin slew at typical,
+# 4.0 ns mean insertion delay at slow and port registers within 0.3 ns of
+# the mean.
+export ECO_CAPTURE_REACH_UM = 50
+export ECO_READ_BUDGET_NS = 3.3
+export ECO_READ_TARGET_NS = 1.5
+export ECO_CLOCK_SLEW_LIMIT = 0.150
+export ECO_CLOCK_LATENCY_LIMIT = 4.0
+export ECO_CLOCK_OFFSET_LIMIT = 0.3
+
 .PHONY: eco eco-count eco-count-bad eco-equiv eco-signoff
 
 eco: $(ECO_RESULTS)/6_final.gds eco-count
@@ -37,17 +50,28 @@ $(ECO_RESULTS)/round_1.odb: $(KEYS)/eco_round_1.key $(RESULTS)/6_final.def
 	  $(PNR_SCRIPT) $(ECO_DIR)/round_1.tcl 2>&1 | tee $(ECO_LOGS)/round_1.log
 	rm -rf $(ECO_RESULTS)/round_1_spef
 
+$(KEYS)/eco_round_2.key: $(KEYS)/eco_round_1.key $(ECO_DIR)/round_2.tcl FORCE
+	@$(call update_key,$(eco_settings))
+
+# ROUND 2
+# Round 1's database with the SRAM read captures moved to their pins.
+$(ECO_RESULTS)/round_2.odb: $(KEYS)/eco_round_2.key $(ECO_RESULTS)/round_1.odb
+	env ECO_INPUT=$(ECO_RESULTS)/round_1.odb ECO_OUTPUT=$@ ECO_SPEF_DIR=$(ECO_RESULTS)/round_2_spef \
+	  ECO_DRC=$(ECO_REPORTS)/round_2_drc.rpt ECO_READ_REPORT=$(ECO_REPORTS)/round_2_reads.rpt \
+	  $(PNR_SCRIPT) $(ECO_DIR)/round_2.tcl 2>&1 | tee $(ECO_LOGS)/round_2.log
+	rm -rf $(ECO_RESULTS)/round_2_spef
+
 # FINAL
 # The last round's database goes through the flow's own final stage, as the
 # base's routed database does, so that both revisions' DEF, netlist and
 # parasitics are written alike.
 eco_final_section = $(shell awk '/^\# FINAL$$/ { on = 1 } /^\# INSTANCE COUNT$$/ { on = 0 } on' $(ECO_DIR)/eco.mk | md5sum)
 
-$(KEYS)/eco_final.key: $(KEYS)/eco_round_1.key FORCE
+$(KEYS)/eco_final.key: $(KEYS)/eco_round_2.key FORCE
 	@$(call update_key,$(eco_final_section))
 
-$(ECO_RESULTS)/6_final.def: $(KEYS)/eco_final.key $(ECO_RESULTS)/round_1.odb
-	cp $(ECO_RESULTS)/round_1.odb $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.def: $(KEYS)/eco_final.key $(ECO_RESULTS)/round_2.odb
+	cp $(ECO_RESULTS)/round_2.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
