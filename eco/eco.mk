@@ -29,7 +29,7 @@ export ECO_CLOCK_SLEW_LIMIT = 0.150
 export ECO_CLOCK_LATENCY_LIMIT = 4.0
 export ECO_CLOCK_OFFSET_LIMIT = 0.3
 
-.PHONY: eco eco-count eco-count-bad eco-equiv eco-signoff
+.PHONY: eco eco-count eco-count-bad eco-round-2-bad eco-equiv eco-signoff
 
 eco: $(ECO_RESULTS)/6_final.gds eco-count
 
@@ -60,6 +60,21 @@ $(ECO_RESULTS)/round_2.odb: $(KEYS)/eco_round_2.key $(ECO_RESULTS)/round_1.odb
 	  ECO_DRC=$(ECO_REPORTS)/round_2_drc.rpt ECO_READ_REPORT=$(ECO_REPORTS)/round_2_reads.rpt \
 	  $(PNR_SCRIPT) $(ECO_DIR)/round_2.tcl 2>&1 | tee $(ECO_LOGS)/round_2.log
 	rm -rf $(ECO_RESULTS)/round_2_spef
+
+# The bad case asks for captures within 10 um of their pins, which the
+# legalized places do not reach, so the round must fail on its own reach
+# check and write no database.
+ECO_BAD_DIR = $(FLOW_BUILD)/eco_round_2_bad
+
+eco-round-2-bad: $(ECO_RESULTS)/round_1.odb
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	! env ECO_CAPTURE_REACH_UM=10 ECO_INPUT=$(ECO_RESULTS)/round_1.odb ECO_OUTPUT=$(ECO_BAD_DIR)/round_2.odb \
+	  ECO_SPEF_DIR=$(ECO_BAD_DIR)/spef ECO_DRC=$(ECO_BAD_DIR)/drc.rpt ECO_READ_REPORT=$(ECO_BAD_DIR)/reads.rpt \
+	  $(PNR_SCRIPT) $(ECO_DIR)/round_2.tcl > $(ECO_BAD_DIR)/round_2.log 2>&1
+	test ! -e $(ECO_BAD_DIR)/round_2.odb
+	grep -q '^Error: .*eco round 2: .* um from its pin' $(ECO_BAD_DIR)/round_2.log
+	@echo "eco-round-2-bad: failed as expected: $$(grep -m 1 '^Error: ' $(ECO_BAD_DIR)/round_2.log | cut -c 1-200)"
 
 # FINAL
 # The last round's database goes through the flow's own final stage, as the
