@@ -16,16 +16,17 @@ mallow_rtx,timed_endpoints,37617
 mallow_rtx,wire_length_um,2.57599e+06
 mallow_rtx-eco,bench_rx_bytes_per_kcycle,1000
 mallow_rtx-eco,bench_tx_bytes_per_kcycle,1000
-mallow_rtx-eco,cell_area_um2,502504
+mallow_rtx-eco,cell_area_um2,503928
 mallow_rtx-eco,core_area_um2,7.10293e+06
 mallow_rtx-eco,die_area_um2,7.16152e+06
+mallow_rtx-eco,eco_changed_instances,1060
 mallow_rtx-eco,excepted_endpoints,4612
 mallow_rtx-eco,exceptions,10
-mallow_rtx-eco,hold_slack_ns,0.098637
+mallow_rtx-eco,hold_slack_ns,0.102697
 mallow_rtx-eco,max_delays_ns,52.66
 mallow_rtx-eco,period_ns,12.66
-mallow_rtx-eco,power_mw,116.103
-mallow_rtx-eco,setup_slack_ns,2.39883
+mallow_rtx-eco,power_mw,116.339
+mallow_rtx-eco,setup_slack_ns,2.39878
 mallow_rtx-eco,synth_cells,37172
 mallow_rtx-eco,timed_endpoints,37617
-mallow_rtx-eco,wire_length_um,2.57599e+06
+mallow_rtx-eco,wire_length_um,2.68004e+06
