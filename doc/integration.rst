@@ -91,14 +91,15 @@ Port slack at 76 and 79 MHz
 Each interface keeps its external delay at both clock rates, and the block has what is left of the
 period, less 0.4 ns of uncertainty, as the Mallow-RTX design specification derives under Timing
 budgets. The table gives the worst setup slack of each interface at ss_100C_1v60 in ``func``,
-which is what remains of the block's share. R16 is the base at 13.16 ns, and R17 is the same
-frozen layout timed at 12.66 ns. Both were measured by ``flow/worst_paths.tcl`` (``make
-worst-paths``) in each run's own sign-off setup. Hold does not depend on the period and is the
-same in both runs. It is given at ff_n40C_1v95, with a minimum external delay of 0.
+which is what remains of the block's share. R16 is the base at 13.16 ns, R17 is the same
+frozen layout timed at 12.66 ns, and R25 is the ECO revision after round 2 at 12.66 ns. Each was
+measured by ``flow/worst_paths.tcl`` (``make worst-paths``) in the run's own sign-off setup.
+Hold does not depend on the period. It is given at ff_n40C_1v95, with a minimum external delay
+of 0, for the base (R16) and the ECO revision (R25).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 12 14 12 12 12
+   :widths: 24 12 11 13 10 10 10 10 10
 
    * - interface
      - clock
@@ -106,13 +107,17 @@ same in both runs. It is given at ff_n40C_1v95, with a minimum external delay of
      - block share, 76 / 79 MHz
      - setup, R16
      - setup, R17
-     - hold, ff
+     - setup, R25
+     - hold, ff, base
+     - hold, ff, ECO
    * - TPS-TC transmit in (``tps_tx_data``, ``tps_tx_valid``, ``tps_tx_sop``)
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
      - +4.447 ns
      - +3.947 ns
+     - +3.943 ns
+     - +0.152 ns
      - +0.152 ns
    * - TPS-TC ``tps_tx_ready`` out
      - ``clk_core``
@@ -120,55 +125,71 @@ same in both runs. It is given at ff_n40C_1v95, with a minimum external delay of
      - 6.46 / 5.96 ns
      - +3.782 ns
      - +3.282 ns
+     - +3.277 ns
      - +0.758 ns
+     - +0.759 ns
    * - TPS-TC receive out (``tps_rx_data``, ``tps_rx_valid``, ``tps_rx_sop``)
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
      - +4.253 ns
      - +3.753 ns
+     - +3.755 ns
      - +0.462 ns
+     - +0.463 ns
    * - TPS-TC ``tps_rx_ready`` in
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
      - +3.312 ns
      - +2.812 ns
+     - +2.799 ns
      - +0.184 ns
+     - +0.186 ns
    * - PMS-TC framer in (``pms_tx_req``, ``pms_tx_sym``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
      - +6.041 ns
      - +5.541 ns
+     - +5.547 ns
      - +0.197 ns
+     - +0.195 ns
    * - PMS-TC framer out (``pms_tx_ready``, ``pms_tx_data``, ``pms_tx_valid``, ``pms_tx_sod``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
      - +5.426 ns
      - +4.926 ns
+     - +4.917 ns
      - +0.333 ns
+     - +0.334 ns
    * - PMS-TC deframer in (``pms_rx_*``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
      - +5.781 ns
      - +5.281 ns
+     - +5.276 ns
      - +0.101 ns
+     - +0.103 ns
    * - RRC in (``rrc_rx_word``, ``rrc_rx_valid``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
      - +5.678 ns
      - +5.178 ns
+     - +5.174 ns
      - +0.168 ns
+     - +0.169 ns
    * - RRC out (``rrc_tx_word``, ``rrc_tx_valid``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
      - +6.552 ns
      - +6.052 ns
+     - +6.053 ns
+     - +0.235 ns
      - +0.235 ns
    * - register port in
      - ``clk_reg``
@@ -176,6 +197,8 @@ same in both runs. It is given at ff_n40C_1v95, with a minimum external delay of
      - 9.6 / 9.6 ns
      - +8.193 ns
      - +8.193 ns
+     - +8.193 ns
+     - +0.134 ns
      - +0.134 ns
    * - register port out
      - ``clk_reg``
@@ -183,11 +206,14 @@ same in both runs. It is given at ff_n40C_1v95, with a minimum external delay of
      - 9.6 / 9.6 ns
      - +7.576 ns
      - +7.576 ns
+     - +7.576 ns
+     - +0.310 ns
      - +0.310 ns
 
 Every ``clk_core`` interface loses exactly the 0.5 ns of the shorter period at 79 MHz, and the
-register port does not move. The least slack is that of ``tps_rx_ready``, whose input passes
-about ten gate levels to the output unit's byte count, with +2.81 ns at 79 MHz. The deframer
+register port does not move. Round 2 changes no port register and moves the port slack by at
+most 15 ps. The least slack is that of ``tps_rx_ready``, whose input passes about ten gate levels
+to the output unit's byte count, with +2.80 ns at 79 MHz. The deframer
 inputs hold with the least margin, because their registers are clocked up to 0.23 ns after the
 mean arrival that the port delays count from.
 
@@ -219,12 +245,12 @@ the notch. The notch's inner edges carry no strap, and the chip powers the notch
 
 Sign-off's power analysis of the final layouts, with the switching of the sign-off workload
 (``workload`` test, seed 1, at the revision's period), gives 113.8 mW for the base at 76 MHz (run
-R19) and 116.1 mW for the ECO revision at 79 MHz (run R17), about 63 and 65 mA per rail at 1.8 V.
+R19) and 116.3 mW for the ECO revision at 79 MHz (run R25), about 63 and 65 mA per rail at 1.8 V.
 Of the base's figure, the seven SRAM macros take 85.5 mW and the logic 28.3 mW (11.5 mW of it
 in the clock tree). The plan's estimate had been 76 mW. The SRAM macros' power rests on their
 typical-only view and is an estimate. The
 static drop is held to 3% per rail, counted from the feed points, and sign-off found 0.81% (base,
-R19) and 0.83% (ECO, R17). Drops add across the hierarchy, so the chip's drop up to those
+R19) and 0.83% (ECO, R25). Drops add across the hierarchy, so the chip's drop up to those
 points must fit in the chip's own share of the supply budget.
 
 Signals use met1 to met4 only. met5 over the block carries the grid alone.
@@ -261,8 +287,9 @@ level should treat the two clocks as asynchronous groups and keep those bounds.
 Clock latency
 -------------
 
-The clock tree is frozen with the layout, so both revisions have the same insertion delays. The
-table gives the arrival of the rising edge at the clock pins, counted from the block's clock port
+The clock tree's cells, places and drivers are frozen with the layout. ECO round 2 routed the
+leaf wires to its moved flops again, so the ECO revision's arrivals differ from the base's by a
+few picoseconds (below the table). The table gives the arrival of the rising edge at the clock pins, counted from the block's clock port
 and taken midway between the early and the late arrival under the 5% derates. The register means
 are the sign-off's ``clock_arrival`` figures of R16. The SRAM means and every minimum and maximum
 were measured by ``flow/worst_paths.tcl`` (``make worst-paths``) on R16's layout, with the
@@ -334,8 +361,12 @@ identical values.
      - 0.298 ns
      - 0.007 ns
 
+In the ECO revision (R25, measured the same way on its sign-off layout) the ``clk_core``
+registers' mean is 3.327, 1.878 and 1.272 ns at ss, tt and ff, with a spread of 0.394, 0.257 and
+0.174 ns, and the SRAM clock pins' mean is 3.425, 1.934 and 1.301 ns. ``clk_reg`` is unchanged.
+
 The port delays count from the register means, and the registers on port paths lie within
-0.278 ns of them (R16). A chip-level tree that balances the block's clock port as a plain sink
+0.278 ns of them in the base (R16) and 0.274 ns in the ECO revision (R25). A chip-level tree that balances the block's clock port as a plain sink
 must therefore allow for the mean insertion delay of each corner, so that the neighbours'
 registers are clocked together with the block's own.
 
@@ -405,7 +436,8 @@ margin, the macro pins' hold, the macro power and the block's power figure. Sign
 read with the view's read arc of 0.40 ns (0.44 ns derated) and finds +3.70 ns at 76 MHz (R16) and
 +3.45 ns at 79 MHz (R17) on the worst read. The macro's behavioural model gives read data 3 ns
 after the falling edge; with that figure derated in place of the arc, about 0.84 ns and 0.59 ns
-would be left. The same view serves the ss and ff corners, so the SRAM arcs do not scale with
+would be left. ECO round 2 raised the 79 MHz revision's worst read to +3.87 ns, 1.02 ns against
+the budget (R25, under Revisions). The same view serves the ss and ff corners, so the SRAM arcs do not scale with
 the corner. The block's Liberty views at
 the slow and fast corners contain no macro arc at a port, because every port is registered.
 
@@ -522,11 +554,48 @@ clock tree, so the LEF has the same outline and pins and the chip can take eithe
 changing its floorplan. At most 4% of the instances of the base may be added or changed in the
 ECO revision. Every other target, hold included, is the same for both.
 
-The frozen base already met every target at 12.66 ns (run R17), so the one ECO round found no
-path to repair and changed no instance (0 of 49,460, run R18). The ECO revision's layout, netlist
-and parasitics are therefore the base's, and its views differ from the base's only in the comment
-that names the revision and period. The chip still takes the view set of the revision it runs at,
-because only the ECO revision is timed at 79 MHz. The ECO revision meets every target, but the
-sign-off command's frozen check refuses a final layout identical to its start, so that revision
-stands open on two tool rows of the sign-off's pending list, with the project's own instance
-count, floorplan check and equivalence check in their place (runs R21 and R22).
+The frozen base already met every target at 12.66 ns (run R17), so ECO round 1 found no path to
+repair and changed no instance (run R18); it is the round that reached 79 MHz. Round 2 (run R24)
+gives the SRAM reads of the 79 MHz revision margin against the specification's read budget. It
+moved 147 read capture flops and their muxes beside their ``dout`` pins, moved the mux alone to
+the pin for the captures that the frozen tree keeps in place, took the repeaters off the
+shortened nets and repaired the remaining reads. Over both rounds 1,018 of the base's 49,460
+instances changed (sign-off's frozen figures: 1,060, against the bound of 1,978). The outline,
+pins, macros, grid and every clock tree cell and driver are the base's, and only the leaf wires
+to the moved flops were routed again, so the ECO revision's views are its own and differ from
+the base's in the timing of those paths.
+
+.. list-table:: Worst budgeted SRAM read of each macro port at 79 MHz, ss_100C_1v60, flow extraction (run R24)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - macro port
+     - on the view's arc
+     - against the budget
+     - captures beyond 50 um
+   * - RX buffer macros 0 to 3, ``dout0``
+     - +4.368 to +4.601 ns
+     - 1.506 to 1.759 ns
+     - 0
+   * - RX buffer macros 0 to 3, ``dout1``
+     - +4.214 to +4.278 ns
+     - 1.349 to 1.415 ns
+     - 25
+   * - TX queue macro 0, ``dout1``
+     - +3.986 ns
+     - 1.122 ns
+     - 32
+   * - TX queue macro 1, ``dout1``
+     - +4.403 ns
+     - 1.538 ns
+     - 9
+   * - TX queue macro 2, ``dout1``
+     - +3.808 ns
+     - 0.954 ns
+     - 32
+
+"Against the budget" puts the specification's derated 3.3 ns in place of the view's read arc.
+Sign-off's own timing of the revision gives the worst read +3.870 ns on the arc, 1.02 ns against
+the budget (TX queue macro 2, ``dout1[1]``). The target of 1.5 ns is missed on the reads whose
+capture could not move, and on some whose macro clock pin arrives about 0.5 ns after the capture
+flop under the 5% derates; the read figures rest on the typical-only view and are estimates.

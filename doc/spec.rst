@@ -364,7 +364,10 @@ the capture flops and the registers that drive the macro inputs with the rest. I
 lie more than 50 um from the nearer of their two ``dout`` pins, up to 0.48 mm. The layout flow
 buffers those nets, sign-off's load and slew limits on the macro pins pass, and the worst SRAM
 read keeps +3.70 ns at 76 MHz and +3.45 ns at 79 MHz (run R17) on the Liberty's read arc. This
-departure from the plan is listed among the weaknesses in the README.
+departure from the plan is listed among the weaknesses in the README. In the 79 MHz revision,
+ECO round 2 moved 147 captures beside their pins and left 98 flops beyond 50 um where the frozen
+clock tree would not take the move; its worst read keeps +3.87 ns on the arc, 1.02 ns against the
+budget (run R24, under ECO plan).
 
 The macros come with a typical Liberty view only. Sign-off applies a 10% derate to them, and
 every SRAM timing figure in this document is an estimate. The Liberty also sets a 40 ps slew
@@ -694,7 +697,10 @@ The margin covers the ``dout`` wire and the setup of the capture flop. Sign-off 
 with the Liberty's read arc (0.40 ns, 0.44 ns derated), not the model's 3 ns, and finds +3.70 ns
 at 76 MHz (R16) and +3.45 ns at 79 MHz (R17), with the ``dout`` wire and buffers included. Had the
 derated 3.3 ns stood in place of the arc, about 0.84 ns and 0.59 ns would be left. No check of
-sign-off uses the 3 ns figure; the columns above are the budget's hand calculation.
+sign-off uses the 3 ns figure; the columns above are the budget's hand calculation. ECO round 2
+computes it for every read of the 79 MHz revision and brings the worst to 1.02 ns (R24). Part of
+the 2.63 ns goes to the clock: a macro's clock pin can arrive about 0.5 ns after its capture
+flops' under the 5% derates, where the two branches share little of the tree.
 
 
 Transmit window size
@@ -1171,4 +1177,22 @@ slow corner and 12.66 ns (the spread we have seen between the flow's extraction 
 a hold miss, or a slew, load or fanout violation. Hold and every electrical limit do not depend
 on the period, and the base has 0.5 ns less for every path at 79 MHz (0.25 ns on the SRAM
 reads, which have half a period). The base's worst setup slack of 2.9 ns at 76 MHz therefore
-left 2.4 ns at 79 MHz, and round 1 found nothing to change. It is the only round.
+left 2.4 ns at 79 MHz, and round 1 found nothing to change. Round 1 is the round that reached
+79 MHz.
+
+Round 2 gives the SRAM reads of the 79 MHz revision their margin against the read budget, since
+that revision's reads rest on a typical-only view. Its target is 1.5 ns against the derated
+3.3 ns budget on every read, and every capture flop within 50 um of its ``dout`` pin. The clock
+tree stays frozen: no clock cell is added, moved or resized, no sink changes its driver, and a
+moved flop must keep the clock targets (150 ps clock pin slew at typical, port registers within
+0.3 ns of the mean, a mean insertion delay of at most 4.0 ns at slow) and hold at slow and fast.
+
+- A capture (enable mux and flop) moves beside its pin only where its leaf clock net keeps those
+  targets. The move is judged first on placement estimates and then on each routed, filled pass.
+- The buffers and inverter pairs that carried a shortened read net are taken out.
+- Where the flop must stay, the mux alone moves to the pin and drives the route to the flop.
+- Reads still under the target are repaired with the budgeted read in place of the macro's arc,
+  so that setup repair sizes and buffers only their cells.
+
+The leaf buffers of the TX queue macros 0 and 2 stand on the far side of their macros from the
+``dout1`` pins, so those captures stay where they are (run R24).

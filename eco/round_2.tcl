@@ -668,7 +668,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # METAL FILL OUT
-# Fill would stand in the way of rerouted nets; it is laid again at the end.
+# Fill would stand in the way of rerouted nets; each routed pass lays it again.
 foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }

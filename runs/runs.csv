@@ -23,3 +23,7 @@ R20,97afa52,48,signoff at 12.66 ns,2.399,0,0.099,0,0,502504,sign-off whole --rec
 R21,3088845,48,signoff both revisions,2.899 / 2.399,0,0.099,0,0,502504,sign-off whole --release,base SIGNOFF PASS 31; eco SIGNOFF FAIL only on frozen (start equals final: tool) and the instance goal that adds its figures; every own script passes
 R22,e2bec4f,48,signoff both revisions,2.899 / 2.399,0,0.099,0,0,502504,sign-off whole (base --release),release 1.0: base SIGNOFF PASS 31; eco SIGNOFF OPEN on the two tool rows (FAIL with --release); every own script passes
 R23,e2bec4f,48,signoff ECO revision,2.399,0,0.099,0,0,502504,sign-off whole (eco),tool rows tried again on the build of R22: frozen and the instance goal stop as in R21; SIGNOFF OPEN 30 passed
+R24,5a63fd1,48,ECO round 2,2.259,0,0.116,0,0,503928,round script estimate,147 captures moved to their pins and 98 held by the frozen tree; worst budgeted SRAM read 0.37 to 0.95 ns (flow) and 1.02 ns (sign-off); 1018 of 49460 instances changed
+R25,dd2b8cf,48,signoff both revisions,2.899 / 2.399,0,0.099 / 0.103,0,0,502504 / 503928,sign-off whole --release,release 1.1 make: base SIGNOFF PASS 31; eco FAIL only on record (wire +4% after round 2); frozen and goals pass; every own script passes
+R26,dd2b8cf,48,signoff at 12.66 ns,2.399,0,0.103,0,0,503928,sign-off whole --record,ECO revision after round 2 recorded in runs/signoff.csv; SIGNOFF PASS 31
+R27,f1a6b0a on the build of R25,48,signoff at 12.66 ns,2.399,0,0.103,0,0,503928,sign-off whole --release (eco),release 1.1: ECO revision SIGNOFF PASS 32 with the release bars; base PASS in R25
