@@ -28,7 +28,11 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top -parameter TX_WINDOW=$::env(TX_WINDOW) {*}$::env(SYNTH_RTL)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top -parameter TX_WINDOW=$::env(TX_WINDOW) {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SDC_FILE)
 
 # BUILD
