@@ -1,6 +1,12 @@
 // Mallow-RTX top: G.998.4 retransmission engine with its register port.
+
+// The derivative with the planned window sets this in its design description.
+`ifndef MRTX_TX_WINDOW
+`define MRTX_TX_WINDOW 48
+`endif
+
 module mallow_rtx #(
-  parameter int TX_WINDOW = 48
+  parameter int TX_WINDOW = `MRTX_TX_WINDOW
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
