@@ -17,4 +17,8 @@ for name, number in METALS.items():
     region = db.Region(top.shapes(pins))
     top.shapes(drawing).insert(region)
     print(f"{name}: {region.count()} pin shapes copied to {number}/20")
-layout.write(out_gds)
+
+# No build dates in the stream, so that a rebuild of one layout gives the same bytes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_gds, options)
