@@ -2,6 +2,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(MACRO_REGISTER_REACH_UM) * $dbu)}]
 
+# The block's layout follows neither enable muxes nor port registers.
+set ::follow_enables [expr {[info exists ::env(MACRO_REGISTER_ENABLE_MUX)] && $::env(MACRO_REGISTER_ENABLE_MUX)}]
+set ::enable_muxes {}
+
 proc is_register {inst} {
   [$inst getMaster] isSequential
 }
@@ -15,21 +19,52 @@ proc is_buffer {inst} {
   expr {![$master isSequential] && [regexp {__(buf|inv|clkbuf)_} [$master getName]]}
 }
 
+# A gate that drives the data pin of one register and takes back its
+# output, as synthesis builds a load enable, is followed to that register.
+proc enable_register {inst} {
+  if {[is_register $inst]} { return "" }
+  set output ""
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    if {![is_signal $pin] || [$pin getNet] eq "NULL"} continue
+    if {[$pin isOutputSignal]} { set output [$pin getNet] } else { lappend inputs [$pin getNet] }
+  }
+  if {$output eq "" || [llength [$output getITerms]] != 2} { return "" }
+  foreach sink [$output getITerms] {
+    set register [$sink getInst]
+    if {$register eq $inst || ![is_register $register] || ![$sink isInputSignal]} continue
+    foreach pin [$register getITerms] {
+      if {[$pin isOutputSignal] && [lsearch -exact $inputs [$pin getNet]] >= 0} { return $register }
+    }
+  }
+  return ""
+}
+
 # Registers behind a macro pin, through at most two buffers or inverters.
 proc registers_at {iterm} {
+  registers_behind [$iterm getNet] $iterm [$iterm isOutputSignal]
+}
+
+# Registers on a net that a pin drives (outward 1) or reads, through at
+# most two buffers or inverters; clock pins are not followed.
+proc registers_behind {net iterm outward} {
   set found {}
-  set nets [list [$iterm getNet]]
+  set nets [list $net]
   for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
     set next {}
     foreach net $nets {
       if {$net eq "NULL"} continue
       foreach other [$net getITerms] {
-        if {$other eq $iterm} continue
+        if {$other eq $iterm || [$other isClocked]} continue
         set inst [$other getInst]
-        set toward [expr {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]}]
+        set toward [expr {$outward ? [$other isInputSignal] : [$other isOutputSignal]}]
         if {!$toward} continue
         if {[is_register $inst]} {
           lappend found $inst
+        } elseif {$::follow_enables && $outward &&
+                  [set register [enable_register $inst]] ne ""} {
+          lappend found $register
+          dict set ::enable_muxes [$register getName] $inst
         } elseif {[is_buffer $inst]} {
           foreach pin [$inst getITerms] {
             if {[is_signal $pin] && [$pin getIoType] ne [$other getIoType]} { lappend next [$pin getNet] }
@@ -97,5 +132,64 @@ dict for {name points} $targets {
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus FIRM
   lappend ::held_registers $name
+
+  # The enable mux of a read capture sits beside its register, along the face.
+  if {[dict exists $::enable_muxes $name]} {
+    set mux [dict get $::enable_muxes $name]
+    if {$dx == 0} {
+      $mux setLocation [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+    } else {
+      $mux setLocation [expr {$x - [[$mux getMaster] getWidth] / 2}] [expr {$y + $row_height}]
+    }
+    $mux setPlacementStatus FIRM
+    lappend ::held_registers [$mux getName]
+  }
 }
 utl::info FLW 930 "macro registers: [llength $::held_registers] placed beside SRAM pins"
+
+# PORT REGISTERS
+# The register of each port goes a little inside the outline across from
+# its pin, and registers at one pin stack up inward.
+if {[info exists ::env(PORT_REGISTER_REACH_UM)] && [info exists ::env(PORT_REGISTER_PORTS)]} {
+  set port_reach [expr {round($::env(PORT_REGISTER_REACH_UM) * $dbu)}]
+  set die [$block getDieArea]
+  lassign [lmap value $::env(NOTCH_AREA) {expr {round($value * $dbu)}}] notch_x1 notch_y1
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set wanted 0
+    foreach pattern $::env(PORT_REGISTER_PORTS) {
+      if {[string match $pattern $name]} { set wanted 1 }
+    }
+    if {!$wanted} continue
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq "" || [$bterm getNet] eq "NULL"} continue
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Inward from the nearest edge of the L.
+    set gaps [list [expr {$x - [$die xMin]}] {1 0} [expr {$y - [$die yMin]}] {0 1}]
+    if {$x > $notch_x1} { lappend gaps [expr {abs($y - $notch_y1)}] {0 -1} }
+    if {$y > $notch_y1} { lappend gaps [expr {abs($x - $notch_x1)}] {-1 0} }
+    lassign [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] dx dy
+    if {$dx > 0} { set x [expr {[$die xMin] + $port_reach}] }
+    if {$dy > 0} { set y [expr {[$die yMin] + $port_reach}] }
+    if {$dx < 0} { set x [expr {$notch_x1 - $port_reach}] }
+    if {$dy < 0} { set y [expr {$notch_y1 - $port_reach}] }
+
+    set outward [expr {[$bterm getIoType] eq "INPUT"}]
+    set count 0
+    foreach inst [registers_behind [$bterm getNet] "" $outward] {
+      if {[lsearch -exact $::held_registers [$inst getName]] >= 0} continue
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {$x + $count * $row_height * $dx - ($dx < 0 ? $width : ($dx > 0 ? 0 : $width / 2))}] \
+        [expr {$y + $count * $row_height * $dy}]
+      $inst setPlacementStatus FIRM
+      lappend ::held_registers [$inst getName]
+      incr count
+      incr placed
+    }
+  }
+  utl::info FLW 931 "port registers: $placed placed beside their pins"
+}
