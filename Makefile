@@ -1,15 +1,29 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-FLOW_BUILD := $(PROJECT_DIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
-export PROJECT_DIR FLOW_BUILD FLOW_HOME
+
+# FLOW VARIANTS
+# The block is the variant base, and its ECO revision starts from it. The
+# derivative with the planned window (w64) is built from the same scripts
+# with its own settings, in a build folder of its own: make VARIANT=w64 ...
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+FLOW_BUILD := $(PROJECT_DIR)/build/flow
+FLOW_CONFIG := $(PROJECT_DIR)/flow/config.mk
+FLOW_CONFIG_FILES := $(FLOW_CONFIG)
+else
+FLOW_BUILD := $(PROJECT_DIR)/build/$(VARIANT)
+FLOW_CONFIG := $(PROJECT_DIR)/flow/$(VARIANT).mk
+FLOW_CONFIG_FILES := $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG)
+endif
+export PROJECT_DIR FLOW_BUILD FLOW_HOME FLOW_CONFIG
 
 DESIGN = mallow_rtx
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-RESULTS = $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/base
-LOGS = $(FLOW_BUILD)/logs/sky130hd/$(DESIGN)/base
-REPORTS = $(FLOW_BUILD)/reports/sky130hd/$(DESIGN)/base
+RESULTS = $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/$(FLOW_VARIANT)
+LOGS = $(FLOW_BUILD)/logs/sky130hd/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS = $(FLOW_BUILD)/reports/sky130hd/$(DESIGN)/$(FLOW_VARIANT)
 KEYS = $(FLOW_BUILD)/keys
 KLAYOUT_TECH = $(FLOW_BUILD)/views/sky130hd.lyt
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -18,7 +32,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-include $(PROJECT_DIR)/flow/config.mk
+include $(FLOW_CONFIG)
 include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/tools/equiv.mk
 -include $(PROJECT_DIR)/model/model.mk
@@ -27,6 +41,7 @@ include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/tests/own_checks.mk
 -include $(PROJECT_DIR)/flow/views.mk
 -include $(PROJECT_DIR)/flow/worst_paths.mk
+-include $(PROJECT_DIR)/flow/read_report.mk
 include $(PROJECT_DIR)/eco/eco.mk
 
 .PHONY: synth floorplan place place-global cts global-route route hold-eco gds final picture power-sources signoff \
@@ -55,7 +70,8 @@ update_key = mkdir -p $(@D); \
   { cat $(filter-out FORCE,$^); echo '$(1)'; } | md5sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-config_section = $(shell awk '/^\# $(1)$$/ { on = 1 } /^\# $(2)$$/ { on = 0 } on' $(PROJECT_DIR)/flow/config.mk | md5sum)
+config_section = $(shell for file in $(FLOW_CONFIG_FILES); do \
+  awk '/^\# $(1)$$/ { on = 1 } /^\# $(2)$$/ { on = 0 } on' $$file; done | md5sum)
 
 $(KEYS)/synth.key: $(RTL_FILES) $(SDC_FILE) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/flow.mk FORCE
 	@$(call update_key,$(RTL_FILES) $(TX_WINDOW) $(call config_section,LIBRARIES,FLOORPLAN))
@@ -239,6 +255,17 @@ SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco ec
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
 
+# The derivative is built to GDS and judged in a run of its own.
+.PHONY: signoff-w64
+
+ifeq ($(VARIANT),w64)
+signoff-w64: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
+	signoff run signoff/mallow_rtx_w64.toml --out $(PROJECT_DIR)/build/signoff/mallow_rtx_w64 $(SIGNOFF_ARGS)
+else
+signoff-w64:
+	$(MAKE) --no-print-directory VARIANT=w64 signoff-w64
+endif
+
 signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -256,12 +283,12 @@ CHECK_PLACED ?= $(RESULTS)/3_3_place_gp.def
 
 check-floorplan: $(CHECK_PLACED) $(SRAM_LEF)
 	python3 $(PROJECT_DIR)/tests/check_floorplan.py --def $(CHECK_PLACED) \
-	  --config $(PROJECT_DIR)/flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(ADDITIONAL_LEFS)
+	  $(foreach file,$(FLOW_CONFIG_FILES),--config $(file)) --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(ADDITIONAL_LEFS)
 
 # The bad case must fail, and for the reason it was written for.
 check-floorplan-bad: $(SRAM_LEF)
 	! python3 $(PROJECT_DIR)/tests/check_floorplan.py --def $(PROJECT_DIR)/tests/cases/floorplan_bad.def \
-	  --config $(PROJECT_DIR)/flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(ADDITIONAL_LEFS) \
+	  $(foreach file,$(FLOW_CONFIG_FILES),--config $(file)) --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(ADDITIONAL_LEFS) \
 	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1
 	grep -q 'keep-out' $(FLOW_BUILD)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: failed as expected"

@@ -1,4 +1,4 @@
-include = ["signoff/mallow_rtx.limits.toml", "signoff/mallow_rtx.common.toml"]
+include = ["signoff/mallow_rtx.limits.toml", "signoff/mallow_rtx.common.toml", "signoff/mallow_rtx.sources.toml"]
 name = "mallow_rtx-eco"
 design = "design.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/mallow_rtx.limits.toml", "signoff/mallow_rtx.common.toml"]
+include = ["signoff/mallow_rtx.limits.toml", "signoff/mallow_rtx.common.toml", "signoff/mallow_rtx.sources.toml"]
 design = "design.json"
 
 # The flow's build folder; a trial layout elsewhere is judged with -D flow=PATH.

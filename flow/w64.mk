@@ -1,0 +1,38 @@
+include $(PROJECT_DIR)/flow/config.mk
+
+# The derivative with the planned window of 64 DTUs and eight SRAMs, built
+# from the block's RTL and scripts and closed at 79 MHz. Only what differs
+# from the block's settings stands here, by stage.
+export FLOW_VARIANT = w64
+
+# SYNTHESIS
+export TX_WINDOW = 64
+export SYNTH_DEFINES = MRTX_TX_WINDOW=$(TX_WINDOW)
+export MRTX_CORE_PERIOD = 12.66
+
+# FLOORPLAN
+# The outline is derived as the block's was, from the derivative's own
+# synthesized cell area, eight macros and the taps at 46% over the L core
+# (flow/outline.py), and written here as numbers.
+export DIE_AREA = 0 0 2751.72 2951.20
+export CORE_AREA = 5.52 5.44 2746.20 2945.76
+export NOTCH_AREA = 1380.92 1479.68 2751.72 2951.20
+
+# PLACEMENT
+# Read captures are followed through their enable mux to the flop, and the
+# port registers are placed beside their pins, so that global placement
+# starts with both where the plan puts them.
+export MACRO_REGISTER_ENABLE_MUX = 1
+export PORT_REGISTER_REACH_UM = 20
+export PORT_REGISTER_PORTS = tps_* pms_* rrc_* reg_*
+
+# CLOCK TREE
+# Each read SRAM clock pin is driven from its capture flops' branch, at
+# most four levels above their leaf, and leads the earliest of them by
+# 150 ps on placement estimates, which covers the change to routed wires
+# seen in the first layouts.
+export SRAM_CLOCK_ON_CAPTURE_BRANCH = 1
+export SRAM_CLOCK_DRIVER = sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_4
+export SRAM_CLOCK_LEVELS = 4
+export SRAM_CLOCK_LEAD_NS = 0.15
