@@ -6,11 +6,9 @@ import sys
 from collections import Counter, defaultdict
 from fnmatch import fnmatch
 
-UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.02
 KEEPOUT_UM = 25.0
 ROW_HEIGHT_UM = 2.72
-SCAN_CHAINS = 9
 CLOCK_CENTRE_SHARE = 0.15          # clocks and resets within this share of the edge from its centre
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 PIN_ACCESS_LAYER = "li1"           # cell pins, reached by a via alone
@@ -40,13 +38,37 @@ PIN_SIDES = [
 
 # READERS
 
-def read_config(path):
+def read_configs(paths, report):
+    """Exported settings of make files read in turn, a later file overriding an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).replace("$$", "$")
+    for path in paths:
+        lines = []
+        for number, line in enumerate(open(path), 1):
+            if lines and lines[-1][1].endswith("\\"):
+                lines[-1] = (lines[-1][0], lines[-1][1][:-1] + " " + line.strip())
+            else:
+                lines.append((number, line.rstrip("\n")))
+        for number, line in lines:
+            if not line.strip() or line.lstrip().startswith("#") or re.match(r"\s*-?include\s", line):
+                continue
+            match = re.match(r"\s*(export\s+)?(\w+)\s*([?:+]?)=\s*(.*?)\s*$", line)
+            if match is None:
+                report.fail(f"{path}:{number}: line not read as a setting: {line.strip()}")
+                continue
+            exported, name, kind, value = match.groups()
+            value = re.sub(r"\s*(?<!\\)#.*", "", value).replace("$$", "$")
+            if not exported or kind == "?" and name in settings:
+                continue
+            settings[name] = f"{settings[name]} {value}" if kind == "+" and name in settings else value
     return settings
+
+
+def number_setting(settings, name, report):
+    value = settings.get(name, "")
+    if re.fullmatch(r"\d+(\.\d*)?", value):
+        return float(value)
+    report.fail(f"the floorplan settings give no {name} as a number")
+    return None
 
 
 def read_lefs(paths):
@@ -325,7 +347,7 @@ def outline(design, frozen, stage, report):
     return core, notch
 
 
-def check_utilization(design, masters, core, notch, stage, report):
+def check_utilization(design, masters, core, notch, stage, target, report):
     dbu2 = design["dbu"] ** 2
     total = 0.0
     for component in design["components"].values():
@@ -340,9 +362,9 @@ def check_utilization(design, masters, core, notch, stage, report):
     utilization = total / l_area
     judged = "" if stage == "placed" else ", not judged after the first placement"
     report.note(f"utilization {100 * utilization:.2f}% over the L core of {l_area / 1e6:.3f} mm2{judged}")
-    if stage == "placed" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if stage == "placed" and target is not None and abs(utilization - target) > UTILIZATION_TOLERANCE:
         report.fail(f"utilization {100 * utilization:.2f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points of "
-                    f"{100 * UTILIZATION:.0f}%")
+                    f"{100 * target:.0f}%")
 
 
 def check_macros(design, masters, settings, core, notch, report):
@@ -415,7 +437,12 @@ def check_pins(design, core, notch, report):
 
 
 def check_scan(design, masters, settings, report):
+    """The core chains on clk_core, then one chain on clk_reg."""
     pattern = re.compile(settings["SCAN_SYNC_FIRST_STAGE"])
+    core_chains = number_setting(settings, "SCAN_CORE_CHAINS", report)
+    if core_chains is None:
+        return
+    scan_chains = int(core_chains) + 1
     components = design["components"]
 
     # Connections by net.
@@ -488,7 +515,7 @@ def check_scan(design, masters, settings, report):
     scan_flops = {name for name, c in components.items() if "SCD" in masters.get(c["master"], {}).get("inputs", ())}
     on_chain = set()
     chains = 0
-    for index in range(SCAN_CHAINS):
+    for index in range(scan_chains):
         net = port_nets.get(f"scan_in[{index}]")
         chain = []
         seen = set()
@@ -511,7 +538,7 @@ def check_scan(design, masters, settings, report):
             report.fail(f"scan chain {index} does not end at scan_out[{index}]")
         if pattern.search(chain[-1]):
             report.fail(f"scan chain {index} ends on a synchronizer first stage, {chain[-1]}")
-        wanted = "clk_reg" if index == SCAN_CHAINS - 1 else "clk_core"
+        wanted = "clk_reg" if index == scan_chains - 1 else "clk_core"
         strangers = [flop for flop in chain if clock_port(flop) != wanted]
         if strangers:
             report.fail(f"scan chain {index} on {wanted} holds {len(strangers)} flops not clocked by it, first {strangers[0]}")
@@ -600,17 +627,19 @@ def check_reference(design, reference, masters, report):
 def main():
     parser = argparse.ArgumentParser(description="Checks a placed or final mallow_rtx against its floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings (flow/config.mk); each later file overrides the ones before it")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--stage", choices=["placed", "final"], default="placed",
                         help="placed: first placement, where utilization is judged; final: routed layout")
     parser.add_argument("--reference", help="DEF whose macros and pins the layout must keep")
     args = parser.parse_args()
 
-    settings = read_config(args.config)
-    masters, vias = read_lefs(args.lef)
     report = Report()
+    settings = read_configs(args.config, report)
+    masters, vias = read_lefs(args.lef)
     frozen = frozen_outline(settings, report)
+    target = number_setting(settings, "CORE_UTILIZATION_TARGET", report)
     metal = None
     if args.stage == "final":
         # Metal is looked for in the frozen notch, less the strip along its
@@ -622,7 +651,7 @@ def main():
     design = read_def(args.def_path, metal)
 
     core, notch = outline(design, frozen, args.stage, report)
-    check_utilization(design, masters, core, notch, args.stage, report)
+    check_utilization(design, masters, core, notch, args.stage, target, report)
     check_macros(design, masters, settings, core, notch, report)
     check_pins(design, core, notch, report)
     check_scan(design, masters, settings, report)

@@ -1,4 +1,4 @@
-REVISION ?= base
+REVISION ?= $(VARIANT)
 OWN_RESULTS ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/$(REVISION)
 OWN_DIR ?= $(PROJECT_DIR)/build/own-checks
 OWN_OUT = $(OWN_DIR)/$(REVISION)
@@ -10,18 +10,24 @@ OWN_ODB = $(OWN_RESULTS)/6_final.odb
 OWN_NETLIST = $(OWN_OUT)/scan/6_final.v
 OWN_SCAN = SCAN_DIR=$(OWN_OUT)/scan SCAN_ODB=$(OWN_ODB)
 OWN_LEFS = --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF)
-CHECK_FLOORPLAN = python3 $(PROJECT_DIR)/tests/check_floorplan.py --config $(PROJECT_DIR)/flow/config.mk $(OWN_LEFS)
+OWN_CONFIGS = $(foreach file,$(FLOW_CONFIG_FILES),--config $(file))
+CHECK_FLOORPLAN = python3 $(PROJECT_DIR)/tests/check_floorplan.py $(OWN_CONFIGS) $(OWN_LEFS)
 CASES = $(PROJECT_DIR)/tests/cases
 comma := ,
 
 # REVISIONS
 # The base is judged at first placement and on its final layout. The ECO
 # revision has no placement stage and must keep the base's macros and pins.
-# Layouts are only read here and are no prerequisites, because a make call
-# on them could rebuild the shared flow.
+# The derivative is judged as the base is, at its own period. Layouts are
+# only read here and are no prerequisites, because a make call on them
+# could rebuild the shared flow.
+OWN_REVISIONS_base = base eco
+OWN_REVISIONS_w64 = w64
 OWN_PLACED_base = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_REFERENCE_eco = $(RESULTS)/6_final.def
 OWN_PERIOD_eco = $(ECO_PERIOD)
+OWN_PLACED_w64 = $(OWN_RESULTS)/3_3_place_gp.def
+OWN_PERIOD_w64 = $(MRTX_CORE_PERIOD)
 OWN_PLACED = $(OWN_PLACED_$(REVISION))
 OWN_REFERENCE = $(OWN_REFERENCE_$(REVISION))
 OWN_PERIOD = $(OWN_PERIOD_$(REVISION))
@@ -36,7 +42,9 @@ own_summary = echo "$(2)" > $(OWN_OUT)/$(1).summary
 
 # Runs each check of $(1) (own-check or own-check-bad) with a time limit and
 # prints its summary line. A check that stops without one has failed.
-own_run = mkdir -p $(OWN_OUT); failed=0; \
+own_run = $(if $(filter $(REVISION),$(OWN_REVISIONS_$(VARIANT))),,\
+    echo "own checks: the $(VARIANT) variant has no revision $(REVISION)"; exit 1;) \
+  mkdir -p $(OWN_OUT); failed=0; \
   for check in $(OWN_CHECKS); do \
     rm -f $(OWN_OUT)/$$check.summary; \
     start=$$(date +%s); status=0; \
@@ -144,7 +152,10 @@ own_floorplan_bad = log=$(OWN_OUT)/floorplan/$(1).log; \
   cases=$$((cases + 1))
 
 # Each case fails for its own fault alone. The clean case fails on utilization
-# at first placement only, and passes as a final layout.
+# at first placement only, and passes as a final layout. The cases are drawn
+# on the block's outline and are judged on its settings for every variant.
+own-check-bad-floorplan: OWN_CONFIGS = --config $(PROJECT_DIR)/flow/config.mk
+
 own-check-bad-floorplan:
 	@mkdir -p $(OWN_OUT)/floorplan
 	@bad=0; cases=0; \
@@ -188,7 +199,12 @@ own-check-clock-tree:
 	fi
 
 # Limits tighter than the specification's must each fail on the same layout.
-OWN_TIGHT_CLOCK = CLOCK_LATENCY_LIMIT=3.0 CLOCK_SLEW_LIMIT=0.100 CLOCK_OFFSET_LIMIT=0.2 CLOCK_OFFSET_SHARE=0.01
+# Layouts of the derivative have put its port registers as close as 0.17 ns
+# to the mean at the slow corner, inside the block's tightened limit, so its
+# own offset limit is tightened further.
+OWN_TIGHT_OFFSET_w64 = 0.1
+OWN_TIGHT_CLOCK = CLOCK_LATENCY_LIMIT=3.0 CLOCK_SLEW_LIMIT=0.100 \
+  CLOCK_OFFSET_LIMIT=$(or $(OWN_TIGHT_OFFSET_$(REVISION)),0.2) CLOCK_OFFSET_SHARE=0.01
 
 own-check-bad-clock-tree:
 	@status=0; $(call own_clock_report,6_clock_tight,$(OWN_TIGHT_CLOCK)) || status=$$?; \
