@@ -27,3 +27,12 @@ lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # The power workload runs the core clock at the derivative's period.
 [power]
 workload = "+test=workload +seed=1 +period_ns=12.66"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/w64/*.lef"
+built = "build/views/w64/*.lef"
+
+[[rebuilt]]
+committed = "views/w64/*.lib"
+built = "build/views/w64/*.lib"
