@@ -25,6 +25,8 @@ RESULTS = $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/$(FLOW_VARIANT)
 LOGS = $(FLOW_BUILD)/logs/sky130hd/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS = $(FLOW_BUILD)/reports/sky130hd/$(DESIGN)/$(FLOW_VARIANT)
 KEYS = $(FLOW_BUILD)/keys
+PICTURE_base = $(PROJECT_DIR)/doc/layout.png
+PICTURE = $(or $(PICTURE_$(VARIANT)),$(PROJECT_DIR)/doc/layout_$(VARIANT).png)
 KLAYOUT_TECH = $(FLOW_BUILD)/views/sky130hd.lyt
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
@@ -59,7 +61,7 @@ route: $(RESULTS)/5_route.odb
 hold-eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def $(REPORTS)/6_clock.rpt
 gds: $(RESULTS)/6_final.gds
-picture: $(PROJECT_DIR)/doc/layout.png
+picture: $(PICTURE)
 
 # CONTENT KEYS
 # A key file changes its date only when the content of a stage's inputs
@@ -229,7 +231,7 @@ power-sources: $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/power_sources.tcl
 	@echo "feed points in $(REPORTS)/power_sources.toml"
 
 # PICTURE
-$(PROJECT_DIR)/doc/layout.png: $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/picture.tcl
+$(PICTURE): $(RESULTS)/6_final.def $(PROJECT_DIR)/flow/picture.tcl
 	env PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(PROJECT_DIR)/flow/picture.tcl \
 	  > $(LOGS)/6_picture.log 2>&1
