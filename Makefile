@@ -207,6 +207,9 @@ $(RESULTS)/5_route.odb: $(KEYS)/hold_eco.key $(RESULTS)/5_3_fillcell.odb
 	  HOLD_ECO_SPEF=$(RESULTS)/5_4_hold_eco.spef HOLD_ECO_DRC=$(REPORTS)/5_4_hold_eco_drc.rpt \
 	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/hold_eco.tcl 2>&1 | tee $(LOGS)/5_4_hold_eco.log
 	rm -f $(RESULTS)/5_4_hold_eco.spef
+	@# An unchanged database is copied with its time cut to the second, which
+	@# left it older than its input, so every later make redid this stage.
+	touch $@
 
 # FINISH
 $(RESULTS)/6_final.def: $(KEYS)/final.key $(RESULTS)/5_route.odb

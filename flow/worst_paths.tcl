@@ -80,8 +80,12 @@ foreach clock {clk_core clk_reg} {
     if {![on_sram $pin]} { lappend flop_clock_pins($clock) $pin }
   }
 }
-if {[llength $sram_clock_pins] != 14} {
-  error "worst paths: [llength $sram_clock_pins] SRAM clock pins, where seven macros have 14"
+set sram_count 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] in $::sram_masters} { incr sram_count }
+}
+if {!$sram_count || [llength $sram_clock_pins] != 2 * $sram_count} {
+  error "worst paths: [llength $sram_clock_pins] SRAM clock pins, where $sram_count macros have [expr {2 * $sram_count}]"
 }
 
 proc ports {pattern direction} {
