@@ -234,3 +234,121 @@ The first round also recomputed these and found them sound:
 
 The size of the IR drop and whether 4% of instances is enough for the 79 MHz ECO were not
 checked.
+
+
+Derivative with the planned window
+----------------------------------
+
+The specification's section on the derivative ``mallow_rtx_w64`` was reviewed against the
+requirements alone, by a reviewer who had no part in it, before its first full pass. The
+reviewer worked the outline, pins, the 64-entry pick at 12.66 ns, the SRAM read budget, IR drop
+with eight macros and the clock and scan plans through by hand (findings D1 to D13). The
+section was then changed as stated. Runs R28 (the block rebuilt after the change) and R29 (the
+derivative's first full pass) are in the runs record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The requirements allow one design in the repository, and the derivative adds a second
+       with its own flow variant, views and limits.
+     - serious
+     - None to the design. The derivative is the same RTL at the window of 64 that the
+       requirements plan, at full size, built by the same scripts; it is no stand-in or study.
+       It has its own locked limits, and the block and its revisions stay as released.
+     - sign-off lock of both configurations (CI)
+   * - D2
+     - The three layout steps that the derivative adds (captures and port registers placed
+       ahead of global placement, SRAM clock pins moved after the tree) would change the
+       block's placement and tree if they ran in the shared scripts.
+     - moderate
+     - Each step runs only under a setting of the derivative's own settings file; the block's
+       settings leave them off.
+     - R28: the block's synthesized netlist and final DEFs byte-identical, GDS equal
+   * - D3
+     - The derivation gives 46.00% utilization, and the table gave 46.99%, read on a detailed
+       placement, without saying why.
+     - minor
+     - Both are stated: 46.00% by the derivation and 46.88% measured at the first placement,
+       which adds the port buffers and the scan twins of every flop (the block measured 46.97%).
+     - own floorplan check at first placement (CI, R29)
+   * - D4
+     - The die has no margin on the notch's two inner edges, and the text said the die was
+       12 sites and 2 rows larger than the core.
+     - minor
+     - The wording now gives the margin per edge. The inner edges stay on the die boundary, as
+       in the block, because the notch belongs to the chip and its pins sit on those edges.
+     - own floorplan check (outline, pin sides)
+   * - D5
+     - Small figures were off: the TX array is 934.04 um tall, not 934, reaches 86.5 um past the
+       notch line, not 87, and the row grid that sets its lower row was not stated.
+     - minor
+     - Corrected, with the grid rule that places the lower row 27.32 um above the core edge.
+     - floorplan generator output, own floorplan check
+   * - D6
+     - The TX array's lower row faces the south edge across a band of about 27 um, where its
+       port 0 write registers and their wires must fit beside the register-port pins.
+     - moderate
+     - None in the first pass. The block has the same band and routes clean; the derivative is
+       judged by its routing.
+     - R29: global route without overflow, detailed route and sign-off DRC
+   * - D7
+     - The text said the chip could take either design with the same neighbours, but the
+       larger outline moves every pin.
+     - minor
+     - The section states that the sides and order are the block's and the coordinates the
+       derivative's own, given by its LEF abstract.
+     - hand-off LEF of the derivative
+   * - D8
+     - A literal one-cycle pick (rotate by the head, encode, add, decode) takes about 11.2 ns at
+       ss and misses 10.91 ns. The section did not say how the search is built.
+     - serious
+     - The section now names the block's structure: registered eligible vector, mask from the
+       tail, parallel prefix, one-hot clear, no index encoding inside the loop.
+     - pick loop slack in the read report (R29); bench runs retransmit and reorder
+   * - D9
+     - A clock gate in front of the pending bits would put the gate's enable on the pick loop
+       and cut its margin by about 1.5 ns.
+     - moderate
+     - None needed if the pick loop keeps its slack; the gates' setup is timed with the rest.
+     - sign-off slack (gating checks); pick loop slack (R29)
+   * - D10
+     - The read budget listed neither the enable mux nor whether the macro derate adds to the
+       cell derate, and was not marked as an estimate.
+     - moderate
+     - The mux is listed, the macro's 10% derate replaces the 5% cell derate, and the figures
+       are marked as estimates on the typical-only view.
+     - SRAM read report on every read (R29)
+   * - D11
+     - A strong driver beside the branch that drives the whole wire to the macro pin gives a
+       slow edge on long wires, and a move up the tree has no bound on how early the pin ends.
+     - moderate
+     - The macro pin keeps its own buffer beside it, and the long wire is driven from a second
+       buffer beside the branch (a first trial without it read 0.177 ns at typical). The move
+       stops at the first level that leads by 150 ps and at four levels at most. The lead is
+       judged at ss only; hold at ff is left to sign-off.
+     - own clock report (150 ps at typical); sign-off clocks and hold (R29)
+   * - D12
+     - The IR estimate took the block's logic power unscaled, about 70 mA per rail.
+     - minor
+     - Scaled by cell area and clock to about 72 mA per rail, and marked as an estimate.
+     - sign-off grid and IR (R29)
+   * - D13
+     - The 10.91 ns budget leaves out the clock derates on paths whose clock branches part near
+       the root, up to about 0.35 ns.
+     - minor
+     - Stated in the budget; cross-die paths keep a register stage at both ends.
+     - sign-off setup at ss (R29)
+
+The reviewer also recomputed these and found them sound: the outline arithmetic (cell and macro
+areas, L core, sites and rows, notch share, die area), the keep-outs and strips of both arrays,
+pin capacity on every edge, the macro counts, the port budgets, the read budget's arithmetic,
+scan chain lengths and the count of window clock gates. From the two documents the reviewer
+could not check the macro's abstract and timing model, the run records, the clock tree's real
+skew or where the 72,000 instance ceiling comes from.

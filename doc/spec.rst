@@ -1196,3 +1196,174 @@ moved flop must keep the clock targets (150 ps clock pin slew at typical, port r
 
 The leaf buffers of the TX queue macros 0 and 2 stand on the far side of their macros from the
 ``dout1`` pins, so those captures stay where they are (run R24).
+
+
+Derivative with the planned window
+----------------------------------
+
+``mallow_rtx_w64`` is the block at the window that the requirements first describe: 64 DTUs,
+four TX queue macros and eight SRAM macros. It is built from the same RTL, testbench,
+constraints and scripts and is closed directly at 79 MHz (12.66 ns), without an ECO. The
+block and its two revisions stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - block
+     - derivative
+   * - window, TX queue macros, SRAMs
+     - 48, 3, 7
+     - 64, 4, 8
+   * - selected by
+     - the RTL default of ``TX_WINDOW``
+     - the define ``MRTX_TX_WINDOW=64`` in its own design description
+   * - core clock in synthesis and layout
+     - 13.16 ns, 12.66 ns by ECO
+     - 12.66 ns
+   * - synthesized instances
+     - 37,179 (37,172 cells, 7 macros)
+     - 40,663 (40,655 cells, 8 macros)
+   * - synthesized cell area
+     - 364,651 um2
+     - 399,956 um2
+   * - instance ceiling of its limits
+     - 72,000
+     - 72,000
+   * - flow variant, build folder, views
+     - ``base`` and ``eco``, ``build/flow``, ``views/base`` and ``views/eco``
+     - ``w64``, ``build/w64``, ``views/w64``
+
+The instance count is the derivative's own synthesis at 12.66 ns. At 13.16 ns the same RTL
+gave 40,821 (runs record R00), so the tighter clock costs nothing in size. Every number below is
+derived from these figures by the same rules as the block's, and the derivative's settings hold
+them as numbers.
+
+Outline
+~~~~~~~
+
+The outline is derived as the block's was. The synthesized cell area grows by 12% for scan
+flops, port and repair buffers, taps take 1.64% of the free row area (one 0.46 um tap every
+28 um of row), and the L core is solved for 46% utilization. The core keeps the aspect of the
+plan's first floorplan (2.75 by 2.95 mm) and the notch its shares of the core's width and height
+(1.37 of 2.75 and 1.47 of 2.95). Width and notch width are rounded to whole 0.46 um sites and
+heights to whole 2.72 um rows. The die extends 12 sites and 2 rows beyond the core on the
+south and west edges and on the outer north and east edges. The notch runs from inside the
+core to the die's northeast corner, so its two inner edges are both the core's and the die's
+edge, as in the block.
+
+``flow/outline.py`` carries out the derivation from the synthesized cell area and macro count,
+and from the block's synthesis it gives the block's frozen outline exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - derivative
+   * - standard cells, 399,956 um2 x 1.12
+     - 447,951 um2
+   * - eight macros, 8 x 683.1 x 416.54 um
+     - 2,276,308 um2
+   * - L core, (447,951 + 2,276,308 x (1 - 0.0164)) / (0.46 - 0.0164)
+     - 6.057 mm2
+   * - core bounding box, with the notch's shares of 0.498 and 0.498
+     - 8.06 mm2
+   * - core
+     - 2740.68 x 2940.32 um (5958 sites by 1081 rows)
+   * - notch inside the core
+     - 1365.28 x 1466.08 um, 24.8% of the core bounding box
+   * - die (bounding box)
+     - 2751.72 x 2951.20 um, die_area_um2 = 8,120,876
+   * - notch in the die, to the northeast corner
+     - from (1380.92, 1479.68) um, 1370.80 x 1471.52 um
+   * - L-shaped core
+     - 6.057 mm2
+   * - utilization by the derivation
+     - 46.00% over the L core (standard cells, taps and macros)
+   * - utilization at the first placement
+     - 46.88% (run R29), with the port buffers and the scan twins of every flop
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The floorplan generator places the derivative's macros from the block's rules.
+
+- The four reorder-buffer macros form the same 2 x 2 array at R90 (933 x 1442 um) in the
+  northwest arm, its top under the 25 um keep-out, so that the array lines the notch's west edge.
+  Its east edge stands 187 um west of the notch line, and that strip holds the RX input,
+  syndromes and correction beside the deframer pins.
+- The four TX queue macros form a 2 x 2 array at R0 under the notch, 25 um from the east edge,
+  1426.46 x 934.04 um with 60 um between the columns and 100 um between the rows (the top
+  edges sit 0.8 um above a 6.9 um grid line, which puts the lower row 27.32 um above the core's
+  south edge). It reaches 86.5 um west of the notch line. Between the array and the notch a
+  strip of 513 um holds the window tracker, pick, Golay decoder and TX output beside the framer
+  and RRC pins.
+- The southwest holds the TX framer, RS encoder, register block and the decoder, as in the block.
+
+Every pin stands on the same edge and in the same order as in the block (203 pins), centred on
+its edge as the generator centres the block's. The derivative is larger, so the pin coordinates
+are its own, and it needs its own place on the chip. Its LEF abstract gives them.
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three things that the block's layout did not reach (runs R16 and R24) are designed in from the
+first placement.
+
+- Read captures. Every ``dout`` bit is followed through its enable mux to the capture flop, and
+  flop and mux are placed beside the pin ahead of global placement, so that every capture flop
+  lies within 50 um of its pin. The registers that drive the macro inputs are placed beside their
+  pins as in the block.
+- Port registers. The register of each TPS-TC, PMS-TC, RRC and register-port pin is placed 20 um
+  inside the outline across from its pin ahead of global placement.
+- SRAM clock pins. A read has only the half period after the falling edge, so a macro clock pin
+  that arrives after its capture flops' takes time from the read. After the tree is built, each
+  read macro clock pin is moved onto the net above the leaf that clocks most of the port's
+  capture flops, and one level higher at a time (at most four) until its late arrival at ss, on
+  placement estimates, is at least 150 ps ahead of the earliest of those flops. The lead covers
+  the change to the routed wires. The macro then shares the flops' branch down to that level.
+  Its own ``clkbuf_4`` stays beside the pin, and a ``clkbuf_8`` (``clkinv_4`` on an inverted
+  net of the inverter tree) beside the branch's driver carries the long wire between them, so
+  that the branch takes only a pin load and the macro pin sees a short wire. The port 0 clock
+  pins of the TX queue, which only write, stay on their own buffer as in the block.
+
+The clock targets are the block's: 150 ps clock pin transition at typical, port registers
+within 0.3 ns of the mean arrival and a mean insertion delay of at most 4.0 ns at ss.
+
+Budgets at 79 MHz
+~~~~~~~~~~~~~~~~~
+
+- Register to register: (12.66 - 0.4 - 0.8) / 1.05 = 10.91 ns of logic and wire, as for the
+  block's ECO revision. Paths whose clock branches part near the root lose up to about 0.35 ns
+  more to the clock derates, which is why the cross-die paths have a register stage at both
+  ends.
+- Transmit pick: the search is built as in the block (registered eligible vector, mask from the
+  tail, parallel prefix over the window, one-hot clear, with no index encoding inside the loop;
+  see Transmit pick). Over 64 entries it is about 15 gate levels, about 6 ns at ss, inside the
+  10.91 ns. The loop (eligible register, search, pending clear) must close in one cycle, so its
+  worst slack at ss is reported for every layout.
+- SRAM read: 12.66 / 2 - 3.3 - 0.4 = 2.63 ns remain after the derated 3.3 ns budget for the
+  ``dout`` wire, the enable mux, the capture flop's setup and any lateness of the macro clock
+  pin. The macro's 10% derate takes the place of the 5% cell derate and does not add to it. We
+  hold every read of the derivative to the block's round 2 target: a slack of 1.5 ns with the
+  budget in place of the macro's arc. These figures rest on the typical-only macro view and are
+  estimates.
+- Ports: 5.96 ns for the TPS-TC, 7.56 ns for the PMS-TC and RRC ports and 9.6 ns for the
+  register port, as in the block's ECO revision.
+- IR drop: eight macros at 8 mW (64 mW) and the logic, which the block's sign-off put at about
+  58 mW at 76 MHz (114 mW in all with seven macros, run R25), scaled by cell area and clock to
+  about 66 mW, take about 72 mA per rail at 1.8 V against the 3% limit of 54 mV. The block
+  dropped 0.81% at 63 mA, so we expect about 0.9%. The macro power is assumed, so the figure
+  is an estimate. The grid, its pitches and the feed
+  points along the outer edges of the L follow the block's rules on the larger outline.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The rules are the block's: every flop is swapped for its scan twin, eight chains on
+``clk_core`` and one on ``clk_reg`` are stitched by location, and no chain ends on a
+synchronizer's first stage. The derivative has 8,708 scan flops, 1,077 or 1,078 on each
+``clk_core`` chain and 85 on the ``clk_reg`` chain. The window entries take four clock gates of
+16 entries, one more than in the block, and the design has 90 clock gates in all.
