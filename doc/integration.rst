@@ -599,3 +599,43 @@ Sign-off's own timing of the revision gives the worst read +3.870 ns on the arc,
 the budget (TX queue macro 2, ``dout1[1]``). The target of 1.5 ns is missed on the reads whose
 capture could not move, and on some whose macro clock pin arrives about 0.5 ns after the capture
 flop under the 5% derates; the read figures rest on the typical-only view and are estimates.
+
+
+Derivative with the planned window
+----------------------------------
+
+``mallow_rtx_w64`` has the block's ports, registers, interfaces and behaviour, with a transmit
+window of 64 DTUs, and runs ``clk_core`` at 79 MHz (12.66 ns). It is a first pass and is not
+signed off. It is larger than the block and needs a place of its own on the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - block
+     - derivative
+   * - die (bounding box)
+     - 2583.82 x 2771.68 um
+     - 2751.72 x 2951.20 um
+   * - notch at the northeast, from the die corner
+     - 1287.08 x 1381.76 um
+     - 1370.80 x 1471.52 um
+   * - pins
+     - 203, sides and order as in the pin table
+     - the same sides and order; coordinates in ``views/w64/mallow_rtx.lef``
+   * - mean ``clk_core`` insertion delay at ss
+     - 3.19 ns
+     - 3.32 ns (sign-off, run R29)
+   * - power in the workload at 79 MHz, estimate
+     - 116.3 mW (ECO revision)
+     - 131.0 mW
+   * - views
+     - ``views/base``, ``views/eco``
+     - ``views/w64``
+
+Each pin group stays centred on its edge or half edge, so against the block the notch's
+south-facing group moves 126 um east and 90 um north, its west-facing group 84 um east and
+135 um north, and the TPS-TC transmit and receive groups 45 um and 135 um north. The
+derivative's SRAM clock pins are driven from their capture flops' branch of the tree and arrive
+up to 0.35 ns before the mean of its registers, which changes nothing at the ports.
