@@ -58,8 +58,13 @@ R29 ended::
 Every check of the layout passed: slack (45 items), clocks, electrical,
 routing, antenna, grid, ir, drc, lvs, gatesim, equiv, rtl, coverage and
 mutants among them. The one failure was the record check, which needs the
-design's figures in ``runs/signoff.csv``; R30 wrote them (its verdict is in
-the runs table).
+design's figures in ``runs/signoff.csv``. R30 wrote them, with the
+derivative's committed LEF and Liberty compared by ``rebuilt`` (25 minutes,
+DRC 1,511 s)::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mallow_rtx_w64: 30 passed; not applicable: frozen, levels, faults, record
 
 .. list-table::
    :header-rows: 1
