@@ -55,7 +55,28 @@ times).
 What was not run
 ----------------
 
-R28 rebuilt the layouts and views and compared files; the sign-off runs of
-both revisions on the final commit are R31. The own checks of both
-revisions and their bad cases were run on the block's build before and
-after the own-check and view changes, and printed the same summary lines.
+R28 rebuilt the layouts and views and compared files. The own checks of
+both revisions and their bad cases were run on the block's build before
+and after the own-check and view changes, and printed the same summary
+lines.
+
+R31: sign-off of both revisions
+-------------------------------
+
+R31 is ``make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release``
+on a clean clone of commit f24c75f, which holds every change of the
+derivative, on an empty build folder. It rebuilt both revisions to GDS with
+their views and judged each with the release bars; it took 52 minutes::
+
+   make signoff: signoff-base PASS (1320 s, log build/signoff/logs/signoff-base.log)
+   SIGNOFF PASS mallow_rtx: 31 passed; not applicable: frozen, levels, faults
+   make signoff: eco-signoff PASS (1382 s, log build/signoff/logs/eco-signoff.log)
+   SIGNOFF PASS mallow_rtx-eco: 32 passed; not applicable: levels, faults
+   own-check floorplan base: PASS placed and final, utilization 46.97% at first placement (14 s)
+   own-check clock-tree eco: PASS 10 targets met, clk_core mean 3.193 ns at the slow corner (4 s)
+   eco instances PASS: 1018 of 49460 changed (2.06%, limit 4%): 338 added, 274 removed, 61 resized, 345 moved
+   equiv: passed
+   make signoff: every step passed
+
+Both revisions pass as in release 1.1 (R25 and R27), and every own script
+of both passed.

@@ -30,3 +30,4 @@ R27,f1a6b0a on the build of R25,48,signoff at 12.66 ns,2.399,0,0.103,0,0,503928,
 R28,8c62362,48,rebuild of both revisions,,,,,,,file compare,block rebuilt from a clean clone after the derivative's changes: netlist and final DEFs byte-identical; GDS identical but for build dates; committed views identical
 R29,992b66b (layout rebuilt byte-identical at 8c62362),64,signoff derivative at 12.66 ns,1.421,0,0.113,0,0,534862,sign-off whole (w64),first full pass of mallow_rtx_w64: 29 passed and only record failed (no recorded figures); 384 of 384 SRAM reads at 1.5 ns or more against the budget; every own script passes
 R30,206a2d0 on the build of R29,64,signoff derivative at 12.66 ns,1.421,0,0.113,0,0,534862,sign-off whole --record (w64),figures recorded in runs/signoff.csv and committed views compared; SIGNOFF PASS 30; no release bars and the outline not yet locked
+R31,f24c75f,48,signoff both revisions,2.899 / 2.399,0,0.099 / 0.103,0,0,502504 / 503928,sign-off whole --release,block after the derivative's changes from a clean clone: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; every own script passes
