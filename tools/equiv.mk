@@ -1,5 +1,7 @@
 EQCHECK = eqcheck
-EQUIV_DIR = $(PROJECT_DIR)/build/equiv
+# Each flow variant has its own folder: build/equiv for the block and
+# build/equiv-w64 for the derivative.
+EQUIV_DIR = $(PROJECT_DIR)/build/equiv$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 EQUIV_ODB ?= $(RESULTS)/3_3_place_gp.odb
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1800
@@ -10,10 +12,13 @@ equiv: $(EQUIV_DIR)/check/passed
 
 # REFERENCE
 # The RTL ties scan_out to 0 and the layout stitches the chains to it, so the
-# port is taken off the reference and off the netlist copy.
+# port is taken off the reference and off the netlist copy. The reference is
+# elaborated with the variant's defines, as synthesis was: none for the
+# block, whose RTL holds the window of 48, and for the derivative the window
+# of 64, the define of its design description.
 $(EQUIV_DIR)/check/inputs/reference.v: $(KEYS)/synth.key $(SRAM_LIB)
 	mkdir -p $(@D)
-	gatesyn ref --top $(DESIGN) -G TX_WINDOW=$(TX_WINDOW) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	gatesyn ref --top $(DESIGN) $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
 	  --remove-port scan_out --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/reference.findings \
 	  -o $@ $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/reference.log
 
