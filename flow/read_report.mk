@@ -15,3 +15,28 @@ read-report:
 	env READ_REPORT_ODB=$(RESULTS)/6_final.odb READ_REPORT_SPEF=$(RESULTS)/6_final.spef \
 	  READ_REPORT_PERIOD=$(READ_REPORT_PERIOD) READ_REPORT_OUT=$(REPORTS)/sram_reads.rpt \
 	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/read_report.tcl 2>&1 | tee $(LOGS)/sram_reads.log
+
+# READ CLOCK REPORT
+# Each read SRAM clock pin of the final database against its capture flops,
+# with hold and setup at its port, in one session for each corner. It reads
+# the parasitics that the variant's sign-off run extracted for that corner,
+# so it follows that run.
+READ_CLOCK_PARASITICS_base = $(PROJECT_DIR)/build/signoff/mallow_rtx/parasitics
+READ_CLOCK_PARASITICS_w64 = $(PROJECT_DIR)/build/signoff/mallow_rtx_w64/parasitics
+READ_CLOCK_PARASITICS ?= $(READ_CLOCK_PARASITICS_$(VARIANT))
+READ_CLOCK_SPEF_slow = $(READ_CLOCK_PARASITICS)/ss_100C_1v60.spef
+READ_CLOCK_SPEF_fast = $(READ_CLOCK_PARASITICS)/ff_n40C_1v95.spef
+READ_CLOCK_RULES_slow = max
+READ_CLOCK_RULES_fast = min
+
+.PHONY: read-clock-report read-clock-report-slow read-clock-report-fast
+
+read-clock-report: read-clock-report-slow read-clock-report-fast
+
+read-clock-report-slow read-clock-report-fast: read-clock-report-%:
+	mkdir -p $(REPORTS) $(LOGS)
+	env READ_REPORT_ODB=$(RESULTS)/6_final.odb READ_REPORT_SPEF=$(READ_CLOCK_SPEF_$*) \
+	  READ_CLOCK_CORNER=$* READ_CLOCK_LIBS="$(if $(filter slow,$*),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))" \
+	  READ_CLOCK_EXTRACTION="sign-off extraction, the kit's $(READ_CLOCK_RULES_$*) rules" \
+	  READ_REPORT_PERIOD=$(READ_REPORT_PERIOD) READ_REPORT_OUT=$(REPORTS)/sram_read_clocks_$*.rpt \
+	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/read_clock_report.tcl 2>&1 | tee $(LOGS)/sram_read_clocks_$*.log
