@@ -164,6 +164,68 @@ row min "path delay" "all" -path_group [list {path delay}]
 row min asynchronous "removal" -path_group asynchronous
 row min "gated clock" "clock gating hold" -path_group [list {gated clock}]
 
+# INPUT CONE
+# An input that is not registered at its pin (tps_rx_ready, or the port
+# named in WORST_PATHS_CONE) passes gates before its registers. The table
+# gives the paths from the port, the gates on them, and the other paths that
+# run through those gates: these share the port's gates and, with them, its
+# budget. Setup only; a register group is a register's name without its bit.
+set cone_name [expr {[info exists ::env(WORST_PATHS_CONE)] ? $::env(WORST_PATHS_CONE) : "tps_rx_ready"}]
+set cone_port [ports $cone_name input]
+if {[llength $cone_port] != 1} { error "worst paths: no single input port $cone_name" }
+set from_port [find_timing_paths -from $cone_port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+if {![llength $from_port]} { error "worst paths: no setup path from $cone_name" }
+
+proc register_group {pin} {
+  if {[get_property $pin is_port]} { return [get_full_name $pin] }
+  regsub -all {\\?\[[0-9]+\\?\]} [get_full_name [get_cells -of_objects $pin]] {[*]}
+}
+
+set cone_pins {}
+set worst_from ""
+set deepest 0
+foreach path $from_port {
+  set levels 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    dict set cone_pins [get_full_name $pin] $pin
+    incr levels
+  }
+  set deepest [expr {max($deepest, $levels)}]
+  if {$worst_from eq "" || [get_property $path slack] < [get_property $worst_from slack]} { set worst_from $path }
+}
+# A new search frees the paths of the last one, so their figures are kept.
+set end_groups {}
+foreach path $from_port { dict incr end_groups [register_group [get_property $path endpoint]] }
+set from_count [llength $from_port]
+set from_worst [list [get_property $worst_from slack] [get_full_name [get_property $worst_from endpoint]]]
+set shared [find_timing_paths -through [dict values $cone_pins] -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1000 -unique_paths_to_endpoint]
+set groups {}
+foreach path $shared {
+  set group [register_group [get_property $path startpoint]]
+  set slack [get_property $path slack]
+  if {![dict exists $groups $group]} {
+    dict set groups $group [list 0 $slack [get_full_name [get_property $path endpoint]]]
+  }
+  lassign [dict get $groups $group] count worst end
+  if {$slack < $worst} { set worst $slack; set end [get_full_name [get_property $path endpoint]] }
+  dict set groups $group [list [incr count] $worst $end]
+}
+
+puts $summary "\nINPUT CONE OF $cone_name (setup)\n"
+puts $summary [format "paths from the port: %d endpoints in %d register groups, worst slack %.4f ns to %s" \
+  $from_count [dict size $end_groups] {*}$from_worst]
+puts $summary [format "gates on them: %d, at most %d on one path" [dict size $cone_pins] $deepest]
+puts $summary "endpoint register groups: [join [lsort [dict keys $end_groups]] {, }]"
+puts $summary [format "\n%-48s %6s %9s  %s" "startpoints through these gates" paths slack "worst endpoint"]
+set rows {}
+dict for {group row} $groups { lappend rows [list $group {*}$row] }
+foreach row [lsort -real -index 2 $rows] {
+  puts $summary [format "%-48s %6d %9.4f  %s" {*}$row]
+}
+
 # CLOCK ARRIVAL
 # Rising clock edge at each clock pin, midway between the early and the late
 # arrival, which is how the sign-off takes the mean. Every flop of the block
