@@ -251,17 +251,32 @@ signoff-base: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
 	signoff run signoff/mallow_rtx.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) \
 	  --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# Both revisions are built to GDS with their views, each is signed off in a
-# run of its own, and the project's own checks run on each. Every step runs
-# even when an earlier one fails; each prints one line, and the target fails
-# if any step failed.
-SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv
+# All three configurations are built to GDS with their views, each is signed
+# off in a run of its own, and the project's own checks run on each: the
+# block's base and ECO revisions, then the derivative, whose steps are makes
+# of its own variant. Every step runs even when an earlier one fails; each
+# prints one line, and the target fails if any step failed.
+SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv \
+  w64-layout views-w64 signoff-w64 own-checks-w64 read-report-w64 read-clock-report-w64
 
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
 
 # The derivative is built to GDS and judged in a run of its own.
-.PHONY: signoff-w64
+.PHONY: signoff-w64 w64-layout own-checks-w64 read-report-w64 read-clock-report-w64
+
+w64-layout:
+	$(MAKE) --no-print-directory VARIANT=w64 place-global final gds
+
+own-checks-w64:
+	$(MAKE) --no-print-directory VARIANT=w64 own-checks
+
+read-report-w64:
+	$(MAKE) --no-print-directory VARIANT=w64 read-report
+
+# It reads the parasitics of the derivative's sign-off run.
+read-clock-report-w64:
+	$(MAKE) --no-print-directory VARIANT=w64 read-clock-report
 
 ifeq ($(VARIANT),w64)
 signoff-w64: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
@@ -278,7 +293,8 @@ signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.r
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; failed="$$failed $$step"; fi; \
 	  echo "make signoff: $$step $$verdict ($$(( $$(date +%s) - start )) s, log build/signoff/logs/$$step.log)"; \
-	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: ' $(SIGNOFF_LOGS)/$$step.log || true; \
+	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: \|^reads with budgeted \|^read clock pins no later\|^read clock report' \
+	    $(SIGNOFF_LOGS)/$$step.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -181,6 +181,7 @@ puts [join $lines \n]
 
 # A finding fails the report, once it is written.
 if {[llength $findings]} {
-  error "read clock report: [llength $findings] findings at the $corner corner, see $out_file"
+  puts "read clock report: FAIL, [llength $findings] findings at the $corner corner, see $out_file"
+  error "read clock report: [llength $findings] findings at the $corner corner"
 }
-puts "read clock report: no findings at the $corner corner"
+puts "read clock report: PASS, no findings at the $corner corner"
