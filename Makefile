@@ -276,7 +276,7 @@ read-report-w64:
 
 # It reads the parasitics of the derivative's sign-off run.
 read-clock-report-w64:
-	$(MAKE) --no-print-directory VARIANT=w64 read-clock-report
+	$(MAKE) --no-print-directory -k VARIANT=w64 read-clock-report
 
 ifeq ($(VARIANT),w64)
 signoff-w64: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt

@@ -28,11 +28,13 @@ export PORT_REGISTER_PORTS = tps_* pms_* rrc_* reg_*
 
 # CLOCK TREE
 # Each read SRAM clock pin is driven from its capture flops' branch, at
-# most four levels above their leaf, and leads the earliest of them by
-# 150 ps on placement estimates, which covers the change to routed wires
-# seen in the first layouts.
+# most six levels above their leaf, and leads the earliest of them by
+# 400 ps on placement estimates. From those estimates to sign-off's
+# extraction of the routed layout, the first pass's pins lost up to 356 ps
+# of their lead, and with 150 ps one pin arrived after its earliest capture
+# flop (run R32).
 export SRAM_CLOCK_ON_CAPTURE_BRANCH = 1
 export SRAM_CLOCK_DRIVER = sky130_fd_sc_hd__clkbuf_8
 export SRAM_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_4
-export SRAM_CLOCK_LEVELS = 4
-export SRAM_CLOCK_LEAD_NS = 0.15
+export SRAM_CLOCK_LEVELS = 6
+export SRAM_CLOCK_LEAD_NS = 0.40
