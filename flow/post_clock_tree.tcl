@@ -24,16 +24,22 @@ proc clock_parity {net} {
 # An SRAM clock pin onto a tree net. Its own buffer stays beside the macro,
 # and a strong buffer, or an inverter where the net is inverted, beside the
 # net's driver carries the long wire between them, so that the tree net takes
-# only a pin load and the macro pin a short wire.
+# only a pin load and the macro pin a short wire. Where SRAM_CLOCK_REPEATER_UM
+# is set, clock buffers repeat that wire so that no stretch of it is longer:
+# a long wire on one buffer has a slow edge, whose delay the placement
+# estimates foretell badly.
 proc hang_sram_clock {macro port net} {
   set block [ord::get_db_block]
   set buffer [[[[$macro findITerm clk$port] getNet] getFirstOutput] getInst]
   set input [input_of $buffer]
   set name "[$buffer getName]_driver"
-  set old [$block findInst $name]
-  if {$old ne "NULL"} {
-    set link [$input getNet]
-    odb::dbInst_destroy $old
+  set link [$block findNet "[$buffer getName]_branch"]
+  if {$link ne "NULL"} {
+    odb::dbInst_destroy [$block findInst $name]
+    for {set i 1} {[set old [$block findInst "[$buffer getName]_repeater$i"]] ne "NULL"} {incr i} {
+      odb::dbInst_destroy $old
+      odb::dbNet_destroy [$block findNet "[$buffer getName]_repeat$i"]
+    }
   } else {
     set link [odb::dbNet_create $block "[$buffer getName]_branch"]
     $link setSigType CLOCK
@@ -47,9 +53,64 @@ proc hang_sram_clock {macro port net} {
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
   foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm connect $link }
     if {[$iterm isInputSignal]} { $iterm connect $net }
   }
+
+  # Repeaters on the line from the driver to the own buffer
+  set reach [expr {[info exists ::env(SRAM_CLOCK_REPEATER_UM)] ? $::env(SRAM_CLOCK_REPEATER_UM) : 0}]
+  lassign [$buffer getLocation] x1 y1
+  set dbu [$block getDbUnitsPerMicron]
+  set length [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
+  set count [expr {$reach > 0 ? int(ceil($length / $reach)) - 1 : 0}]
+  set from $driver
+  for {set i 1} {$i <= $count} {incr i} {
+    set hop [odb::dbNet_create $block "[$buffer getName]_repeat$i"]
+    $hop setSigType CLOCK
+    foreach iterm [$from getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $hop }
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_REPEATER)] \
+      "[$buffer getName]_repeater$i"]
+    lassign [free_point [expr {$x + ($x1 - $x) * $i / ($count + 1)}] [expr {$y + ($y1 - $y) * $i / ($count + 1)}]] rx ry
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $hop }
+    }
+    set from $repeater
+  }
+  foreach iterm [$from getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $link }
+  }
+  return $count
+}
+
+# A point out of every macro and out of the notch: a point inside one moves
+# to the nearest of its edges, with a margin, so that the legalizer finds
+# rows beside it.
+proc free_point {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {10 * $dbu}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[info exists ::env(NOTCH_AREA)] && [llength $::env(NOTCH_AREA)] == 4} {
+    lappend boxes [lmap value $::env(NOTCH_AREA) { expr {round($value * $dbu)} }]
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x2 y2
+    if {$x <= $x0 - $margin || $x >= $x2 + $margin || $y <= $y0 - $margin || $y >= $y2 + $margin} continue
+    set moves [list [list [expr {$x0 - $margin - $x}] 0] [list [expr {$x2 + $margin - $x}] 0] \
+      [list 0 [expr {$y0 - $margin - $y}]] [list 0 [expr {$y2 + $margin - $y}]]]
+    set best [lindex [lsort -integer -index 2 [lmap move $moves { list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] }]] 0]
+    set x [expr {$x + [lindex $best 0]}]
+    set y [expr {$y + [lindex $best 1]}]
+  }
+  list [expr {int($x)}] [expr {int($y)}]
 }
 
 # Late arrival of the rising clock edge at a pin, at the slow corner.
@@ -131,6 +192,10 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
       set earliest [tcl::mathfunc::min {*}[lmap pin $captures { clock_arrival $pin }]]
       set stage [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
       set clock_pin "[$macro getName]/clk$port"
+      set repeaters 0
+      set arrival [clock_arrival $clock_pin]
+      set used 0
+      set best {}
       for {set level 1} {$level <= $::env(SRAM_CLOCK_LEVELS)} {incr level} {
         set branch [[input_of $stage] getNet]
         set parity [clock_parity $branch]
@@ -138,16 +203,27 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
           utl::warn FLW 954 "clock tree: $clock_pin stops below a clock gate"
           break
         }
-        hang_sram_clock $macro $port $branch
+        set repeaters [hang_sram_clock $macro $port $branch]
         estimate_parasitics -placement
         set arrival [clock_arrival $clock_pin]
+        set used $level
+        if {![llength $best] || $arrival < [lindex $best 1]} { set best [list $branch $arrival $level] }
         if {$arrival <= $earliest - $::env(SRAM_CLOCK_LEAD_NS)} break
         set driver [$branch getFirstOutput]
         if {$driver eq "NULL"} break
         set stage [$driver getInst]
       }
-      utl::info FLW 953 [format "clock tree: %s %d levels above its capture leaf, %.3f ns against %.3f ns at the earliest capture flop" \
-        $clock_pin [expr {min($level, $::env(SRAM_CLOCK_LEVELS))}] $arrival $earliest]
+      # A higher branch farther away can arrive later, for the longer wire
+      # and its repeaters. Short of the lead, the pin goes back to the level
+      # where it arrived earliest.
+      if {[llength $best] && $arrival > $earliest - $::env(SRAM_CLOCK_LEAD_NS) && [lindex $best 2] != $used} {
+        lassign $best branch - used
+        set repeaters [hang_sram_clock $macro $port $branch]
+        estimate_parasitics -placement
+        set arrival [clock_arrival $clock_pin]
+      }
+      utl::info FLW 953 [format "clock tree: %s %d levels above its capture leaf, %d repeaters, %.3f ns against %.3f ns at the earliest capture flop" \
+        $clock_pin $used $repeaters $arrival $earliest]
     }
   }
   global_connect

@@ -28,13 +28,17 @@ export PORT_REGISTER_PORTS = tps_* pms_* rrc_* reg_*
 
 # CLOCK TREE
 # Each read SRAM clock pin is driven from its capture flops' branch, at
-# most six levels above their leaf, and leads the earliest of them by
-# 400 ps on placement estimates. From those estimates to sign-off's
-# extraction of the routed layout, the first pass's pins lost up to 356 ps
-# of their lead, and with 150 ps one pin arrived after its earliest capture
-# flop (run R32).
+# most eight levels above their leaf, and leads the earliest of them by
+# 400 ps on placement estimates; short of that, it takes the level where it
+# arrived earliest. A clock buffer repeats its wire at least every 400 um.
+# The first pass (one buffer on the whole wire, 150 ps, four levels) left
+# one pin 128 ps after its earliest capture flop in sign-off's extraction
+# (run R32), and six levels on one buffer brought a 1.4 mm wire with a
+# 0.74 ns edge whose delay the estimates put 0.5 ns short (run R33).
 export SRAM_CLOCK_ON_CAPTURE_BRANCH = 1
 export SRAM_CLOCK_DRIVER = sky130_fd_sc_hd__clkbuf_8
 export SRAM_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_4
-export SRAM_CLOCK_LEVELS = 6
+export SRAM_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_REPEATER_UM = 400
+export SRAM_CLOCK_LEVELS = 8
 export SRAM_CLOCK_LEAD_NS = 0.40
