@@ -1155,6 +1155,54 @@ written in the reorder run. A further run that cleared RX_ENABLE at every offset
 codeword start reached the condition of mutant 18 four times over five seeds, and that of 103 a
 few hundred times, also without a difference. Neither setup is part of the repository.
 
+The derivative's draw
+^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off draws the derivative's mutants from its own elaboration at a window of 64, so their
+numbers differ from the block's. Runs R30, R32 and R35 drew the same set (their mutant tables
+agree in number, draw and change) and caught 27 of 30 general and 19 of 20 control mutants, as
+R29 did, with four equivalent (1, 4, 8, 28) and one set aside
+(104, the scan bypass of a macro's read enable). The four survivors are the block's four, in
+the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 50
+
+   * - derivative
+     - block
+     - place
+     - at a window of 64
+   * - 16
+     - 16
+     - ``mrtx_clock_gate.sv:9``, gate of release entry 37
+     - Cannot change an output. The argument above holds unchanged: the release table, its gates
+       and its valid bits are in the receive side, which takes no part of ``TX_WINDOW``.
+   * - 19
+     - 18
+     - ``mrtx_rs_forney.sv:61``
+     - Cannot change an output, as above: the decoder, its abort and the fix count are in the
+       receive side, which does not depend on the window.
+   * - 102
+     - 103
+     - ``mrtx_rx_input.sv:137``
+     - Cannot change an output, as above: the deframer input, its stop and the slots it writes are
+       in the receive side, which does not depend on the window.
+   * - 26
+     - 7
+     - ``mrtx_tx_window.sv:248``, entry 25
+     - **Can change an output.** A word is applied with its SID in [tail - 1, head], and with all
+       64 entries live the head is tail + 63, so the head's difference from a word at tail - 1 is
+       64, which the mutant reads as 0. A NACK word with SID tail - 1, which the window takes (a
+       late copy of a word that the far end sent before the tail was acknowledged), then also
+       requests the head entry, and the head DTU is sent again if it was sent longer ago than
+       the holdoff. The locked testbench sends no such word at a full window of 64. A run that
+       fills all 64 entries, waits out the holdoff of the head and sends a NACK word with SID
+       tail - 1 would catch it. It stands in ``signoff/pending`` as ``w64-mutant-26``.
+
+This was found by reading the RTL against each mutant; it was not simulated. The testbench is
+locked and is not changed for the derivative, so the missing case stays open.
+
 
 ECO plan
 --------
@@ -1318,16 +1366,26 @@ first placement.
   pins as in the block.
 - Port registers. The register of each TPS-TC, PMS-TC, RRC and register-port pin is placed 20 um
   inside the outline across from its pin ahead of global placement.
-- SRAM clock pins. A read has only the half period after the falling edge, so a macro clock pin
-  that arrives after its capture flops' takes time from the read. After the tree is built, each
+- SRAM clock pins. A read has only the half period after the falling edge, so a macro clock
+  pin that arrives after its capture flops' takes time from the read. After the tree is built, each
   read macro clock pin is moved onto the net above the leaf that clocks most of the port's
-  capture flops, and one level higher at a time (at most four) until its late arrival at ss, on
-  placement estimates, is at least 150 ps ahead of the earliest of those flops. The lead covers
-  the change to the routed wires. The macro then shares the flops' branch down to that level.
-  Its own ``clkbuf_4`` stays beside the pin, and a ``clkbuf_8`` (``clkinv_4`` on an inverted
-  net of the inverter tree) beside the branch's driver carries the long wire between them, so
-  that the branch takes only a pin load and the macro pin sees a short wire. The port 0 clock
+  capture flops, and one level higher at a time (at most eight) until its late arrival at ss, on
+  placement estimates, is at least 400 ps ahead of the earliest of those flops. A pin that does
+  not reach that lead goes back to the level where it arrived earliest, since a higher branch
+  farther away can arrive later. The macro then shares the flops' branch down to that level.
+  Its own ``clkbuf_4`` stays beside the pin, a ``clkbuf_8`` (``clkinv_4`` on an inverted net of
+  the inverter tree) beside the branch's driver takes the wire, so that the branch takes only a
+  pin load, and further ``clkbuf_8`` repeat the wire at least every 400 um. The port 0 clock
   pins of the TX queue, which only write, stay on their own buffer as in the block.
+
+  The lead and the repeaters come from the sign-off extraction of the routed layouts. With 150
+  ps, four levels and one buffer on the whole wire (run R29), one pin arrived 128 ps after its
+  earliest capture flop at ss (run R32). Six levels on one buffer (run R33) brought that pin a
+  1.4 mm wire with a 0.74 ns edge, whose delay the placement estimates had put 0.5 ns short.
+  With repeaters no pin lost more than 0.23 ns of its estimated lead in the extraction, against
+  0.53 ns on one buffer, and every pin leads by 0.36 ns or more at ss (run R34).
+  ``make VARIANT=w64 read-clock-report`` times every read clock pin against its earliest capture
+  flop, and the hold and setup paths at its port, at ss and at ff on the sign-off extraction.
 
 The clock targets are the block's: 150 ps clock pin transition at typical, port registers
 within 0.3 ns of the mean arrival and a mean insertion delay of at most 4.0 ns at ss.
