@@ -605,8 +605,14 @@ Derivative with the planned window
 ----------------------------------
 
 ``mallow_rtx_w64`` has the block's ports, registers, interfaces and behaviour, with a transmit
-window of 64 DTUs, and runs ``clk_core`` at 79 MHz (12.66 ns). It is a first pass and is not
-signed off. It is larger than the block and needs a place of its own on the chip.
+window of 64 DTUs and eight SRAM macros (four in the TX queue), and runs ``clk_core`` at 79 MHz
+(12.66 ns). It is closed directly at that clock, without an ECO, and is signed off on its own
+(``signoff/mallow_rtx_w64.toml``). It is larger than the block and needs a place of its own on
+the chip. Unless a figure below says otherwise, it is from the derivative's sign-off run R35 or
+from ``make worst-paths`` on that run, and the layout is that of release 1.2.
+
+Outline
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -617,25 +623,199 @@ signed off. It is larger than the block and needs a place of its own on the chip
      - derivative
    * - die (bounding box)
      - 2583.82 x 2771.68 um
-     - 2751.72 x 2951.20 um
-   * - notch at the northeast, from the die corner
-     - 1287.08 x 1381.76 um
-     - 1370.80 x 1471.52 um
-   * - pins
-     - 203, sides and order as in the pin table
-     - the same sides and order; coordinates in ``views/w64/mallow_rtx.lef``
-   * - mean ``clk_core`` insertion delay at ss
-     - 3.19 ns
-     - 3.32 ns (sign-off, run R29)
-   * - power in the workload at 79 MHz, estimate
-     - 116.3 mW (ECO revision)
-     - 131.0 mW
-   * - views
-     - ``views/base``, ``views/eco``
-     - ``views/w64``
+     - 2751.72 x 2951.20 um (8,120,876 um2)
+   * - notch at the northeast, to the die corner
+     - from (1296.74, 1389.92), 1287.08 x 1381.76 um
+     - from (1380.92, 1479.68), 1370.80 x 1471.52 um
+   * - core (rows), inside the die
+     - 5.52 um in from the west and east, 5.44 um from the south and north
+     - the same
+   * - L-shaped core
+     - 5.339 mm2
+     - 6.057 mm2
+   * - SRAM macros
+     - 4 RX at R90 in the northwest arm, 3 TX at R0 under the notch
+     - 4 RX at R90 along the notch's west edge, 4 TX at R0 (2 x 2) under the notch
 
-Each pin group stays centred on its edge or half edge, so against the block the notch's
-south-facing group moves 126 um east and 90 um north, its west-facing group 84 um east and
-135 um north, and the TPS-TC transmit and receive groups 45 um and 135 um north. The
-derivative's SRAM clock pins are driven from their capture flops' branch of the tree and arrive
-up to 0.35 ns before the mean of its registers, which changes nothing at the ports.
+As in the block, the notch belongs to the chip: the abstract has no rows, grid, wires or
+obstruction there, and the chip must open it explicitly for its framer and deframer.
+
+Pins
+~~~~
+
+Every pin is on the same edge and in the same order as in the block's pin table (203 pins), with
+each group centred on its edge or half edge as the block's are. The coordinates below are the
+pin centres in ``views/w64/mallow_rtx.lef``, from the die's lower left corner; met3 on the west
+edge and the notch's west-facing edge, met2 on the south edge and the notch's south-facing edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 42
+
+   * - edge
+     - group
+     - pins
+     - span
+   * - west (x = 0)
+     - TPS-TC transmit ``tps_tx_*``
+     - 11
+     - y = 672.18 to 808.18 um (block 627.30 to 763.30)
+   * -
+     - TPS-TC receive ``tps_rx_*``
+     - 11
+     - y = 2143.02 to 2278.34 um (block 2008.38 to 2143.70)
+   * - notch, south-facing (y = 1479.68)
+     - PMS-TC framer ``pms_tx_*``
+     - 13
+     - x = 1778.13 to 1888.99 um (block 1652.09 to 1762.95)
+   * -
+     - RRC receive, then RRC transmit
+     - 25 + 25
+     - x = 1898.19 to 2118.53 um and 2127.73 to 2348.53 um
+   * - notch, west-facing (x = 1380.92)
+     - PMS-TC deframer ``pms_rx_*``
+     - 11
+     - y = 2166.82 to 2258.62 um (block 2032.18 to 2123.98)
+   * - south (y = 0)
+     - register port ``reg_*``
+     - 83
+     - x = 382.03 to 1136.43 um
+   * -
+     - scan
+     - 20
+     - x = 1145.63 to 1320.89 um
+   * -
+     - clocks and resets
+     - 4
+     - x = 1348.49 to 1403.69 um
+
+So against the block the notch's south-facing group moves 126 um east and 90 um north, its
+west-facing group 84 um east and 135 um north, and the TPS-TC transmit and receive groups 45 um
+and 135 um north. Every port is registered but ``tps_rx_ready`` (below), and the port registers
+stand 20 um inside the outline across from their pins.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Rising edge of ``clk_core`` and ``clk_reg`` at the clock pins, counted from the block's clock
+ports, midway between the early and the late arrival under the 5% derates, on sign-off's
+extraction (``make worst-paths`` on R35; its means agree with sign-off's ``clock_arrival``
+figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 12 12 12
+
+   * - clock pins
+     - corner
+     - mean
+     - min
+     - max
+     - spread
+   * - ``clk_core``, 8,623 registers
+     - ss_100C_1v60
+     - 3.314 ns
+     - 3.196 ns
+     - 3.711 ns
+     - 0.515 ns
+   * -
+     - tt_025C_1v80
+     - 1.861 ns
+     - 1.778 ns
+     - 2.093 ns
+     - 0.315 ns
+   * -
+     - ff_n40C_1v95
+     - 1.257 ns
+     - 1.194 ns
+     - 1.396 ns
+     - 0.202 ns
+   * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins)
+     - ss_100C_1v60
+     - 2.965 ns
+     - 2.385 ns
+     - 3.574 ns
+     - 1.189 ns
+   * -
+     - tt_025C_1v80
+     - 1.680 ns
+     - 1.363 ns
+     - 2.013 ns
+     - 0.650 ns
+   * -
+     - ff_n40C_1v95
+     - 1.133 ns
+     - 0.925 ns
+     - 1.350 ns
+     - 0.425 ns
+   * - ``clk_reg``, 85 registers
+     - ss_100C_1v60
+     - 1.288 ns
+     - 1.284 ns
+     - 1.294 ns
+     - 0.010 ns
+   * -
+     - tt_025C_1v80
+     - 0.727 ns
+     - 0.723 ns
+     - 0.729 ns
+     - 0.006 ns
+   * -
+     - ff_n40C_1v95
+     - 0.494 ns
+     - 0.490 ns
+     - 0.496 ns
+     - 0.006 ns
+
+The port delays count from the register means, as in the block. The ``clk_core`` port registers
+lie within 0.213, 0.133 and 0.088 ns of the mean at ss, tt and ff (107 registers; sign-off's
+limit is 0.5 ns), and the ``clk_reg`` ones within 4 ps. A chip-level tree that balances the
+block's clock port as a plain sink must allow for each corner's mean, as for the block.
+
+The twelve SRAM clock pins that read are hung on their capture flops' branch of the tree, up to
+eight levels above the leaf, with their own buffer beside the macro and clock buffers repeating
+the wire at least every 400 um, so that each arrives before its earliest capture flop: 0.36 to
+1.09 ns before at ss and 0.13 to 0.40 ns at ff (``make VARIANT=w64 read-clock-report``). That is
+why the SRAM pins arrive up to 0.93 ns before the register mean at ss and spread over 1.19 ns.
+The SRAMs are inside the block and no port path runs through them, so this changes nothing at
+the ports, in the views' clock arrivals or for the chip's tree. The four port 0 pins of the TX
+queue only write and stay on their own buffer, as in the block.
+
+Power
+~~~~~
+
+The grid is the block's rules on the larger outline: one supply pair (VDD and VSS) with the
+SRAMs on the same rails, 1.6 um straps on met4 at a 55.2 um pitch (VDD 13.8 um, VSS 41.4 um
+from the origin) and on met5 at 54.4 um (VDD 13.6 um, VSS 40.8 um). The chip places the
+block's origin on its own strap grid as for the block. The block is fed where its straps meet
+the outer edges of the L: met4 on the south edge and on the north edge west of the notch, met5
+on the west edge and on the east edge below the notch; the feed points are listed in
+``signoff/mallow_rtx_w64.sources.toml`` (``make VARIANT=w64 power-sources``), and the notch's
+inner edges carry none.
+
+Sign-off's power analysis with the workload at 12.66 ns gives 131.0 mW, about 73 mA on each
+rail at 1.8 V, and a static drop from the feed points of 0.86% on VDD and 0.76% on VSS (15.5
+and 13.8 mV, worst at RX macro 3), against 3%. The SRAM power rests on the macros' typical-only
+view, so both figures are estimates. The chip's own drop up to the feed points adds to these.
+
+What differs for the chip's floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is 168 um wider and 180 um taller, and the notch 84 um wider and 90 um taller, so
+  the derivative needs its own site; the block's LEF and the derivative's are not
+  interchangeable.
+- Every pin group moves as above, so the nets to the TPS-TC, the framer and deframer and the
+  register and scan ports need their own routes.
+- ``clk_core`` must be 79 MHz from the start: there is no 76 MHz revision of the derivative.
+- The mean insertion delay at ss is 3.314 ns, within 13 ps of the block's ECO revision (3.327
+  ns, R25), and at tt and ff 1.861 and 1.257 ns; the chip's tree allows for it as for the block.
+- Power is 131.0 mW against 116.3 mW for the block's ECO revision (estimates).
+- Scan has the block's nine chains and ports; the chains are longer (8,708 flops, 1,077 or 1,078
+  on each ``clk_core`` chain and 85 on the ``clk_reg`` chain).
+
+The hand-off set is ``make VARIANT=w64 views`` (or ``make views-w64``): GDS, LEF abstract,
+Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each corner written in a session of its
+own), the final netlist with and without supply pins, SPEF at the maximum, nominal and minimum
+extraction and the SDC of each mode at 12.66 ns, under ``build/views/w64``; the LEF and Liberty
+are committed under ``views/w64`` and compared by the derivative's sign-off. The views' notes
+under Hand-off views apply to the derivative too.
