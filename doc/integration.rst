@@ -775,7 +775,7 @@ block's clock port as a plain sink must allow for each corner's mean, as for the
 The twelve SRAM clock pins that read are hung on their capture flops' branch of the tree, up to
 eight levels above the leaf, with their own buffer beside the macro and clock buffers repeating
 the wire at least every 400 um, so that each arrives before its earliest capture flop: 0.36 to
-1.09 ns before at ss and 0.13 to 0.40 ns at ff (``make VARIANT=w64 read-clock-report``). That is
+1.08 ns before at ss and 0.13 to 0.40 ns at ff (``make VARIANT=w64 read-clock-report``). That is
 why the SRAM pins arrive up to 0.93 ns before the register mean at ss and spread over 1.19 ns.
 The SRAMs are inside the block and no port path runs through them, so this changes nothing at
 the ports, in the views' clock arrivals or for the chip's tree. The four port 0 pins of the TX

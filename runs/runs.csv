@@ -31,3 +31,8 @@ R28,8c62362,48,rebuild of both revisions,,,,,,,file compare,block rebuilt from a
 R29,992b66b (layout rebuilt byte-identical at 8c62362),64,signoff derivative at 12.66 ns,1.421,0,0.113,0,0,534862,sign-off whole (w64),first full pass of mallow_rtx_w64: 29 passed and only record failed (no recorded figures); 384 of 384 SRAM reads at 1.5 ns or more against the budget; every own script passes
 R30,206a2d0 on the build of R29,64,signoff derivative at 12.66 ns,1.421,0,0.113,0,0,534862,sign-off whole --record (w64),figures recorded in runs/signoff.csv and committed views compared; SIGNOFF PASS 30; no release bars and the outline not yet locked
 R31,f24c75f,48,signoff both revisions,2.899 / 2.399,0,0.099 / 0.103,0,0,502504 / 503928,sign-off whole --release,block after the derivative's changes from a clean clone: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; every own script passes
+R32,c30b575 on the build of R29,64,signoff derivative at 12.66 ns,1.421,0,0.113,0,0,534862,sign-off whole --release (w64),release bars and outline goal on the first pass: SIGNOFF PASS 31; the new read clock report fails at ss and ff: RX macro 3 clk0 0.128 and 0.050 ns after its earliest capture flop
+R33,c30b575 + lead 0.40 ns at six levels,64,signoff derivative at 12.66 ns,,,,0,,,sign-off whole --release (w64) stopped in DRC and LVS,every pin ahead at ss and ff but RX macro 3 clk0 by 48 and 18 ps on a 1434 um wire with a 0.74 ns edge on one buffer; replaced by R34
+R34,repeaters in the SRAM clock step,64,clock tree (trial build),,,,0,0,,read clock report on sign-off extraction,three trials: repeaters at six and eight levels and the earliest-level rule; last trial leads 0.36 to 1.08 ns at ss and 0.13 to 0.40 ns at ff
+R35,8e895b8,64,signoff derivative at 12.66 ns,1.3985,0,0.120,0,0,536058,sign-off whole --release (w64),30 passed and only record failed (figures moved with the layout); read clock report passes at ss and ff; budgeted reads 2.069 ns worst; every own script passes
+R36,8df789e on the build of R35,64,signoff derivative at 12.66 ns,1.3985,0,0.120,0,0,536058,sign-off whole --record (w64),figures recorded in runs/signoff.csv; SIGNOFF PASS 30
