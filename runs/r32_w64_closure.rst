@@ -193,6 +193,44 @@ pin's, hold and setup are the worst paths at the pin's port)::
    worst hold slack through a read clock pin's port: 0.275 ns at u_rx_buffer.g_macro[0].u_sram.u_macro/addr1[4]
    read clock report: PASS, no findings at the fast corner
 
+The full tables of R35 (``build/w64/reports/.../sram_read_clocks_slow.rpt``
+and ``_fast.rpt``): arrival of the rising edge at the pin and at its
+earliest capture flop, midway between early and late, in ns, on sign-off's
+extraction of R35 (OpenRCX with the kit's max rules at ss and min rules at
+ff), each corner in a session of its own with that corner's libraries::
+
+   ss_100C_1v60
+   Parasitics build/signoff/mallow_rtx_w64/parasitics/ss_100C_1v60.spef (sign-off extraction, the kit's max rules)
+   clock pin                                          reads     pin earliest    lead  hold in setup in hold out
+   u_rx_buffer.g_macro\[0\].u_sram.u_macro/clk0          32   2.455    3.464   1.009    1.541    9.651    5.842
+   u_rx_buffer.g_macro\[0\].u_sram.u_macro/clk1          32   3.089    3.450   0.361    0.841    9.201    6.365
+   u_rx_buffer.g_macro\[1\].u_sram.u_macro/clk0          32   2.777    3.488   0.712    1.212    9.849    6.030
+   u_rx_buffer.g_macro\[1\].u_sram.u_macro/clk1          32   2.980    3.469   0.489    1.052    9.511    6.067
+   u_rx_buffer.g_macro\[2\].u_sram.u_macro/clk0          32   2.386    3.348   0.962    1.346    9.476    5.707
+   u_rx_buffer.g_macro\[2\].u_sram.u_macro/clk1          32   2.503    3.579   1.076    1.555    8.608    5.728
+   u_rx_buffer.g_macro\[3\].u_sram.u_macro/clk0          32   2.727    3.220   0.493    0.927   10.082    6.067
+   u_rx_buffer.g_macro\[3\].u_sram.u_macro/clk1          32   3.049    3.506   0.457    0.931   10.152    6.191
+   u_tx_queue.g_macro\[0\].u_sram.u_macro/clk1           32   2.909    3.264   0.355    0.948    9.826    6.029
+   u_tx_queue.g_macro\[1\].u_sram.u_macro/clk1           32   2.926    3.524   0.598    1.205    9.588    6.154
+   u_tx_queue.g_macro\[2\].u_sram.u_macro/clk1           32   2.750    3.252   0.503    1.136    9.202    6.325
+   u_tx_queue.g_macro\[3\].u_sram.u_macro/clk1           32   3.001    3.455   0.454    0.978    9.687    6.317
+
+   ff_n40C_1v95
+   Parasitics build/signoff/mallow_rtx_w64/parasitics/ff_n40C_1v95.spef (sign-off extraction, the kit's min rules)
+   clock pin                                          reads     pin earliest    lead  hold in setup in hold out
+   u_rx_buffer.g_macro\[0\].u_sram.u_macro/clk0          32   0.948    1.305   0.357    0.533   11.340    6.327
+   u_rx_buffer.g_macro\[0\].u_sram.u_macro/clk1          32   1.181    1.329   0.149    0.275   11.232    6.504
+   u_rx_buffer.g_macro\[1\].u_sram.u_macro/clk0          32   1.068    1.322   0.253    0.417   11.395    6.392
+   u_rx_buffer.g_macro\[1\].u_sram.u_macro/clk1          32   1.142    1.306   0.164    0.352   11.349    6.398
+   u_rx_buffer.g_macro\[2\].u_sram.u_macro/clk0          32   0.925    1.272   0.346    0.461   11.290    6.253
+   u_rx_buffer.g_macro\[2\].u_sram.u_macro/clk1          32   0.970    1.369   0.399    0.542   11.018    6.268
+   u_rx_buffer.g_macro\[3\].u_sram.u_macro/clk0          32   1.051    1.214   0.163    0.300   11.484    6.403
+   u_rx_buffer.g_macro\[3\].u_sram.u_macro/clk1          32   1.167    1.333   0.167    0.314   11.524    6.452
+   u_tx_queue.g_macro\[0\].u_sram.u_macro/clk1           32   1.112    1.239   0.128    0.307   11.396    6.401
+   u_tx_queue.g_macro\[1\].u_sram.u_macro/clk1           32   1.123    1.342   0.219    0.428   11.256    6.438
+   u_tx_queue.g_macro\[2\].u_sram.u_macro/clk1           32   1.046    1.232   0.186    0.397   11.215    6.495
+   u_tx_queue.g_macro\[3\].u_sram.u_macro/clk1           32   1.139    1.302   0.163    0.350   11.370    6.501
+
 .. list-table:: Read SRAM clock pins, lead on their earliest capture flop (ns), sign-off extraction
    :header-rows: 1
    :widths: 40 15 15 15 15
