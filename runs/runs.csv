@@ -36,3 +36,4 @@ R33,c30b575 + lead 0.40 ns at six levels,64,signoff derivative at 12.66 ns,,,,0,
 R34,repeaters in the SRAM clock step,64,clock tree (trial build),,,,0,0,,read clock report on sign-off extraction,three trials: repeaters at six and eight levels and the earliest-level rule; last trial leads 0.36 to 1.08 ns at ss and 0.13 to 0.40 ns at ff
 R35,8e895b8,64,signoff derivative at 12.66 ns,1.3985,0,0.120,0,0,536058,sign-off whole --release (w64),30 passed and only record failed (figures moved with the layout); read clock report passes at ss and ff; budgeted reads 2.069 ns worst; every own script passes
 R36,8df789e on the build of R35,64,signoff derivative at 12.66 ns,1.3985,0,0.120,0,0,536058,sign-off whole --record (w64),figures recorded in runs/signoff.csv; SIGNOFF PASS 30
+R37,4264096,48 and 64,signoff all three configurations,2.899 / 2.399 / 1.398,0,0.099 / 0.103 / 0.120,0,0,502504 / 503928 / 536058,sign-off whole --release,release 1.2 from a clean clone: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31; every own script of each passes; block files byte-identical to release 1.1
