@@ -423,6 +423,19 @@ more than RETX_HOLDOFF transmit symbols ago. The holdoff, which is the loop dela
 end and back, makes one loss give one retransmission per loop. A request for a DTU that was
 never sent, or for a SID that is not live, has no effect.
 
+At a full window the head is tail + TX_WINDOW - 1, so the range [tail - 1, head] holds
+TX_WINDOW + 1 SIDs. Its edges then act as follows:
+
+- ACK tail - 1 is applied and acknowledges nothing, since no live DTU lies at or before SID
+  tail - 1. It frees no entry and is not counted as discarded.
+- NACK tail - 1 with run r is applied. It acknowledges nothing, and of the SIDs tail - 1 to
+  tail - 1 + r that it requests again only tail to tail + r - 1 are live. The run is at most 7
+  and the window far longer, so the head is never among them, and it is not sent again.
+- NACK head with run r is applied. It acknowledges every live DTU but the head and requests the
+  head again; the SIDs after the head are not live.
+- A word of either type with SID head + 1 or tail - 2 lies outside the range and is discarded and
+  counted.
+
 A word at the port in cycle 0 is applied to every pick in cycle 5 or later. Because a pick
 leads its first byte by at most 8 cycles, no DTU that the word acknowledges starts
 (``pms_tx_sod``) in cycle 13 or later.
