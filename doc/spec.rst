@@ -840,7 +840,9 @@ The testbench has twelve runs:
    * - retransmit
      - NACK runs, holdoff, acknowledgement between pick and read, no double pick, expiry, an ACK
        of the tail while it is sent at a full window, a NACK of an entry that wrapped below a
-       tail being sent, a NACK that meets its pick in the first cycle, at every slot
+       tail being sent, a NACK that meets its pick in the first cycle, at every slot; then the
+       full-window case: the edges of the applied range (ACK and NACK tail - 1, NACK head, words
+       at head + 1 and tail - 2) at a full window, with the head in every slot in turn
    * - reorder
      - lost DTUs, skip, drop, splice discard, slot reserve with far-end windows of 64 and 96,
        duplicates
@@ -861,6 +863,21 @@ The testbench has twelve runs:
        retransmission received first after a reset
    * - resize
      - DTU size change with DTUs waiting in both buffers
+
+The full-window case was added in release 1.3 and runs in the retransmit run after that run's
+earlier steps, which are unchanged, because the sign-off takes at most twelve runs. It measures
+the window (48 in the block, 64 in the derivative), fills it with one DTU a packet and holds it
+full with no acknowledgement until the head's last pick is more than RETX_HOLDOFF symbols old.
+Each step then sends ACK tail - 1, an ACK and a NACK of head + 1 and of tail - 2, and NACK
+tail - 1 with a run of 1, and checks the outcomes that the interface note gives under RRC input:
+the tail is sent again once, the head is not, the next pick is an idle DTU, no TPS-TC byte moves
+and the discard counter adds exactly 4. An ACK of the tail then lets the next DTU in as the head,
+in the next slot. Before the tail comes within 8 symbols of the delay bound of 63, NACK head
+must acknowledge every other entry and send the head again once, and the window fills again.
+The case ends when the head has stood in every slot, and the run ends with the normal drain. In
+run R38 it took 51 steps and 4 fillings at 48 and 71 steps and 8 fillings at 64, and made the
+retransmit run 65,600 and 122,200 cycles longer (283,459 and 383,300 cycles in all). The run's
+watchdog of 400,000 cycles is extended by 200,000 for it.
 
 The workload run prints ``FIGURE tx_bytes_per_kcycle`` and ``FIGURE rx_bytes_per_kcycle``, and
 both must be at least 1000. Each figure is 1000 times 32 DTU lengths divided by the cycles
@@ -1077,6 +1094,45 @@ What each model leaves out:
   are arbitrary, so stale and out-of-window words are covered.
 - The reference model works at DTU level, without cycle timing, pipelines or the SRAM buffers.
 
+Coverage
+~~~~~~~~
+
+In run R38, with the full-window case, the twelve runs reach 1347 of 1354 lines (99.48%) and 525
+of 531 branches (98.87%) at both windows, the same items as in release 1.2: the new case runs on
+the transmit side, all of which was reached before. The sign-off names the six branches below.
+Of the seven lines it names rs_correct 165, rs_forney 93 and 94 and rx_release 267 and counts
+three more; the runs' merged coverage data also shows rx_release 268 and 282 at zero, the
+bodies of the last two branches. The reasons below come from reading the RTL; none was tried in
+a simulation made for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - why no run reaches it
+   * - ``mrtx_reset_sync.sv:24``, ``scan_mode`` arm
+     - ``scan_mode`` is a test input, held at 0 in every functional run. The scan shift check on
+       the netlist drives it, outside the sign-off's coverage.
+   * - ``mrtx_rs_correct.sv:164``, WRITE waits
+     - The correction waits in WRITE only when a deframer word write takes the buffer's port 0 in
+       the same cycle (the grant is the request without an input write). No run made the two meet
+       in that cycle.
+   * - ``mrtx_rs_correct.sv:165``, default state
+     - Reached only from an unused state code; the register resets to IDLE and every arm loads a
+       used code.
+   * - ``mrtx_rs_forney.sv:93``, locator failure
+     - Needs a Berlekamp-Massey register length above 8. The rs_errors run's codewords with 9 or
+       more byte errors end with a length of 8 and fail on their root count instead, the usual
+       outcome for random patterns.
+   * - ``mrtx_rx_release.sv:267``, kept offset expires
+     - Needs 2 x (DELAY_BOUND + 2) receive symbols with nothing kept: the first DELAY_BOUND + 2
+       forget the base and keep the offset, the next expire the offset. The longest outage, in the
+       restart run, is DELAY_BOUND + 4 symbols.
+   * - ``mrtx_rx_release.sv:281``, new base with a kept offset and a negative age
+     - Needs a correct data DTU, after a quiet forget, whose timestamp lies ahead of the kept
+       offset. The runs bring the base back only with timestamps at or behind it.
+
 Mutants
 ~~~~~~~
 
@@ -1125,7 +1181,9 @@ the bench with these tests and the draw of R16, then caught 27 of 30 and 19 of 2
      - Bit 6 of entry 25's SID difference is stuck at 0 in the NACK run test.
      - Cannot change an output at TX_WINDOW = 48, because a word is applied only with its SID
        in [tail - 1, head], so a live SID is at most 48 past it and the difference never reaches
-       64, which only a window of 64 entries can.
+       64, which only a window of 64 entries can. The full-window case of release 1.3 sends
+       NACK tail - 1 at a full window of 48 with the head in every slot, and a copy of the RTL
+       with this mutation made by hand passed it (run R38), as the argument says.
    * - 16
      - ``mrtx_clock_gate.sv:9``, gate of release entry 37
      - The gate's clock is inverted, so the entry's SID, timestamp, flag and count load at the
@@ -1162,8 +1220,12 @@ The sign-off draws the derivative's mutants from its own elaboration at a window
 numbers differ from the block's. Runs R30, R32 and R35 drew the same set (their mutant tables
 agree in number, draw and change) and caught 27 of 30 general and 19 of 20 control mutants, as
 R29 did, with four equivalent (1, 4, 8, 28) and one set aside
-(104, the scan bypass of a macro's read enable). The four survivors are the block's four, in
-the same places.
+(104, the scan bypass of a macro's read enable). The four survivors were the block's four, in
+the same places. Release 1.3 added the full-window case to the retransmit run. Run R38, a
+sign-off limited to the design, bench, coverage and mutants checks, drew the same set again (its
+mutant table agrees with R35's in number, draw and change; only mutant 26's verdict differs) and
+caught 28 of 30 general (93.3%) and 19 of 20 control (95%) mutants. Survivor 26 is caught; the
+three left are the block's receive-side survivors.
 
 .. list-table::
    :header-rows: 1
@@ -1191,17 +1253,19 @@ the same places.
    * - 26
      - 7
      - ``mrtx_tx_window.sv:248``, entry 25
-     - **Can change an output.** A word is applied with its SID in [tail - 1, head], and with all
-       64 entries live the head is tail + 63, so the head's difference from a word at tail - 1 is
-       64, which the mutant reads as 0. A NACK word with SID tail - 1, which the window takes (a
-       late copy of a word that the far end sent before the tail was acknowledged), then also
-       requests the head entry, and the head DTU is sent again if it was sent longer ago than
-       the holdoff. The locked testbench sends no such word at a full window of 64. A run that
-       fills all 64 entries, waits out the holdoff of the head and sends a NACK word with SID
-       tail - 1 would catch it. It stands in ``signoff/pending`` as ``w64-mutant-26``.
+     - **Can change an output; caught from release 1.3.** A word is applied with its SID in
+       [tail - 1, head], and with all 64 entries live the head is tail + 63, so the head's
+       difference from a word at tail - 1 is 64, which the mutant reads as 0. A NACK word with
+       SID tail - 1, which the window takes (a late copy of a word that the far end sent before
+       the tail was acknowledged), then also requests the head entry, and the head DTU is sent
+       again if it was sent longer ago than the holdoff. The testbench of release 1.2 sent no
+       such word at a full window of 64. Caught by retransmit (seed 4) in its full-window case:
+       with the head in slot 25 of a full window of 64, NACK tail - 1 with a run of 1 sent the
+       head DTU again where an idle DTU was due. This was seen first on a copy of the RTL with
+       the mutation made by hand, and then in the mutants check (run R38).
 
-This was found by reading the RTL against each mutant; it was not simulated. The testbench is
-locked and is not changed for the derivative, so the missing case stays open.
+Release 1.2 found this survivor's effect by reading the RTL against each mutant, without a
+simulation, and listed it as open; release 1.3 closed it with the new case.
 
 
 ECO plan
