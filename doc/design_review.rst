@@ -352,3 +352,89 @@ pin capacity on every edge, the macro counts, the port budgets, the read budget'
 scan chain lengths and the count of window clock gates. From the two documents the reviewer
 could not check the macro's abstract and timing model, the run records, the clock tree's real
 skew or where the 72,000 instance ceiling comes from.
+
+
+SRAM clock gating of the derivative
+-----------------------------------
+
+The specification's section on the derivative's SRAM clock gating was reviewed against the
+requirements alone, by a reviewer who had no part in it, before the gating was committed to the
+RTL. Besides the two documents the reviewer read the kit's views of the SRAM macro (Liberty, LEF,
+behavioural model and transistor netlist) and of ``sdlclkp``. The reviewer worked accesses
+back to back and followed by idle cycles, both ports at once, reset assertion and release,
+scan shift and capture, the gate's own checks, setup and hold at the macro pins and the power
+arithmetic through by hand (findings G1 to G6). The section and the RTL were then changed as
+stated, except for G1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Read against the requirements alone, a gated 79 MHz configuration built from RTL under a
+       define conflicts with the 79 MHz revision, which is a timing ECO of the frozen 76 MHz
+       database: an ECO round with the gates would fail equivalence with the frozen RTL and
+       change the frozen clock tree.
+     - serious
+     - Not adopted. The 79 MHz ECO revision keeps its frozen RTL, tree and free port clocks and
+       is not changed. The gating belongs to the derivative alone, which is its own
+       configuration built from RTL (finding D1), and the section now says so.
+     - block and ECO revision byte-identical to release 1.3 and eco-equiv in the release run
+   * - G2
+     - The macro registers the chip select on the rising edge and drives its word line and
+       sense enable from the registered select and the low clock phase. A gate that passes
+       only the sampling edge stops the clock low after an access, with the word line of the
+       last row and the sense enable on until the next access, a state a free clock never
+       makes. After power-up a port that was never accessed keeps an unknown internal select.
+       No view that sign-off reads shows either.
+     - moderate
+     - Each gate also passes the edge after an access (register ``accessed``), so the macro
+       samples an inactive select before its clock stops, and the core reset holds every port
+       clock running. For isolated accesses this doubles the gated edges.
+     - bench and gate-level runs (no read changes); four-state run after both resets; power
+       figure of R41
+   * - G3
+     - The view charges the same 13.8 pJ on selected and unselected edges of both ports,
+       although an unselected edge in the macro's netlist only clocks its input registers. The
+       34.9 mW, 1.7 mW and 98 mW follow from the view and say little of the silicon saving.
+     - moderate
+     - The figures are marked as estimates of the sign-off model. The saving per edge is not
+       measured on the macro's netlist; this stays open and is listed among the weaknesses.
+     - not covered: no circuit simulation of the macro was run
+   * - G4
+     - The core reset asserted just before a rising edge changes the enable inside the gate's
+       setup window, and the gated edge can be a narrow pulse. The section also credited the
+       register-port reset with setting the chip selects.
+     - minor
+     - The section states that a core reset can cut short an access as with a free clock, that
+       no macro content is used after a core reset, and that the register-port reset alone
+       leaves the port clocks alone. With the ``accessed`` registers set by the reset the
+       enable of a port that was just accessed stays on through the assertion.
+     - reset_core, reset_reg and reset_both runs
+   * - G5
+     - The layout paragraph both had the SRAM clock step absorb the gate's delay and counted
+       that delay against the read budget and the macro's hold.
+     - minor
+     - One arrangement is stated: the gate takes the place of each pin's own buffer, the step
+       measures at the macro pin, read pins keep their lead, and TX write pins arrive after the
+       registers by the gate's delay, with its figures at ss and ff.
+     - clock report (gate delay per pin), read report and read clock report at ss and ff
+   * - G6
+     - The read budget, the read clock report and hold at the macro pins rest on the macro's
+       typical-only view at both corners, and the section did not say so.
+     - minor
+     - Marked as estimates, with the view that sign-off reads at each corner.
+     - sign-off configuration of the derivative
+
+The reviewer also recomputed these and found them sound: the clock power per pin and in all,
+the gates' own power, the gate's function and its delay, ordinary and back-to-back accesses,
+both ports at once, the gate's setup, the pulse width at the macro, scan with the test enable
+tied off, the first access after reset, and one gate for each of the sixteen pins. From these
+inputs the reviewer could not check the run records, the 400 ps lead and the read report, the
+claim of an unchanged block netlist, the macro's behaviour with its clock stopped, and hold of
+``dout`` after the macro's rising edge, for which the view has no arc.

@@ -1489,7 +1489,6 @@ The rules are the block's: every flop is swapped for its scan twin, eight chains
 synchronizer's first stage. The derivative has 8,708 scan flops, 1,077 or 1,078 on each
 ``clk_core`` chain and 85 on the ``clk_reg`` chain. The window entries take four clock gates of
 16 entries, one more than in the block, and the design has 90 clock gates in all.
-
 SRAM clock gating
 ~~~~~~~~~~~~~~~~~
 
@@ -1497,50 +1496,66 @@ The macro's view charges 13.8 pJ on each rising and each falling edge of ``clk0`
 selected or not, so each port clock pin draws 2.18 mW at 79 MHz. That is 34.9 mW for the
 sixteen pins, 27% of the derivative's 131.0 mW on the sign-off workload, while the ports are
 selected in 0 to 19.6% of the cycles (4.9% on average, run R40). The derivative therefore gates
-each port clock on its chip select. We expect the macros' internal power to fall to about
-1.7 mW and the total to about 98 mW (R40). The block keeps its free-running port clocks.
+each port clock on its chip select. The block and its 79 MHz revision keep their free-running
+port clocks. The view is typical-only and charges the same energy to a selected and an
+unselected edge, which the macro's own circuit does not do, so these figures and the saving are
+estimates of the sign-off model, not of silicon.
 
-Gates and enables. Each port clock has its own ``sky130_fd_sc_hd__sdlclkp_4`` behind
-``mrtx_clock_gate``, inside ``mrtx_sram``, sixteen in all. The enable of port p is the inverse
-of ``csbp | scan_mode``, exactly the chip select that the macro's pin receives. Both chip
-selects are registers with an asynchronous reset to 1 in the TX queue and the RX buffer, and
-they change only at the rising edge. The gate's latch is open while ``clk`` is low and closes
-at the rising edge, so the gate passes the rising edge at which the macro samples an asserted
-chip select, and the falling edge after it, and no other edge. The macro writes and reads at
-that falling edge, as with a free clock.
+Gates and enables. Each port clock has its own ``sky130_fd_sc_hd__sdlclkp`` behind
+``mrtx_clock_gate``, inside ``mrtx_sram``, sixteen in all. The chip select that the macro's pin
+receives is ``csbp | scan_mode``. The gate of port p is enabled in a cycle in which that chip
+select is asserted, and in the cycle after it, which a register ``accessedp`` marks. Both chip
+selects are registers, set to 1 by the core reset and changed only at the rising edge. The
+gate's latch is open while ``clk`` is low and closes at the rising edge, so the gate passes the
+rising edge at which the macro samples an access, the falling edge after it, and the next
+rising edge, at which the macro samples an inactive chip select unless a new access follows.
+
+The extra edge is needed by the macro's control logic. It registers the chip select on the
+rising edge and holds the word line and sense enable on while its clock is low. A clock that
+stopped low after an access would leave them on until the next access. The extra edge lets the
+macro deselect itself first, so that a stopped port is in the same state as an unselected
+cycle of a free clock. It doubles the edges of an isolated access.
 
 Read data. An access sampled at the rising edge that ends cycle c gives read data after the
 falling edge in cycle c+1, and the capture flop, on the free clock, still takes them at the
-rising edge that ends cycle c+1. When cycle c+1 has no access, the macro sees no edge at its
-end and its outputs hold their value, where the free clock would have made them unknown. The
-design uses them only at that one edge, as before.
+rising edge that ends cycle c+1. That edge reaches the macro too, as the extra edge or as the
+next access, so the outputs change after it exactly as they did with a free clock.
 
-Scan. The gate's test enable is tied to 0. In ``shift`` and in capture ``scan_mode`` holds
-both chip selects inactive, so the enables are 0 and the port clocks stop. No macro can make an
-access in either. The gates, like the macros, are in no chain.
+Scan. The gate's test enable is tied to 0. In ``shift`` and in capture ``scan_mode`` holds both
+chip selects inactive, so no macro can make an access. The ``accessed`` registers are in the
+chains like every other flop, and an edge that passes because one of them shifts a 1 only makes
+the macro sample an inactive chip select.
 
-Reset. Every enable is known from the assertion of either reset, since it is the inverse of a
-chip-select register that the core reset sets to 1, and ``scan_mode`` is a port. The latch
-takes that value in the first low phase of ``clk``, so a port clock never passes an unknown
-edge after reset.
+Reset. The core reset sets both chip selects and both ``accessed`` registers to 1, so every
+enable is known from the reset's assertion, and the port clocks run while it is asserted. Each
+port therefore samples an inactive chip select before its clock first stops, also at power-up.
+Assertion is asynchronous and can cut short an access in progress, as with a free clock. No
+macro content is used after a core reset, because the TX queue and the RX buffer start empty.
+The register-port reset alone touches neither the chip selects nor the gates.
 
-Layout. Each gate is placed beside its macro's clock pin, and the clock buffer that each pin
-had beside it now drives the gate's clock input. The SRAM clock step of the flow measures the
-arrival at the macro pin itself, after the gate, so the rule that each read clock pin leads
-its earliest capture flop by 400 ps on the placement estimates holds with the gate in the path,
-and so do the read clock report at ss and ff on sign-off's extraction and the read report's
-1.5 ns on every budgeted read. The gate's delay (about 0.3 ns at ss with a pin load) is part
-of the macro clock's lateness in the read budget, and the step takes the pin higher up the
-tree where the gate makes it late.
+Layout. Each gate stands beside its macro's clock pin from the first global placement and
+takes the place of the clock buffer that each pin had beside it in release 1.3. Its clock input
+is a sink of the register tree. The SRAM clock step then moves each read pin's gate onto the
+branch above the leaf of its capture flops, as it moved the buffer, and measures the arrival at
+the macro pin itself, after the gate. The rule that each read clock pin leads its earliest
+capture flop by 400 ps on the placement estimates therefore includes the gate's delay, which is
+0.29 to 0.34 ns at ss and 0.10 to 0.12 ns at ff (clock report of run R41). The write pins of
+the TX queue stay where the tree builder put their gates, after the registers' mean arrival by
+the gate's delay. The read budget above is unchanged, since the read clock pins keep their lead.
 
-Setup and hold at the macro. The macro's clock arrives later by the gate's delay, while the
-registers that drive its inputs keep their clocks. Setup at the macro's input pins gains that
-delay, and hold loses it, at both corners. Hold is repaired by the flow and checked by sign-off
-at ss and ff. The enable reaches the gate from a register one cycle earlier, through an OR and
-an inverter, so the gate's own setup check has most of the period, and its hold check is that
-of any register beside the chip-select register.
+Setup and hold at the macro. A read pin arrives ahead of its capture flops and of the registers
+that drive its inputs, which costs setup and adds hold at its input pins. A TX write pin
+arrives after the registers by the gate's delay, which adds setup and costs hold. The flow
+repairs hold, and sign-off checks both at ss and ff. The enable reaches the gate from two
+registers through one gate level, so the gate's setup check has most of the period. Its hold
+check is that of a register clocked before the chip-select register, since the gate's clock is
+not later than theirs.
 
 Elaboration. The gating is compiled only under the define ``MRTX_SRAM_CLOCK_GATE``, which the
 derivative's design description sets, as it sets its window. Without it ``mrtx_sram`` connects
-both port clocks to ``clk``, and the block's synthesized netlist is the same bytes as in
-release 1.3. The port list, power intent and pins of the derivative do not change.
+both port clocks to ``clk``, and its new reset input is unused. The block's synthesized netlist
+is then the same bytes as in release 1.3 (md5 892e5f89). The derivative's port list, pins and
+power intent do not change.
+
+Every SRAM timing figure here rests on the macro's typical-only view, which sign-off reads at
+ss and at ff alike with its 10% macro derate, and is an estimate.
