@@ -97,6 +97,7 @@ module mrtx_rx_buffer (
 
     mrtx_sram u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .scan_mode (scan_mode),
       .csb0      (csb0),
       .web0      (web0),

@@ -68,6 +68,7 @@ module mrtx_tx_queue #(
     /* verilator lint_off PINCONNECTEMPTY */
     mrtx_sram u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .scan_mode (scan_mode),
       .csb0      (csb0),
       .web0      (1'b0),
