@@ -173,6 +173,30 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
   }
 }
 
+# SRAM CLOCK GATES
+# Each gate that clocks one SRAM pin, its distance from the pin and its
+# delay from its clock input to the pin.
+set gates {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+  set load [lindex $loads 0]
+  set gate_box [$inst getBBox]
+  set pin_box [$load getBBox]
+  set distance [expr {(abs(([$gate_box xMin] + [$gate_box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2) \
+    + abs(([$gate_box yMin] + [$gate_box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2)) / double($dbu)}]
+  set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  set delays {}
+  foreach corner $::env(CORNERS) {
+    lappend delays [expr {[latency [get_pins $pin] clk_core $corner] - [latency [get_pins [$inst getName]/CLK] clk_core $corner]}]
+  }
+  lappend gates [format "  %-48s %-44s %7.1f %s" $pin [$inst getName] $distance [join [lmap delay $delays { format %6.3f $delay }] " "]]
+}
+
 # REPORT
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "Clock tree of [file tail $::env(CHECK_ODB)], latencies and slews in ns at the clock pins"
@@ -186,6 +210,11 @@ dict for {clock by_corner} $farthest {
   dict for {corner pin} $by_corner {
     puts $report "  $clock $corner: $pin"
   }
+}
+
+if {[llength $gates]} {
+  puts $report "\nSRAM clock gates, distance from gate centre to pin in um and delay to the pin in ns ([join $::env(CORNERS) {, }])"
+  puts $report [join [lsort $gates] "\n"]
 }
 
 puts $report "\nTargets"

@@ -21,6 +21,12 @@ proc beside_macro {macro iterm} {
   }
 }
 
+# A clock gate whose only load is an SRAM clock pin.
+proc sram_clock_gate {inst} {
+  set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+  expr {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $::env(SRAM_MASTER)]}
+}
+
 # CLOCK GATES
 # Timing-driven placement leaves a gate near its enable logic, up to 0.7 mm
 # from the registers it clocks. Each gate is moved to the centre of its
@@ -33,6 +39,7 @@ foreach inst [$block getInsts] {
   set xs {}
   set ys {}
   set output [$inst findITerm GCLK]
+  if {[sram_clock_gate $inst]} continue
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} continue
     lassign [centre [[$iterm getInst] getBBox]] x y
@@ -54,15 +61,27 @@ utl::info FLW 951 "clock tree: $moved clock gates moved to the centre of their r
 # buffer beside it instead, which the builder balances like any other sink
 # of the register tree, and the wire into the pin stays a few microns long.
 set hung 0
+set gated 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
     lassign [beside_macro $inst $iterm] x y
+
+    # A gated pin has its gate beside it in place of a buffer.
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match $::env(CLOCK_GATE_CELLS) [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set master [$gate getMaster]
+      $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $gate setPlacementStatus PLACED
+      incr gated
+      continue
+    }
     insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name sram_clock_buffer -net_name sram_clock
     incr hung
   }
 }
-utl::info FLW 952 "clock tree: $hung SRAM clock pins on buffers of their own"
+utl::info FLW 952 "clock tree: $hung SRAM clock pins on buffers of their own, $gated on gates of their own"

@@ -147,6 +147,25 @@ dict for {name points} $targets {
 }
 utl::info FLW 930 "macro registers: [llength $::held_registers] placed beside SRAM pins"
 
+# SRAM CLOCK GATES
+# A gate on an SRAM clock pin stands beside the pin from the start.
+set gates 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match $::env(CLOCK_GATE_CELLS) [[[$driver getInst] getMaster] getName]]} continue
+    set gate [$driver getInst]
+    lassign [outside $macro $iterm $reach] x y
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+    $gate setPlacementStatus FIRM
+    lappend ::held_registers [$gate getName]
+    incr gates
+  }
+}
+utl::info FLW 932 "macro registers: $gates SRAM clock gates placed beside their pins"
+
 # PORT REGISTERS
 # The register of each port goes a little inside the outline across from
 # its pin, and registers at one pin stack up inward.

@@ -11,7 +11,7 @@ proc clock_parity {net} {
   set parity 0
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set master [[$driver getInst] getMaster]
-    if {[regexp {__(clk)?inv} [$master getName]]} {
+    if {[regexp {__(clk|buf)?inv} [$master getName]]} {
       set parity [expr {!$parity}]
     } elseif {![regexp {__(clkbuf|buf|clkdlybuf)} [$master getName]]} {
       return ""
@@ -32,6 +32,7 @@ proc hang_sram_clock {macro port net} {
   set block [ord::get_db_block]
   set buffer [[[[$macro findITerm clk$port] getNet] getFirstOutput] getInst]
   set input [input_of $buffer]
+  if {[string match $::env(CLOCK_GATE_CELLS) [[$buffer getMaster] getName]]} { set input [$buffer findITerm CLK] }
   set name "[$buffer getName]_driver"
   set link [$block findNet "[$buffer getName]_branch"]
   if {$link ne "NULL"} {
