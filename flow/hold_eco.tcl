@@ -54,8 +54,64 @@ dict for {name slack} $misses {
   puts [format "  before  %8.4f ns  %s" $slack $name]
 }
 
+# LATE PORT REGISTERS
+# Where the settings ask for it, a port register that the routed tree clocks
+# more than PORT_REGISTER_LATE_NS after the registers' mean arrival at the
+# slow corner loses the first single-load buffer above its leaf, whose input
+# net then drives the leaf directly. Repair and routing after the tree can
+# leave a far branch late, and the port budgets count from the mean.
+proc slow_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  if {![regexp {\(clk_[a-z]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+    error "hold eco: no arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc pin_of {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set bypasses {}
+if {[info exists ::env(PORT_REGISTER_LATE_NS)]} {
+  source $::env(PROJECT_DIR)/flow/port_registers.tcl
+  foreach clock [all_clocks] {
+    set times [lmap pin [all_registers -clock_pins -clock $clock -edge_triggered] { slow_arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    foreach pin [port_registers $clock] {
+      set arrival [slow_arrival $pin]
+      if {$arrival <= $mean + $::env(PORT_REGISTER_LATE_NS)} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set found ""
+      for {set level 0} {$level < 4 && $found eq ""} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input ""
+        foreach iterm [$cell getITerms] {
+          if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        if {$input eq ""} break
+        set above [$input getNet]
+        if {$level > 0 && [llength [$net getITerms]] == 2 && [regexp {__(clkbuf|buf)_} [[$cell getMaster] getName]]} {
+          set found [list $cell $above $net [expr {[slow_arrival [pin_of $driver]] - [slow_arrival [pin_of $input]]}]]
+        }
+        set net $above
+      }
+      if {$found eq ""} {
+        error [format "hold eco: port register %s is %.3f ns after the mean, with no single-load buffer above its leaf" [get_full_name $pin] [expr {$arrival - $mean}]]
+      }
+      if {[lsearch -exact -index 0 $bypasses [lindex $found 0]] >= 0} continue
+      lappend bypasses [list {*}$found [get_full_name $pin] $mean]
+      puts [format "hold eco: port register %s %.3f ns after the mean at slow, bypassing %s (%s, %.3f ns)" \
+        [get_full_name $pin] [expr {$arrival - $mean}] [[lindex $found 0] getName] [[[lindex $found 0] getMaster] getName] [lindex $found 3]]
+    }
+  }
+}
+
 # NOTHING TO MEND
-if {![dict size $misses]} {
+if {![dict size $misses] && ![llength $bypasses]} {
   file copy -force $::env(HOLD_ECO_INPUT) $::env(HOLD_ECO_OUTPUT)
   exit
 }
@@ -72,6 +128,19 @@ remove_fillers
 source $::env(PROJECT_DIR)/flow/routing_layers.tcl
 source $::env(PROJECT_DIR)/flow/global_route.tcl
 global_route -start_incremental
+
+set touched {}
+foreach bypass $bypasses {
+  lassign $bypass cell above below
+  foreach iterm [$below getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    $iterm disconnect
+    $iterm connect $above
+  }
+  dict set touched [$above getName] $above
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $below
+}
 
 set added {}
 dict for {name slack} $misses {
@@ -98,7 +167,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE TOUCHED NETS
-set touched {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -129,6 +197,10 @@ time_routed $::env(HOLD_ECO_SPEF)
 dict for {name slack} $misses {
   set end [find_timing_paths -to [get_pins $name] -path_delay min -scenes $corner]
   puts [format "  after   %8.4f ns  %s" [get_property $end slack] $name]
+}
+foreach bypass $bypasses {
+  lassign $bypass - - - - name mean
+  puts [format "  after   %8.4f ns after the mean  %s" [expr {[slow_arrival [get_pins $name]] - $mean}] $name]
 }
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3

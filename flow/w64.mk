@@ -42,3 +42,9 @@ export SRAM_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_8
 export SRAM_CLOCK_REPEATER_UM = 400
 export SRAM_CLOCK_LEVELS = 8
 export SRAM_CLOCK_LEAD_NS = 0.40
+
+# HOLD ECO
+# On the routed database, a port register clocked over 0.25 ns after the
+# mean at ss loses the single-load buffer above its leaf. In run R41 one RX
+# address register ended 0.301 ns after the mean, against 0.3 ns.
+export PORT_REGISTER_LATE_NS = 0.25
