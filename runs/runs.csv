@@ -40,3 +40,5 @@ R37,4264096,48 and 64,signoff all three configurations,2.899 / 2.399 / 1.398,0,0
 R38,8aae633 (testbench) on the RTL of 1.2,48 and 64,function (bench; design bench coverage mutants),,,,,,,sign-off --only bench and --only design bench coverage mutants; own copy with mutant 26 made by hand,full-window case passes at 48 and 64 (head in all 48 and 64 slots); hand-made mutant 26 fails at 64 (slot 25) and passes at 48; derivative mutants 28/30 and 19/20 (26 caught); block 27/30 and 19/20 unchanged; coverage unchanged at both
 R39,ee59c8a,48 and 64,signoff all three configurations,2.899 / 2.399 / 1.398,0,0.099 / 0.103 / 0.120,0,0,502504 / 503928 / 536058,sign-off whole --release,release 1.3 from a clean clone: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31 with mutant 26 caught (28/30 and 19/20); every own script passes; all three layouts and views byte-identical to release 1.2
 R40,ee59c8a (R39 sign-off folder),64,power reading,,,,,,,sign-off power report and activity of R39,131.0 mW of which 34.90 mW is the macros' port clock pins (4.363 mW each macro at any traffic); select rates 0 to 19.6% (4.9% on average over the sixteen pins); gating the port clocks is expected to give about 98 mW
+R41,61419d9 and eb0b503 (trials),64,signoff derivative at 12.66 ns (layout checks),1.375,0,0.110,0,0,,sign-off --only power slack clocks parasitics electrical corners ir; read and read clock reports,gated SRAM port clocks: 99.44 mW from 131.0 (macros 3.43 from 34.90 mW); gates placed beside their pins ahead of global placement after a trial that overflowed global route by one track; clock report 0.301 ns for one port register against 0.3
+R42,eb0b503 and 0d6b631,64,signoff derivative at 12.66 ns (layout checks),1.375,0,0.110,0,0,,sign-off --only power slack clocks; clock report,recovery steps dropped (no NDR 99.46 mW at 0.87 ns; recover_power 99.42 mW at 1.02 ns; skew 0.25 ns 98.14 mW but one read clock pin 0.200 ns late); port-register ECO on the routed database: 99.43 mW and clock report 0.142 ns
