@@ -1267,6 +1267,31 @@ three left are the block's receive-side survivors.
 Release 1.2 found this survivor's effect by reading the RTL against each mutant, without a
 simulation, and listed it as open; release 1.3 closed it with the new case.
 
+The gated RTL of the derivative (run R43, its whole sign-off) draws the same numbers for the
+general mutants and catches 28 of 30 (93.3%) with the same survivors 16 and 19. The control draw
+catches 17 of 20 (85%). Survivor 102 is the block's, as above. The other two are read here and
+cannot change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - mutant
+     - place
+     - reading
+   * - 104
+     - ``mrtx_sram.sv:23``, ``scan_mode`` stuck at 0 in ``csb1 | scan_mode`` of TX queue
+       macro 3
+     - Acts only in ``shift`` and capture, where it lets the chip select through. In ``func``
+       ``scan_mode`` is 0, so the chip select and the enable are unchanged, and the testbench
+       runs in ``func`` only. Release 1.3 set the same mutant aside for the same reason.
+   * - 106
+     - ``mrtx_sram.sv:60``, ``csb0_gated`` stuck at 0 in the enable of RX buffer macro 2
+       port 0
+     - Holds that port's gate open, so the macro gets the free clock of release 1.3. The
+       macro's own chip select pin is unchanged, so every access, and every read datum,
+       is the same. Only the power figure changes.
+
 
 ECO plan
 --------
