@@ -42,3 +42,5 @@ R39,ee59c8a,48 and 64,signoff all three configurations,2.899 / 2.399 / 1.398,0,0
 R40,ee59c8a (R39 sign-off folder),64,power reading,,,,,,,sign-off power report and activity of R39,131.0 mW of which 34.90 mW is the macros' port clock pins (4.363 mW each macro at any traffic); select rates 0 to 19.6% (4.9% on average over the sixteen pins); gating the port clocks is expected to give about 98 mW
 R41,61419d9 and eb0b503 (trials),64,signoff derivative at 12.66 ns (layout checks),1.375,0,0.110,0,0,,sign-off --only power slack clocks parasitics electrical corners ir; read and read clock reports,gated SRAM port clocks: 99.44 mW from 131.0 (macros 3.43 from 34.90 mW); gates placed beside their pins ahead of global placement after a trial that overflowed global route by one track; clock report 0.301 ns for one port register against 0.3
 R42,eb0b503 and 0d6b631,64,signoff derivative at 12.66 ns (layout checks),1.375,0,0.110,0,0,,sign-off --only power slack clocks; clock report,recovery steps dropped (no NDR 99.46 mW at 0.87 ns; recover_power 99.42 mW at 1.02 ns; skew 0.25 ns 98.14 mW but one read clock pin 0.200 ns late); port-register ECO on the routed database: 99.43 mW and clock report 0.142 ns
+R43,d8e1e67,64,signoff derivative at 12.66 ns,1.375,0,0.110,0,0,530136,sign-off whole --record (w64),SIGNOFF PASS 30; 99.431 mW; mutants 28/30 and 17/20; figures recorded in runs/signoff.csv
+R44,b042522 on the build of R43,64,signoff derivative at 12.66 ns,1.375,0,0.110,0,0,530136,sign-off whole --release (w64),SIGNOFF PASS 31 under the release bars; not the release run of all three configurations
