@@ -608,8 +608,11 @@ Derivative with the planned window
 window of 64 DTUs and eight SRAM macros (four in the TX queue), and runs ``clk_core`` at 79 MHz
 (12.66 ns). It is closed directly at that clock, without an ECO, and is signed off on its own
 (``signoff/mallow_rtx_w64.toml``). It is larger than the block and needs a place of its own on
-the chip. Unless a figure below says otherwise, it is from the derivative's sign-off run R35 or
-from ``make worst-paths`` on that run, and the layout is that of release 1.2.
+the chip. From release 1.4 the derivative gates each SRAM port clock on its access (Gated SRAM
+clocks, below), which changes its power and its clock arrivals but not its outline, pins, ports
+or power intent. Unless a figure below says otherwise, it is from the derivative's sign-off run
+R43 (``--record``, the layout of release 1.4) or from ``make worst-paths`` on that run; the
+outline and pin tables hold for release 1.2 to 1.4 alike.
 
 Outline
 ~~~~~~~
@@ -699,7 +702,7 @@ Clock latency
 
 Rising edge of ``clk_core`` and ``clk_reg`` at the clock pins, counted from the block's clock
 ports, midway between the early and the late arrival under the 5% derates, on sign-off's
-extraction (``make worst-paths`` on R35; its means agree with sign-off's ``clock_arrival``
+extraction (``make worst-paths`` on R43; its means agree with sign-off's ``clock_arrival``
 figures).
 
 .. list-table::
@@ -712,74 +715,108 @@ figures).
      - min
      - max
      - spread
-   * - ``clk_core``, 8,623 registers
+   * - ``clk_core``, 8,639 registers
      - ss_100C_1v60
-     - 3.314 ns
-     - 3.196 ns
-     - 3.711 ns
-     - 0.515 ns
+     - 3.426 ns
+     - 3.362 ns
+     - 3.857 ns
+     - 0.495 ns
    * -
      - tt_025C_1v80
-     - 1.861 ns
-     - 1.778 ns
-     - 2.093 ns
-     - 0.315 ns
+     - 1.919 ns
+     - 1.856 ns
+     - 2.153 ns
+     - 0.297 ns
    * -
      - ff_n40C_1v95
-     - 1.257 ns
-     - 1.194 ns
-     - 1.396 ns
-     - 0.202 ns
-   * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins)
+     - 1.288 ns
+     - 1.237 ns
+     - 1.419 ns
+     - 0.182 ns
+   * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 2.965 ns
-     - 2.385 ns
-     - 3.574 ns
-     - 1.189 ns
+     - 3.059 ns
+     - 2.022 ns
+     - 3.534 ns
+     - 1.512 ns
    * -
      - tt_025C_1v80
-     - 1.680 ns
-     - 1.363 ns
-     - 2.013 ns
-     - 0.650 ns
+     - 1.701 ns
+     - 1.130 ns
+     - 1.946 ns
+     - 0.816 ns
    * -
      - ff_n40C_1v95
      - 1.133 ns
-     - 0.925 ns
-     - 1.350 ns
-     - 0.425 ns
+     - 0.756 ns
+     - 1.292 ns
+     - 0.536 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 1.288 ns
-     - 1.284 ns
-     - 1.294 ns
-     - 0.010 ns
+     - 1.026 ns
+     - 1.019 ns
+     - 1.043 ns
+     - 0.024 ns
    * -
      - tt_025C_1v80
-     - 0.727 ns
-     - 0.723 ns
-     - 0.729 ns
-     - 0.006 ns
+     - 0.582 ns
+     - 0.577 ns
+     - 0.593 ns
+     - 0.016 ns
    * -
      - ff_n40C_1v95
-     - 0.494 ns
-     - 0.490 ns
-     - 0.496 ns
-     - 0.006 ns
+     - 0.395 ns
+     - 0.390 ns
+     - 0.401 ns
+     - 0.010 ns
+
+Against release 1.3 (R35's layout) the ``clk_core`` registers' mean is 112 ps later at ss, 58
+ps at tt and 31 ps at ff, and the ``clk_reg`` mean 262 ps earlier at ss: the layout was placed
+again with the sixteen gates, which take the place of the buffers that drove each SRAM pin, and
+both trees were built again on that placement. The
+``clk_core`` registers include the 16 ``accessed`` registers of the gates (8,623 in 1.3).
 
 The port delays count from the register means, as in the block. The ``clk_core`` port registers
-lie within 0.213, 0.133 and 0.088 ns of the mean at ss, tt and ff (107 registers; sign-off's
-limit is 0.5 ns), and the ``clk_reg`` ones within 4 ps. A chip-level tree that balances the
-block's clock port as a plain sink must allow for each corner's mean, as for the block.
+lie within 0.192, 0.086 and 0.051 ns of the mean at ss, tt and ff (108 registers; sign-off's
+limit is 0.5 ns, the specification's 0.3 ns), and the ``clk_reg`` ones within 16 ps. A
+chip-level tree that balances the block's clock port as a plain sink must allow for each
+corner's mean, as for the block.
 
-The twelve SRAM clock pins that read are hung on their capture flops' branch of the tree, up to
-eight levels above the leaf, with their own buffer beside the macro and clock buffers repeating
-the wire at least every 400 um, so that each arrives before its earliest capture flop: 0.36 to
-1.08 ns before at ss and 0.13 to 0.40 ns at ff (``make VARIANT=w64 read-clock-report``). That is
-why the SRAM pins arrive up to 0.93 ns before the register mean at ss and spread over 1.19 ns.
-The SRAMs are inside the block and no port path runs through them, so this changes nothing at
-the ports, in the views' clock arrivals or for the chip's tree. The four port 0 pins of the TX
-queue only write and stay on their own buffer, as in the block.
+The twelve SRAM clock pins that read are hung, through their gates, on their capture flops'
+branch of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at
+least every 400 um, so that each arrives before its earliest capture flop: 0.30 to 1.38 ns
+before at ss and 0.11 to 0.50 ns at ff, with hold at those macros' input pins of 0.695 ns or
+more at ss and 0.246 ns or more at ff (``make VARIANT=w64 read-clock-report`` on R43's
+extraction). That is why the SRAM pins arrive up to 1.40 ns before the register mean at ss and
+spread over 1.51 ns. The SRAMs are inside the block and no port path runs through them, so this
+changes nothing at the ports, in the views' clock arrivals or for the chip's tree. The four port
+0 pins of the TX queue only write and stay on their own gate where the tree builder put it,
+after the register mean by the gate's delay.
+
+Gated SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+Each of the sixteen SRAM port clocks passes a ``sky130_fd_sc_hd__sdlclkp_4`` inside the block
+(``mrtx_clock_gate`` in ``mrtx_sram``), enabled in a cycle in which that port's chip select is
+asserted and in the cycle after it. The macro therefore samples every access and then an
+inactive chip select before its clock stops low. The specification gives the design (Derivative
+with the planned window, SRAM clock gating), and the design review its findings (G1 to G6).
+
+- Nothing changes at the block's edge: the ports, pins, clocks, port constraints and the views'
+  interface are those of release 1.3, and no port path passes a gate.
+- Each gate stands 5.0 to 11.9 um from its macro's clock pin (centre to pin) and adds 0.29 to
+  0.34 ns at ss and 0.10 to 0.12 ns at ff on the flow's extraction (the clock report of ``make
+  VARIANT=w64 final``, ``build/w64/reports/sky130hd/mallow_rtx/w64/6_clock.rpt``, lists every
+  gate). The gates are too small to be seen in the layout picture.
+- The core reset keeps every port clock running while it is asserted: both chip selects and both
+  ``accessed`` registers are set by it. The register-port reset alone touches neither.
+- The gates' test enable is tied low. In ``shift`` and in capture, ``scan_mode`` holds every chip
+  select inactive, so no macro makes an access under test; the 16 ``accessed`` registers are in
+  the scan chains.
+- A chip-level power tool that reads the macros' typical-only view charges each gated pin only
+  for the edges that pass. The view charges the same energy to a selected and an unselected
+  edge, which the macro's circuit does not do, so the saving in silicon is not known (design
+  review G3).
 
 Power
 ~~~~~
@@ -793,10 +830,70 @@ on the west edge and on the east edge below the notch; the feed points are liste
 ``signoff/mallow_rtx_w64.sources.toml`` (``make VARIANT=w64 power-sources``), and the notch's
 inner edges carry none.
 
-Sign-off's power analysis with the workload at 12.66 ns gives 131.0 mW, about 73 mA on each
-rail at 1.8 V, and a static drop from the feed points of 0.86% on VDD and 0.76% on VSS (15.5
-and 13.8 mV, worst at RX macro 3), against 3%. The SRAM power rests on the macros' typical-only
-view, so both figures are estimates. The chip's own drop up to the feed points adds to these.
+Sign-off's power analysis with the workload at 12.66 ns (``workload`` test, seed 1, at the
+typical corner) gives the figures below. Release 1.3's are from its release run R39, release
+1.4's from R43. The eight macros' allowance of 8 mW each is the limits' figure for the array,
+which the view does not model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - release 1.3 (R39)
+     - release 1.4 (R43)
+     - change
+   * - total
+     - 131.01 mW
+     - 99.43 mW
+     - -24.1%
+   * - eight macros, internal (port clock pins)
+     - 34.90 mW
+     - 3.43 mW
+     - -90.2%
+   * - eight macros, allowance
+     - 64.00 mW
+     - 64.00 mW
+     -
+   * - eight macros, leakage and switching
+     - 0.15 mW
+     - 0.15 mW
+     -
+   * - clock tree, with the 16 SRAM gates
+     - 13.70 mW
+     - 13.60 mW
+     - -0.7%
+   * - sequential
+     - 14.87 mW
+     - 14.93 mW
+     - +0.4%
+   * - combinational
+     - 3.39 mW
+     - 3.32 mW
+     - -2.1%
+   * - current on each rail at 1.8 V
+     - 72.8 mA
+     - 55.2 mA
+     -
+   * - static drop from the feed points, VDD
+     - 0.86% (15.5 mV)
+     - 0.60% (10.8 mV)
+     -
+   * - static drop from the feed points, VSS
+     - 0.76% (13.8 mV)
+     - 0.54% (9.7 mV)
+     -
+
+The drop is worst at RX macro 3 on both rails, against 3%. The rail current is the total power
+over the supply voltage; the grid analysis found at most 3.3 mA in one segment of VDD and 3.8 mA
+of VSS. The SRAM power rests on the macros' typical-only view, so every figure here is an
+estimate, and the gated macros' saving in silicon is not known (Gated SRAM clocks). The chip's
+own drop up to the feed points adds to these.
+
+The chip's power intent sees no change. The derivative keeps one supply pair (VDD and VSS) with
+the SRAMs on the same rails, no power domain, switch, isolation or retention, and the same
+supply pins, grid and feed points as release 1.3. The gates are standard cells on the block's
+rails and gate only clocks inside the block.
 
 What differs for the chip's floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -807,10 +904,13 @@ What differs for the chip's floorplan
 - Every pin group moves as above, so the nets to the TPS-TC, the framer and deframer and the
   register and scan ports need their own routes.
 - ``clk_core`` must be 79 MHz from the start: there is no 76 MHz revision of the derivative.
-- The mean insertion delay at ss is 3.314 ns, within 13 ps of the block's ECO revision (3.327
-  ns, R25), and at tt and ff 1.861 and 1.257 ns; the chip's tree allows for it as for the block.
-- Power is 131.0 mW against 116.3 mW for the block's ECO revision (estimates).
-- Scan has the block's nine chains and ports; the chains are longer (8,708 flops, 1,077 or 1,078
+- The mean insertion delay at ss is 3.426 ns, 99 ps after the block's ECO revision (3.327 ns,
+  R25), and at tt and ff 1.919 and 1.288 ns; the chip's tree allows for it as for the block.
+  Release 1.3's derivative had 3.314, 1.861 and 1.257 ns, so a chip that balanced its tree to
+  release 1.3's views must do so again from release 1.4's.
+- Power is 99.4 mW against 116.3 mW for the block's ECO revision (estimates); the derivative
+  gates its SRAM port clocks and the block does not.
+- Scan has the block's nine chains and ports; the chains are longer (8,724 flops, 1,079 or 1,080
   on each ``clk_core`` chain and 85 on the ``clk_reg`` chain).
 
 The hand-off set is ``make VARIANT=w64 views`` (or ``make views-w64``): GDS, LEF abstract,
