@@ -44,3 +44,5 @@ R41,61419d9 and eb0b503 (trials),64,signoff derivative at 12.66 ns (layout check
 R42,eb0b503 and 0d6b631,64,signoff derivative at 12.66 ns (layout checks),1.375,0,0.110,0,0,,sign-off --only power slack clocks; clock report,recovery steps dropped (no NDR 99.46 mW at 0.87 ns; recover_power 99.42 mW at 1.02 ns; skew 0.25 ns 98.14 mW but one read clock pin 0.200 ns late); port-register ECO on the routed database: 99.43 mW and clock report 0.142 ns
 R43,d8e1e67,64,signoff derivative at 12.66 ns,1.375,0,0.110,0,0,530136,sign-off whole --record (w64),SIGNOFF PASS 30; 99.431 mW; mutants 28/30 and 17/20; figures recorded in runs/signoff.csv
 R44,b042522 on the build of R43,64,signoff derivative at 12.66 ns,1.375,0,0.110,0,0,530136,sign-off whole --release (w64),SIGNOFF PASS 31 under the release bars; not the release run of all three configurations
+R45,ac7ce5e,48 and 64,signoff all three configurations,2.899 / 2.399 / 1.375,0,0.099 / 0.103 / 0.110,0,0,502504 / 503928 / 530136,sign-off whole --release,release 1.4 from a clean clone in 91 minutes: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31 at 99.431 mW (28/30 and 17/20); every own script passes; block netlist DEFs and GDS byte-identical to release 1.3; w64 files equal to R43 build; block mutant 8 now a survivor (26/30)
+R46,ee59c8a (release 1.3),48,signoff block function checks,,,,,,,sign-off --only lock design bench coverage mutants,block mutant 8 proved equivalent again on release 1.3 commit with the same sign-off command (27/30 and 19/20); its survival in R45 follows the text of mrtx_sram.sv
