@@ -384,7 +384,7 @@ stated, except for G1.
      - Not adopted. The 79 MHz ECO revision keeps its frozen RTL, tree and free port clocks and
        is not changed. The gating belongs to the derivative alone, which is its own
        configuration built from RTL (finding D1), and the section now says so.
-     - block and ECO revision byte-identical to release 1.3 and eco-equiv in the release run
+     - block and ECO revision byte-identical to release 1.3 and eco-equiv in the release run R45
    * - G2
      - The macro registers the chip select on the rising edge and drives its word line and
        sense enable from the registered select and the low clock phase. A gate that passes

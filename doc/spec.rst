@@ -1213,6 +1213,38 @@ written in the reorder run. A further run that cleared RX_ENABLE at every offset
 codeword start reached the condition of mutant 18 four times over five seeds, and that of 103 a
 few hundred times, also without a difference. Neither setup is part of the repository.
 
+From release 1.4 on, the block's draw has a fifth survivor. The derivative's SRAM clock gating
+added code to ``mrtx_sram.sv`` under a define that the block does not set, so the block's
+elaboration and synthesized netlist are unchanged (the same bytes as in release 1.3), but source
+positions in that file moved. Since then the sign-off's mutant table gives mutant 8, which it
+had proved equivalent in every run up to R39, as survived. With one equivalent fewer the draw
+ends at mutant 32, so mutant 33 (caught in R39) is no longer drawn, and the block catches 26 of
+30 general mutants (86.7%) where it caught 27 of 30; the control draw is unchanged at 19 of 20
+(R45). The same check on release 1.3's commit, with the same sign-off command on the same
+machine, proved mutant 8 equivalent again (R46), so the change follows the text of
+``mrtx_sram.sv``; what it changes inside the command's proof was not traced. The design and the
+draw stay as they are, and the locked testbench cannot catch a mutant that changes no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 26 50
+
+   * - mutant
+     - place
+     - change
+     - outcome
+   * - 8
+     - ``mrtx_rx_output.sv:160``
+     - Bit 2 of the word FIFO's fill count is stuck at 0 in the empty test of
+       ``output_empty``, so a full FIFO of four words reads as empty there.
+     - Cannot change an output (a reading of the RTL, not a proof run here). The count reaches
+       4 only from 3 with a word arriving and none popped, which needs ``unpack_valid`` set, and
+       it stays at 4 only while nothing is popped, which again needs ``unpack_valid``, or with a
+       word arriving into a full FIFO, which the release tracker's one credit per entry
+       excludes. So ``unpack_valid`` is 1 whenever the count is 4, and ``output_empty`` is then
+       0 through its ``!unpack_valid`` term with or without the mutation. The sign-off proved
+       the same mutation equivalent on the same elaboration in R16 to R39.
+
 The derivative's draw
 ^^^^^^^^^^^^^^^^^^^^^
 
