@@ -438,3 +438,129 @@ tied off, the first access after reset, and one gate for each of the sixteen pin
 inputs the reviewer could not check the run records, the 400 ps lead and the read report, the
 claim of an unchanged block netlist, the macro's behaviour with its clock stopped, and hold of
 ``dout`` after the macro's rising edge, for which the view has no arc.
+
+86 MHz grade of the derivative
+------------------------------
+
+The specification's section on the derivative's 86 MHz grade was reviewed against the
+requirements alone, by a reviewer who had no part in it, before any layout change of the grade.
+The reviewer had only the two documents and checked every derivation by hand (findings H1 to
+H14). The section was then changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The read clock lead had no upper bound, and a larger lead was offered as the first means
+       for the read. A read pin that leads its capture flops by L gets the rising edge that
+       ends the read L early, and the kit's behavioural model makes ``dout`` unknown 1 ns after
+       that edge. The view has only a falling-edge arc, so sign-off's hold check cannot see it.
+       Run R43 had leads of up to 1.38 ns at ss.
+     - serious
+     - The section states the hazard and bounds every read pin's lead over its latest capture
+       flop to under 1.0 ns at ss on the final extraction, with the wire and enable mux as the
+       margin. The lead target stays at 0.40 ns, and the read is mended by delaying the capture
+       flops of the one pin that cannot lead. The 79 MHz derivative's larger leads stay listed
+       as a weakness of release 1.4.
+     - read report, clock pins table (earliest and latest capture arrival), R48 and R50
+   * - H2
+     - The rule for shared files let a change for the grade touch the block's RTL, and equal
+       bytes do not keep every sign-off result: the define-guarded gating code of release 1.4
+       left the block's netlist the same bytes and still cost it one mutant.
+     - serious
+     - No RTL change is made for the grade. A script gains a step only behind a setting that the
+       grade's settings alone set, and the release run rebuilds the other three configurations
+       and compares their files with release 1.4.
+     - R50: byte comparison and SIGNOFF PASS of all four configurations
+   * - H3
+     - The read target has 0.09 ns of margin by the budget, less than the 0.23 ns that the
+       extraction took from a pin's estimated lead in run R34, yet steps were to be judged at
+       placement.
+     - moderate
+     - Reads are judged on the routed layout's extraction (read report), which the flow reaches
+       in minutes, and read clock pins on sign-off's extraction.
+     - R47 and R48 read reports on the final layout; R49 read clock report
+   * - H4
+     - The read budget counts half a period from the falling edge and states no duty cycle.
+       A 49/51 clock costs about 0.12 ns.
+     - moderate
+     - The section states that the limits give a 50% waveform with 0.4 ns of uncertainty, which
+       the read carries, and that a chip with a worse duty cycle must say so. The 1.5 ns target
+       is not changed.
+     - not covered by a run; the duty cycle is the chip's
+   * - H5
+     - The requirements name only 76 and 79 MHz, and the section did not say where the 86 MHz
+       grade comes from.
+     - moderate
+     - The section states that the grade is a level of its own whose targets are its locked
+       limits. The limits are locked before its first layout.
+     - lock check (LOCK PASS), every run
+   * - H6
+     - The period stands in three places, and a settings file that set it before including the
+       derivative's would lay the grade out at 12.66 ns while sign-off checks 11.63 ns.
+     - moderate
+     - The grade's settings set the period after the include, the synthesis key holds the
+       period, and the section names the three places. Sign-off times at the limits' period.
+     - R47 synthesis log (11.63 ns); sign-off setup of R49
+   * - H7
+     - Integration facts were missing: the cell name of the views, the grade's own insertion
+       delay, the neighbours' external delays at 11.63 ns, the supply current.
+     - moderate
+     - An integration subsection, and the integration notes give the grade's clock arrival per
+       corner, power and current per rail, and which views a chip uses.
+     - integration notes from R49
+   * - H8
+     - No size or utilization figure for the grade, which is synthesized anew in the
+       derivative's outline at 46.88%.
+     - minor
+     - The first layout records instances, cell area and utilization, and the own floorplan
+       check judges them.
+     - R47; own floorplan check in R50
+   * - H9
+     - "Takes 1.03 ns from each" holds only for full-cycle slacks.
+     - minor
+     - Full-cycle slacks lose 1.03 ns, reads 0.515 ns, and the register port nothing.
+     - section text
+   * - H10
+     - 35.4 mW scaled by 12.66 / 11.63 is 38.5 mW, not 38.6, and the 108 mW target is checked
+       nowhere.
+     - minor
+     - Corrected to 38.5 mW. The power figure of the grade's sign-off is compared with 108 mW
+       in the run record and the README.
+     - R49 power figure
+   * - H11
+     - The port register target was stated at ss only.
+     - minor
+     - At every corner, as the clock report checks it.
+     - own clock report in R50
+   * - H12
+     - "The gate is clocked no later than those registers" does not hold for the TX write gates,
+       which stand at about the mean arrival.
+     - minor
+     - The section states where read and write gates stand and that sign-off's setup and hold
+       checks cover every gate's enable.
+     - sign-off setup and hold at ss and ff (R49)
+   * - H13
+     - Rows were missing for the clock-domain maximum delay and for hold.
+     - minor
+     - Both rows added. Setup and hold at the macro input pins are given by the read clock
+       report, not in the table.
+     - R49 read clock report
+   * - H14
+     - ``tps_rx_ready`` is an input, the pick loop's report was not named, and the memory
+       section gave the Liberty read as 0.5 ns against 0.40 ns elsewhere.
+     - minor
+     - "Behind its input pin", the read report named, and the memory section gives the view's
+       0.38 to 0.53 ns.
+     - section text
+
+The reviewer also recomputed these and found them sound: the period, the logic budget of
+9.93 ns, the expected slacks of register to register, the pick loop and ``tps_rx_ready``, the
+port budgets, the read budget of 2.115 ns and its expected 1.59 ns, the power of 99.4 and
+102.5 mW, 57 mA per rail, the expected IR drop, and the clock rules at 11.63 ns.

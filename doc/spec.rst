@@ -352,7 +352,7 @@ buffer. Each is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um) behi
      - release reads
 
 The macro samples its inputs at the rising edge of cycle c and gives read data after the falling
-edge in cycle c+1. The behavioural model gives them 3 ns after that edge and the Liberty 0.5 ns,
+edge in cycle c+1. The behavioural model gives them 3 ns after that edge and the Liberty 0.38 to 0.53 ns,
 so we budget 3 ns. Every ``dout`` bit is captured by a flop at the rising edge that ends cycle
 c+1. Read data are unknown at any other time and must not be used. Port 0 returns the old data
 on a write, and port 1 must never read an address that port 0 writes in the same cycle.
@@ -1616,3 +1616,198 @@ power intent do not change.
 
 Every SRAM timing figure here rests on the macro's typical-only view, which sign-off reads at
 ss and at ff alike with its 10% macro derate, and is an estimate.
+
+Derivative's 86 MHz grade
+-------------------------
+
+``mallow_rtx_w64_86`` is the derivative at a faster speed grade: the same RTL, defines,
+testbench, constraints, outline, pins, macro placement and power grid, closed at 86 MHz
+(11.63 ns) instead of 79 MHz. It is a level of its own, and its targets are those of its locked
+limits, which are the derivative's but for the period of ``clk_core`` in ``func``. The 79 MHz
+derivative, the block and its ECO revision stay as they are. The 86 MHz grade is signed off at
+11.63 ns only, and no figure of its layout stands for sign-off at 79 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - derivative, 79 MHz
+     - 86 MHz grade
+   * - sign-off configuration and level
+     - ``signoff/mallow_rtx_w64.toml``, ``mallow_rtx_w64``
+     - ``signoff/mallow_rtx_w64_86.toml``, ``mallow_rtx_w64_86``
+   * - locked limits
+     - ``signoff/mallow_rtx_w64.limits.toml``
+     - ``signoff/mallow_rtx_w64_86.limits.toml`` (period 11.63 ns)
+   * - design description
+     - ``design_w64.json``
+     - ``design_w64_86.json``: the same files and defines, 11.63 ns
+   * - flow variant, settings, build folder
+     - ``w64``, ``flow/w64.mk``, ``build/w64``
+     - ``w64_86``, ``flow/w64_86.mk`` (includes ``flow/w64.mk``), ``build/w64_86``
+   * - hand-off views, layout picture
+     - ``views/w64``, ``doc/layout_w64.png``
+     - ``views/w64_86``, ``doc/layout_w64_86.png``
+   * - feed points of the grid
+     - ``signoff/mallow_rtx_w64.sources.toml``
+     - the same file, since outline and grid are the same
+
+The grade owns the files of its own column, of which the limits are locked like every other
+level's. The period stands in the locked limits, in the design description and in the grade's
+settings, which set it after they include the derivative's. Sign-off times the layout at the
+limits' period, so a layout made at another period shows there.
+
+The grade shares the RTL, the constraints (which read the period from ``MRTX_CORE_PERIOD``)
+and the scripts. We make no RTL change for it. A script may gain a step for the grade only
+behind a setting that the grade's settings alone set, so that the block, its ECO revision and
+the 79 MHz derivative keep their synthesized netlists, final DEFs, GDS, views and sign-off
+results. The release run rebuilds all three and compares these bytes with release 1.4.
+
+Budgets at 86 MHz
+~~~~~~~~~~~~~~~~~
+
+Corners, derates and uncertainties are the derivative's: setup at ss with 5% OCV and 0.4 ns of
+uncertainty, hold at ss and ff with 0.05 ns, and the SRAM view's 10% derate at both corners.
+The 79 MHz column is the derivative as laid out in release 1.4 (runs R29 and R43). On full-cycle
+paths of ``clk_core`` the 86 MHz column takes the change of period, 1.03 ns, from each slack,
+and on the SRAM reads, which have half a period, 0.515 ns. The register port does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - budget
+     - derivation at 86 MHz
+     - 79 MHz: budget, worst slack
+     - 86 MHz: budget, slack expected
+   * - register to register, logic and wire
+     - (11.63 - 0.4 - 0.8) / 1.05
+     - 10.91 ns, +1.42 ns
+     - 9.93 ns, +0.39 ns
+   * - transmit pick loop (eligible register, search, pending clear)
+     - one cycle, as register to register
+     - 10.91 ns, +1.92 ns
+     - 9.93 ns, +0.89 ns
+   * - TPS-TC ports
+     - 11.63 - 6.3 - 0.4
+     - 5.96 ns, +1.98 ns (``tps_rx_ready``)
+     - 4.93 ns, +0.95 ns
+   * - PMS-TC and RRC ports
+     - 11.63 - 4.7 - 0.4
+     - 7.56 ns
+     - 6.53 ns
+   * - register port, on ``clk_reg``
+     - 20 - 10 - 0.4, unchanged
+     - 9.6 ns
+     - 9.6 ns
+   * - between ``clk_core`` and ``clk_reg``
+     - maximum delay of one core period
+     - 12.66 ns
+     - 11.63 ns
+   * - SRAM read, after the derated 3.3 ns
+     - 11.63 / 2 - 3.3 - 0.4
+     - 2.63 ns, 2.10 ns left
+     - 2.115 ns, about 1.59 ns left
+   * - hold at ss and ff
+     - 0.05 ns uncertainty, unchanged
+     - +0.287 ns and +0.110 ns
+     - repaired as in the derivative
+
+- Register to register. The logic of each stage is unchanged, so a path that kept +1.42 ns at
+  12.66 ns keeps about +0.39 ns. The worst, from the receive input's start-of-DTU register
+  ``u_rx_input.port_sod`` to the slot allocation ``alloc_slot``, and the pick loop are the two
+  that can bind. Sign-off's setup check at ss covers both. The read report (``make
+  read-report``) also gives the loop's own slack for every layout.
+- Ports. The port registers stand 20 um inside the outline across from their pins, as in the
+  derivative, so a port path is the pin's wire, its buffer and the logic on the register's side.
+  ``tps_rx_ready`` is the one port with logic inside its budget, about ten gate levels behind
+  its input pin, and about +0.95 ns are expected of its 4.93 ns. The chip's TPS-TC and PMS-TC
+  neighbours must keep the external delays of 6.3 ns and 4.7 ns at 11.63 ns.
+- SRAM read. Read data leave the macro after the falling edge and are captured at the next
+  rising edge. After the derated 3.3 ns budget in place of the macro's arc and the 0.4 ns
+  uncertainty, 2.115 ns remain for the ``dout`` wire, the enable mux, the capture flop's setup
+  and any lateness of the macro's clock pin. The target is the derivative's: every read keeps
+  1.5 ns or more with the budget in place of the arc, as the read report computes it on the
+  final layout's extraction. At 12.66 ns the worst read used 0.53 ns of its 2.63 ns (run R43),
+  so about 1.59 ns are expected, 0.09 ns above the target. That is less than the 0.23 ns that
+  the extraction took from the placement estimates of a read clock pin's lead in run R34, so
+  the reads are judged on the routed layout, which the flow reaches in a few minutes, and not
+  at placement. Sign-off itself times the read on the view's arc (0.44 ns derated) and leaves
+  it several nanoseconds.
+- Duty cycle. The read counts from the falling edge at the macro pin. The limits give
+  ``clk_core`` a 50% waveform with 0.4 ns of setup uncertainty, which the read carries like
+  every other path. A chip whose clock at our pin is further from 50% than that allows must say
+  so, since every 1% costs the read 0.12 ns.
+- Read clock lead. A read clock pin that arrives ahead of its capture flops adds that lead to
+  the read. The clock step hangs each read pin on its capture flops' branch until it leads the
+  earliest of them by ``SRAM_CLOCK_LEAD_NS`` on placement estimates (0.40 ns, as in the
+  derivative). The grade needs every read pin ahead of its earliest capture flop at ss and ff
+  (read clock report, on sign-off's extraction).
+- Read data hold. The view has only a falling-edge arc to ``dout``, so sign-off's hold check
+  cannot see read data change after the next rising edge at the macro. The kit's behavioural
+  model makes them unknown 1 ns after that edge, a value that its own comment calls arbitrary.
+  A read pin that leads its latest capture flop by L gives that flop L less of this hold, so
+  we keep every read pin's lead over its latest capture flop under 1.0 ns at ss on the final
+  extraction, and the read report lists the latest capture arrival beside the earliest. The
+  ``dout`` wire and enable mux, about 0.3 ns at ss, are the margin. The 79 MHz derivative
+  had leads of up to 1.38 ns at ss (run R43), which this rule would not allow, and that stays
+  listed as a weakness of release 1.4.
+- Setup and hold at the macro's input pins. The registers that drive a read macro's address,
+  chip select and data arrive at the mean of the tree, so a read pin's lead takes the same
+  time from the setup of those inputs and adds it to their hold. Those registers stand beside
+  the pins, and with leads of up to 1 ns the setup keeps most of the period. The TX queue's
+  write pins arrive after the registers by their gate's delay (0.29 to 0.34 ns at ss, 0.10 to
+  0.12 ns at ff), which adds setup and costs hold. The flow repairs hold, and sign-off checks
+  both at ss and ff. The read clock report gives setup and hold at each read pin's port at
+  both corners.
+- Clock gates. A read gate stands on the branch that the clock step chose, ahead of its
+  capture flops by the pin's lead less its own delay, and its enable keeps the period less that
+  lead. The TX write gates stand where the tree builder put them, at about the mean arrival, so
+  their enables are ordinary register paths. Sign-off's setup and hold checks at ss and ff
+  cover every gate's enable.
+- Clock targets. The derivative's: 150 ps clock pin transition at typical, port registers within
+  0.3 ns of the mean arrival at every corner, and a mean insertion delay of at most 4.0 ns at ss.
+- Power. The sign-off figure holds 64 mW of the limits' allowance for the eight macros, which
+  does not follow the clock, and 35.4 mW that does (run R43: 99.43 mW in all at 79 MHz). The
+  workload counts its traffic in clock cycles, so each cycle switches as at 79 MHz, and the
+  clock-driven share grows by 12.66 / 11.63 to 38.5 mW, about 102.5 mW in all. Sizing for the
+  faster clock may add to that, and the target is 108 mW, which leaves about 5%.
+- IR drop. About 57 mA per rail at 1.8 V against 55.2 mA at 79 MHz, and at most 60 mA at
+  108 mW. The derivative dropped 0.60% on VDD and 0.54% on VSS (run R43), so about 0.62% is
+  expected, against 3% per rail.
+- Size. The grade is synthesized at 11.63 ns and placed in the derivative's outline. The first
+  layout records its instances, cell area and utilization at the first placement, against the
+  derivative's 40,663 instances and 46.88%.
+
+All SRAM figures rest on the macro's typical-only view, which sign-off reads at ss and at ff
+with its 10% macro derate, and are estimates.
+
+How the grade is reached
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout is the derivative's settings at 11.63 ns from synthesis on. It records the
+worst path of each class at placement and after the tree, the read and read clock reports and
+the congestion map. Each class is then fixed at its cause, in this order, and only with reasons
+from the reports:
+
+- synthesis at the grade's period (the first layout already has it);
+- placement of the receive input's slot logic, which binds register to register;
+- the read clock lead, where the read needs it, with setup and hold at the macro's input pins
+  checked at ss and ff;
+- timing repair settings chosen from the paths.
+
+A read pin that no level of its capture branch brings to its lead has its capture flops clocked
+later instead. The clock step puts a ``clkdlybuf4s15_1`` and a ``clkbuf_8`` in front of those
+flops on each of their leaf nets, beside the leaf's driver, which gives the read about 0.5 ns
+at ss while the buffer keeps the clock pins' edges fast. The paths that start at these flops
+lose the same time, and their hold at the data input is repaired as any other. Only the grade's
+settings turn this on (``SRAM_CAPTURE_DELAY_CELL``).
+
+Integration
+~~~~~~~~~~~
+
+The grade has the derivative's outline, pins and grid, and its views carry the same cell name,
+``mallow_rtx``, so a chip uses one grade or the other, never both. The chip balances the
+registers beside our ports to the grade's own clock arrival, which the integration notes give
+for each corner from its final layout, together with power and current per rail.
