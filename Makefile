@@ -5,7 +5,10 @@ FLOW_HOME ?= /opt/orfs/flow
 # The block is the variant base, and its ECO revision starts from it. The
 # derivative with the planned window (w64) is built from the same scripts
 # with its own settings, in a build folder of its own: make VARIANT=w64 ...
+# Its 86 MHz grade (w64_86) takes the derivative's settings and changes only
+# the period; its settings file includes the derivative's.
 VARIANT ?= base
+FLOW_PARENT_w64_86 := $(PROJECT_DIR)/flow/w64.mk
 ifeq ($(VARIANT),base)
 FLOW_BUILD := $(PROJECT_DIR)/build/flow
 FLOW_CONFIG := $(PROJECT_DIR)/flow/config.mk
@@ -13,7 +16,7 @@ FLOW_CONFIG_FILES := $(FLOW_CONFIG)
 else
 FLOW_BUILD := $(PROJECT_DIR)/build/$(VARIANT)
 FLOW_CONFIG := $(PROJECT_DIR)/flow/$(VARIANT).mk
-FLOW_CONFIG_FILES := $(PROJECT_DIR)/flow/config.mk $(FLOW_CONFIG)
+FLOW_CONFIG_FILES := $(PROJECT_DIR)/flow/config.mk $(FLOW_PARENT_$(VARIANT)) $(FLOW_CONFIG)
 endif
 export PROJECT_DIR FLOW_BUILD FLOW_HOME FLOW_CONFIG
 
@@ -68,6 +71,8 @@ picture: $(PICTURE)
 # changes, so a stage is redone on an edit and never on a touch. Each key
 # holds the stage's scripts and its own section of flow/config.mk, which is
 # laid out by stage, and the key of the stage before it.
+# The synthesis key also holds the window, defines and period that a
+# variant sets in its own settings file.
 update_key = mkdir -p $(@D); \
   { cat $(filter-out FORCE,$^); echo '$(1)'; } | md5sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -76,7 +81,7 @@ config_section = $(shell for file in $(FLOW_CONFIG_FILES); do \
   awk '/^\# $(1)$$/ { on = 1 } /^\# $(2)$$/ { on = 0 } on' $$file; done | md5sum)
 
 $(KEYS)/synth.key: $(RTL_FILES) $(SDC_FILE) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/flow.mk FORCE
-	@$(call update_key,$(RTL_FILES) $(TX_WINDOW) $(call config_section,LIBRARIES,FLOORPLAN))
+	@$(call update_key,$(RTL_FILES) $(TX_WINDOW) $(SYNTH_DEFINES) $(MRTX_CORE_PERIOD) $(call config_section,LIBRARIES,FLOORPLAN))
 
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(PROJECT_DIR)/flow/floorplan.py $(PROJECT_DIR)/flow/scan_swap.tcl \
   $(PROJECT_DIR)/flow/taps.tcl $(PROJECT_DIR)/flow/grid.tcl $(PROJECT_DIR)/flow/post_grid.tcl \
@@ -251,40 +256,43 @@ signoff-base: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
 	signoff run signoff/mallow_rtx.toml -D flow=$(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD)) \
 	  --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-# All three configurations are built to GDS with their views, each is signed
+# All four configurations are built to GDS with their views, each is signed
 # off in a run of its own, and the project's own checks run on each: the
-# block's base and ECO revisions, then the derivative, whose steps are makes
-# of its own variant. Every step runs even when an earlier one fails; each
-# prints one line, and the target fails if any step failed.
+# block's base and ECO revisions, then the derivative and its 86 MHz grade,
+# whose steps are makes of their own variants. Every step runs even when an
+# earlier one fails; each prints one line, and the target fails if any step
+# failed.
+DERIVATIVES = w64 w64_86
 SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv \
-  w64-layout views-w64 signoff-w64 own-checks-w64 read-report-w64 read-clock-report-w64
+  $(foreach variant,$(DERIVATIVES),$(variant)-layout views-$(variant) signoff-$(variant) own-checks-$(variant) \
+    read-report-$(variant) read-clock-report-$(variant))
 
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
 
-# The derivative is built to GDS and judged in a run of its own.
-.PHONY: signoff-w64 w64-layout own-checks-w64 read-report-w64 read-clock-report-w64
+# A derivative is built to GDS and judged in a run of its own, and its read
+# clock report reads the parasitics of that run.
+.PHONY: $(foreach variant,$(DERIVATIVES),signoff-$(variant) $(variant)-layout own-checks-$(variant) \
+  read-report-$(variant) read-clock-report-$(variant))
 
-w64-layout:
-	$(MAKE) --no-print-directory VARIANT=w64 place-global final gds
+$(addsuffix -layout,$(DERIVATIVES)): %-layout:
+	$(MAKE) --no-print-directory VARIANT=$* place-global final gds
 
-own-checks-w64:
-	$(MAKE) --no-print-directory VARIANT=w64 own-checks
+$(addprefix own-checks-,$(DERIVATIVES)): own-checks-%:
+	$(MAKE) --no-print-directory VARIANT=$* own-checks
 
-read-report-w64:
-	$(MAKE) --no-print-directory VARIANT=w64 read-report
+$(addprefix read-report-,$(DERIVATIVES)): read-report-%:
+	$(MAKE) --no-print-directory VARIANT=$* read-report
 
-# It reads the parasitics of the derivative's sign-off run.
-read-clock-report-w64:
-	$(MAKE) --no-print-directory -k VARIANT=w64 read-clock-report
+$(addprefix read-clock-report-,$(DERIVATIVES)): read-clock-report-%:
+	$(MAKE) --no-print-directory -k VARIANT=$* read-clock-report
 
-ifeq ($(VARIANT),w64)
-signoff-w64: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
-	signoff run signoff/mallow_rtx_w64.toml --out $(PROJECT_DIR)/build/signoff/mallow_rtx_w64 $(SIGNOFF_ARGS)
-else
-signoff-w64:
-	$(MAKE) --no-print-directory VARIANT=w64 signoff-w64
+ifneq ($(filter $(VARIANT),$(DERIVATIVES)),)
+signoff-$(VARIANT): $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
+	signoff run signoff/mallow_rtx_$(VARIANT).toml --out $(PROJECT_DIR)/build/signoff/mallow_rtx_$(VARIANT) $(SIGNOFF_ARGS)
 endif
+$(addprefix signoff-,$(filter-out $(VARIANT),$(DERIVATIVES))): signoff-%:
+	$(MAKE) --no-print-directory VARIANT=$* signoff-$*
 
 signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \

@@ -207,6 +207,7 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
         set repeaters [hang_sram_clock $macro $port $branch]
         estimate_parasitics -placement
         set arrival [clock_arrival $clock_pin]
+        utl::info FLW 955 [format "clock tree: %s on level %d, %d repeaters, %.3f ns" $clock_pin $level $repeaters $arrival]
         set used $level
         if {![llength $best] || $arrival < [lindex $best 1]} { set best [list $branch $arrival $level] }
         if {$arrival <= $earliest - $::env(SRAM_CLOCK_LEAD_NS)} break

@@ -16,6 +16,18 @@ read-report:
 	  READ_REPORT_PERIOD=$(READ_REPORT_PERIOD) READ_REPORT_OUT=$(REPORTS)/sram_reads.rpt \
 	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/read_report.tcl 2>&1 | tee $(LOGS)/sram_reads.log
 
+# An earlier stage's database, on placement estimates, for triage:
+# make read-report-stage READ_REPORT_STAGE=4_cts
+READ_REPORT_STAGE ?= 3_place
+
+.PHONY: read-report-stage
+
+read-report-stage:
+	mkdir -p $(REPORTS) $(LOGS)
+	env READ_REPORT_ODB=$(RESULTS)/$(READ_REPORT_STAGE).odb READ_REPORT_SPEF=placement \
+	  READ_REPORT_PERIOD=$(READ_REPORT_PERIOD) READ_REPORT_OUT=$(REPORTS)/sram_reads_$(READ_REPORT_STAGE).rpt \
+	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/read_report.tcl 2>&1 | tee $(LOGS)/sram_reads_$(READ_REPORT_STAGE).log
+
 # READ CLOCK REPORT
 # Each read SRAM clock pin of the final database against its capture flops,
 # with hold and setup at its port, in one session for each corner. It reads
@@ -23,6 +35,7 @@ read-report:
 # so it follows that run.
 READ_CLOCK_PARASITICS_base = $(PROJECT_DIR)/build/signoff/mallow_rtx/parasitics
 READ_CLOCK_PARASITICS_w64 = $(PROJECT_DIR)/build/signoff/mallow_rtx_w64/parasitics
+READ_CLOCK_PARASITICS_w64_86 = $(PROJECT_DIR)/build/signoff/mallow_rtx_w64_86/parasitics
 READ_CLOCK_PARASITICS ?= $(READ_CLOCK_PARASITICS_$(VARIANT))
 READ_CLOCK_SPEF_slow = $(READ_CLOCK_PARASITICS)/ss_100C_1v60.spef
 READ_CLOCK_SPEF_fast = $(READ_CLOCK_PARASITICS)/ff_n40C_1v95.spef

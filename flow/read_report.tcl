@@ -9,12 +9,19 @@ set out_file $::env(READ_REPORT_OUT)
 file delete $out_file
 
 # DESIGN AND PARASITICS
-foreach name {READ_REPORT_ODB READ_REPORT_SPEF} {
+# A database of an earlier stage is read with placement estimates in place
+# of an extraction (READ_REPORT_SPEF=placement), for triage.
+set estimated [expr {$::env(READ_REPORT_SPEF) eq "placement"}]
+foreach name [expr {$estimated ? {READ_REPORT_ODB} : {READ_REPORT_ODB READ_REPORT_SPEF}}] {
   if {![file isfile $::env($name)]} { error "read report: no file $::env($name) ($name)" }
 }
 read_db $::env(READ_REPORT_ODB)
 source $::env(LAYER_PARASITICS_FILE)
-read_spef -corner slow $::env(READ_REPORT_SPEF)
+if {$estimated} {
+  estimate_parasitics -placement
+} else {
+  read_spef -corner slow $::env(READ_REPORT_SPEF)
+}
 
 # Functional constraints
 # The port delays count from the clock arrivals, so the constraints are
@@ -22,9 +29,12 @@ read_spef -corner slow $::env(READ_REPORT_SPEF)
 set period $::env(READ_REPORT_PERIOD)
 set ::env(MRTX_SDC_MODE) func
 set ::env(MRTX_CORE_PERIOD) $period
-set ::clock_tree_built 1
+set propagated [expr {!$estimated || [file rootname [file tail $::env(READ_REPORT_ODB)]] ni {3_place 3_3_place_gp}}]
+set ::clock_tree_built $propagated
 read_sdc $::env(MRTX_SDC_FILE)
-set_propagated_clock [all_clocks]
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,10 +58,12 @@ proc plain {name} {
   string map {\\ {}} $name
 }
 
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set unannotated {}
-foreach line [lrange [split $text \n] 1 end] {
-  if {[string trim $line] ne ""} { dict set unannotated [plain [string trim $line]] 1 }
+if {!$estimated} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  foreach line [lrange [split $text \n] 1 end] {
+    if {[string trim $line] ne ""} { dict set unannotated [plain [string trim $line]] 1 }
+  }
 }
 
 # READ FIGURES
@@ -206,7 +218,7 @@ proc line {{text ""}} {
 # Read table
 line "SRAM reads of [file tail $::env(READ_REPORT_ODB)], func at $period ns, slow corner"
 line "Database $::env(READ_REPORT_ODB)"
-line "Parasitics $::env(READ_REPORT_SPEF)"
+line "Parasitics [expr {$estimated ? "placement estimates" : $::env(READ_REPORT_SPEF)}]"
 line [format "Budgeted: the macro's read arc replaced by the %.1f ns read budget (derate %.3f on the macro arc)" $read_budget $derate]
 line ""
 line [format "%-44s %-10s %8s %8s %8s %9s" macro pin distance slack arc budgeted]

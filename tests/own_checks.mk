@@ -18,16 +18,20 @@ comma := ,
 # REVISIONS
 # The base is judged at first placement and on its final layout. The ECO
 # revision has no placement stage and must keep the base's macros and pins.
-# The derivative is judged as the base is, at its own period. Layouts are
+# The derivative and its 86 MHz grade are judged as the base is, each at
+# its own period. Layouts are
 # only read here and are no prerequisites, because a make call on them
 # could rebuild the shared flow.
 OWN_REVISIONS_base = base eco
 OWN_REVISIONS_w64 = w64
+OWN_REVISIONS_w64_86 = w64_86
 OWN_PLACED_base = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_REFERENCE_eco = $(RESULTS)/6_final.def
 OWN_PERIOD_eco = $(ECO_PERIOD)
 OWN_PLACED_w64 = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_PERIOD_w64 = $(MRTX_CORE_PERIOD)
+OWN_PLACED_w64_86 = $(OWN_RESULTS)/3_3_place_gp.def
+OWN_PERIOD_w64_86 = $(MRTX_CORE_PERIOD)
 OWN_PLACED = $(OWN_PLACED_$(REVISION))
 OWN_REFERENCE = $(OWN_REFERENCE_$(REVISION))
 OWN_PERIOD = $(OWN_PERIOD_$(REVISION))
@@ -203,6 +207,7 @@ own-check-clock-tree:
 # to the mean at the slow corner, inside the block's tightened limit, so its
 # own offset limit is tightened further.
 OWN_TIGHT_OFFSET_w64 = 0.1
+OWN_TIGHT_OFFSET_w64_86 = 0.1
 OWN_TIGHT_CLOCK = CLOCK_LATENCY_LIMIT=3.0 CLOCK_SLEW_LIMIT=0.100 \
   CLOCK_OFFSET_LIMIT=$(or $(OWN_TIGHT_OFFSET_$(REVISION)),0.2) CLOCK_OFFSET_SHARE=0.01
 
