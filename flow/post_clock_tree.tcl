@@ -226,6 +226,39 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
       }
       utl::info FLW 953 [format "clock tree: %s %d levels above its capture leaf, %d repeaters, %.3f ns against %.3f ns at the earliest capture flop" \
         $clock_pin $used $repeaters $arrival $earliest]
+
+      # A pin that no level brings to its lead has its capture flops clocked
+      # later instead: each leaf net of them gets a clock buffer in front of
+      # those flops alone, beside the leaf's driver, which gives the read the
+      # buffer's delay. A delay cell in front of that buffer adds to it, and
+      # the buffer keeps the clock pins' edges fast.
+      if {$arrival > $earliest - $::env(SRAM_CLOCK_LEAD_NS) && [info exists ::env(SRAM_CAPTURE_DELAY_CELL)]} {
+        set groups {}
+        foreach pin $captures {
+          dict lappend groups [[[$block findInst [file dirname $pin]] findITerm CLK] getNet] $pin
+        }
+        set index 0
+        dict for {net pins} $groups {
+          set name "[$macro getName]_capture${port}_[incr index]"
+          set delay [insert_buffer -buffer_cell $::env(SRAM_CAPTURE_DELAY_CELL) -load_pins [lmap pin $pins { get_pins $pin }] \
+            -buffer_name ${name}_delay -net_name $name]
+          set delay [$block findInst [get_full_name $delay]]
+          lassign [[[$net getFirstOutput] getInst] getLocation] x y
+          $delay setLocation $x $y
+          $delay setPlacementStatus PLACED
+          if {[info exists ::env(SRAM_CAPTURE_DELAY_FRONT)]} {
+            set front [insert_buffer -buffer_cell $::env(SRAM_CAPTURE_DELAY_FRONT) \
+              -load_pins [get_pins "[get_full_name [get_cells [$delay getName]]]/A"] -buffer_name ${name}_front -net_name ${name}_front]
+            set front [$block findInst [get_full_name $front]]
+            $front setLocation $x $y
+            $front setPlacementStatus PLACED
+          }
+        }
+        estimate_parasitics -placement
+        set earliest [tcl::mathfunc::min {*}[lmap pin $captures { clock_arrival $pin }]]
+        utl::info FLW 956 [format "clock tree: %s capture flops on %d delayed leaf nets, earliest now %.3f ns, pin %.3f ns" \
+          $clock_pin $index $earliest $arrival]
+      }
     }
   }
   global_connect
