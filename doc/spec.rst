@@ -1324,6 +1324,11 @@ cannot change an output.
        macro's own chip select pin is unchanged, so every access, and every read datum,
        is the same. Only the power figure changes.
 
+The 86 MHz grade has the derivative's RTL, defines and testbench, and its first layout's
+sign-off (run R47) drew the same mutants with the same result: 28 of 30 general mutants (93.3%)
+with survivors 16 and 19, and 17 of 20 control mutants (85%) with survivors 102, 104 and 106.
+The readings above hold for it unchanged.
+
 
 ECO plan
 --------
