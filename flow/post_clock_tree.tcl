@@ -231,7 +231,8 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
       # later instead: each leaf net of them gets a clock buffer in front of
       # those flops alone, beside the leaf's driver, which gives the read the
       # buffer's delay. A delay cell in front of that buffer adds to it, and
-      # the buffer keeps the clock pins' edges fast.
+      # the buffer keeps the clock pins' edges fast. The new names carry no
+      # brackets, which the parasitics writer would mangle.
       if {$arrival > $earliest - $::env(SRAM_CLOCK_LEAD_NS) && [info exists ::env(SRAM_CAPTURE_DELAY_CELL)]} {
         set groups {}
         foreach pin $captures {
@@ -239,7 +240,7 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
         }
         set index 0
         dict for {net pins} $groups {
-          set name "[$macro getName]_capture${port}_[incr index]"
+          set name "[string map {\\ {} [ _ ] _} [$macro getName]]_capture${port}_[incr index]"
           set delay [insert_buffer -buffer_cell $::env(SRAM_CAPTURE_DELAY_CELL) -load_pins [lmap pin $pins { get_pins $pin }] \
             -buffer_name ${name}_delay -net_name $name]
           set delay [$block findInst [get_full_name $delay]]
