@@ -919,3 +919,206 @@ own), the final netlist with and without supply pins, SPEF at the maximum, nomin
 extraction and the SDC of each mode at 12.66 ns, under ``build/views/w64``; the LEF and Liberty
 are committed under ``views/w64`` and compared by the derivative's sign-off. The views' notes
 under Hand-off views apply to the derivative too.
+
+Derivative's 86 MHz grade
+-------------------------
+
+``mallow_rtx_w64_86`` is the derivative at 86 MHz (``clk_core`` at 11.63 ns): the same RTL,
+ports, registers, behaviour, outline, pins, macro placement, grid and feed points, laid out
+again from synthesis at that period and signed off on its own
+(``signoff/mallow_rtx_w64_86.toml``). A chip takes either the 79 MHz derivative or this grade:
+both views carry the cell name ``mallow_rtx`` and the same footprint, so only one of them can
+stand in a chip's library. The grade is signed off at 11.63 ns only. Its layout was not signed
+off at 12.66 ns, and a chip that runs it at 79 MHz relies on no sign-off of ours.
+
+Unless a figure below says otherwise, it is from the grade's sign-off run R49 (``--record``, the
+layout of release 1.5) or from ``make worst-paths`` on that run, on sign-off's extraction.
+
+Port timing
+~~~~~~~~~~~
+
+The external delays are those of the derivative, held at 11.63 ns: 6.3 ns for the TPS-TC, 4.7
+ns for the PMS-TC framer and deframer and the RRC ports, and 10 ns for the register port on its
+own 20 ns clock. The chip's neighbours must meet them at 86 MHz. Least setup slack at ss in
+``func``, against the derivative (R43):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - interface
+     - budget at 11.63 ns
+     - 79 MHz derivative
+     - 86 MHz grade
+   * - TPS-TC inputs (``tps_rx_ready``)
+     - 4.93 ns
+     - +2.149 ns
+     - +1.500 ns
+   * - TPS-TC outputs
+     - 4.93 ns
+     - +4.449 ns
+     - +3.237 ns
+   * - PMS-TC inputs and outputs
+     - 6.53 ns
+     - +5.742 ns
+     - +4.389 ns
+   * - RRC inputs and outputs
+     - 6.53 ns
+     - +5.773 ns
+     - +4.701 ns
+   * - register port
+     - 9.6 ns
+     - +8.067 ns
+     - +8.065 ns
+
+Hold at the ports is +0.51 ns or more at ss, and the block's worst hold is +0.088 ns at ff.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Rising edge at the clock pins, counted from the block's clock ports, midway between the early
+and the late arrival under the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 12 12 12
+
+   * - clock pins
+     - corner
+     - mean
+     - min
+     - max
+     - spread
+   * - ``clk_core``, 8,639 registers
+     - ss_100C_1v60
+     - 3.377 ns
+     - 3.264 ns
+     - 4.301 ns
+     - 1.037 ns
+   * -
+     - tt_025C_1v80
+     - 1.896 ns
+     - 1.802 ns
+     - 2.433 ns
+     - 0.632 ns
+   * -
+     - ff_n40C_1v95
+     - 1.278 ns
+     - 1.205 ns
+     - 1.624 ns
+     - 0.419 ns
+   * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
+     - ss_100C_1v60
+     - 3.026 ns
+     - 2.474 ns
+     - 3.668 ns
+     - 1.194 ns
+   * -
+     - tt_025C_1v80
+     - 1.698 ns
+     - 1.375 ns
+     - 2.047 ns
+     - 0.672 ns
+   * -
+     - ff_n40C_1v95
+     - 1.140 ns
+     - 0.922 ns
+     - 1.363 ns
+     - 0.441 ns
+   * - ``clk_reg``, 85 registers
+     - ss_100C_1v60
+     - 1.118 ns
+     - 1.110 ns
+     - 1.137 ns
+     - 0.027 ns
+   * -
+     - tt_025C_1v80
+     - 0.626 ns
+     - 0.623 ns
+     - 0.637 ns
+     - 0.014 ns
+   * -
+     - ff_n40C_1v95
+     - 0.424 ns
+     - 0.421 ns
+     - 0.430 ns
+     - 0.009 ns
+
+The ``clk_core`` register mean is 49 ps earlier than the 79 MHz derivative's at ss (3.426 ns),
+23 ps at tt and 10 ps at ff, and ``clk_reg`` is 91 ps later at ss; a chip balances its tree to
+the grade's own figures. The registers' spread is wider because the 32 capture flops of the
+receive buffer's macro 0 port 1 are clocked about 0.5 ns late on purpose, behind a delay cell
+and a clock buffer, to give that port's reads their time (specification, Derivative's 86 MHz
+grade). They are inside the block and on no port path. The ``clk_core`` port registers lie
+within 0.262, 0.173 and 0.112 ns of the mean at ss, tt and ff (107 registers), the ``clk_reg``
+ones within 9 ps, and the clock pin slew is at most 133 ps at tt.
+
+The twelve read SRAM clock pins lead their earliest capture flop by 0.490 to 0.905 ns at ss and
+0.173 to 0.339 ns at ff, with hold at those macros' input pins of 0.586 ns or more at ss and
+0.224 ns or more at ff (``make VARIANT=w64_86 read-clock-report`` on R49's extraction).
+
+Power
+~~~~~
+
+Sign-off's power analysis with the workload at 11.63 ns (``workload`` test, seed 1, typical
+corner), against the 79 MHz derivative's R43. The macros' figure holds the limits' allowance
+of 8 mW each, which does not follow the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - 79 MHz (R43)
+     - 86 MHz (R49)
+     - change
+   * - total
+     - 99.43 mW
+     - 101.89 mW
+     - +2.5%
+   * - eight macros, with the 64 mW allowance
+     - 67.58 mW
+     - 67.89 mW
+     - +0.31 mW
+   * - clock tree, with the 16 SRAM gates
+     - 13.60 mW
+     - 14.07 mW
+     - +3.5%
+   * - sequential
+     - 14.93 mW
+     - 16.24 mW
+     - +8.7%
+   * - combinational
+     - 3.32 mW
+     - 3.70 mW
+     - +11.4%
+   * - current on each rail at 1.8 V
+     - 55.2 mA
+     - 56.6 mA
+     -
+   * - static drop from the feed points, VDD
+     - 0.60% (10.8 mV)
+     - 0.61% (11.0 mV)
+     -
+   * - static drop from the feed points, VSS
+     - 0.54% (9.7 mV)
+     - 0.55% (9.9 mV)
+     -
+
+The drop is worst at RX macro 3 on both rails, against 3%. The figures rest on the macros'
+typical-only view and are estimates. The grade's power intent is the derivative's: one supply
+pair (VDD and VSS), the SRAMs on the same rails, no domain, switch, isolation or retention, and
+the feed points of ``signoff/mallow_rtx_w64.sources.toml``, which ``make VARIANT=w64_86
+power-sources`` gives again for the grade's layout.
+
+Views
+~~~~~
+
+``make views-w64_86`` builds the grade's hand-off set under ``build/views/w64_86``: GDS, LEF
+abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each corner in a session of
+its own), the final netlist with and without supply pins, SPEF at the three extractions and
+the SDC of each mode at 11.63 ns. The LEF and Liberty are committed under ``views/w64_86`` and
+compared by the grade's sign-off. A chip that uses the grade takes these views, and the
+derivative's under ``views/w64`` only for the 79 MHz derivative. The LEF of the grade has the
+derivative's outline and pins, so a chip floorplan made for the derivative holds, but its
+Liberty arcs and clock arrivals are the grade's own.

@@ -89,7 +89,8 @@ Sign-off of the first layout
 Every check of the layout passed, among them setup at ss (+0.999 ns), hold (+0.083 ns), power
 (101.84 mW, under the 108 mW target), IR, clocks, DRC, LVS and antenna. ``rebuilt`` failed for
 want of committed views and ``record`` for want of recorded figures, as for any first run.
-The mutants left the derivative's survivors 16, 104 and 106 among those listed.
+The mutant draw gave the derivative's result: 28 of 30 general mutants (survivors 16 and 19)
+and 17 of 20 control mutants (survivors 102, 104 and 106).
 
 What followed
 -------------
