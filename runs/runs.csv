@@ -49,3 +49,4 @@ R46,ee59c8a (release 1.3),48,signoff block function checks,,,,,,,sign-off --only
 R47,050a099 (flow) on the derivative's settings,64,signoff 86 MHz grade at 11.63 ns (first layout),0.999,0,0.083,0,0,534070,sign-off whole on a copy of the layout; read report; worst-paths,first layout of the grade: 40480 instances; 46.90% at first placement; 101.84 mW; 29 passed (rebuilt and record only failed); 352 of 384 reads at 1.5 ns (receive buffer macro 0 port 1 leads by 0.16 ns)
 R48,ed0b7d6,64,final 86 MHz grade,0.88,0,,0,,,read report; clock report (flow extraction),six trials of delaying that port's capture flops; kept clkdlybuf4s15_1 and clkbuf_8 beside each leaf driver: worst read 1.565 ns and 384 of 384; clock pin slew 139 ps
 R49,085f6b9,64,signoff 86 MHz grade at 11.63 ns,0.931,0,0.088,0,0,534073,sign-off whole --record (w64_86),first attempt on 8578e3e failed every timing check (bracketed net names unreadable in the extraction); on 085f6b9 SIGNOFF PASS 30; 101.89 mW; IR 0.61%; read clock report 12 of 12 at ss and ff; figures recorded in runs/signoff.csv
+R50,f3f1257,48 and 64,signoff all four configurations,2.899 / 2.399 / 1.375 / 0.931,0,0.099 / 0.103 / 0.110 / 0.088,0,0,502504 / 503928 / 530136 / 534073,sign-off whole --release,release 1.5 from a clean clone in 2 h 0 min: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31; w64_86 SIGNOFF PASS 31 at 101.89 mW; every own script passes; block and w64 netlists DEFs and GDS byte-identical to release 1.4; w64_86 files equal to R49's build
