@@ -564,3 +564,110 @@ The reviewer also recomputed these and found them sound: the period, the logic b
 9.93 ns, the expected slacks of register to register, the pick loop and ``tps_rx_ready``, the
 port budgets, the read budget of 2.115 ns and its expected 1.59 ns, the power of 99.4 and
 102.5 mW, 57 mA per rail, the expected IR drop, and the clock rules at 11.63 ns.
+
+Read data hold
+--------------
+
+The specification's section on read data hold was reviewed against the requirements alone,
+by a reviewer who had no part in it, before the layout changes of release 1.6 were made. The
+reviewer had only the two documents, the kit's behavioural SRAM model and its cell libraries,
+and worked each read pin of both speed grades at both corners, the widest spreads, the grade's
+delayed capture flops and a gated pin by hand (findings J1 to J10). The section was then
+changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The clock step's cap of 0.75 ns on the estimated lead over the latest flop breaks the ff
+       bound. A pin at 0.75 ns with the 0.244 ns that the extraction added gives 0.994 ns at ss,
+       and with ff leads at 0.356 to 0.420 of the ss ones, 0.354 to 0.417 ns at ff, over 0.35 ns.
+       The section did not say at which corner the cap is estimated.
+     - serious
+     - The cap is derived from the ff bound: 0.35 / 0.42 - 0.244 = 0.58 ns at ss on placement
+       estimates, which also keeps the ss lead under 0.83 ns.
+     - R55: the derivative's read clock report on sign-off's extraction
+   * - J2
+     - The window is too narrow for the grade, and "every pin can fit by its level alone" is
+       wrong. The grade's RX buffer 3 ``clk0`` (spread 0.334 ns, ff ratio 0.38) needs an
+       earliest lead between 0.425 and 0.587 ns for its reads and the ff bound, narrower than
+       the 0.244 ns error of the estimates. The derivative's RX buffer 3 ``clk0`` has levels
+       1.438 ns apart.
+     - serious
+     - The section gives the reads' lower edge for each speed grade and the coarse levels as
+       the reason for the delay cells. The grade keeps its clock step and gets a delay cell on
+       the routed database, judged on the routed extraction.
+     - R53 (the estimate rule on the grade, reads 1.422 ns) and R54
+   * - J3
+     - The timing simulation may be blind. The model has no timescale, so its 1 and 3 take the
+       units of what is compiled before it. At ff it runs 1 ns, about three times H, and cannot
+       fail. At ss the claim of passing a pin 0.36 ns over the bound holds only with negative
+       hold limits modelled. Release 1.5's derivative pin leads its latest flop by 1.672 ns,
+       over 1.357 ns, so the ss simulation should fail on it. Reads of data that are later
+       dropped are never checked at a port.
+     - serious
+     - The simulation sets 1 ns / 1 ps for every file that has none and is run first on
+       release 1.5's derivative as the input it must fail on. The section states what each
+       corner can and cannot test, and that only a read whose data reach a port are checked.
+     - R56
+   * - J4
+     - Neither the 0.05 ns hold uncertainty nor the 5% derates are in the bound. Taken off B at
+       ff, eight of the grade's pins would fail.
+     - moderate
+     - The section states that the bound is on midway arrivals and that the ff margin of
+       0.094 ns is all that covers the uncertainty and the derates, which is thin. Not changed
+       further, and listed as a weakness.
+     - none: listed
+   * - J5
+     - The grade's delayed capture flops were not described, so their ff scaling, clock slew
+       and hold time could not be checked.
+     - moderate
+     - The section names the cells (``clkdlybuf4s15_1`` and ``clkbuf_8`` on each of four leaf
+       nets), their delays, the pin's leads at both corners and the flops' clock pin slew of
+       139 ps.
+     - R51, R48
+   * - J6
+     - The ff hold H = 0.35 ns was weakly founded: the quoted ratio 0.34 to 0.39 did not match
+       the table's 0.356 to 0.420, and the ss figure is the model's arbitrary 1 ns.
+     - moderate
+     - The ratio is stated from the table and H at ff is taken under its lowest value. The
+       lack of a characterised hold for the macro is stated.
+     - section text
+   * - J7
+     - "A lead near 0.4 ns is enough" for the derivative's reads was not derived.
+     - moderate
+     - The section derives the reads' need at 12.66 ns from the read report (about 1.7 ns plus
+       the lead), so any lead of 0 or more keeps 1.5 ns.
+     - R52 and R55 read reports
+   * - J8
+     - The grade's planned delay cell is marginal: a lightly loaded ``clkbuf_1`` takes only
+       about 14 ps more than needed off the ff lead, and the block's ECO rule freezes the
+       clock tree.
+     - moderate
+     - The ECO takes the delay cell that brings the pin under the bound with margin at both
+       corners, judged on the routed extraction. The section states that the freeze is the
+       block's ECO revision's rule, not the grade's flow.
+     - R54
+   * - J9
+     - The gated, reset and scan cases were sound but unstated.
+     - minor
+     - The section states them, and that the capture flop's enable selects ``dout`` only in
+       the cycle after a read.
+     - section text
+   * - J10
+     - Wording: the sign of a lead, the block's eleven read pins beside the derivative's
+       twelve, and ff spreads missing.
+     - minor
+     - The sign and the block's pins are stated. The ff spreads are in the read clock reports
+       of R51.
+     - section text
+
+The reviewer also recomputed these and found them sound: the margins of 0.357 and 0.094 ns,
+every spread of the table, every earliest lead at or above 0, the two pins outside the window,
+and the capture flops' hold times against the cell library.

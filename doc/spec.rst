@@ -1755,9 +1755,8 @@ and on the SRAM reads, which have half a period, 0.515 ns. The register port doe
   A read pin that leads its latest capture flop by L gives that flop L less of this hold, so
   we keep every read pin's lead over its latest capture flop under 1.0 ns at ss on the final
   extraction, and the read report lists the latest capture arrival beside the earliest. The
-  ``dout`` wire and enable mux, about 0.3 ns at ss, are the margin. The 79 MHz derivative
-  had leads of up to 1.38 ns at ss (run R43), which this rule would not allow, and that stays
-  listed as a weakness of release 1.4.
+  ``dout`` wire and enable mux, about 0.3 ns at ss, are the margin. Read data hold gives the
+  bound at both corners and the window that both speed grades keep.
 - Setup and hold at the macro's input pins. The registers that drive a read macro's address,
   chip select and data arrive at the mean of the tree, so a read pin's lead takes the same
   time from the setup of those inputs and adds it to their hold. Those registers stand beside
@@ -1816,3 +1815,259 @@ The grade has the derivative's outline, pins and grid, and its views carry the s
 ``mallow_rtx``, so a chip uses one grade or the other, never both. The chip balances the
 registers beside our ports to the grade's own clock arrival, which the integration notes give
 for each corner from its final layout, together with power and current per rail.
+
+Read data hold
+--------------
+
+A read is sampled at the rising edge, its data leave the macro after the falling edge and the
+capture flop takes them at the next rising edge. That edge also reaches the macro, as the next
+access or, on a gated port, as the extra edge after an access (see SRAM clock gating), and the
+macro's outputs change after it. The view has only a falling-edge arc to ``dout``, so sign-off's
+hold check does not see this change, and the layout must keep it away from the capture flops
+by construction. This section holds for the derivative and its 86 MHz grade. The block and its
+ECO revision are reported against it but not held to it.
+
+Hazard
+~~~~~~
+
+The kit's behavioural model makes ``dout`` unknown ``T_HOLD`` = 1 ns after the rising edge at
+its clock pin. Its own comment calls the value arbitrary, and it has no corner. For one read,
+with the pin's arrival taken as zero, the unknown value reaches the capture flop's data pin at
+H + d, where H is the macro's hold after the rising edge and d the delay of the ``dout`` wire,
+any repeater and the enable mux. The flop needs its data stable until its own arrival L (the
+pin's lead over that flop) plus its hold time h. A read therefore holds while
+
+    L < H + d - h.
+
+A lead is positive where the pin arrives first. The lead that matters is the one over the
+latest capture flop of the port, because a later flop is clocked further from the macro's edge.
+The hazard is the same on a gated port. The gate passes the capture edge to the macro, as the
+extra edge or as the next access, and the model makes ``dout`` unknown after every rising edge
+whatever its chip select. Where the gate is closed at that edge, ``dout`` holds. In scan shift
+the capture flops take their scan input, and the read data do not matter. The capture
+flop's enable selects ``dout`` only in the cycle after a read, so only a read's own data can be
+lost.
+
+Bound
+~~~~~
+
+The bound B is the specification's limit on a read pin's lead over its latest capture flop at
+each corner. It takes no credit for d or h, which are kept as the margin. The figures of d and
+h are the least ``dout``-to-flop delay of any read and the largest library hold time of any
+capture flop, from the read clock report on sign-off's extraction of release 1.5's layouts (run
+R51). They are the same for the derivative and its grade within 3 ps, because every capture
+flop stands beside its pin behind one mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - H, the macro's hold
+     - d, least read data delay
+     - h, largest flop hold time
+     - bound B, margin kept
+   * - ss
+     - 1.0 ns (the model)
+     - 0.208 ns
+     - -0.149 ns
+     - 1.00 ns, 0.357 ns
+   * - ff
+     - 0.35 ns (assumed)
+     - 0.056 ns
+     - -0.038 ns
+     - 0.35 ns, 0.094 ns
+
+At ss the bound is the model's 1 ns, as strict as the rule of the grade's section. At ff the
+model gives no figure. We assume that the macro's hold shrinks from ss to ff as the kit's clock
+buffers' delays do (a lightly loaded ``clkbuf_1`` takes 0.36 of its ss delay at ff) and as the
+read pins' leads did in R51, where a pin's ff lead over its latest flop was 0.356 to 0.420 of its
+ss lead. H at ff is taken as 0.35 ns, under the lowest of these. The ss figure is itself the
+model's, and no characterised hold of the macro is available.
+
+The bound is on arrivals midway between early and late, without the hold uncertainty of 0.05
+ns and without the 5% derates on the branches that the pin and the flop do not share. The
+margin covers them: at ff its 0.094 ns hold the 0.05 ns uncertainty and 5% of up to 0.9 ns of
+unshared branch, which is a thin allowance. The bound is not loosened by what a simulation shows, and the
+timing simulation at ff, which runs the model's 1 ns, cannot test it (see Checks).
+
+Window
+~~~~~~
+
+Every read pin of the derivative and its grade must sit in this window at ss and at ff, on
+sign-off's extraction of the final layout:
+
+- ahead of its earliest capture flop (lead of 0 ns or more), because a later pin takes time from
+  the read, and
+- under the bound over its latest capture flop (1.00 ns at ss, 0.35 ns at ff).
+
+The window is as wide as the bound less the port's capture-flop spread (latest less earliest
+flop), and at ff less the spread there. The reads set a lower edge of their own. At 12.66 ns a
+read keeps about 1.7 ns plus its pin's lead over its flop (the derivative's RX buffer 0 ``clk0``
+reads kept 2.15 to 2.20 ns with a lead of 0.47 ns, run R52), so at the derivative any lead of 0
+or more keeps the 1.5 ns target. At 11.63 ns the grade's worst read kept 1.565 ns with a lead
+of 0.49 ns (run R49), so a pin whose reads are the worst can lose at most about 65 ps of its
+lead. For the grade's RX buffer 3 ``clk0`` (spread 0.334 ns at ss, ff ratio 0.38) that leaves
+an earliest lead between about 0.425 and 0.59 ns at ss, narrower than the error of the
+placement estimates.
+
+The clock step places the pins on placement estimates at ss, whose spread is far smaller than
+the routed one (0.02 ns against up to 0.33 ns). Sign-off's extraction moved an estimated lead by
+up to 0.23 ns in run R34, and it added 0.244 ns to the derivative's RX buffer 1 ``clk0`` (0.684
+ns estimated, 0.928 ns extracted) and 0.240 ns to the grade's RX buffer 2 ``clk1`` in release
+1.5 (run R51). With the ff lead up to 0.42 of the ss one, a pin stays under 0.35 ns at ff when
+its extracted ss lead is 0.83 ns or less. The clock step therefore keeps a pin's estimated lead
+over its latest flop at 0.35 / 0.42 - 0.244 = 0.58 ns or less, which also keeps it under
+0.83 ns at ss. A level that leads by more is tried behind each of the delay cells
+``clkbuf_1``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1``, placed in front of
+the pin's own clock gate. The pin takes the level and cell that lead the earliest flop most
+while keeping that bound, and the 0.40 ns lead over the earliest flop where one reaches it.
+Only the derivative's settings turn this on (``SRAM_CLOCK_LEAD_MAX_NS``,
+``SRAM_CLOCK_TRIM_CELLS``).
+
+Release 1.5
+~~~~~~~~~~~
+
+The read clock pins of release 1.5's layouts on sign-off's extraction (run R51). Leads are over
+the earliest and the latest capture flop, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - read clock pin
+     - derivative ss
+     - spread
+     - ff latest
+     - grade ss
+     - spread
+     - ff latest
+   * - RX buffer 0 ``clk0``
+     - 0.499, 0.624
+     - 0.125
+     - 0.233
+     - 0.691, 0.854
+     - 0.163
+     - 0.327
+   * - RX buffer 0 ``clk1``
+     - 0.536, 0.560
+     - 0.024
+     - 0.223
+     - 0.675, 0.782
+     - 0.107
+     - 0.310
+   * - RX buffer 1 ``clk0``
+     - 0.696, 0.928
+     - 0.233
+     - 0.330
+     - 0.628, 0.711
+     - 0.083
+     - 0.269
+   * - RX buffer 1 ``clk1``
+     - 0.299, 0.467
+     - 0.168
+     - 0.171
+     - 0.766, 0.832
+     - 0.066
+     - 0.307
+   * - RX buffer 2 ``clk0``
+     - 0.409, 0.448
+     - 0.039
+     - 0.180
+     - 0.512, 0.706
+     - 0.195
+     - 0.279
+   * - RX buffer 2 ``clk1``
+     - 0.618, 0.638
+     - 0.020
+     - 0.244
+     - 0.905, **1.037**
+     - 0.132
+     - **0.399**
+   * - RX buffer 3 ``clk0``
+     - 1.378, **1.672**
+     - 0.294
+     - **0.601**
+     - 0.490, 0.824
+     - 0.334
+     - 0.313
+   * - RX buffer 3 ``clk1``
+     - 0.421, 0.483
+     - 0.062
+     - 0.174
+     - 0.725, 0.823
+     - 0.098
+     - 0.313
+   * - TX queue 0 ``clk1``
+     - 0.575, 0.616
+     - 0.041
+     - 0.259
+     - 0.604, 0.648
+     - 0.044
+     - 0.244
+   * - TX queue 1 ``clk1``
+     - 0.419, 0.450
+     - 0.031
+     - 0.176
+     - 0.810, 0.892
+     - 0.082
+     - 0.340
+   * - TX queue 2 ``clk1``
+     - 0.495, 0.525
+     - 0.030
+     - 0.208
+     - 0.796, 0.850
+     - 0.054
+     - 0.316
+   * - TX queue 3 ``clk1``
+     - 0.563, 0.615
+     - 0.052
+     - 0.236
+     - 0.518, 0.618
+     - 0.100
+     - 0.229
+
+Every spread is under the bound, so each pin has a window, but the levels of a branch are
+coarse, which is why the clock step has the delay cells. Two pins break the bound:
+
+- The derivative's RX buffer 3 ``clk0`` arrived 0.002 ns ahead of its earliest flop on level 6
+  and 1.44 ns ahead on level 7 (placement estimates), and the clock step took level 7. The
+  derivative takes the clock step's bound and delay cells above, and its reads keep their
+  target with any lead of 0 or more.
+- The grade's RX buffer 2 ``clk1`` is over by 37 ps at ss and 49 ps at ff. The clock step's
+  bound on placement estimates would also move pins whose reads are near the grade's target,
+  and run R53 shows that it costs them 0.14 ns. The grade therefore keeps its clock step, and
+  a pin that its routed extraction puts over the bound gets a delay cell in front of its gate
+  in the hold ECO on the routed database, which is planned as the grade's own step. The
+  block's rule that its ECO revision keeps the clock tree frozen does not apply, because this
+  is a stage of the grade's flow.
+
+The grade's RX buffer 0 ``clk1``, whose capture flops are clocked later (see How the grade is
+reached), takes its lead from a ``clkdlybuf4s15_1`` (0.28 ns at ss, 0.10 ns at ff, lightly
+loaded) and a ``clkbuf_8`` in front of the flops on each of its four leaf nets. Its leads were
+0.675 and 0.782 ns at ss and 0.266 and 0.310 ns at ff (R51), inside the window, with the flops'
+clock pin slew at 139 ps at typical (run R48), so their hold time is that of the other capture
+flops. Paths that start at these flops lose the delay, and sign-off times them.
+
+The block's eleven read pins (port 1 of the three TX queue macros and both ports of the four
+RX buffer macros) lead their latest flops by 0.31 ns at most at ss and 0.14 ns at ff, and seven
+of them arrive after their earliest flop at ss, as its read budget row in the pending
+list records. The block keeps its layout in this release.
+
+Checks
+~~~~~~
+
+- ``make VARIANT=w64 read-clock-report`` (and ``w64_86``) gives each read pin's leads over its
+  earliest and latest flop, the spread, d, h and the bound at ss and at ff, each corner in a
+  session of its own on sign-off's extraction, and fails on a pin outside the window. For the
+  block and its ECO revision it reports the same without failing.
+- The timing simulation (own check ``timing-sim``) runs the routed netlist with delays written
+  from sign-off's extraction at ss (maximum) and ff (minimum) and the kit's model unchanged,
+  on a read-heavy run of the locked testbench that reads every macro port that reads. It
+  fails on an unknown or wrong byte at an output port. At ss it tests H = 1 ns against the
+  layout's own d and h, so it passes a pin up to about 0.36 ns over the bound. At ff it runs
+  the model's 1 ns, which is three times the assumed H, so only the read clock report holds
+  the ff bound.
+
+Every figure here rests on the kit's behavioural model and the macro's typical-only view, and
+is an estimate.
