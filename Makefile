@@ -264,11 +264,23 @@ signoff-base: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
 # failed.
 DERIVATIVES = w64 w64_86
 SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv \
+  read-clock-report-base read-clock-report-eco \
   $(foreach variant,$(DERIVATIVES),$(variant)-layout views-$(variant) signoff-$(variant) own-checks-$(variant) \
     read-report-$(variant) read-clock-report-$(variant))
 
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
+
+# The block's read clock pins, against the read data hold bound, reported
+# without failing on it.
+.PHONY: read-clock-report-base read-clock-report-eco
+
+read-clock-report-base:
+	$(MAKE) --no-print-directory -k read-clock-report
+
+read-clock-report-eco:
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=eco read-clock-report \
+	  READ_CLOCK_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics READ_REPORT_PERIOD=$(ECO_PERIOD)
 
 # A derivative is built to GDS and judged in a run of its own, and its read
 # clock report reads the parasitics of that run.

@@ -62,13 +62,25 @@ proc check_annotated {path} {
 # CLOCK PINS AND THEIR CAPTURE FLOPS
 # Port 0 reads on clk0 and port 1 on clk1.
 set clock_flops {}
+set clock_captures {}
 dict for {key capture} $captures {
   set macro [[dict get $capture macro] getName]
   set port [expr {[string match dout0* [dict get $capture pin]] ? 0 : 1}]
   set flop_pin [get_pins "[[dict get $capture flop] getName]/CLK"]
   if {$flop_pin eq ""} { error "read clock report: no CLK pin on the capture flop of $key" }
   dict lappend clock_flops "$macro/clk$port" $flop_pin
+  dict lappend clock_captures "$macro/clk$port" $key
 }
+
+# READ DATA HOLD BOUND
+# The bound on a read pin's lead over its latest capture flop, at this
+# corner, and whether a pin that breaks it or the earliest-flop rule is a
+# finding. The block's revisions are reported against it but not held to it.
+set hold_bound $::env(READ_HOLD_BOUND)
+if {![string is double -strict $hold_bound] || $hold_bound <= 0} {
+  error "read clock report: READ_HOLD_BOUND is not a positive time ($hold_bound)"
+}
+set window_findings [expr {![info exists ::env(READ_WINDOW_REPORT_ONLY)] || !$::env(READ_WINDOW_REPORT_ONLY)}]
 
 # Rising edge of clk_core, early and late and midway, as the clock and read
 # reports take it.
@@ -108,6 +120,31 @@ proc worst {kind side pins} {
   list $found $where
 }
 
+# Least delay from a dout pin to the data pin of its capture flop, through
+# the enable mux, and the flop's library hold time on that path.
+proc read_data_path {key} {
+  set capture [dict get $::captures $key]
+  set dout [get_pins $key]
+  set data [get_pins "[[dict get $capture flop] getName]/[dict get $capture data]"]
+  if {$dout eq "" || $data eq ""} { error "read clock report: no pins for the read $key" }
+  set paths [find_timing_paths -through $dout -to $data -path_delay min -scenes $::corner]
+  if {![llength $paths]} { error "read clock report: no min path from $key to its capture flop" }
+  set path [lindex $paths 0]
+  check_annotated $path
+  set start ""
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq [get_full_name $dout]} { set start [get_property $point arrival] }
+    set end [get_property $point arrival]
+  }
+  if {$start eq ""} { error "read clock report: the min path of $key does not pass its pin" }
+  set delay [expr {$end - $start}]
+  with_output_to_variable text { report_checks -through $dout -to $data -path_delay min -scenes $::corner -format full -digits 4 }
+  if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+library hold time} $text - hold]} {
+    error "read clock report: no library hold time on the path of $key"
+  }
+  list $delay $hold
+}
+
 # The pins of a macro's port that have a net: inputs checked at the port's
 # clock, and read data launched from it.
 proc port_pins {macro port direction} {
@@ -133,22 +170,55 @@ line "Database $::env(READ_REPORT_ODB)"
 line "Libraries $::env(READ_CLOCK_LIBS)"
 line "Parasitics $::env(READ_REPORT_SPEF) ($::env(READ_CLOCK_EXTRACTION))"
 line "Arrivals: rising edge of clk_core, propagated, midway between early and late (ns);"
-line "lead = earliest capture flop - clock pin, positive where the pin arrives first."
+line "lead = capture flop - clock pin, positive where the pin arrives first, over the earliest and the latest flop;"
+line "spread = latest - earliest; data = least delay from a dout pin of the port to its flop's data pin,"
+line "hold = library hold time of that flop on that path; bound = [format %.3f $hold_bound] ns on the lead over the latest flop."
 line [format "Slacks (ns) of the worst path at the port: hold and setup into its inputs, hold from its read data;\
 a hold slack under %.3f ns is a finding." $hold_margin]
 line ""
-line [format "%-50s %5s %7s %8s %7s %8s %8s %8s" "clock pin" reads pin earliest lead "hold in" "setup in" "hold out"]
+line [format "%-50s %5s %7s %8s %8s %7s %7s %7s %7s %7s %5s %8s %8s %8s" "clock pin" reads pin earliest latest \
+  lead "lead l" spread data hold bound "hold in" "setup in" "hold out"]
 
 set no_later 0
+set under_bound 0
 set findings {}
+set window {}
 set worst_hold ""
+set widest ""
+set largest ""
+set least_data ""
+set largest_hold ""
 dict for {name flop_pins} $clock_flops {
   lassign [split $name /] macro pin_name
   set port [string index $pin_name end]
   set macro_arrival [lindex [arrival [get_pins $name]] 2]
-  set earliest [tcl::mathfunc::min {*}[lmap pin $flop_pins { lindex [arrival $pin] 2 }]]
+  set flop_arrivals [lmap pin $flop_pins { lindex [arrival $pin] 2 }]
+  set earliest [tcl::mathfunc::min {*}$flop_arrivals]
+  set latest [tcl::mathfunc::max {*}$flop_arrivals]
   set lead [expr {$earliest - $macro_arrival}]
-  if {$lead >= 0} { incr no_later } else { lappend findings "$name arrives [format %.3f [expr {-$lead}]] ns after its earliest capture flop" }
+  set lead_latest [expr {$latest - $macro_arrival}]
+  set spread [expr {$latest - $earliest}]
+  if {$lead >= 0} {
+    incr no_later
+  } else {
+    lappend window "$name arrives [format %.3f [expr {-$lead}]] ns after its earliest capture flop"
+  }
+  if {$lead_latest < $hold_bound} {
+    incr under_bound
+  } else {
+    lappend window [format "%s leads its latest capture flop by %.3f ns, at or over the bound of %.3f ns" $name $lead_latest $hold_bound]
+  }
+  if {$widest eq "" || $spread > [lindex $widest 0]} { set widest [list $spread $name] }
+  if {$largest eq "" || $lead_latest > [lindex $largest 0]} { set largest [list $lead_latest $name] }
+
+  set data ""
+  set hold ""
+  foreach key [dict get $clock_captures $name] {
+    lassign [read_data_path $key] delay library_hold
+    if {$data eq "" || $delay < $data} { set data $delay; set hold $library_hold; set data_at $key }
+    if {$largest_hold eq "" || $library_hold > [lindex $largest_hold 0]} { set largest_hold [list $library_hold $key] }
+  }
+  if {$least_data eq "" || $data < [lindex $least_data 0]} { set least_data [list $data $data_at] }
 
   set inputs [port_pins $macro $port in]
   set outputs [port_pins $macro $port out]
@@ -160,7 +230,8 @@ dict for {name flop_pins} $clock_flops {
     if {$slack < $hold_margin} { lappend findings [format "hold %.3f ns at %s, through %s" $slack $at $name] }
     if {$worst_hold eq "" || $slack < [lindex $worst_hold 0]} { set worst_hold [list $slack $at $name] }
   }
-  line [format "%-50s %5d %7.3f %8.3f %7.3f %8s %8s %8s" $name [llength $flop_pins] $macro_arrival $earliest $lead \
+  line [format "%-50s %5d %7.3f %8.3f %8.3f %7.3f %7.3f %7.3f %7.3f %7.3f %5s %8s %8s %8s" $name [llength $flop_pins] \
+    $macro_arrival $earliest $latest $lead $lead_latest $spread $data $hold [expr {$lead_latest < $hold_bound ? "under" : "OVER"}] \
     [format %.3f $hold_in] [format %.3f $setup_in] [format %.3f $hold_out]]
 }
 
@@ -168,8 +239,20 @@ line ""
 line "SUMMARY"
 line "corner: $corner"
 line [format "read clock pins no later than their earliest capture flop: %d of %d" $no_later [dict size $clock_flops]]
+line [format "read clock pins under the bound of %.3f ns over their latest capture flop: %d of %d" $hold_bound $under_bound [dict size $clock_flops]]
+line [format "largest lead over the latest capture flop: %.3f ns (%s)" {*}$largest]
+line [format "widest capture flop spread: %.3f ns (%s)" {*}$widest]
+line [format "least read data delay to a capture flop: %.3f ns (%s)" {*}$least_data]
+line [format "largest library hold time of a capture flop: %.3f ns (%s)" {*}$largest_hold]
 line [format "worst hold slack through a read clock pin's port: %.3f ns at %s (%s)" {*}$worst_hold]
-line [format "findings (a later pin, or hold under %.3f ns): %d" $hold_margin [llength $findings]]
+if {$window_findings} {
+  lappend findings {*}$window
+  line [format "findings (a later pin, a lead at or over the bound, or hold under %.3f ns): %d" $hold_margin [llength $findings]]
+} else {
+  line [format "findings (hold under %.3f ns): %d" $hold_margin [llength $findings]]
+  line [format "outside the window, reported only for this level: %d" [llength $window]]
+  foreach item $window { line "  $item" }
+}
 foreach finding $findings {
   line "  $finding"
 }

@@ -42,6 +42,12 @@ READ_CLOCK_SPEF_fast = $(READ_CLOCK_PARASITICS)/ff_n40C_1v95.spef
 READ_CLOCK_RULES_slow = max
 READ_CLOCK_RULES_fast = min
 
+# Bound on a read pin's lead over its latest capture flop at each corner
+# (specification, read data hold). The block's revisions are only reported.
+READ_HOLD_BOUND_slow = 1.00
+READ_HOLD_BOUND_fast = 0.35
+READ_WINDOW_REPORT_ONLY = $(if $(filter base,$(VARIANT)),1,0)
+
 .PHONY: read-clock-report read-clock-report-slow read-clock-report-fast
 
 read-clock-report: read-clock-report-slow read-clock-report-fast
@@ -49,6 +55,7 @@ read-clock-report: read-clock-report-slow read-clock-report-fast
 read-clock-report-slow read-clock-report-fast: read-clock-report-%:
 	mkdir -p $(REPORTS) $(LOGS)
 	env READ_REPORT_ODB=$(RESULTS)/6_final.odb READ_REPORT_SPEF=$(READ_CLOCK_SPEF_$*) \
+	  READ_HOLD_BOUND=$(READ_HOLD_BOUND_$*) READ_WINDOW_REPORT_ONLY=$(READ_WINDOW_REPORT_ONLY) \
 	  READ_CLOCK_CORNER=$* READ_CLOCK_LIBS="$(if $(filter slow,$*),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))" \
 	  READ_CLOCK_EXTRACTION="sign-off extraction, the kit's $(READ_CLOCK_RULES_$*) rules" \
 	  READ_REPORT_PERIOD=$(READ_REPORT_PERIOD) READ_REPORT_OUT=$(REPORTS)/sram_read_clocks_$*.rpt \
