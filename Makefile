@@ -42,6 +42,7 @@ include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/tools/equiv.mk
 -include $(PROJECT_DIR)/model/model.mk
 -include $(PROJECT_DIR)/tools/sim.mk
+-include $(PROJECT_DIR)/tools/timing_sim.mk
 -include $(PROJECT_DIR)/tests/scan.mk
 -include $(PROJECT_DIR)/tests/own_checks.mk
 -include $(PROJECT_DIR)/flow/views.mk

@@ -5,7 +5,7 @@ OWN_OUT = $(OWN_DIR)/$(REVISION)
 OWN_THREADS ?= 4
 OWN_TIMEOUT ?= 3600
 
-OWN_CHECKS = scan-shift reset-x floorplan clock-tree
+OWN_CHECKS = scan-shift reset-x floorplan clock-tree timing-sim
 OWN_ODB = $(OWN_RESULTS)/6_final.odb
 OWN_NETLIST = $(OWN_OUT)/scan/6_final.v
 OWN_SCAN = SCAN_DIR=$(OWN_OUT)/scan SCAN_ODB=$(OWN_ODB)
@@ -221,4 +221,35 @@ own-check-bad-clock-tree:
 	  $(call own_summary,clock-tree,PASS tighter limits ($(OWN_TIGHT_CLOCK)) failed: $$(grep -h '^clock tree FAIL' $$report | cut -c 18-)); \
 	else \
 	  $(call own_summary,clock-tree,FAIL the report did not fail each tightened target); exit 1; \
+	fi
+
+# TIMING SIMULATION
+# Both corners side by side, two threads each.
+OWN_TIMING = $(OWN_OUT)/timing_sim
+own_timing_verdict = $$(sed 's/^TIMING SIM [A-Z]*: //' $(OWN_TIMING)/$(1)/verdict 2>/dev/null || echo "no verdict")
+
+own-check-timing-sim:
+	@$(call own_require,$(OWN_RESULTS)/6_final.v)
+	@status=0; $(MAKE) --no-print-directory -k -j 2 timing-sim TIMING_SIM_DIR=$(OWN_TIMING) TIMING_SIM_THREADS=2 || status=$$?; \
+	slow="slow $(call own_timing_verdict,slow)"; fast="fast $(call own_timing_verdict,fast)"; \
+	if [ $$status -eq 0 ]; then \
+	  $(call own_summary,timing-sim,PASS at $(TIMING_SIM_PERIOD) ns$(comma) $$slow; $$fast); \
+	else \
+	  $(call own_summary,timing-sim,FAIL at $(TIMING_SIM_PERIOD) ns$(comma) $$slow; $$fast); exit 1; \
+	fi
+
+# The kit's model with a short T_HOLD, and for the block a long DELAY, must
+# fail at the slow corner on unknown read data, at a capture flop or an
+# output port, with the layout annotated. A run that goes wrong may stop
+# reading some ports, which is allowed here.
+own-check-bad-timing-sim:
+	@$(call own_require,$(OWN_RESULTS)/6_final.v)
+	@status=0; $(MAKE) --no-print-directory timing-sim-bad TIMING_SIM_DIR=$(OWN_TIMING) TIMING_SIM_THREADS=2 || status=$$?; \
+	first=$$(grep -m 1 '^TIMING FAIL: ' $(OWN_TIMING)/bad/sim.log 2>/dev/null || true); \
+	other=$$(grep '^fault ' $(OWN_TIMING)/bad/counts.txt 2>/dev/null \
+	  | grep -v '^fault \(BENCH FAIL\|TIMING FAIL\|[0-9]* timing check violations\|.* was never read\)' | head -n 1 || true); \
+	if [ $$status -ne 0 ] && [ -n "$$first" ] && [ -z "$$other" ] && test -s $(OWN_TIMING)/bad/counts.txt; then \
+	  $(call own_summary,timing-sim,PASS the model with T_HOLD $(TIMING_SIM_BAD_HOLD) ns and DELAY $(TIMING_SIM_BAD_DELAY) ns failed at the slow corner$(comma) first at $${first#TIMING FAIL: }); \
+	else \
+	  $(call own_summary,timing-sim,FAIL the model with T_HOLD $(TIMING_SIM_BAD_HOLD) ns and DELAY $(TIMING_SIM_BAD_DELAY) ns did not fail on unknown read data alone$(comma) $${other:-no unknown read data}); exit 1; \
 	fi
