@@ -2062,12 +2062,17 @@ Checks
   session of its own on sign-off's extraction, and fails on a pin outside the window. For the
   block and its ECO revision it reports the same without failing.
 - The timing simulation (own check ``timing-sim``) runs the routed netlist with delays written
-  from sign-off's extraction at ss (maximum) and ff (minimum) and the kit's model unchanged,
-  on a read-heavy run of the locked testbench that reads every macro port that reads. It
-  fails on an unknown or wrong byte at an output port. At ss it tests H = 1 ns against the
-  layout's own d and h, so it passes a pin up to about 0.36 ns over the bound. At ff it runs
-  the model's 1 ns, which is three times the assumed H, so only the read clock report holds
-  the ff bound.
-
+  from sign-off's extraction at ss (maximum) and ff (minimum), each corner's in a session of its
+  own, and the kit's model unchanged at 1 ns / 1 ps. The macro's own SDF rows are left out, so
+  that the model keeps its ``T_HOLD`` and ``DELAY``, while the wires into its pins are timed.
+  The workload is the locked testbench's ``reorder`` test at the configuration's period, with
+  a harness outside the testbench that turns on the testbench's own correctable errors, so
+  that port 0 of every RX buffer macro reads too. It fails on a capture flop that turns from a
+  known value to unknown, on unknown output data while valid, on a testbench failure, on a
+  timing-check violation anywhere but a synchronizer's first stage, and on a reading port
+  that was never read. The flops' negative hold limits act, so at ss the simulation fails a
+  pin that leads a flop by more than 1 + d - h, about 0.36 ns over the bound. At ff it runs
+  the model's 1 ns, about three times the assumed H, so only the read clock report holds the
+  ff bound. The timing checks and the delays carry no derates.
 Every figure here rests on the kit's behavioural model and the macro's typical-only view, and
 is an estimate.

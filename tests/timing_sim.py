@@ -77,7 +77,7 @@ def monitor(args):
         "        known[i] = 1'b0;",
         "        taken++;",
         "        if (taken <= 12)",
-        '          $display("TIMING FAIL: %0t: capture flop %s took an unknown value", $realtime, names[i]);',
+        '          $display("TIMING FAIL: %.3f ns: capture flop %s took an unknown value", $realtime, names[i]);',
         "      end",
         "",
         "  final",

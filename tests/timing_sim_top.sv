@@ -25,7 +25,7 @@ module timing_sim_top;
   function automatic void unknown(input string what);
     unknowns++;
     if (unknowns <= 12)
-      $display("TIMING FAIL: %0t: %s", $realtime, what);
+      $display("TIMING FAIL: %.3f ns: %s", $realtime, what);
   endfunction
 
   // Sampled where the bench samples, at the falling edge of each clock.
