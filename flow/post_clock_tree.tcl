@@ -86,6 +86,44 @@ proc hang_sram_clock {macro port net} {
   return $count
 }
 
+# A delay cell between an SRAM clock pin's branch and its own buffer or gate,
+# beside that buffer, or none where cell is empty. The nets take no brackets,
+# which the parasitics writer would mangle.
+proc trim_sram_clock {macro port cell} {
+  set block [ord::get_db_block]
+  set buffer [[[[$macro findITerm clk$port] getNet] getFirstOutput] getInst]
+  set input [input_of $buffer]
+  if {[string match $::env(CLOCK_GATE_CELLS) [[$buffer getMaster] getName]]} { set input [$buffer findITerm CLK] }
+  set name "[string map {\\ {} [ _ ] _} [$buffer getName]]_trim"
+  set trim [$block findInst $name]
+  if {$trim ne "NULL"} {
+    set link [[input_of $trim] getNet]
+    if {$cell ne ""} {
+      $trim swapMaster [[ord::get_db] findMaster $cell]
+      return
+    }
+    $input disconnect
+    $input connect $link
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy [$block findNet "${name}_clock"]
+    return
+  }
+  if {$cell eq ""} return
+  set link [$input getNet]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  set trim [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  lassign [$buffer getLocation] x y
+  $trim setLocation $x $y
+  $trim setPlacementStatus PLACED
+  [input_of $trim] connect $link
+  foreach iterm [$trim getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  $input disconnect
+  $input connect $net
+}
+
 # A point out of every macro and out of the notch: a point inside one moves
 # to the nearest of its edges, with a margin, so that the legalizer finds
 # rows beside it.
@@ -177,6 +215,10 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} { lappend macros $inst }
   }
+  # Bound on a read pin's lead over its latest capture flop, and the delay
+  # cells that may trim a pin to it
+  set lead_max [expr {[info exists ::env(SRAM_CLOCK_LEAD_MAX_NS)] ? $::env(SRAM_CLOCK_LEAD_MAX_NS) : ""}]
+  set trim_cells [expr {[info exists ::env(SRAM_CLOCK_TRIM_CELLS)] ? $::env(SRAM_CLOCK_TRIM_CELLS) : ""}]
   foreach macro $macros {
     foreach port {0 1} {
       set captures {}
@@ -191,12 +233,14 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
       }
       if {![dict size $leaves]} continue
       set earliest [tcl::mathfunc::min {*}[lmap pin $captures { clock_arrival $pin }]]
+      set latest [tcl::mathfunc::max {*}[lmap pin $captures { clock_arrival $pin }]]
       set stage [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
       set clock_pin "[$macro getName]/clk$port"
       set repeaters 0
       set arrival [clock_arrival $clock_pin]
       set used 0
       set best {}
+      set trim ""
       for {set level 1} {$level <= $::env(SRAM_CLOCK_LEVELS)} {incr level} {
         set branch [[input_of $stage] getNet]
         set parity [clock_parity $branch]
@@ -207,25 +251,52 @@ if {[info exists ::env(SRAM_CLOCK_ON_CAPTURE_BRANCH)] && $::env(SRAM_CLOCK_ON_CA
         set repeaters [hang_sram_clock $macro $port $branch]
         estimate_parasitics -placement
         set arrival [clock_arrival $clock_pin]
-        utl::info FLW 955 [format "clock tree: %s on level %d, %d repeaters, %.3f ns" $clock_pin $level $repeaters $arrival]
+        utl::info FLW 955 [format "clock tree: %s on level %d, %d repeaters, %.3f ns, leads %.3f to %.3f ns" \
+          $clock_pin $level $repeaters $arrival [expr {$earliest - $arrival}] [expr {$latest - $arrival}]]
         set used $level
-        if {![llength $best] || $arrival < [lindex $best 1]} { set best [list $branch $arrival $level] }
-        if {$arrival <= $earliest - $::env(SRAM_CLOCK_LEAD_NS)} break
+        if {$lead_max eq ""} {
+          if {![llength $best] || $arrival < [lindex $best 1]} { set best [list $branch $arrival $level ""] }
+          if {$arrival <= $earliest - $::env(SRAM_CLOCK_LEAD_NS)} break
+        } else {
+          # A level that leads the latest capture flop by more than the
+          # bound is tried with each delay cell in front of the pin's own
+          # buffer, which brings the pin nearer the flops' arrival.
+          set fits {}
+          if {$latest - $arrival <= $lead_max} { lappend fits [list "" $arrival] }
+          foreach cell $trim_cells {
+            if {$latest - $arrival <= $lead_max} break
+            trim_sram_clock $macro $port $cell
+            estimate_parasitics -placement
+            set trimmed [clock_arrival $clock_pin]
+            utl::info FLW 957 [format "clock tree: %s on level %d behind %s, %.3f ns, leads %.3f to %.3f ns" \
+              $clock_pin $level $cell $trimmed [expr {$earliest - $trimmed}] [expr {$latest - $trimmed}]]
+            if {$latest - $trimmed <= $lead_max} { lappend fits [list $cell $trimmed] }
+          }
+          trim_sram_clock $macro $port ""
+          foreach fit $fits {
+            lassign $fit cell fit_arrival
+            if {![llength $best] || $fit_arrival < [lindex $best 1]} { set best [list $branch $fit_arrival $level $cell] }
+          }
+          if {[llength $best] && [lindex $best 1] <= $earliest - $::env(SRAM_CLOCK_LEAD_NS)} break
+        }
         set driver [$branch getFirstOutput]
         if {$driver eq "NULL"} break
         set stage [$driver getInst]
       }
       # A higher branch farther away can arrive later, for the longer wire
       # and its repeaters. Short of the lead, the pin goes back to the level
-      # where it arrived earliest.
-      if {[llength $best] && $arrival > $earliest - $::env(SRAM_CLOCK_LEAD_NS) && [lindex $best 2] != $used} {
-        lassign $best branch - used
+      # where it arrived earliest, within the bound where one is set.
+      if {[llength $best] && ([lindex $best 2] != $used || [lindex $best 3] ne "" || $lead_max ne "")} {
+        lassign $best branch - used trim
         set repeaters [hang_sram_clock $macro $port $branch]
+        trim_sram_clock $macro $port $trim
         estimate_parasitics -placement
         set arrival [clock_arrival $clock_pin]
+      } elseif {$lead_max ne ""} {
+        utl::warn FLW 958 "clock tree: $clock_pin has no level within [format %.3f $lead_max] ns of its latest capture flop"
       }
-      utl::info FLW 953 [format "clock tree: %s %d levels above its capture leaf, %d repeaters, %.3f ns against %.3f ns at the earliest capture flop" \
-        $clock_pin $used $repeaters $arrival $earliest]
+      utl::info FLW 953 [format "clock tree: %s %d levels above its capture leaf%s, %d repeaters, %.3f ns against %.3f to %.3f ns at its capture flops" \
+        $clock_pin $used [expr {$trim ne "" ? " behind $trim" : ""}] $repeaters $arrival $earliest $latest]
 
       # A pin that no level brings to its lead has its capture flops clocked
       # later instead: each leaf net of them gets a clock buffer in front of

@@ -43,6 +43,22 @@ export SRAM_CLOCK_REPEATER_UM = 400
 export SRAM_CLOCK_LEVELS = 8
 export SRAM_CLOCK_LEAD_NS = 0.40
 
+# A read pin may lead its latest capture flop by at most 0.58 ns at ss on
+# placement estimates. Sign-off's extraction added up to 0.244 ns to such a
+# lead, and the ff lead was up to 0.42 of the ss one (run R51), so a pin at
+# the limit stays under the read data hold bound of 0.35 ns at ff and
+# 1.0 ns at ss. A level that leads by more is tried behind each delay cell in
+# front of the pin's own gate. In release 1.5 the receive buffer's macro 3
+# port 0 went from 0.002 ns on level 6 to 1.44 ns on level 7, and its latest
+# capture flop was 1.67 ns behind it in sign-off's extraction (run R51).
+export SRAM_CLOCK_LEAD_MAX_NS = 0.58
+# clkdlybuf4s50_2, 0.07 ns slower than the _1, fills the step in which the
+# receive buffer's macro 3 port 0 fell back to level 5, estimated 0.345 ns
+# ahead of its earliest capture flop and 0.001 ns ahead in sign-off's
+# extraction (run R55).
+export SRAM_CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+
 # HOLD ECO
 # On the routed database, a port register clocked over 0.25 ns after the
 # mean at ss loses the single-load buffer above its leaf. In run R41 one RX
