@@ -105,7 +105,8 @@ $(KEYS)/grt.key: $(KEYS)/cts.key $(PROJECT_DIR)/flow/global_route.tcl $(PROJECT_
 $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 	@$(call update_key,$(call config_section,DETAILED ROUTE,HOLD ECO))
 
-$(KEYS)/hold_eco.key: $(KEYS)/route.key $(PROJECT_DIR)/flow/hold_eco.tcl $(PROJECT_DIR)/flow/routing_layers.tcl FORCE
+$(KEYS)/hold_eco.key: $(KEYS)/route.key $(PROJECT_DIR)/flow/hold_eco.tcl $(PROJECT_DIR)/flow/read_captures.tcl \
+  $(PROJECT_DIR)/flow/routing_layers.tcl FORCE
 	@$(call update_key,$(call config_section,HOLD ECO,FINISH))
 
 $(KEYS)/final.key: $(KEYS)/hold_eco.key $(PROJECT_DIR)/flow/post_fill.tcl FORCE

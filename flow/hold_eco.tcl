@@ -110,8 +110,99 @@ if {[info exists ::env(PORT_REGISTER_LATE_NS)]} {
   }
 }
 
+# READ CLOCK LEADS
+# Where the settings ask for it, a read SRAM clock pin that leads its latest
+# capture flop by more than SRAM_READ_LEAD_MAX_SLOW_NS at ss or
+# SRAM_READ_LEAD_MAX_FAST_NS at ff on this extraction gets a delay cell in
+# front of its own clock gate: the first of SRAM_READ_TRIM_CELLS that brings
+# it under both and keeps its lead over the earliest flop at
+# SRAM_CLOCK_LEAD_NS or more at ss.
+proc read_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+    error "hold eco: no arrival of clk_core at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Leads over the earliest and the latest capture flop, at ss then at ff
+proc read_leads {name} {
+  set leads {}
+  foreach scene {slow fast} {
+    set pin_arrival [read_arrival [get_pins $name] $scene]
+    set flop_arrivals [lmap pin [dict get $::read_flops $name] { read_arrival $pin $scene }]
+    lappend leads [expr {[tcl::mathfunc::min {*}$flop_arrivals] - $pin_arrival}] \
+      [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $pin_arrival}]
+  }
+  return $leads
+}
+
+proc leads_fit {leads} {
+  lassign $leads - slow_latest - fast_latest
+  expr {$slow_latest <= $::env(SRAM_READ_LEAD_MAX_SLOW_NS) && $fast_latest <= $::env(SRAM_READ_LEAD_MAX_FAST_NS)}
+}
+
+# The cell takes the gate's place and the legalizer moves it beside the
+# gate. Its output net takes no brackets, which the parasitics writer mangles.
+proc insert_read_trim {name cell} {
+  lassign [split $name /] macro_name pin_name
+  set macro [$::block findInst $macro_name]
+  set gate [[[[$macro findITerm $pin_name] getNet] getFirstOutput] getInst]
+  if {![string match $::env(CLOCK_GATE_CELLS) [[$gate getMaster] getName]]} {
+    error "hold eco: $name is driven by [$gate getName], not by a clock gate"
+  }
+  set input [$gate findITerm CLK]
+  set trim_name "[string map {\\ {} [ _ ] _} [$gate getName]]_read_trim"
+  set net [odb::dbNet_create $::block "${trim_name}_clock"]
+  $net setSigType CLOCK
+  set trim [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $trim_name]
+  lassign [$gate getLocation] x y
+  $trim setLocation $x $y
+  $trim setPlacementStatus PLACED
+  foreach iterm [$trim getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect [$input getNet] }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  $input disconnect
+  $input connect $net
+  return $trim
+}
+
+proc remove_read_trim {trim} {
+  foreach iterm [$trim getITerms] {
+    if {[$iterm isInputSignal]} { set branch [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $trim} continue
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $net
+}
+
+set trims {}
+set read_before {}
+if {[info exists ::env(SRAM_READ_LEAD_MAX_SLOW_NS)] && $::env(SRAM_READ_LEAD_MAX_SLOW_NS) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  source $::env(PROJECT_DIR)/flow/read_captures.tcl
+  set read_flops {}
+  dict for {key capture} $captures {
+    set port [expr {[string match dout0* [dict get $capture pin]] ? 0 : 1}]
+    dict lappend read_flops "[[dict get $capture macro] getName]/clk$port" [get_pins "[[dict get $capture flop] getName]/CLK"]
+  }
+
+  foreach name [dict keys $read_flops] {
+    set leads [read_leads $name]
+    dict set read_before $name $leads
+    puts [format "hold eco: %s leads %.3f to %.3f ns at ss, %.3f to %.3f ns at ff" $name {*}$leads]
+    if {![leads_fit $leads]} { lappend trims [list $name 0] }
+  }
+}
+
 # NOTHING TO MEND
-if {![dict size $misses] && ![llength $bypasses]} {
+if {![dict size $misses] && ![llength $bypasses] && ![llength $trims]} {
   file copy -force $::env(HOLD_ECO_INPUT) $::env(HOLD_ECO_OUTPUT)
   exit
 }
@@ -148,6 +239,17 @@ dict for {name slack} $misses {
     -buffer_name hold_eco -net_name hold_eco]
   lappend added [$block findInst [get_full_name $inst]]
 }
+
+set placed {}
+foreach trim $trims {
+  lassign $trim name index
+  set cell [lindex $::env(SRAM_READ_TRIM_CELLS) $index]
+  set inst [insert_read_trim $name $cell]
+  lappend added $inst
+  lappend placed [list $name $index $inst]
+  puts "hold eco: $cell in front of the clock gate of $name"
+}
+set trims $placed
 
 # LEGALIZE NEW CELLS ONLY
 # Every other placed cell is locked, so that detailed placement moves only
@@ -187,6 +289,71 @@ if {[check_antennas]} {
 }
 check_antennas
 
+# READ TRIMS ON THE ROUTED EXTRACTION
+# A trimmed pin still over its limits on the routed extraction takes the
+# next cell of the list in place of its own. Each cell is judged routed,
+# because clkdlybuf4s15_1 timed beside the unrouted gate came out 0.08 ns
+# short of its routed delay at ss (run R54).
+while {[llength $trims]} {
+  time_routed $::env(HOLD_ECO_SPEF)
+  set swaps {}
+  foreach trim $trims {
+    lassign $trim name index
+    set leads [read_leads $name]
+    puts [format "hold eco: %s behind %s leads %.3f to %.3f ns at ss, %.3f to %.3f ns at ff" \
+      $name [lindex $::env(SRAM_READ_TRIM_CELLS) $index] {*}$leads]
+    if {[lindex $leads 0] < $::env(SRAM_CLOCK_LEAD_NS)} {
+      error [format "hold eco: %s leads its earliest capture flop by %.3f ns, under %.3f ns" $name [lindex $leads 0] $::env(SRAM_CLOCK_LEAD_NS)]
+    }
+    if {[leads_fit $leads]} continue
+    if {$index + 1 >= [llength $::env(SRAM_READ_TRIM_CELLS)]} {
+      error "hold eco: no delay cell brings $name within its read lead limits"
+    }
+    lappend swaps $name
+  }
+  if {![llength $swaps]} break
+
+  global_route -start_incremental
+  set placed {}
+  set swapped {}
+  foreach trim $trims {
+    lassign $trim name index inst
+    if {$name in $swaps} {
+      remove_read_trim $inst
+      incr index
+      set inst [insert_read_trim $name [lindex $::env(SRAM_READ_TRIM_CELLS) $index]]
+      lappend swapped $inst
+    }
+    lappend placed [list $name $index $inst]
+  }
+  set trims $placed
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $swapped} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "hold eco: rerouting [$net getName]"
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(HOLD_ECO_DRC) -verbose 1
+  check_antennas
+}
+
 # FILLERS BACK
 filler_placement [dict keys $filler_masters]
 global_connect
@@ -201,6 +368,15 @@ dict for {name slack} $misses {
 foreach bypass $bypasses {
   lassign $bypass - - - - name mean
   puts [format "  after   %8.4f ns after the mean  %s" [expr {[slow_arrival [get_pins $name]] - $mean}] $name]
+}
+dict for {name before} $read_before {
+  set after [read_leads $name]
+  puts [format "  before  %.3f to %.3f ns at ss, %.3f to %.3f ns at ff  %s" {*}$before $name]
+  puts [format "  after   %.3f to %.3f ns at ss, %.3f to %.3f ns at ff  %s" {*}$after $name]
+  set trimmed [expr {[lsearch -exact -index 0 $trims $name] >= 0}]
+  if {![leads_fit $after] || ($trimmed && [lindex $after 0] < $::env(SRAM_CLOCK_LEAD_NS))} {
+    error "hold eco: $name is outside its read lead limits after the change"
+  }
 }
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3

@@ -20,3 +20,23 @@ export MRTX_CORE_PERIOD = 11.63
 # and left the read at 1.497 ns (run R47).
 export SRAM_CAPTURE_DELAY_CELL = sky130_fd_sc_hd__clkbuf_8
 export SRAM_CAPTURE_DELAY_FRONT = sky130_fd_sc_hd__clkdlybuf4s15_1
+
+# The derivative's cap on a read pin's estimated lead over its latest
+# capture flop is off here. On the grade it took 0.14 ns from reads that
+# need their lead at 11.63 ns (run R53), so a pin over the read data hold
+# bound is mended in the hold ECO instead.
+export SRAM_CLOCK_LEAD_MAX_NS =
+export SRAM_CLOCK_TRIM_CELLS =
+
+# HOLD ECO
+# A read SRAM clock pin that leads its latest capture flop by more than these
+# on the routed extraction gets a delay cell in front of its own clock gate.
+# They are the read data hold bounds (1.00 ns at ss, 0.35 ns at ff) less the
+# most that sign-off's extraction added to a flow lead on R50's layout (0.085
+# and 0.008 ns). In R50 the receive buffer's macro 2 port 1 led by 0.988 and
+# 0.414 ns on the flow's extraction, and a clkbuf_1 took it to 0.741 and
+# 0.330 ns (run R54).
+export SRAM_READ_LEAD_MAX_SLOW_NS = 0.915
+export SRAM_READ_LEAD_MAX_FAST_NS = 0.342
+export SRAM_READ_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1
