@@ -1919,7 +1919,8 @@ ns estimated, 0.928 ns extracted) and 0.240 ns to the grade's RX buffer 2 ``clk1
 its extracted ss lead is 0.83 ns or less. The clock step therefore keeps a pin's estimated lead
 over its latest flop at 0.35 / 0.42 - 0.244 = 0.58 ns or less, which also keeps it under
 0.83 ns at ss. A level that leads by more is tried behind each of the delay cells
-``clkbuf_1``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1``, placed in front of
+``clkbuf_1``, ``clkdlybuf4s15_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s50_1`` and
+``clkdlybuf4s50_2``, placed in front of
 the pin's own clock gate. The pin takes the level and cell that lead the earliest flop most
 while keeping that bound, and the 0.40 ns lead over the earliest flop where one reaches it.
 Only the derivative's settings turn this on (``SRAM_CLOCK_LEAD_MAX_NS``,
@@ -2038,7 +2039,10 @@ coarse, which is why the clock step has the delay cells. Two pins break the boun
   bound on placement estimates would also move pins whose reads are near the grade's target,
   and run R53 shows that it costs them 0.14 ns. The grade therefore keeps its clock step, and
   a pin that its routed extraction puts over the bound gets a delay cell in front of its gate
-  in the hold ECO on the routed database, which is planned as the grade's own step. The
+  in the hold ECO on the routed database, a step that only the grade's settings turn on
+  (``SRAM_READ_LEAD_MAX_SLOW_NS``, ``SRAM_READ_LEAD_MAX_FAST_NS``, ``SRAM_READ_TRIM_CELLS``).
+  Its limits are the bounds less the most that sign-off's extraction added to a lead of the
+  flow's extraction on release 1.5's grade (0.915 ns at ss, 0.342 ns at ff). The
   block's rule that its ECO revision keeps the clock tree frozen does not apply, because this
   is a stage of the grade's flow.
 

@@ -42,3 +42,12 @@ The other eleven pins did not move. On the flow's extraction the worst read stay
 ns from the mean, mean insertion 3.236 ns at ss). The rest of the layout is release 1.5's to
 the byte up to the hold ECO: rebuilding it from the clock step gave the same clock tree
 database as R50.
+
+Sign-off with ``--record`` on the result: SIGNOFF PASS mallow_rtx_w64_86, 30 passed, setup
++0.931 ns at ss, hold +0.088 ns, 101.90 mW (101.89 mW in R49), and every own check passed,
+the timing simulation at both corners included. On sign-off's extraction RX buffer 2 ``clk1``
+leads its flops by 0.656 and 0.789 ns at ss and by 0.259 and 0.319 ns at ff. All twelve pins
+are in the window, and the closest to the bound is TX queue 1 ``clk1`` at 0.892 ns at ss and
+0.340 ns at ff, 10 ps under, as in release 1.5. The views and the layout picture were
+rebuilt. The hold ECO changed the views' timing arcs by about 10 ps (a constraint of the ss
+view fell from 1.433 to 1.423 ns).
