@@ -1009,19 +1009,19 @@ and the late arrival under the 5% derates.
      - 0.419 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 3.026 ns
+     - 3.042 ns
      - 2.474 ns
      - 3.668 ns
      - 1.194 ns
    * -
      - tt_025C_1v80
-     - 1.698 ns
+     - 1.706 ns
      - 1.375 ns
      - 2.047 ns
      - 0.672 ns
    * -
      - ff_n40C_1v95
-     - 1.140 ns
+     - 1.145 ns
      - 0.922 ns
      - 1.363 ns
      - 0.441 ns
@@ -1053,9 +1053,16 @@ grade). They are inside the block and on no port path. The ``clk_core`` port reg
 within 0.262, 0.173 and 0.112 ns of the mean at ss, tt and ff (107 registers), the ``clk_reg``
 ones within 9 ps, and the clock pin slew is at most 133 ps at tt.
 
-The twelve read SRAM clock pins lead their earliest capture flop by 0.490 to 0.905 ns at ss and
-0.173 to 0.339 ns at ff, with hold at those macros' input pins of 0.586 ns or more at ss and
-0.224 ns or more at ff (``make VARIANT=w64_86 read-clock-report`` on R49's extraction).
+These figures are release 1.6's layout (R54, ``make worst-paths`` on its sign-off run). The
+hold ECO put a ``clkbuf_1`` in front of the clock gate of the receive buffer's macro 2 port 1,
+which moved only that pin, 0.19 ns later at ss, and the SRAM pins' mean with it. The
+registers' arrivals are those of release 1.5.
+
+The twelve read SRAM clock pins lead their earliest capture flop by 0.490 to 0.810 ns at ss and
+0.173 to 0.300 ns at ff, and their latest by 0.618 to 0.892 ns at ss and 0.229 to 0.340 ns at
+ff, under the read data hold bounds of 1.00 and 0.35 ns. Hold at those macros' input pins is
+0.586 ns or more at ss and 0.224 ns or more at ff (``make VARIANT=w64_86 read-clock-report`` on
+R54's extraction).
 
 Power
 ~~~~~
