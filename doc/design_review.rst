@@ -592,7 +592,7 @@ changed as stated.
      - serious
      - The cap is derived from the ff bound: 0.35 / 0.42 - 0.244 = 0.58 ns at ss on placement
        estimates, which also keeps the ss lead under 0.83 ns.
-     - R55: the derivative's read clock report on sign-off's extraction
+     - R55 and R57: the derivative's read clock report on sign-off's extraction
    * - J2
      - The window is too narrow for the grade, and "every pin can fit by its level alone" is
        wrong. The grade's RX buffer 3 ``clk0`` (spread 0.334 ns, ff ratio 0.38) needs an

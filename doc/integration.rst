@@ -702,8 +702,8 @@ Clock latency
 
 Rising edge of ``clk_core`` and ``clk_reg`` at the clock pins, counted from the block's clock
 ports, midway between the early and the late arrival under the 5% derates, on sign-off's
-extraction (``make worst-paths`` on R43; its means agree with sign-off's ``clock_arrival``
-figures).
+extraction (``make worst-paths`` on R57, release 1.6's layout; its means agree with sign-off's
+``clock_arrival`` figures).
 
 .. list-table::
    :header-rows: 1
@@ -717,57 +717,57 @@ figures).
      - spread
    * - ``clk_core``, 8,639 registers
      - ss_100C_1v60
-     - 3.426 ns
-     - 3.362 ns
-     - 3.857 ns
-     - 0.495 ns
+     - 3.439 ns
+     - 3.371 ns
+     - 3.864 ns
+     - 0.492 ns
    * -
      - tt_025C_1v80
-     - 1.919 ns
-     - 1.856 ns
-     - 2.153 ns
-     - 0.297 ns
+     - 1.927 ns
+     - 1.863 ns
+     - 2.159 ns
+     - 0.295 ns
    * -
      - ff_n40C_1v95
-     - 1.288 ns
-     - 1.237 ns
-     - 1.419 ns
-     - 0.182 ns
+     - 1.293 ns
+     - 1.241 ns
+     - 1.422 ns
+     - 0.181 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 3.059 ns
-     - 2.022 ns
-     - 3.534 ns
-     - 1.512 ns
+     - 3.140 ns
+     - 2.891 ns
+     - 3.548 ns
+     - 0.657 ns
    * -
      - tt_025C_1v80
-     - 1.701 ns
-     - 1.130 ns
-     - 1.946 ns
-     - 0.816 ns
+     - 1.747 ns
+     - 1.590 ns
+     - 1.956 ns
+     - 0.366 ns
    * -
      - ff_n40C_1v95
-     - 1.133 ns
-     - 0.756 ns
-     - 1.292 ns
-     - 0.536 ns
+     - 1.163 ns
+     - 1.055 ns
+     - 1.300 ns
+     - 0.245 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 1.026 ns
-     - 1.019 ns
-     - 1.043 ns
-     - 0.024 ns
+     - 1.033 ns
+     - 1.025 ns
+     - 1.047 ns
+     - 0.022 ns
    * -
      - tt_025C_1v80
-     - 0.582 ns
-     - 0.577 ns
-     - 0.593 ns
-     - 0.016 ns
+     - 0.586 ns
+     - 0.581 ns
+     - 0.596 ns
+     - 0.015 ns
    * -
      - ff_n40C_1v95
-     - 0.395 ns
-     - 0.390 ns
-     - 0.401 ns
+     - 0.397 ns
+     - 0.393 ns
+     - 0.403 ns
      - 0.010 ns
 
 Against release 1.3 (R35's layout) the ``clk_core`` registers' mean is 112 ps later at ss, 58
@@ -776,19 +776,24 @@ again with the sixteen gates, which take the place of the buffers that drove eac
 both trees were built again on that placement. The
 ``clk_core`` registers include the 16 ``accessed`` registers of the gates (8,623 in 1.3).
 
+Release 1.6 moved three read SRAM clock pins (RX buffer 1 ``clk0``, 2 ``clk1`` and 3 ``clk0``)
+for read data hold, which narrowed the SRAM pins' spread from 1.512 to 0.657 ns at ss, and the
+registers' mean is 13 ps later at ss than in release 1.5 (R43, 3.426 ns).
+
 The port delays count from the register means, as in the block. The ``clk_core`` port registers
-lie within 0.192, 0.086 and 0.051 ns of the mean at ss, tt and ff (108 registers; sign-off's
+lie within 0.124, 0.073 and 0.054 ns of the mean at ss, tt and ff (own clock report on R57) (108 registers; sign-off's
 limit is 0.5 ns, the specification's 0.3 ns), and the ``clk_reg`` ones within 16 ps. A
 chip-level tree that balances the block's clock port as a plain sink must allow for each
 corner's mean, as for the block.
 
 The twelve SRAM clock pins that read are hung, through their gates, on their capture flops'
 branch of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at
-least every 400 um, so that each arrives before its earliest capture flop: 0.30 to 1.38 ns
-before at ss and 0.11 to 0.50 ns at ff, with hold at those macros' input pins of 0.695 ns or
-more at ss and 0.246 ns or more at ff (``make VARIANT=w64 read-clock-report`` on R43's
-extraction). That is why the SRAM pins arrive up to 1.40 ns before the register mean at ss and
-spread over 1.51 ns. The SRAMs are inside the block and no port path runs through them, so this
+least every 400 um, so that each arrives before its earliest capture flop: 0.318 to 0.596 ns
+before at ss and 0.120 to 0.217 ns at ff. Each also leads its latest capture flop by no more
+than 0.799 ns at ss and 0.278 ns at ff, under the read data hold bounds of 1.00 and 0.35 ns.
+Hold at those macros' input pins is 0.432 ns or more at ss and 0.150 ns or more at ff (``make
+VARIANT=w64 read-clock-report`` on R57's extraction). That is why the SRAM pins arrive up to
+0.55 ns before the register mean at ss. The SRAMs are inside the block and no port path runs through them, so this
 changes nothing at the ports, in the views' clock arrivals or for the chip's tree. The four port
 0 pins of the TX queue only write and stay on their own gate where the tree builder put it,
 after the register mean by the gate's delay.
