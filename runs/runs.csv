@@ -50,3 +50,10 @@ R47,050a099 (flow) on the derivative's settings,64,signoff 86 MHz grade at 11.63
 R48,ed0b7d6,64,final 86 MHz grade,0.88,0,,0,,,read report; clock report (flow extraction),six trials of delaying that port's capture flops; kept clkdlybuf4s15_1 and clkbuf_8 beside each leaf driver: worst read 1.565 ns and 384 of 384; clock pin slew 139 ps
 R49,085f6b9,64,signoff 86 MHz grade at 11.63 ns,0.931,0,0.088,0,0,534073,sign-off whole --record (w64_86),first attempt on 8578e3e failed every timing check (bracketed net names unreadable in the extraction); on 085f6b9 SIGNOFF PASS 30; 101.89 mW; IR 0.61%; read clock report 12 of 12 at ss and ff; figures recorded in runs/signoff.csv
 R50,f3f1257,48 and 64,signoff all four configurations,2.899 / 2.399 / 1.375 / 0.931,0,0.099 / 0.103 / 0.110 / 0.088,0,0,502504 / 503928 / 530136 / 534073,sign-off whole --release,release 1.5 from a clean clone in 2 h 0 min: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31; w64_86 SIGNOFF PASS 31 at 101.89 mW; every own script passes; block and w64 netlists DEFs and GDS byte-identical to release 1.4; w64_86 files equal to R49's build
+R51,f3f1257,48 and 64,read clock report on R50's four layouts,,,,,,,read clock report (sign-off extraction),bound 1.00 ns ss / 0.35 ns ff: derivative RX buffer 3 clk0 over (1.672 / 0.601 ns over its latest capture flop); grade RX buffer 2 clk1 over (1.037 / 0.399 ns); block revisions under the bound and reported only
+R52,b48e218 + working tree,64,signoff derivative at 12.66 ns,1.669,0,0.104,0,0,529510,sign-off whole (w64),clock step cap 0.75 ns on estimates; RX buffer 3 clk0 behind clkdlybuf4s50_1 (0.565 / 0.831 ns ss); 12 of 12 in the window; RX buffer 1 clk0 0.338 ns at ff (12 ps under); 30 passed and record failed (setup moved); replaced after review J1
+R53,b48e218 + working tree,64,final 86 MHz grade,,,,0,,,read report (flow extraction),the derivative's estimate cap (0.77 ns) on the grade: three pins behind clkbuf_1; worst read 1.422 ns and 376 of 384; not signed off
+R54,4cf2fca,64,signoff 86 MHz grade at 11.63 ns,0.931,0,0.088,0,0,534077,sign-off whole --record (w64_86),hold ECO put clkbuf_1 in front of RX buffer 2 clk1's gate: 0.789 / 0.319 ns over its latest flop; reads 384 of 384 at 1.565 ns; SIGNOFF PASS 30; 101.90 mW; first sign-off failed on a cell and net of one name
+R55,2527d81,64,signoff derivative at 12.66 ns,1.525,0,0.110,0,0,530377,sign-off whole --record (w64),cap 0.58 ns; RX buffer 3 clk0 on level 5 kept 0.001 ns ahead of its earliest flop; 12 of 12 in the window; SIGNOFF PASS 30; timing simulation passed; replaced by R57
+R56,e104444,48 and 64,timing simulation of R50's four layouts,,,,,,,timing-sim own check (ss and ff),derivative fails at ss (capture0[96] of RX buffer 3 port 0 unknown at 384557.871 ns); block base and eco and the grade pass at ss and ff; bad cases fail
+R57,5aba7c5,64,signoff derivative at 12.66 ns,1.487,0,0.112,0,0,529932,sign-off whole --record (w64),clkdlybuf4s50_2 added: RX buffer 3 clk0 on level 7 at 0.503 / 0.799 ns ss; least lead 0.318 / 0.120 ns; largest over a latest flop 0.799 / 0.278 ns; SIGNOFF PASS 30; 99.46 mW; own checks and timing simulation pass
