@@ -2078,5 +2078,6 @@ Checks
   pin that leads a flop by more than 1 + d - h, about 0.36 ns over the bound. At ff it runs
   the model's 1 ns, about three times the assumed H, so only the read clock report holds the
   ff bound. The timing checks and the delays carry no derates.
+
 Every figure here rests on the kit's behavioural model and the macro's typical-only view, and
 is an estimate.

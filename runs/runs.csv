@@ -57,3 +57,4 @@ R54,4cf2fca,64,signoff 86 MHz grade at 11.63 ns,0.931,0,0.088,0,0,534077,sign-of
 R55,2527d81,64,signoff derivative at 12.66 ns,1.525,0,0.110,0,0,530377,sign-off whole --record (w64),cap 0.58 ns; RX buffer 3 clk0 on level 5 kept 0.001 ns ahead of its earliest flop; 12 of 12 in the window; SIGNOFF PASS 30; timing simulation passed; replaced by R57
 R56,e104444,48 and 64,timing simulation of R50's four layouts,,,,,,,timing-sim own check (ss and ff),derivative fails at ss (capture0[96] of RX buffer 3 port 0 unknown at 384557.871 ns); block base and eco and the grade pass at ss and ff; bad cases fail
 R57,5aba7c5,64,signoff derivative at 12.66 ns,1.487,0,0.112,0,0,529932,sign-off whole --record (w64),clkdlybuf4s50_2 added: RX buffer 3 clk0 on level 7 at 0.503 / 0.799 ns ss; least lead 0.318 / 0.120 ns; largest over a latest flop 0.799 / 0.278 ns; SIGNOFF PASS 30; 99.46 mW; own checks and timing simulation pass
+R58,5aba7c5,48 and 64,signoff all four configurations,2.899 / 2.399 / 1.487 / 0.931,0,0.099 / 0.103 / 0.112 / 0.088,0,0,502504 / 503928 / 529932 / 534077,sign-off whole --release,release 1.6 from a clean clone in 1 h 59 min: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31; w64_86 SIGNOFF PASS 31; every own script passes with the timing simulation; block netlists DEFs and GDS byte-identical to release 1.5; w64 and w64_86 equal to R57 and R54
