@@ -671,3 +671,171 @@ changed as stated.
 The reviewer also recomputed these and found them sound: the margins of 0.357 and 0.094 ns,
 every spread of the table, every earliest lead at or above 0, the two pins outside the window,
 and the capture flops' hold times against the cell library.
+
+Spare cells and the metal revision
+----------------------------------
+
+The specification's sections on spare cells and the metal revision were reviewed against the
+requirements alone, by a reviewer who had no part in them, before the derivative's layout took
+its spares. The reviewer worked the reach of a cluster to the STATUS read mux and to the window
+count, a patch that needs a flop, the scan and clock of a used spare flop, a held met4 wire
+across a patch route and the frozen check of a reconnected tie cell, with hand figures at ss
+from the kit's libraries (findings K1 to K22). The sections and the flow were then changed as
+stated. The first layout with spares (R59) took the reviewed draft's mix, and R60 the mix that
+the review led to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The reach rules bound only what a spare drives. A tapped net keeps its driver, which must
+       also drive the wire to the patch's cluster. A count register 370 um from its cluster adds
+       86 fF, and an ``sdfrtp_1`` Q with 20 fF on it would reach 1.37 ns of slew.
+     - serious
+     - The pitch also bounds the tapped wire. Gates go to the cluster nearest their inputs'
+       centre, and sign-off's electrical and timing checks judge every tapped net and path on the
+       final extraction.
+     - the metal revision's sign-off run
+   * - K2
+     - A hop of 370 um plus two cluster extents is 410 um, the whole ``buf_2`` reach, and a hop
+       to a moved cluster can reach 740 um.
+     - serious
+     - The hop buffer is ``buf_4`` (737 um reach), two a cluster. The ECO measures each hop
+       between placed spares, takes the one nearest the load within 450 um, and stops where none
+       is left.
+     - R60, the metal revision's run
+   * - K3
+     - A met3 hop that ends at one ``buf_2`` input meets the antenna rule only to about 275 um,
+       and a metal-only change can add no diode.
+     - serious
+     - A ``buf_4`` input allows about 450 um, the hop limit. The ECO route checks antennas and
+       mends them by metal bridges alone, or fails.
+     - the metal revision's route and sign-off antenna check
+   * - K4
+     - Delta was built only over register outputs, ports and macro outputs, so the STATUS address
+       decode would be rebuilt from 14 address bits over two or three clusters.
+     - serious
+     - Nets of the released netlist that exist in the layout and hold wherever a part holds are
+       taken for it, as an AND cover on the part's truth table. The address part became two
+       gates on two decode nets of the layout.
+     - the metal revision's patch log
+   * - K5
+     - With the nearest spare of each function, a cone with two gates of one function spills to
+       a second cluster, which spends its only buffer.
+     - moderate
+     - Gates of one place share their clusters, and a spare of another kind with a tie level
+       (a NOR2 as ``o21ai_1``) is taken before another cluster. The mix gained a second NAND2
+       and NOR2, so ``live_count == 64`` fits one cluster.
+     - R60, the metal revision's spare report
+   * - K6
+     - No path budget was given.
+     - moderate
+     - The run record gives the worst slack through the patch at ss, which sign-off judges.
+     - the metal revision's sign-off run
+   * - K7
+     - ``xor2_1`` reaches 81 um, but no distance from ``read_hold[2]`` to a cluster was given.
+     - moderate
+     - The XOR is placed first, on the cluster nearest its register, and a repeater follows
+       where it is farther than the gate reach. The spare report gives the distance.
+     - the metal revision's spare report
+   * - K8
+     - Nothing said how the other wires are held or what happens where met1 to met3 are full.
+     - moderate
+     - Every other net is held as special wiring in a session of its own, the changed nets are
+       routed there on met1 to met3 and spliced back, and the route fails on any violation.
+     - the metal revision's route
+   * - K9
+     - The [frozen] layers check compares the database with a DEF, not the GDS that the masks
+       come from, and holds no special net or clock wire on met1 to met3.
+     - moderate
+     - A script compares both DEFs net by net, special nets and fill included, and an XOR of the
+       GDS on via3 to met5, their pins and fill must be empty. Both were seen to fail on the
+       grade's layout.
+     - own checks metal-compare and metal-held-layers
+   * - K10
+     - A registered bit 2 would stop the ECO, because a new register has no mapping procedure.
+     - moderate
+     - The section says that a spare flop keeps its name and must be paired by behaviour, which
+       has not been tried. This patch needs no flop.
+     - open, listed
+   * - K11
+     - The rules for a used flop leave its reset domain, a reset value of 1, an enable and the
+       spares' dont_touch open.
+     - moderate
+     - The section gives the reset of the flop's own clock domain with recovery and removal
+       timed, an inverted register for reset 1 and the mux for an enable. The ECO lifts
+       dont_touch on the spares that it reconnects.
+     - section text, the metal revision's ECO
+   * - K12
+     - A used spare flop is a plain flop off the chains, so full scan is lost for it, and the
+       floorplan check does not know the spare flops.
+     - moderate
+     - The floorplan check counts spare flops with a tied clock apart and fails on any other
+       plain flop. Scan spares stitched into the chains were not taken, and a used spare flop
+       stays untested, which is listed.
+     - R60 own checks, open for a used flop
+   * - K13
+     - The clock targets do not bound what a new sink does to its leaf, and an ``except`` name may
+       waive more than the clock tree.
+     - moderate
+     - The section asks for the same clock gate's leaf within the gate reach, the arrival shift
+       of the leaf's sinks, and the ``except`` entry as the failure prints it.
+     - section text
+   * - K14
+     - Undoing every tie of a used spare leaves unused pins open, which the equivalence check
+       reads as 0.
+     - moderate
+     - Every pin of a used spare goes to the patch or to a tie level, LO or the tie's HI.
+     - the metal revision's ECO
+   * - K15
+     - Nothing proves that only the spares, the tapped nets and ``read_hold[2]`` were rewired.
+     - minor
+     - The ECO writes its changed nets, and the DEF comparison fails on any other net that
+       changed.
+     - own check metal-compare
+   * - K16
+     - The tie net's fanout of 27 was not compared with the limit.
+     - minor
+     - A tie drives 29 pins in the final mix, which sign-off's electrical check accepts.
+     - R60 sign-off
+   * - K17
+     - Software cannot tell whether bit 2 is mapped, because every configuration keeps the ID.
+     - moderate
+     - Not taken: the ID register is a constant of the interface, and the revision is told
+       apart by its views. Listed.
+     - open, listed
+   * - K18
+     - The clock of ``read_hold[2]`` was not stated.
+     - minor
+     - It is on the core clock, and the new path is timed at 12.66 ns.
+     - section text
+   * - K19
+     - The revision's place beside the 86 MHz grade and its timing model claim were not backed.
+     - minor
+     - The revision replaces the 79 MHz derivative only, and the grade keeps its layout without
+       spares. The views of the revision are written as the derivative's.
+     - section text
+   * - K20
+     - Figures: the distance is 1.28 mm, 1.06% was over the budget, and met3's own resistance
+       was not used.
+     - minor
+     - The section gives the final mix's 1.29% and says why it is over 1%. The resistance used
+       is the higher met2 figure, which is on the safe side.
+     - section text
+   * - K21
+     - The count of spares for an AND-OR form was wrong.
+     - minor
+     - The sentence was taken out with the mix's new text.
+     - section text
+   * - K22
+     - The test cases were not listed against the rules, and no read in the first cycle after
+       each reset was named.
+     - minor
+     - The section lists the five cases with the first read after each reset.
+     - section text, the window-full case

@@ -2081,3 +2081,399 @@ Checks
 
 Every figure here rests on the kit's behavioural model and the macro's typical-only view, and
 is an estimate.
+
+
+Spare cells
+-----------
+
+The derivative carries spare cells, so that a small functional change can be made later in the
+metal layers alone (see Metal revision). The spares stand in clusters on a regular grid over the
+standard-cell rows. Every input is tied and every output is open. They are added to the
+derivative's layout, which is then closed and signed off again with them in place.
+
+Mix
+~~~
+
+A small patch is most likely in the units that software and the far end steer: the registers
+and register bridge, the window tracker, the pick, the release tracker, and the RRC path (the
+Golay decoder and the RRC word registers of the window tracker). We counted the cells of these
+units in the derivative's synthesized netlist. Only registers keep their unit's name there, so a
+gate is counted with a unit when its output reaches one of the unit's registers. The units hold
+22,449 of the 40,653 synthesized instances, with shared gates counted once.
+
+Cells with more inputs are counted in their family (``nand3`` as a NAND). An AND-OR or OR-AND
+cell counts as an AOI or OAI and an inverter, a majority cell as an AOI, and a full adder as two
+XORs and an AOI, which gives 24,743 cells in these terms. Synthesis maps nearly every 2:1 choice
+onto ``a22o`` cells, so muxes are rare in the count, but a patch that selects between an old and
+a new value takes one mux where the AND-OR form takes two spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 16 26
+
+   * - function
+     - cells in the units
+     - share
+     - per cluster
+     - spare cell
+   * - flop
+     - 5,367
+     - 21.7%
+     - 1
+     - ``sky130_fd_sc_hd__dfrtp_1``
+   * - AOI
+     - 4,844
+     - 19.6%
+     - 1
+     - ``sky130_fd_sc_hd__a21oi_1``
+   * - inverter
+     - 3,931
+     - 15.9%
+     - 1
+     - ``sky130_fd_sc_hd__inv_1``
+   * - OAI
+     - 3,112
+     - 12.6%
+     - 1
+     - ``sky130_fd_sc_hd__o21ai_1``
+   * - NAND
+     - 2,394
+     - 9.7%
+     - 2
+     - ``sky130_fd_sc_hd__nand2_1``
+   * - XOR, XNOR
+     - 2,327
+     - 9.4%
+     - 1
+     - ``sky130_fd_sc_hd__xor2_1``
+   * - NOR
+     - 1,675
+     - 6.8%
+     - 2
+     - ``sky130_fd_sc_hd__nor2_1``
+   * - AND
+     - 549
+     - 2.2%
+     - 1
+     - ``sky130_fd_sc_hd__and2_1``
+   * - OR
+     - 400
+     - 1.6%
+     - 1
+     - ``sky130_fd_sc_hd__or2_1``
+   * - buffer
+     - 141
+     - 0.6%
+     - 2
+     - ``sky130_fd_sc_hd__buf_4``
+   * - 2:1 mux
+     - 3
+     - 0.0%
+     - 1
+     - ``sky130_fd_sc_hd__mux2_1``
+   * - tie
+     -
+     -
+     - 1
+     - ``sky130_fd_sc_hd__conb_1``
+
+A cluster holds fourteen spares and one tie cell. A patch can need any function, so each has
+at least one spare. The review of this section (findings K2, K3 and K5 of the design review)
+moved the first draft's twelve spares to this mix: a second NAND and NOR let a seven-input
+compare such as ``live_count == 64`` fit one cluster, and two ``buf_4`` carry patch nets from
+one cluster to the next (see Pitch). One flop a cluster is kept, because a patch that needs
+state is rare and a used spare flop is off the scan chains (see Using a spare flop). The XOR
+also rectifies each changed register of a patch. The gates are of drive 1, and the flop has a
+reset. The flow swaps every functional flop for its scan twin after the floorplan, and the
+spares are added later and keep their plain flop.
+
+Pitch
+~~~~~
+
+The pitch follows from the longest met2 or met3 wire that a spare can drive within the limits at
+the slow corner. We take the ``ss_100C_1v60`` Liberty, the constraints' transition limit of
+0.75 ns, which is also sign-off's, the Liberty ``max_capacitance`` of the output pin, an input
+transition of 0.75 ns at the spare and one input pin (2.4 fF) at the far end.
+
+The wire values come from the kit's maximum extraction rules. Met2 between met1 and met3, with a
+neighbour 0.14 um away on each side, has 0.048 fF/um to ground and 0.092 fF/um to each
+neighbour, 0.232 fF/um in all with the coupling counted to ground. Met3 between met2 and met4
+gives 0.230 fF/um, so we use 0.232 fF/um for both layers. The rules give the resistance only at
+a width of 0.14 um, as 0.832 and 1.665 ohm/um, and we use 1.665 ohm/um for both layers. The slew
+at the far end is the root sum of squares of the cell's output slew (the Liberty table at the
+total load) and 2.2 times the wire's Elmore delay. The wire term stays under 0.08 ns at every
+length below, so the load sets the reach and the resistance hardly matters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - output at ss
+     - max_capacitance
+     - length at the capacitance limit
+     - length at 0.75 ns, the reach
+   * - ``a21oi_1`` Y
+     - 44.9 fF
+     - 183 um
+     - 79 um
+   * - ``xor2_1`` X
+     - 45.8 fF
+     - 187 um
+     - 81 um
+   * - ``o21ai_1`` Y
+     - 47.6 fF
+     - 195 um
+     - 84 um
+   * - ``nor2_1`` Y
+     - 50.4 fF
+     - 207 um
+     - 94 um
+   * - ``buf_2`` X
+     - 198.7 fF
+     - 846 um
+     - 410 um
+   * - ``buf_4`` X
+     - 353.4 fF
+     - 1,513 um
+     - 737 um
+
+For ``a21oi_1``, 79 um x 0.232 fF/um + 2.4 fF = 20.7 fF, where its table reaches 0.75 ns. For
+``buf_2``, 410 um gives 97.5 fF and 0.746 ns from the cell, and 2.2 x 0.683 kohm x (47.6 + 2.4)
+fF = 0.075 ns from the wire, 0.750 ns at the far end. Such a hop takes about 0.94 ns at ss, so
+the 12.66 ns period does not bind.
+
+The weakest spare of drive 1, ``a21oi_1``, reaches 79 um. A grid at that pitch would need about
+600 clusters over the 3.73 mm2 of rows, more clusters than the 1% budget has cells. A patch net
+that leaves its cluster is therefore driven by one of the cluster's ``buf_4``, and a patch gate
+drives only nets inside its cluster or a pin within 79 um of it. A ``buf_4`` reaches 737 um, but
+a hop on met3 that ends at one ``buf_4`` input meets the antenna rule only up to about 450 um,
+because a metal-only change can add no diode (finding K3). A hop is therefore at most 450 um,
+measured between the placed spares. The pitch is 370 um, so that two neighbouring clusters,
+whose cells lie within 20 um of their positions, stay within one hop. A net tapped by the patch
+keeps its old driver, which must also drive the wire to the patch's cluster (finding K1), and
+the pitch also bounds that wire. A cluster's cells take the free sites nearest its position,
+all within 20 um of it.
+
+The grid starts at the core's southwest corner, and each cluster stands at the centre of its
+370 um square, so the farthest point of a square is one pitch away in Manhattan distance. A
+square whose centre falls on a macro or its 2 um row halo (``MACRO_ROW_HALO_UM``, the only halo,
+since the macro placer's is 0), in the notch or off the rows moves its cluster to the free row
+position inside the square that is nearest the centroid of the square's placed cells. A square
+with no placed cell has no cluster. The move is needed because the TX array covers the centres
+of the squares along the south edge, and the cells in the 27.32 um strip under it would
+otherwise lie up to 1.6 mm from a cluster. The flow reports the farthest standard cell from its
+nearest cluster, 369.5 um in run R59, under the pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - reach of the weakest gate (``a21oi_1``) and of the buffer (``buf_4``)
+     - 79 um, 737 um
+   * - longest hop
+     - 450 um (antenna rule at one ``buf_4`` input)
+   * - pitch
+     - 370 um
+   * - clusters
+     - 48 (24 at the centre of their square, 24 moved off a macro, halo or notch)
+   * - cells per cluster
+     - 14 spares and 1 tie cell
+   * - spares
+     - 672, 1.29% of the 52,252 logic cells, and 48 tie cells
+
+The spares take 1.29% of the cells, over the 1% that was planned, because of the second NAND,
+NOR and buffer that the review asked for.
+
+Tie-offs and placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each cluster has one ``conb_1``, whose LO output ties every gate input and the D, CLK and
+  RESET_B of the flop, 29 pins. The flop is held in reset, so its Q stays at 0 and no spare
+  switches. Every output is left open, and so is the HI output, which a patch may take for a
+  tie at 1.
+- The clusters go into free sites of the legalized rows after the clock tree and its repair, so
+  that no placed cell moves and the tree is built and timed on the same placement as without
+  them.
+- Spares and ties are dont_touch, so that repair never removes, resizes or buffers them and the
+  tie repair does not split a cluster's tie.
+- The spare flops are not scan flops and stay off the chains. Their CLK is tied, so they are no
+  sinks of the clock tree.
+
+Cost
+~~~~
+
+A cluster takes 105.1 um2 of cells, and the 48 take 5,045 um2, 1.3% of the synthesized cell
+area and 0.06 points of utilization over the L core. The Liberty's ``cell_leakage_power`` gives
+67.9 nW per cluster at ss, 3.26 uW in all, and under 0.01 uW in all at tt. The inputs are
+constant, so the spares draw no switching power. The measured figure comes from the sign-off run
+of the layout that is closed again with the spares, and the runs record gives it beside the
+derivative's 99.46 mW of run R57.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+An ECO that takes a spare flop must do the following. The patch of this release takes none.
+
+- Its CLK is connected to a leaf net of the same clock gate as the unit's registers, within the
+  gate reach of the leaf driver, one whose driver keeps its load and slew margins with the extra
+  pin and wire. The arrival shift of every sink on that leaf is reported, and the clock targets
+  are checked again: 150 ps clock pin transition at typical, port registers within 0.3 ns of
+  the mean arrival, and a mean insertion delay of at most 4.0 ns at ss.
+- Its RESET_B is connected to the synchronized reset of its own clock domain, with recovery and
+  removal timed, and its D to the patch. A register that resets to 1 is built with its D and Q
+  inverted, which the equivalence check accepts, and a register with an enable takes the
+  cluster's mux on its D.
+- dont_touch is lifted on every spare that the ECO reconnects.
+- It stays off the scan chains, so the patch's new state is not scan-testable, and the test
+  notes of the revision list it. The floorplan check counts spare flops with a tied clock apart
+  and fails on any other flop without a scan twin.
+- The sign-off [frozen] table's ``except`` names the flop as the ``clock_tree`` failure prints
+  it, with the reason that a spare flop joined a leaf of the tree.
+- The spare keeps its own name, so the equivalence check must pair it with the new register by
+  behaviour. This has not been tried.
+
+
+Metal revision
+--------------
+
+``mallow_rtx_w64-metal`` is a functional revision of the derivative that is made on its spare
+cells and changes only metal masks. It defines STATUS bit 2, TX_WINDOW_FULL, as the interface
+note specifies it (section Window full), so that software can tell window back-pressure from a
+slow TPS-TC source. Its base layers, cells, pins, clock tree and the rest of its function are
+the derivative's.
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - STATUS bit 2, TX_WINDOW_FULL
+   * - value
+     - 1 while all 64 window entries hold a DTU, else 0
+   * - reset value
+     - 0 (STATUS resets to 3)
+   * - lag
+     - read from the window's entry count in the cycle of the read, one cycle after the
+       window's state. Bits 0 and 1 are registered twice and follow their state two cycles late
+   * - TX disabled
+     - 0 from the cycle after the first entry is cleared, and 0 while TX_ENABLE stays 0
+   * - core reset
+     - 0 while ``rst_core_n`` is asserted and after it until 64 DTUs are built again
+   * - register-port reset alone
+     - the window keeps its state, and the first read returns bit 2 as the window stands
+   * - every other configuration
+     - reads 0 (the block, its ECO revision, the derivative and its 86 MHz grade)
+
+The patch (``eco/w64_metal.patch``) makes three changes to the RTL and adds no register.
+
+- The window tracker gains the output ``tx_window_full``, which is ``live_count == TX_WINDOW``.
+- The top wires it to the register block.
+- The STATUS read returns ``{29'd0, tx_window_full, status}``.
+
+The patch is applied for this revision alone. The other configurations are built from the
+release's RTL, where bit 2 is not mapped. ``read_hold`` is on the core clock, so the new path
+from the count registers is timed at 12.66 ns like every other core path (finding K18). The
+revision replaces the 79 MHz derivative only. The 86 MHz grade keeps its release 1.6 layout,
+which has no spares (K19).
+
+The testbench part of the patch adds the window-full case with the five cases of the interface
+note's rules (empty, filling and full window, the ACK that frees the tail, a TX disable, a core
+reset and a register-port reset at a full window, each with the first read after it). The bench
+allows twelve runs, so the case runs after the register test in the register run.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The patched RTL is synthesized with the release's synthesis script and the derivative's
+   defines and period.
+2. The original and patched netlists are compared register by register by the equivalence check.
+   Its list of differing points must be complete. For this patch it holds one point, the data of
+   ``u_reg_bridge.read_hold[2]``.
+3. For each changed register, the difference Delta = F_new XOR F_old of its next-state
+   functions is built over the register outputs, ports and macro outputs that both netlists
+   share, simplified and mapped onto the spare mix alone. Nets of the layout that are equal to
+   nets of the new netlist are not yet reused (finding K4).
+4. Where the inputs of Delta lie in places farther apart than a pitch and Delta is exactly the
+   AND or the OR of two parts, one over each place, it is split so. The test is exact, on the
+   truth table over up to 24 inputs. For ``read_hold[2]`` Delta is the AND of ``live_count == 64``
+   (7 inputs) and the strobe and STATUS address terms (15 inputs).
+5. The register's D is rectified as D_new = D_old XOR Delta by one spare ``xor2_1``. The old D
+   net is taken off the register's D pin and feeds the XOR, so nothing of the old cone is
+   removed.
+6. A gate whose inputs come from one place is anchored at their centre, a gate that joins two
+   places at its load, and the XOR at its register. Each gate takes the free spare nearest its
+   anchor that can implement its function, a cell of its own kind first and otherwise one with
+   an input at a tie level (a NOR2 as an ``o21ai_1`` with B1 at 1, for example). Every pin of a
+   used spare is connected to the patch or to a tie level, never left open (K14).
+7. A patch net longer than its driver's reach (79 um for a gate) gets a ``buf_4`` within that
+   reach, then one ``buf_4`` every 450 um at most, each nearer the load than the last. The ECO
+   stops where no spare is left that meets this.
+8. dont_touch is lifted on the reconnected spares and tie cells. No cell is added, removed,
+   resized or moved. The ECO writes every spare that it used, with its gate and place, and the
+   list of changed nets (K15).
+
+The nets that the patch taps keep their drivers (K1). Their added wire, the slew and load of
+every changed net and the slack of every path through them are judged by sign-off's electrical
+and timing checks on the final extraction, and the run record gives the worst of each (K6).
+
+Masks
+~~~~~
+
+At most mcon, met1, via, met2, via2 and met3 may change. Li1 stays as a base layer of the cells,
+and no wire, via or fill on via3, met4, via4 or met5 changes. The changed nets are routed in a
+session of their own from the DEF, in which every other net is held as special wiring of the
+same shapes and the changed nets may use met1 to met3 only, and their wiring is spliced back
+into the patched DEF (K8). A changed net whose route used met4 would lose those shapes, so the
+stage fails on any changed net with wiring on a held layer. Metal fill on met1 to met3 is
+removed and laid again, and the notch clearance is applied as in the derivative's flow.
+
+Three checks back the masks (K9). The [frozen] table of sign-off compares the final layout with
+the derivative's. A script compares the two DEFs net by net and fails on any change to a net that
+is not in the changed list, to a special net or to the fill on a held layer. The GDS of the
+revision is compared with the derivative's on via3, met4, via4 and met5, their pins and fill by
+an XOR of each layer, which must be empty.
+
+Proof
+~~~~~
+
+- Sign-off's equivalence check compares the final netlist with the resynthesized patched netlist,
+  which the configuration gives as its synthesized netlist, and its RTL check compares it with
+  the patched RTL.
+- The testbench runs the window-full case and every earlier test, at RTL, at gate level and
+  under sign-off's mutants.
+- The revision's sign-off configuration is ``eco/mallow_rtx_w64-metal.toml``. It includes the
+  derivative's locked limits unchanged and adds its own targets, the 12.66 ns period and no cell
+  added, removed, resized or moved. Its [frozen] table holds the layout to the derivative's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - [frozen]
+     - value
+   * - ``start``
+     - the derivative's final DEF with its spares
+   * - ``keep``
+     - ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` (the same cells in the
+       same places, fill cells too), ``clock_tree``
+   * - ``layers``
+     - ``via3``, ``met4``, ``via4``, ``met5``
+   * - ``except``
+     - a used spare flop for ``clock_tree``, with its reason. This patch uses none, so the list
+       is empty
+
+Hand-off
+~~~~~~~~
+
+The revision hands off its own GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC, under
+the cell name ``mallow_rtx``, so a chip takes it in place of the derivative. Its integration
+notes list only what differs from the derivative, which is the STATUS bit. The pins are the same,
+the timing model stays within the derivative's figures and the power intent is the same.
+Software cannot tell from the ID register whether bit 2 is mapped, because the revision keeps
+the ID value (K17). The run record gives the spares used, the changed nets, the masks that
+differ from the derivative's and the sign-off results.
