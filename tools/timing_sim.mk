@@ -6,6 +6,9 @@ TIMING_SIM_DIR ?= $(PROJECT_DIR)/build/timing_sim
 TIMING_SIM_NETLIST ?= $(OWN_RESULTS)/6_final.v
 TIMING_SIM_ODB ?= $(OWN_RESULTS)/6_final.odb
 TIMING_SIM_PARASITICS_eco = $(ECO_SIGNOFF_OUT)/parasitics
+TIMING_SIM_PARASITICS_w64_metal = $(PROJECT_DIR)/build/signoff/mallow_rtx_w64-metal/parasitics
+TIMING_SIM_BENCH_w64_metal = $(METAL_SOURCES)/tb
+TIMING_SIM_BENCH ?= $(or $(TIMING_SIM_BENCH_$(REVISION)),$(PROJECT_DIR)/tb)
 TIMING_SIM_PARASITICS ?= $(or $(TIMING_SIM_PARASITICS_$(REVISION)),$(READ_CLOCK_PARASITICS))
 TIMING_SIM_PERIOD ?= $(or $(OWN_PERIOD),13.16)
 TIMING_SIM_SRAM ?= $(SIM_SRAM)
@@ -68,8 +71,8 @@ timing_sim_run = \
   test -s $(3) || { echo "timing sim: no SRAM model $(3)"; exit 1; }; \
   mkdir -p $(TIMING_SIM_DIR)/$(2); \
   $(TIMING_SIM_SCRIPT) monitor --netlist $(TIMING_SIM_NETLIST) --out $(TIMING_SIM_DIR)/$(2)/captures.sv; \
-  printf '%s\n' +incdir+$(PROJECT_DIR)/tb -v $(TIMING_SIM_KIT)/primitives.v -v $(TIMING_SIM_KIT)/sky130_fd_sc_hd.v \
-    -v $(3) $(TIMING_SIM_NETLIST) $(PROJECT_DIR)/tb/mallow_rtx_tb.sv $(PROJECT_DIR)/tests/timing_sim_top.sv \
+  printf '%s\n' +incdir+$(TIMING_SIM_BENCH) -v $(TIMING_SIM_KIT)/primitives.v -v $(TIMING_SIM_KIT)/sky130_fd_sc_hd.v \
+    -v $(3) $(TIMING_SIM_NETLIST) $(TIMING_SIM_BENCH)/mallow_rtx_tb.sv $(PROJECT_DIR)/tests/timing_sim_top.sv \
     $(TIMING_SIM_DIR)/$(2)/captures.sv > $(TIMING_SIM_DIR)/$(2)/netlist.f; \
   rm -f $(TIMING_SIM_DIR)/$(2)/sim.log $(TIMING_SIM_DIR)/$(2)/violations.tsv $(TIMING_SIM_DIR)/$(2)/verdict; \
   start=$$(date +%s); status=0; \
