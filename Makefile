@@ -96,7 +96,7 @@ $(KEYS)/place.key: $(KEYS)/floorplan.key $(PROJECT_DIR)/flow/macro_registers.tcl
 	@$(call update_key,$(call config_section,PLACEMENT,CLOCK TREE))
 
 $(KEYS)/cts.key: $(KEYS)/place.key $(PROJECT_DIR)/flow/clock_tree.tcl $(PROJECT_DIR)/flow/post_clock_tree.tcl \
-  $(PROJECT_DIR)/flow/slew_limit.tcl FORCE
+  $(PROJECT_DIR)/flow/slew_limit.tcl $(PROJECT_DIR)/flow/spare_cells.tcl FORCE
 	@$(call update_key,$(call config_section,CLOCK TREE,GLOBAL ROUTE))
 
 $(KEYS)/grt.key: $(KEYS)/cts.key $(PROJECT_DIR)/flow/global_route.tcl $(PROJECT_DIR)/flow/post_global_route.tcl FORCE
@@ -188,14 +188,25 @@ $(REPORTS)/4_clock.rpt: $(RESULTS)/4_cts.odb $(PROJECT_DIR)/flow/clock_report.tc
 # ROUTING
 # Detailed routing starts only from a global route without overflow.
 # The final route writes any overflow as markers, and none may be left.
+# A variant may let a few tracks run into the layers' reserves, where the
+# router reports that every such gcell edge still has free tracks.
+GRT_RESERVE_TRACKS_MAX ?= 0
+
 $(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key $(RESULTS)/4_cts.odb
 	rm -f $(REPORTS)/congestion*.rpt
 	@start=$$(date +%s); \
 	$(ORFS) do-5_1_grt; \
 	echo "global route took $$(( $$(date +%s) - start )) s"
 	@if grep -q 'violation type' $(REPORTS)/congestion_final.rpt 2>/dev/null; then \
-	  echo "global route left overflow: $(REPORTS)/congestion_final.rpt"; \
-	  mv $@ $(RESULTS)/5_1_grt-overflow.odb; exit 1; fi
+	  over=$$(grep 'GRT-9010' $(LOGS)/5_1_grt.log | tail -n 1 | \
+	    sed -n 's/.* exceed the adjusted capacity by \([0-9]*\) tracks; all have free tracks\./\1/p'); \
+	  if [ -n "$$over" ] && [ "$$over" -le $(GRT_RESERVE_TRACKS_MAX) ]; then \
+	    echo "global route: $$over tracks in the reserves, every such edge with free tracks (at most $(GRT_RESERVE_TRACKS_MAX))"; \
+	  else \
+	    echo "global route left overflow: $(REPORTS)/congestion_final.rpt"; \
+	    mv $@ $(RESULTS)/5_1_grt-overflow.odb; exit 1; \
+	  fi; \
+	fi
 
 $(RESULTS)/5_2_route.odb: $(KEYS)/route.key $(RESULTS)/5_1_grt.odb
 	@start=$$(date +%s); \

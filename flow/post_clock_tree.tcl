@@ -353,3 +353,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# SPARE CELLS
+# They go in after the tree and its repair, into free sites, so that the
+# tree is built and timed on the same placement as without them.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source $::env(PROJECT_DIR)/flow/spare_cells.tcl
+}

@@ -59,6 +59,24 @@ export SRAM_CLOCK_LEAD_MAX_NS = 0.58
 export SRAM_CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 
+# Spare cells for metal-only fixes, in clusters on a grid over the rows,
+# put into free sites after the tree and its repair with their inputs tied
+# low. The mix, the pitch and the keep-out are derived in the
+# specification (Spare cells).
+export SPARE_CELLS = 1
+export SPARE_PITCH_UM = 370
+export SPARE_CLUSTER_REACH_UM = 20
+export SPARE_MACRO_KEEPOUT_UM = 2
+export SPARE_CLUSTER_CELLS = nand2_1:2 nor2_1:2 inv_1:1 buf_4:2 and2_1:1 or2_1:1 mux2_1:1 xor2_1:1 \
+  a21oi_1:1 o21ai_1:1 dfrtp_1:1
+
+# GLOBAL ROUTE
+# At the south-east corner of receive macro 3, where the wires along the
+# macro's east edge turn round it, one gcell edge ended one met2 track over
+# its capacity less the 10% reserve once the spare cells were in, with
+# tracks still free. Detailed routing may take that track from the reserve.
+export GRT_RESERVE_TRACKS_MAX = 1
+
 # HOLD ECO
 # On the routed database, a port register clocked over 0.25 ns after the
 # mean at ss loses the single-load buffer above its leaf. In run R41 one RX

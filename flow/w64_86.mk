@@ -9,7 +9,6 @@ export FLOW_VARIANT = w64_86
 # SYNTHESIS
 export MRTX_CORE_PERIOD = 11.63
 
-
 # CLOCK TREE
 # A read SRAM clock pin that no level of its capture branch brings to its
 # lead has its capture flops clocked later, by a delay cell and a clock
@@ -27,6 +26,13 @@ export SRAM_CAPTURE_DELAY_FRONT = sky130_fd_sc_hd__clkdlybuf4s15_1
 # bound is mended in the hold ECO instead.
 export SRAM_CLOCK_LEAD_MAX_NS =
 export SRAM_CLOCK_TRIM_CELLS =
+
+# The grade takes no spare cells, so that its layout stays that of
+# release 1.6.
+export SPARE_CELLS = 0
+
+# GLOBAL ROUTE
+export GRT_RESERVE_TRACKS_MAX = 0
 
 # HOLD ECO
 # A read SRAM clock pin that leads its latest capture flop by more than these

@@ -58,3 +58,5 @@ R55,2527d81,64,signoff derivative at 12.66 ns,1.525,0,0.110,0,0,530377,sign-off 
 R56,e104444,48 and 64,timing simulation of R50's four layouts,,,,,,,timing-sim own check (ss and ff),derivative fails at ss (capture0[96] of RX buffer 3 port 0 unknown at 384557.871 ns); block base and eco and the grade pass at ss and ff; bad cases fail
 R57,5aba7c5,64,signoff derivative at 12.66 ns,1.487,0,0.112,0,0,529932,sign-off whole --record (w64),clkdlybuf4s50_2 added: RX buffer 3 clk0 on level 7 at 0.503 / 0.799 ns ss; least lead 0.318 / 0.120 ns; largest over a latest flop 0.799 / 0.278 ns; SIGNOFF PASS 30; 99.46 mW; own checks and timing simulation pass
 R58,5aba7c5,48 and 64,signoff all four configurations,2.899 / 2.399 / 1.487 / 0.931,0,0.099 / 0.103 / 0.112 / 0.088,0,0,502504 / 503928 / 529932 / 534077,sign-off whole --release,release 1.6 from a clean clone in 1 h 59 min: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31; w64_86 SIGNOFF PASS 31; every own script passes with the timing simulation; block netlists DEFs and GDS byte-identical to release 1.5; w64 and w64_86 equal to R57 and R54
+R59,da824f0 + working tree,64,signoff derivative with spares at 12.66 ns,1.875,0,0.118,0,0,,sign-off whole --record (w64),first spare mix (12 spares and a tie in 48 clusters at 370 um) after the tree; SIGNOFF PASS 30; 99.45 mW; 12 of 12 read pins in the window; floorplan check failed on 96 spare flops (now counted apart); mix changed after review
+R60,da824f0 + working tree,64,signoff derivative with spares at 12.66 ns,1.909,0,0.109,0,0,535103,sign-off whole --record (w64),reviewed mix (14 spares and a tie in 48 clusters); SIGNOFF PASS 30; 99.46 mW; reads 384 of 384 worst 1.949 ns (flow); 12 of 12 read pins in the window (0.789 / 0.270 ns); every own check passes; block and grade rebuilt byte-identical to release 1.6

@@ -550,8 +550,18 @@ def check_scan(design, masters, settings, report):
         report.fail(f"{len(missing)} scan flops are on no chain, first {sorted(missing)[0]}")
     plain = [name for name, c in components.items()
              if re.search(r"__(df|edf)\w+_\d+$", c["master"]) and not c["master"].startswith("sky130_fd_sc_hd__s")]
+
+    # A spare flop whose clock is still tied stays off the chains by design.
+    def tied(component):
+        driver = drivers.get(net_of.get((component, "CLK")))
+        return driver is not None and "__conb_" in components[driver[0]]["master"]
+
+    spares = [name for name in plain if re.match(r"spare_\d+_", name) and tied(name)]
+    plain = [name for name in plain if name not in spares]
     if plain:
         report.fail(f"{len(plain)} flops have no scan twin, first {plain[0]}")
+    if spares:
+        report.note(f"scan: {len(spares)} spare flops with a tied clock, off the chains")
     report.note(f"scan: {chains} chains, {len(on_chain)} of {len(scan_flops)} scan flops stitched")
 
 
