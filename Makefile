@@ -49,6 +49,7 @@ include $(PROJECT_DIR)/tools/flow.mk
 -include $(PROJECT_DIR)/flow/worst_paths.mk
 -include $(PROJECT_DIR)/flow/read_report.mk
 include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/eco/metal.mk
 
 .PHONY: synth floorplan place place-global cts global-route route hold-eco gds final picture power-sources signoff \
   own-checks-base own-checks-eco \
@@ -275,11 +276,16 @@ signoff-base: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
 # whose steps are makes of their own variants. Every step runs even when an
 # earlier one fails; each prints one line, and the target fails if any step
 # failed.
+# The derivative's metal revision follows, since it starts from the
+# derivative's routed layout and its bad cases read the grade's.
 DERIVATIVES = w64 w64_86
+METAL_STEPS = metal-layout views-w64_metal metal-signoff-w64 own-checks-w64_metal metal-checks \
+  read-report-w64_metal read-clock-report-w64_metal
 SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv \
   read-clock-report-base read-clock-report-eco \
   $(foreach variant,$(DERIVATIVES),$(variant)-layout views-$(variant) signoff-$(variant) own-checks-$(variant) \
-    read-report-$(variant) read-clock-report-$(variant))
+    read-report-$(variant) read-clock-report-$(variant)) \
+  $(METAL_STEPS)
 
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
@@ -319,6 +325,31 @@ endif
 $(addprefix signoff-,$(filter-out $(VARIANT),$(DERIVATIVES))): signoff-%:
 	$(MAKE) --no-print-directory VARIANT=$* signoff-$*
 
+# METAL REVISION STEPS
+METAL_SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff/mallow_rtx_w64-metal
+
+.PHONY: $(METAL_STEPS)
+
+metal-layout:
+	$(MAKE) --no-print-directory VARIANT=w64 metal
+
+metal-signoff-w64:
+	$(MAKE) --no-print-directory VARIANT=w64 metal-signoff
+
+own-checks-w64_metal:
+	$(MAKE) --no-print-directory VARIANT=w64 own-checks REVISION=w64_metal
+
+metal-checks:
+	$(MAKE) --no-print-directory VARIANT=w64 metal-compare metal-compare-bad metal-held-layers metal-held-layers-bad \
+	  metal-implementations metal-implementations-bad
+
+read-report-w64_metal:
+	$(MAKE) --no-print-directory VARIANT=w64 FLOW_VARIANT=w64_metal read-report
+
+read-clock-report-w64_metal:
+	$(MAKE) --no-print-directory -k VARIANT=w64 FLOW_VARIANT=w64_metal read-clock-report \
+	  READ_CLOCK_PARASITICS=$(METAL_SIGNOFF_OUT)/parasitics
+
 signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -326,7 +357,7 @@ signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.r
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; failed="$$failed $$step"; fi; \
 	  echo "make signoff: $$step $$verdict ($$(( $$(date +%s) - start )) s, log build/signoff/logs/$$step.log)"; \
-	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: \|^reads with budgeted \|^read clock pins no later\|^read clock report' \
+	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: \|^reads with budgeted \|^read clock pins no later\|^read clock report\|^compare \|^held layers\|^metal-\|^metal patch: .* gates' \
 	    $(SIGNOFF_LOGS)/$$step.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \

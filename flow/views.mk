@@ -1,13 +1,13 @@
 # HAND-OFF VIEWS
 # Each revision is made by a make of its own with VARIANT and REVISION set,
 # so that the rules below name one revision's files. The block's variant
-# has the base and ECO revisions, the derivative and its 86 MHz grade one
-# of their own name each.
+# has the base and ECO revisions, the derivative its own and its metal
+# revision, and the 86 MHz grade one of its own name.
 views_default_goal := $(.DEFAULT_GOAL)
 
 REVISION ?= $(VARIANT)
 VIEWS_REVISIONS_base = base eco
-VIEWS_REVISIONS_w64 = w64
+VIEWS_REVISIONS_w64 = w64 w64_metal
 VIEWS_REVISIONS_w64_86 = w64_86
 VIEWS_REVISIONS = $(VIEWS_REVISIONS_$(VARIANT))
 VIEWS_ALL_REVISIONS = $(VIEWS_REVISIONS_base) $(VIEWS_REVISIONS_w64) $(VIEWS_REVISIONS_w64_86)
@@ -15,16 +15,20 @@ VIEWS_VARIANT_base = base
 VIEWS_VARIANT_eco = base
 VIEWS_VARIANT_w64 = w64
 VIEWS_VARIANT_w64_86 = w64_86
+VIEWS_VARIANT_w64_metal = w64
 VIEWS_PERIOD_base = 13.16
 VIEWS_PERIOD_eco = 12.66
 VIEWS_PERIOD_w64 = $(MRTX_CORE_PERIOD)
 VIEWS_PERIOD_w64_86 = $(MRTX_CORE_PERIOD)
+VIEWS_PERIOD_w64_metal = $(MRTX_CORE_PERIOD)
 VIEWS_TITLE_w64 = w64 derivative
 VIEWS_TITLE_w64_86 = w64 derivative at 86 MHz
+VIEWS_TITLE_w64_metal = w64 derivative, metal revision
 VIEWS_RESULTS_base ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/base
 VIEWS_RESULTS_eco ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/eco
 VIEWS_RESULTS_w64 ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64
 VIEWS_RESULTS_w64_86 ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64_86
+VIEWS_RESULTS_w64_metal ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64_metal
 VIEWS_THREADS ?= 4
 
 # The views of every variant lie in the project's build folder, apart from

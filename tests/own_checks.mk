@@ -19,19 +19,24 @@ comma := ,
 # The base is judged at first placement and on its final layout. The ECO
 # revision has no placement stage and must keep the base's macros and pins.
 # The derivative and its 86 MHz grade are judged as the base is, each at
-# its own period. Layouts are
+# its own period, and the derivative's metal revision as the ECO revision
+# is, against the derivative's final layout. Layouts are
 # only read here and are no prerequisites, because a make call on them
 # could rebuild the shared flow.
 OWN_REVISIONS_base = base eco
-OWN_REVISIONS_w64 = w64
+OWN_REVISIONS_w64 = w64 w64_metal
 OWN_REVISIONS_w64_86 = w64_86
 OWN_PLACED_base = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_REFERENCE_eco = $(RESULTS)/6_final.def
+OWN_REFERENCE_NAME_eco = the base
+OWN_REFERENCE_NAME_w64_metal = the derivative
 OWN_PERIOD_eco = $(ECO_PERIOD)
 OWN_PLACED_w64 = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_PERIOD_w64 = $(MRTX_CORE_PERIOD)
 OWN_PLACED_w64_86 = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_PERIOD_w64_86 = $(MRTX_CORE_PERIOD)
+OWN_REFERENCE_w64_metal = $(RESULTS)/6_final.def
+OWN_PERIOD_w64_metal = $(MRTX_CORE_PERIOD)
 OWN_PLACED = $(OWN_PLACED_$(REVISION))
 OWN_REFERENCE = $(OWN_REFERENCE_$(REVISION))
 OWN_PERIOD = $(OWN_PERIOD_$(REVISION))
@@ -139,7 +144,7 @@ own-check-floorplan:
 	done; \
 	utilization=$$(grep -h -o '^utilization [0-9.]*%' $(OWN_OUT)/floorplan/placed.log 2>/dev/null | cut -d ' ' -f 2 || true); \
 	if [ -z "$$failed" ]; then \
-	  $(call own_summary,floorplan,PASS$$(echo $$passed | sed 's/ / and /; s/^/ /')$(if $(OWN_PLACED),$(comma) utilization $$utilization at first placement)$(if $(OWN_REFERENCE),$(comma) macros and pins as in the base)); \
+	  $(call own_summary,floorplan,PASS$$(echo $$passed | sed 's/ / and /; s/^/ /')$(if $(OWN_PLACED),$(comma) utilization $$utilization at first placement)$(if $(OWN_REFERENCE),$(comma) macros and pins as in $(OWN_REFERENCE_NAME_$(REVISION)))); \
 	else \
 	  $(call own_summary,floorplan,FAIL$$failed passed:$${passed:- none}); exit 1; \
 	fi
