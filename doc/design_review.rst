@@ -698,10 +698,12 @@ the review led to.
        also drive the wire to the patch's cluster. A count register 370 um from its cluster adds
        86 fF, and an ``sdfrtp_1`` Q with 20 fF on it would reach 1.37 ns of slew.
      - serious
-     - The pitch also bounds the tapped wire. Gates go to the cluster nearest their inputs'
-       centre, and sign-off's electrical and timing checks judge every tapped net and path on the
-       final extraction.
-     - the metal revision's sign-off run
+     - Gates go to the cluster nearest their inputs' centre, a net is tapped only at a driver
+       of drive 2 or more, and sign-off's electrical check judges every tapped net. After R62,
+       where address terms built 300 to 500 um from their registers broke the slew limit on 45
+       pins, the units most likely to change got clusters of their own at their registers'
+       centroid.
+     - R61, R62, R63 and the metal revision's sign-off
    * - K2
      - A hop of 370 um plus two cluster extents is 410 um, the whole ``buf_2`` reach, and a hop
        to a moved cluster can reach 740 um.
@@ -722,17 +724,20 @@ the review led to.
        decode would be rebuilt from 14 address bits over two or three clusters.
      - serious
      - Nets of the released netlist that exist in the layout and hold wherever a part holds are
-       taken for it, as an AND cover on the part's truth table. The address part became two
-       gates on two decode nets of the layout.
-     - the metal revision's patch log
+       taken for it, as an AND cover on the part's truth table, where the tap rules allow. In
+       R61 the address part became two gates on two decode nets, but one tap broke the slew limit
+       and one lost its met4 wire. With the rules that followed (a driver of drive 2 or more, no
+       met4 wire) no decode net qualifies, and the address part is built anew in two groups.
+     - R61, R62 patch logs
    * - K5
      - With the nearest spare of each function, a cone with two gates of one function spills to
        a second cluster, which spends its only buffer.
      - moderate
-     - Gates of one place share their clusters, and a spare of another kind with a tie level
-       (a NOR2 as ``o21ai_1``) is taken before another cluster. The mix gained a second NAND2
-       and NOR2, so ``live_count == 64`` fits one cluster.
-     - R60, the metal revision's spare report
+     - A part that needs more than a cluster is split into groups that fit one each, and each
+       group goes whole to the nearest cluster that can take it, a spare of another kind with a
+       tie level (a NOR2 as ``o21ai_1``) included. The mix gained a second NAND2 and NOR2, so
+       ``live_count == 64`` fits one cluster.
+     - R60, R62 spare report
    * - K6
      - No path budget was given.
      - moderate

@@ -2264,6 +2264,18 @@ of the squares along the south edge, and the cells in the 27.32 um strip under i
 otherwise lie up to 1.6 mm from a cluster. The flow reports the farthest standard cell from its
 nearest cluster, 369.5 um in run R59, under the pitch.
 
+A tapped register's output keeps its driver, and an ``sdfrtp_1`` Q with 20 fF on it reaches only
+about 160 um more at ss (finding K1). A patch of the size of a cluster taps the registers of the
+unit that it changes, which a grid cluster can leave 200 to 500 um away: in run R62 the STATUS
+address terms, built in clusters 300 to 500 um from the address registers, broke the slew limit
+on 45 pins. Each unit most likely to change therefore has clusters of its own among its
+registers, with their cells within 40 um of their position. A unit's registers are split into
+groups by k-means (Manhattan distance, started from the quantiles of their x), and each group
+has clusters at its centroid: two clusters at the register bridge, one at each of two groups of
+the window tracker's registers, and one each for the registers, the pick and the release
+tracker. In run R63, with both of the window tracker's clusters at its centroid, the window
+count registers stood 207 um from the nearest cluster and their taps reached 0.789 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -2277,14 +2289,15 @@ nearest cluster, 369.5 um in run R59, under the pitch.
    * - pitch
      - 370 um
    * - clusters
-     - 48 (24 at the centre of their square, 24 moved off a macro, halo or notch)
+     - 55: 48 on the grid (24 at the centre of their square, 24 moved off a macro, halo or
+       notch) and 7 for units
    * - cells per cluster
      - 14 spares and 1 tie cell
    * - spares
-     - 672, 1.29% of the 52,252 logic cells, and 48 tie cells
+     - 770, 1.47% of the 52,252 logic cells, and 55 tie cells
 
-The spares take 1.29% of the cells, over the 1% that was planned, because of the second NAND,
-NOR and buffer that the review asked for.
+The spares take 1.47% of the cells, over the 1% that was planned, because of the second NAND,
+NOR and buffer that the review asked for and the clusters of the units.
 
 Tie-offs and placement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2304,9 +2317,9 @@ Tie-offs and placement
 Cost
 ~~~~
 
-A cluster takes 105.1 um2 of cells, and the 48 take 5,045 um2, 1.3% of the synthesized cell
-area and 0.06 points of utilization over the L core. The Liberty's ``cell_leakage_power`` gives
-67.9 nW per cluster at ss, 3.26 uW in all, and under 0.01 uW in all at tt. The inputs are
+A cluster takes 105.1 um2 of cells, and the 55 take 5,781 um2, 1.4% of the synthesized cell
+area and 0.07 points of utilization over the L core. The Liberty's ``cell_leakage_power`` gives
+67.9 nW per cluster at ss, 3.73 uW in all, and under 0.01 uW in all at tt. The inputs are
 constant, so the spares draw no switching power. The measured figure comes from the sign-off run
 of the layout that is closed again with the spares, and the runs record gives it beside the
 derivative's 99.46 mW of run R57.
@@ -2396,26 +2409,39 @@ Mapping onto the spares
    ``u_reg_bridge.read_hold[2]``.
 3. For each changed register, the difference Delta = F_new XOR F_old of its next-state
    functions is built over the register outputs, ports and macro outputs that both netlists
-   share, simplified and mapped onto the spare mix alone. Nets of the layout that are equal to
-   nets of the new netlist are not yet reused (finding K4).
+   share, simplified and mapped onto the spare mix alone.
 4. Where the inputs of Delta lie in places farther apart than a pitch and Delta is exactly the
    AND or the OR of two parts, one over each place, it is split so. The test is exact, on the
    truth table over up to 24 inputs. For ``read_hold[2]`` Delta is the AND of ``live_count == 64``
    (7 inputs) and the strobe and STATUS address terms (15 inputs).
-5. The register's D is rectified as D_new = D_old XOR Delta by one spare ``xor2_1``. The old D
+5. A part may already exist in the layout (finding K4). Nets of the released netlist behind the
+   part's inputs alone are evaluated on its truth table, and a net that gives the part, or a
+   few nets and inputs whose AND give it, are taken in place of new gates. A net is tapped only
+   where its driver has a drive of 2 or more, at itself or at a buffer up to three levels behind
+   it, and only where it has no wire on met4 or met5, because a tapped net is routed again whole
+   on met1 to met3. Both rules came from run R61, where a tapped ``nor2_1`` broke the slew limit
+   and a tapped net lost its via3 and met4 shapes. Under them the derivative's STATUS decode
+   nets cannot be tapped, so this patch builds its address terms anew.
+6. A part that needs more than a cluster holds (about nine gates, eight of them NAND or NOR) is
+   split again into the AND or OR of two halves of its inputs, where that is exact, so that each
+   half is a group that fits one cluster and one net joins them. The address part splits into
+   halves of 8 and 7 inputs.
+7. The register's D is rectified as D_new = D_old XOR Delta by one spare ``xor2_1``. The old D
    net is taken off the register's D pin and feeds the XOR, so nothing of the old cone is
    removed.
-6. A gate whose inputs come from one place is anchored at their centre, a gate that joins two
-   places at its load, and the XOR at its register. Each gate takes the free spare nearest its
-   anchor that can implement its function, a cell of its own kind first and otherwise one with
-   an input at a tie level (a NOR2 as an ``o21ai_1`` with B1 at 1, for example). Every pin of a
-   used spare is connected to the patch or to a tie level, never left open (K14).
-7. A patch net longer than its driver's reach (79 um for a gate) gets a ``buf_4`` within that
+8. The XOR and the gates of each group are placed in turn. A group goes whole to the cluster
+   nearest its anchor that can still take all of its gates: the register for the XOR and the
+   gate that joins the parts, and the centre of the group's inputs otherwise. A gate takes a
+   cell of its own kind first and otherwise one with an input at a tie level (a NOR2 as an
+   ``o21ai_1`` with B1 at 1, for example). Every pin of a used spare is connected to the patch
+   or to a tie level, never left open (K14). A table of these implementations is checked
+   against the kit's Liberty before every ECO.
+9. A patch net longer than its driver's reach (79 um for a gate) gets a ``buf_4`` within that
    reach, then one ``buf_4`` every 450 um at most, each nearer the load than the last. The ECO
    stops where no spare is left that meets this.
-8. dont_touch is lifted on the reconnected spares and tie cells. No cell is added, removed,
-   resized or moved. The ECO writes every spare that it used, with its gate and place, and the
-   list of changed nets (K15).
+10. dont_touch is lifted on the reconnected spares and tie cells. No cell is added, removed,
+    resized or moved. The ECO writes every spare that it used, with its gate and place, and the
+    list of changed nets (K15).
 
 The nets that the patch taps keep their drivers (K1). Their added wire, the slew and load of
 every changed net and the slack of every path through them are judged by sign-off's electrical

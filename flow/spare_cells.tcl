@@ -61,6 +61,11 @@ proc inside_keepout {x y keepouts} {
   return 0
 }
 
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # FREE SITE NEAREST A POINT
 # A gap of the row segments within reach of the point and inside the box is
 # searched for the cell's width and padding, outside every keep-out, and
@@ -134,6 +139,47 @@ foreach inst [$block getInsts] {
 # RESET_B included, so a spare flop holds 0 and never starts unknown.
 # Outputs are left open. Spares are kept out of repair, and the flops stay
 # off the scan chains and the clock tree.
+# One cluster: its tie cell and the mix, on the free sites nearest a point
+# inside a box.
+proc make_cluster {index cx cy box reach} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block $::tie_master spare_${index}_tie]
+  set low [odb::dbNet_create $block spare_${index}_low]
+  [$tie findITerm LO] connect $low
+  set cells [list [list $tie $::tie_master $::site_width]]
+  foreach entry $::masters {
+    lassign $entry name master count
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block $master spare_${index}_${name}_$copy]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+          $iterm connect $low
+        }
+      }
+      lappend cells [list $inst $master 0]
+    }
+  }
+  set spares 0
+  foreach cell $cells {
+    lassign $cell inst master pad
+    set site [free_site $cx $cy [$master getWidth] $pad $reach $box]
+    if {$site eq {}} {
+      utl::error FLW 942 "spare cells: no free site for [$inst getName] within reach of its cluster"
+    }
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    take $y [expr {$x - $pad}] [expr {$x + [$master getWidth] + $pad}]
+    if {$inst ne $tie} { incr spares }
+  }
+  $low setDoNotTouch 1
+  return $spares
+}
+set ::masters $masters
+set ::tie_master $tie_master
+
 set reach [expr {round($::env(SPARE_CLUSTER_REACH_UM) * $dbu)}]
 set index 0
 set moved 0
@@ -157,40 +203,74 @@ foreach key [lsort -dictionary [dict keys $sums]] {
     incr moved
   }
   lappend centres [list $cx $cy]
+  incr spare_count [make_cluster $index $cx $cy $square $reach]
+  incr index
+}
 
-  set tie [odb::dbInst_create $block $tie_master spare_${index}_tie]
-  set low [odb::dbNet_create $block spare_${index}_low]
-  [$tie findITerm LO] connect $low
-  set cells [list [list $tie $tie_master $::site_width]]
-  foreach entry $masters {
-    lassign $entry name master count
-    for {set copy 0} {$copy < $count} {incr copy} {
-      set inst [odb::dbInst_create $block $master spare_${index}_${name}_$copy]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
-          $iterm connect $low
+# UNIT CLUSTERS
+# A patch taps registers of the unit that it changes, and a tapped net
+# keeps its driver, which reaches only about 160 um more at the slow corner.
+# The units most likely to change therefore get clusters of their own among
+# their registers. A unit's registers are split into groups by k-means
+# (Manhattan distance, started from the quantiles of their x), and each
+# group gets its clusters at its centroid, as many groups and clusters as
+# the setting gives.
+proc kmeans {points count} {
+  set sorted [lsort -integer -index 0 $points]
+  set centres {}
+  for {set group 0} {$group < $count} {incr group} {
+    lappend centres [lindex $sorted [expr {int(($group + 0.5) * [llength $sorted] / $count)}]]
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    set sums [lrepeat $count {0 0 0}]
+    foreach point $points {
+      set best 0
+      set best_distance inf
+      for {set group 0} {$group < $count} {incr group} {
+        set distance [distance_um $point [lindex $centres $group]]
+        if {$distance < $best_distance} {
+          set best $group
+          set best_distance $distance
         }
       }
-      lappend cells [list $inst $master 0]
+      lassign [lindex $sums $best] n sum_x sum_y
+      lset sums $best [list [incr n] [expr {$sum_x + [lindex $point 0]}] [expr {$sum_y + [lindex $point 1]}]]
+    }
+    for {set group 0} {$group < $count} {incr group} {
+      lassign [lindex $sums $group] n sum_x sum_y
+      if {$n} { lset centres $group [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]] }
     }
   }
+  return $centres
+}
 
-  foreach cell $cells {
-    lassign $cell inst master pad
-    set site [free_site $cx $cy [$master getWidth] $pad $reach $square]
-    if {$site eq {}} {
-      utl::error FLW 942 "spare cells: no free site for [$inst getName] within reach of its cluster"
+proc distance_um {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set unit_reach [expr {round($::env(SPARE_UNIT_REACH_UM) * $dbu)}]
+set grid_clusters $index
+foreach entry $::env(SPARE_UNIT_CLUSTERS) {
+  lassign [split $entry :] unit groups copies
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend points [centre_of $inst]
     }
-    lassign $site x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    take $y [expr {$x - $pad}] [expr {$x + [$master getWidth] + $pad}]
-    if {$inst ne $tie} { incr spare_count }
   }
-  $low setDoNotTouch 1
-  incr index
+  if {[llength $points] < $groups} {
+    utl::error FLW 945 "spare cells: unit $unit has [llength $points] registers for $groups groups"
+  }
+  foreach centre [kmeans $points $groups] {
+    lassign $centre cx cy
+    for {set copy 0} {$copy < $copies} {incr copy} {
+      lappend centres [list $cx $cy]
+      incr spare_count [make_cluster $index $cx $cy [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $unit_reach]
+      incr index
+    }
+    utl::info FLW 946 [format "spare cells: %d clusters for %s at (%.1f, %.1f) um, a centroid of its %d registers" \
+      $copies $unit [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [llength $points]]
+  }
 }
 
 # REACH
@@ -212,6 +292,6 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-utl::info FLW 941 "spare cells: $spare_count cells and $index tie cells in $index clusters at a pitch of $::env(SPARE_PITCH_UM) um, $moved moved off their centre"
+utl::info FLW 941 "spare cells: $spare_count cells and $index tie cells in $index clusters, $grid_clusters at a pitch of $::env(SPARE_PITCH_UM) um ($moved moved off their centre) and [expr {$index - $grid_clusters}] for units"
 utl::info FLW 944 [format "spare cells: farthest cell %.1f um from its nearest cluster (%s)" [expr {double($farthest) / $dbu}] $farthest_cell]
 check_placement -verbose

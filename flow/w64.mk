@@ -69,6 +69,12 @@ export SPARE_CLUSTER_REACH_UM = 20
 export SPARE_MACRO_KEEPOUT_UM = 2
 export SPARE_CLUSTER_CELLS = nand2_1:2 nor2_1:2 inv_1:1 buf_4:2 and2_1:1 or2_1:1 mux2_1:1 xor2_1:1 \
   a21oi_1:1 o21ai_1:1 dfrtp_1:1
+# Clusters of their own among the registers of each unit most likely to
+# change, as unit, register groups and clusters at each group's centroid:
+# two clusters at the register bridge, one for each of two groups of the
+# window tracker's registers, and one for each other unit.
+export SPARE_UNIT_CLUSTERS = u_reg_bridge:1:2 u_registers:1:1 u_tx_window:2:1 u_tx_pick:1:1 u_rx_release:1:1
+export SPARE_UNIT_REACH_UM = 40
 
 # GLOBAL ROUTE
 # At the south-east corner of receive macro 3, where the wires along the
