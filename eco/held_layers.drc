@@ -24,6 +24,16 @@ layers.each do |name, (layer, datatype)|
   failed += 1 if count > 0
 end
 lines << (failed == 0 ? "held layers: all the same" : "held layers: #{failed} layers differ")
+
+# The layers that a metal revision may change are reported, not judged.
+changed = {
+  "li1" => [67, 20], "mcon" => [67, 44], "met1" => [68, 20], "met1.fill" => [36, 28], "via" => [68, 44],
+  "met2" => [69, 20], "met2.fill" => [41, 28], "via2" => [69, 44], "met3" => [70, 20], "met3.fill" => [34, 28]
+}
+changed.each do |name, (layer, datatype)|
+  count = (before.input(layer, datatype) ^ after.input(layer, datatype)).data.count
+  lines << format("%-10s %4d/%-3d %10s        %8d differ (may change)", name, layer, datatype, "", count)
+end
 File.write($report, lines.join("\n") + "\n")
 puts lines
 raise "held layers differ" if failed > 0

@@ -31,3 +31,48 @@ centroids. The window tracker gets one cluster at each of two groups, at (817.6,
 The electrical and slack checks passed on R65's metal revision. The derivative's R65 layout
 keeps 384 of 384 reads (worst 1.961 ns on the flow's extraction), and its port registers are
 0.147 ns from the mean arrival at ss. Both were then judged whole by the release run.
+
+R65's metal revision was then signed off whole with ``--record``::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   figures: ... synth_cells=42092 ... power_mw=99.462 period_ns=12.66 setup_slack_ns=1.0991 hold_slack_ns=0.11546 ... eco_changed_instances=0
+   SIGNOFF PASS mallow_rtx_w64-metal: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - at 12.66 ns, sign-off's extraction
+     - derivative, R65 layout
+     - metal revision, R65
+   * - setup, hold
+     - see the release run
+     - +1.099, +0.115 ns
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (57 nets rerouted)
+   * - power, IR drop
+     -
+     - 99.46 mW, 0.60%
+   * - reads at 1.5 ns or more, worst (flow's extraction)
+     - 384 of 384, 1.961 ns
+     - 384 of 384, 1.961 ns
+   * - read pins in the window, largest lead over a latest flop (ss / ff)
+     -
+     - 12 of 12, 0.786 / 0.272 ns
+
+Every own check passed on the metal revision: scan shift through 9 chains of 8,724 flops, the
+four-state reset, the floorplan against the derivative, the clock tree's 10 targets (mean
+3.283 ns at ss) and the timing simulation at ss and ff on the patched bench. The DEF comparison
+held all 53,016 other nets and the fill on met4 and met5, and the GDS XOR found no difference
+on via3, met4, via4 and met5, their pins and fill; both failed on the grade's layout as their
+bad case. The spares used and the nets changed are in the revision's spare report
+(``reports/.../w64_metal/spares.rpt``). A report line added after the release commit lists the
+layers that differ from the derivative's GDS: mcon (531 shapes), met1 (2,377), via (458), met2
+(1,993), via2 (213) and met3 (801), with the fill on met2 (8,040) and met3 (1,880). Li1 and the
+met1 fill are unchanged.

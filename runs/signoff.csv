@@ -45,6 +45,22 @@ mallow_rtx_w64,setup_slack_ns,1.90907
 mallow_rtx_w64,synth_cells,40645
 mallow_rtx_w64,timed_endpoints,40878
 mallow_rtx_w64,wire_length_um,2.73679e+06
+mallow_rtx_w64-metal,bench_rx_bytes_per_kcycle,1000
+mallow_rtx_w64-metal,bench_tx_bytes_per_kcycle,1000
+mallow_rtx_w64-metal,cell_area_um2,535366
+mallow_rtx_w64-metal,core_area_um2,8.05848e+06
+mallow_rtx_w64-metal,die_area_um2,8.12088e+06
+mallow_rtx_w64-metal,eco_changed_instances,0
+mallow_rtx_w64-metal,excepted_endpoints,5048
+mallow_rtx_w64-metal,exceptions,10
+mallow_rtx_w64-metal,hold_slack_ns,0.115455
+mallow_rtx_w64-metal,max_delays_ns,52.66
+mallow_rtx_w64-metal,period_ns,12.66
+mallow_rtx_w64-metal,power_mw,99.4625
+mallow_rtx_w64-metal,setup_slack_ns,1.0991
+mallow_rtx_w64-metal,synth_cells,42092
+mallow_rtx_w64-metal,timed_endpoints,40879
+mallow_rtx_w64-metal,wire_length_um,2.74034e+06
 mallow_rtx_w64_86,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64_86,bench_tx_bytes_per_kcycle,1000
 mallow_rtx_w64_86,cell_area_um2,534077
