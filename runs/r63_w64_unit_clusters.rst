@@ -71,8 +71,60 @@ four-state reset, the floorplan against the derivative, the clock tree's 10 targ
 3.283 ns at ss) and the timing simulation at ss and ff on the patched bench. The DEF comparison
 held all 53,016 other nets and the fill on met4 and met5, and the GDS XOR found no difference
 on via3, met4, via4 and met5, their pins and fill; both failed on the grade's layout as their
-bad case. The spares used and the nets changed are in the revision's spare report
-(``reports/.../w64_metal/spares.rpt``). A report line added after the release commit lists the
+bad case. The spares used and the nets changed are listed below. A report line added after the release commit lists the
 layers that differ from the derivative's GDS: mcon (531 shapes), met1 (2,377), via (458), met2
 (1,993), via2 (213) and met3 (801), with the fill on met2 (8,040) and met3 (1,880). Li1 and the
 met1 fill are unchanged.
+
+The ECO's spare report, in full::
+
+   Spare cells of the metal revision, places in um
+   gate                   spare                      cell                          x        y
+   rectify_0              spare_49_xor2_1_0          sky130_fd_sc_hd__xor2_1    692.1     61.2
+   p0_delta               spare_49_and2_1_0          sky130_fd_sc_hd__and2_1    691.1     69.4
+   p0_delta_a             spare_52_nor2_1_0          sky130_fd_sc_hd__nor2_1   1163.6    803.8
+   p0_a__01_              spare_52_nand2_1_0         sky130_fd_sc_hd__nand2_1   1161.7    806.5
+   p0_a__00_              spare_52_nor2_1_1          sky130_fd_sc_hd__nor2_1   1160.3    806.5
+   p0_a__06_              spare_52_inv_1_0           sky130_fd_sc_hd__inv_1   1165.9    809.2
+   p0_a__05_              spare_52_nand2_1_1         sky130_fd_sc_hd__nand2_1   1165.4    806.5
+   p0_a__04_              spare_52_o21ai_1_0         sky130_fd_sc_hd__o21ai_1   1158.7    806.5
+   p0_a__03_              spare_52_xor2_1_0          sky130_fd_sc_hd__xor2_1   1166.8    803.8
+   p0_a__02_              spare_52_a21oi_1_0         sky130_fd_sc_hd__a21oi_1   1159.7    809.2
+   p0_delta_b             spare_49_nor2_1_0          sky130_fd_sc_hd__nor2_1    694.4     61.2
+   p0_b_cover__11_        spare_49_nand2_1_0         sky130_fd_sc_hd__nand2_1    697.1     58.5
+   p0_b_cover__10_        spare_49_nor2_1_1          sky130_fd_sc_hd__nor2_1    703.1     74.8
+   p0_b_cover__09_        spare_49_nand2_1_1         sky130_fd_sc_hd__nand2_1    694.8     72.1
+   p0_b_cover__08_        spare_49_inv_1_0           sky130_fd_sc_hd__inv_1    705.9     72.1
+   p0_b_cover__07_        spare_49_o21ai_1_0         sky130_fd_sc_hd__o21ai_1    694.6     58.5
+   p0_b_cover__06_        spare_49_mux2_1_0          sky130_fd_sc_hd__mux2_1    697.6     55.8
+   p0_b_cover__05_        spare_49_a21oi_1_0         sky130_fd_sc_hd__a21oi_1    690.0     63.9
+   p0_b_cover__03_        spare_48_nor2_1_0          sky130_fd_sc_hd__nor2_1    698.5     63.9
+   p0_b_cover__02_        spare_48_nand2_1_0         sky130_fd_sc_hd__nand2_1    700.4     69.4
+   p0_b_cover__00_        spare_48_inv_1_0           sky130_fd_sc_hd__inv_1    697.6     69.4
+   p0_b_cover__01_        spare_48_xor2_1_0          sky130_fd_sc_hd__xor2_1    693.9     69.4
+   p0_b_cover__04_        spare_48_nor2_1_1          sky130_fd_sc_hd__nor2_1    701.7     69.4
+   p0_delta_a repeater    spare_52_buf_4_0           sky130_fd_sc_hd__buf_4   1167.5    806.5
+   p0_delta_a repeater    spare_53_buf_4_0           sky130_fd_sc_hd__buf_4    976.6    678.6
+   p0_delta_a repeater    spare_51_buf_4_0           sky130_fd_sc_hd__buf_4    818.3    648.7
+   p0_delta_a repeater    spare_9_buf_4_0            sky130_fd_sc_hd__buf_4    565.3    561.7
+   p0_delta_a repeater    spare_8_buf_4_0            sky130_fd_sc_hd__buf_4    565.3    191.8
+   
+   23 gates, 5 repeaters, 56 nets to route
+
+The ECO's 56 changed nets follow. Sign-off's frozen check counts 57 rerouted nets, and the one more
+was not traced::
+
+   _23353_ eco_p0_a__00_ eco_p0_a__01_ eco_p0_a__02_ eco_p0_a__03_ eco_p0_a__04_ eco_p0_a__05_ 
+   eco_p0_a__06_ eco_p0_b_cover__00_ eco_p0_b_cover__01_ eco_p0_b_cover__02_ eco_p0_b_cover__03_ 
+   eco_p0_b_cover__04_ eco_p0_b_cover__05_ eco_p0_b_cover__06_ eco_p0_b_cover__07_ 
+   eco_p0_b_cover__08_ eco_p0_b_cover__09_ eco_p0_b_cover__10_ eco_p0_b_cover__11_ eco_p0_delta 
+   eco_p0_delta_a eco_p0_delta_a_repeat_0 eco_p0_delta_a_repeat_1 eco_p0_delta_a_repeat_2 
+   eco_p0_delta_a_repeat_3 eco_p0_delta_a_repeat_4 eco_p0_delta_b eco_rectify_0 net4032 net523 
+   spare_48_high spare_48_low spare_49_high spare_49_low spare_51_low spare_52_high spare_52_low 
+   spare_53_low spare_8_low spare_9_low u_reg_bridge.access_address\[10\] 
+   u_reg_bridge.access_address\[11\] u_reg_bridge.access_address\[12\] 
+   u_reg_bridge.access_address\[13\] u_reg_bridge.access_address\[2\] 
+   u_reg_bridge.access_address\[3\] u_reg_bridge.access_address\[8\] 
+   u_reg_bridge.access_address\[9\] u_tx_window.live_count\[0\] u_tx_window.live_count\[1\] 
+   u_tx_window.live_count\[2\] u_tx_window.live_count\[3\] u_tx_window.live_count\[4\] 
+   u_tx_window.live_count\[5\] u_tx_window.live_count\[6\] 
