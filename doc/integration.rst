@@ -1134,3 +1134,32 @@ compared by the grade's sign-off. A chip that uses the grade takes these views, 
 derivative's under ``views/w64`` only for the 79 MHz derivative. The LEF of the grade has the
 derivative's outline and pins, so a chip floorplan made for the derivative holds, but its
 Liberty arcs and clock arrivals are the grade's own.
+
+Derivative's metal revision
+---------------------------
+
+``mallow_rtx_w64-metal`` is the 79 MHz derivative with STATUS bit 2, TX_WINDOW_FULL (interface
+note, section Window full), made on the derivative's spare cells in met1 to met3 alone and
+signed off on its own (``eco/mallow_rtx_w64-metal.toml``). Only that bit differs for a chip:
+
+- Pins, pin order, outline, macro placement, grid, feed points and power intent are the
+  derivative's. Every cell and fill cell stands where it stands in the derivative, and via3,
+  met4, via4 and met5 hold the same shapes, so a chip floorplan and a top-level route made for
+  the derivative hold.
+- The register map differs only in STATUS bit 2. Software that ignores bit 2 sees the
+  derivative. The ID register is the same, so software cannot read which of the two it runs on.
+- The clock tree and its arrivals are the derivative's. The patch adds one path from the window
+  count registers to the STATUS read capture, timed at 12.66 ns like every core path.
+- Its timing model is its own and was not compared arc by arc with the derivative's. Every port
+  meets its budget in the revision's sign-off, as in the derivative's. The patch's new path,
+  into the STATUS read capture, keeps 2.714 ns of setup slack at ss, and the revision's worst
+  setup slack, +1.099 ns at ss, is on a path of the window tracker's RRC decoder that the patch
+  does not touch (run R65).
+
+``make VARIANT=w64 views-w64_metal`` builds the revision's hand-off set under
+``build/views/w64_metal``, as for the derivative: GDS, LEF abstract, Liberty at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, the final netlist with and without supply pins, SPEF at the three
+extractions and the SDC of each mode. The LEF and Liberty are committed under
+``views/w64_metal`` and compared by the revision's sign-off. Its views carry the cell name
+``mallow_rtx`` and the derivative's footprint, so a chip takes either the derivative or its
+metal revision.

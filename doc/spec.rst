@@ -2420,12 +2420,13 @@ Mapping onto the spares
    where its driver has a drive of 2 or more, at itself or at a buffer up to three levels behind
    it, and only where it has no wire on met4 or met5, because a tapped net is routed again whole
    on met1 to met3. Both rules came from run R61, where a tapped ``nor2_1`` broke the slew limit
-   and a tapped net lost its via3 and met4 shapes. Under them the derivative's STATUS decode
-   nets cannot be tapped, so this patch builds its address terms anew.
+   and a tapped net lost its via3 and met4 shapes. Under them one buffered decode net of the
+   release layout qualifies, and the address part is its AND with nine address and strobe
+   registers, in 13 gates.
 6. A part that needs more than a cluster holds (about nine gates, eight of them NAND or NOR) is
    split again into the AND or OR of two halves of its inputs, where that is exact, so that each
-   half is a group that fits one cluster and one net joins them. The address part splits into
-   halves of 8 and 7 inputs.
+   half is a group that fits one cluster and one net joins them. In run R62, with no layout net
+   to take, the address part split into halves of 8 and 7 inputs.
 7. The register's D is rectified as D_new = D_old XOR Delta by one spare ``xor2_1``. The old D
    net is taken off the register's D pin and feeds the XOR, so nothing of the old cone is
    removed.
@@ -2499,7 +2500,7 @@ Hand-off
 The revision hands off its own GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC, under
 the cell name ``mallow_rtx``, so a chip takes it in place of the derivative. Its integration
 notes list only what differs from the derivative, which is the STATUS bit. The pins are the same,
-the timing model stays within the derivative's figures and the power intent is the same.
+the ports keep their budgets in its own timing model and the power intent is the same.
 Software cannot tell from the ID register whether bit 2 is mapped, because the revision keeps
 the ID value (K17). The run record gives the spares used, the changed nets, the masks that
 differ from the derivative's and the sign-off results.
