@@ -60,3 +60,9 @@ R57,5aba7c5,64,signoff derivative at 12.66 ns,1.487,0,0.112,0,0,529932,sign-off 
 R58,5aba7c5,48 and 64,signoff all four configurations,2.899 / 2.399 / 1.487 / 0.931,0,0.099 / 0.103 / 0.112 / 0.088,0,0,502504 / 503928 / 529932 / 534077,sign-off whole --release,release 1.6 from a clean clone in 1 h 59 min: base SIGNOFF PASS 31; eco SIGNOFF PASS 32; w64 SIGNOFF PASS 31; w64_86 SIGNOFF PASS 31; every own script passes with the timing simulation; block netlists DEFs and GDS byte-identical to release 1.5; w64 and w64_86 equal to R57 and R54
 R59,da824f0 + working tree,64,signoff derivative with spares at 12.66 ns,1.875,0,0.118,0,0,,sign-off whole --record (w64),first spare mix (12 spares and a tie in 48 clusters at 370 um) after the tree; SIGNOFF PASS 30; 99.45 mW; 12 of 12 read pins in the window; floorplan check failed on 96 spare flops (now counted apart); mix changed after review
 R60,da824f0 + working tree,64,signoff derivative with spares at 12.66 ns,1.909,0,0.109,0,0,535103,sign-off whole --record (w64),reviewed mix (14 spares and a tie in 48 clusters); SIGNOFF PASS 30; 99.46 mW; reads 384 of 384 worst 1.949 ns (flow); 12 of 12 read pins in the window (0.789 / 0.270 ns); every own check passes; block and grade rebuilt byte-identical to release 1.6
+R61,b3e4902 (working tree),64,metal revision on R60 at 12.66 ns,,,,0,,,sign-off whole --record (w64-metal),18 spares and 35 nets; route 0 violations; FAIL electrical (3 pins 0.9998 ns: a drive-1 decode net tapped); frozen (via3/met4 of a tapped net lost); equiv and rtl (a21oi_1 for NOR2 tied at the wrong level); 22 other checks pass; stopped before decks
+R62,b3e4902 (working tree),64,metal revision on R60 at 12.66 ns,,,,0,0,,sign-off whole --record (w64-metal),tap rules and checked implementation table; 26 gates 8 repeaters 66 nets; SIGNOFF FAIL on electrical alone (45 pins up to 1.506 ns: address taps 300 to 500 um from their clusters); frozen equiv rtl drc lvs pass
+R63,b3e4902 + working tree,64,derivative with unit clusters at their centroids,,,,0,,,flow and read report (w64),770 spares in 55 clusters; reads 384 of 384 worst 1.965 ns (flow); port registers 0.278 ns from the mean at ss
+R64,b3e4902 + working tree,64,metal revision on R63,1.616,,0.100,0,,,sign-off electrical and slack (w64-metal),20 gates 4 repeaters; electrical fails on 7 pins at 0.789 ns (window count taps 207 um from cluster 26)
+R65,f470cf7,64,derivative with k-means unit clusters and its metal revision,1.099,0,0.115,0,0,535370,sign-off whole --record (w64-metal),window tracker clusters at two k-means centroids; metal 23 gates 5 repeaters 56 nets; SIGNOFF PASS 31; 99.46 mW; no cell changed; 57 nets rerouted; held layers identical; own checks pass; derivative reads 384 of 384 worst 1.961 ns (flow)
+R66,9730b94 (patch),64,window-full testbench case,,,,,,,simulator (bench),fails on the derivative's RTL (11 errors); passes on the patched RTL with every earlier run; two one-cycle timing mutants survive
