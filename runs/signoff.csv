@@ -32,19 +32,19 @@ mallow_rtx-eco,timed_endpoints,37617
 mallow_rtx-eco,wire_length_um,2.68004e+06
 mallow_rtx_w64,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64,bench_tx_bytes_per_kcycle,1000
-mallow_rtx_w64,cell_area_um2,535103
+mallow_rtx_w64,cell_area_um2,535366
 mallow_rtx_w64,core_area_um2,8.05848e+06
 mallow_rtx_w64,die_area_um2,8.12088e+06
-mallow_rtx_w64,excepted_endpoints,5046
+mallow_rtx_w64,excepted_endpoints,5048
 mallow_rtx_w64,exceptions,10
-mallow_rtx_w64,hold_slack_ns,0.109106
+mallow_rtx_w64,hold_slack_ns,0.115455
 mallow_rtx_w64,max_delays_ns,52.66
 mallow_rtx_w64,period_ns,12.66
-mallow_rtx_w64,power_mw,99.4649
-mallow_rtx_w64,setup_slack_ns,1.90907
+mallow_rtx_w64,power_mw,99.4615
+mallow_rtx_w64,setup_slack_ns,1.09848
 mallow_rtx_w64,synth_cells,40645
-mallow_rtx_w64,timed_endpoints,40878
-mallow_rtx_w64,wire_length_um,2.73679e+06
+mallow_rtx_w64,timed_endpoints,40879
+mallow_rtx_w64,wire_length_um,2.73744e+06
 mallow_rtx_w64-metal,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64-metal,bench_tx_bytes_per_kcycle,1000
 mallow_rtx_w64-metal,cell_area_um2,535366
