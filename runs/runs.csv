@@ -66,3 +66,4 @@ R63,b3e4902 + working tree,64,derivative with unit clusters at their centroids,,
 R64,b3e4902 + working tree,64,metal revision on R63,1.616,,0.100,0,,,sign-off electrical and slack (w64-metal),20 gates 4 repeaters; electrical fails on 7 pins at 0.789 ns (window count taps 207 um from cluster 26)
 R65,f470cf7,64,derivative with k-means unit clusters and its metal revision,1.099,0,0.115,0,0,535370,sign-off whole --record (w64-metal),window tracker clusters at two k-means centroids; metal 23 gates 5 repeaters 56 nets; SIGNOFF PASS 31; 99.46 mW; no cell changed; 57 nets rerouted; held layers identical; own checks pass; derivative reads 384 of 384 worst 1.961 ns (flow)
 R66,9730b94 (patch),64,window-full testbench case,,,,,,,simulator (bench),fails on the derivative's RTL (11 errors); passes on the patched RTL with every earlier run; two one-cycle timing mutants survive
+R67,f470cf7 and 28bc06f,48 and 64,signoff all five configurations,2.899 / 2.399 / 1.099 / 0.931 / 1.099,0,,0,0,,sign-off whole --release,release 1.7 from a clean clone in 2 h 21 min: base and eco SIGNOFF PASS (lock compared apart); w64 failed on its record and passed 31 after the R65 record was added; w64_86 PASS 31; w64-metal PASS 32; every own script passes; block and grade byte-identical to release 1.6
