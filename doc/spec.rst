@@ -2276,6 +2276,21 @@ the window tracker's registers, and one each for the registers, the pick and the
 tracker. In run R63, with both of the window tracker's clusters at its centroid, the window
 count registers stood 207 um from the nearest cluster and their taps reached 0.789 ns.
 
+A unit cluster stays at the centroid of its register group, and no keep-out from a unit's
+critical paths or from a dense placement region is set, because run R68 found none that the
+numbers support. Between R60 and R65 the derivative's worst setup path at ss, the window
+tracker's RRC window check from the Golay decoder's ``out_info`` register to
+``event_rrc_corrected``, lost 0.97 ns, although every cell that the two layouts share on it
+stood within 11 um of its place and the nearest unit cluster was 41 um away. The loss came from
+global routing, which laid the path's longest net on met1 and met2 in place of met3 and met4,
+and from the repair after it, which sized the path weaker. With one unit cluster at a time taken
+out of R65, the path's slack at the end of global routing moved between +0.92 and +2.08 ns on the
+flow's estimates, and a cluster 808 um from the path moved it as much as one 41 um from it. A
+change to the spare cells (their mix, number or places) is therefore a new layout. It is signed
+off again, and the worst setup path of each class at ss (the pick loop, the RRC decoder, SRAM
+reads, ports and the register bridge) is compared with the layout before the change, so that a
+class that loses slack is traced before the layout is taken.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -2327,7 +2342,8 @@ derivative's 99.46 mW of run R57.
 Using a spare flop
 ~~~~~~~~~~~~~~~~~~
 
-An ECO that takes a spare flop must do the following. The patch of this release takes none.
+An ECO that takes a spare flop must do the following. The first metal revision takes none, and
+the second takes one (see Second metal revision, Spare flop).
 
 - Its CLK is connected to a leaf net of the same clock gate as the unit's registers, within the
   gate reach of the leaf driver, one whose driver keeps its load and slew margins with the extra
@@ -2345,7 +2361,7 @@ An ECO that takes a spare flop must do the following. The patch of this release 
 - The sign-off [frozen] table's ``except`` names the flop as the ``clock_tree`` failure prints
   it, with the reason that a spare flop joined a leaf of the tree.
 - The spare keeps its own name, so the equivalence check must pair it with the new register by
-  behaviour. This has not been tried.
+  behaviour. The second metal revision is the first to need this.
 
 
 Metal revision
@@ -2504,3 +2520,156 @@ the ports keep their budgets in its own timing model and the power intent is the
 Software cannot tell from the ID register whether bit 2 is mapped, because the revision keeps
 the ID value (K17). The run record gives the spares used, the changed nets, the masks that
 differ from the derivative's and the sign-off results.
+
+
+Second metal revision
+---------------------
+
+``mallow_rtx_w64-metal2`` is a second functional revision in the metal layers alone. It starts
+from the first metal revision's final layout, as a chip's second metal spin starts from the
+first, keeps STATUS bit 2 and adds two things that the interface note specifies (sections
+Window full seen and Revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - STATUS bit 3, TX_WINDOW_FULL_SEEN
+     - set in each core cycle after one in which bit 2's condition holds, kept until a STATUS
+       write with bit 3 at 1. A full window in the cycle of the clearing write keeps it set
+   * - clear
+     - a STATUS write with bit 3 at 1. Bits 0 to 2 stay read only, and a write with bit 3 at 0
+       or to any other word leaves bit 3 as it is
+   * - lag
+     - one cycle after bit 2, two after the window's state. A clearing write performed in
+       cycle W reads 0 from W + 1
+   * - core reset
+     - clears it. The first read after a core reset returns STATUS = 3
+   * - register-port reset alone
+     - keeps it, as every register in the core domain
+   * - REVISION (0x001C)
+     - read only, reads 2. The word is unmapped, and reads 0, in every other configuration
+
+The cycle in which the core performs a register access is not visible at the ports, so the
+interface note states where the order of a write and a window change is free, and the tests
+accept both outcomes there.
+
+The patch
+~~~~~~~~~
+
+``eco/w64_metal2.patch`` applies after ``eco/w64_metal.patch`` to a copy of the RTL, the model,
+the testbench and the interface note.
+
+- The register block gains one register, ``window_full_seen``, reset by the core reset and set
+  from ``tx_window_full`` or kept unless ``write_status && access_wdata[3]``, where
+  ``write_status`` is a register write to WORD_STATUS.
+- The STATUS read returns ``{28'd0, window_full_seen, tx_window_full, status}``.
+- WORD_REVISION (word 7) reads 2.
+- The model gains the bit's behaviour and the revision value, each with a self-test, and the
+  testbench the window-full-seen case, run after the window-full case in the register run.
+
+The DTU_SIZE rule of the interface note said "only when STATUS reads 3", which a set bit 3
+would break (STATUS reads 0xB at rest), while the RTL checks bits 0 and 1 alone. The patch
+words the rule after the RTL: a write is taken only when STATUS bits 0 and 1 read 1.
+
+Mapping
+~~~~~~~
+
+The mapping of the first revision (section Metal revision, Mapping onto the spares) is kept,
+with these changes.
+
+1. The comparison is made against the first revision's synthesized netlist, which its layout
+   is proved equal to. A register that only the patched netlist has stops a register-by-register
+   comparison, so it is cut first: its output becomes an input of both netlists and its data pin
+   is left out. For this patch the comparison then lists two points, the data of
+   ``u_reg_bridge.read_hold[1]`` (REVISION) and ``read_hold[3]`` (bit 3).
+2. The new register's next state is mapped whole from the patched netlist, D = F_new, over the
+   same shared signals, its own output included.
+3. Nets are taken from the first revision's final netlist, so that its patch nets can serve
+   again. A net of drive 1 may be tapped where its driver stands within 150 um of the centre of
+   the part's inputs, because the slew failure of run R61 came from a tap 300 to 500 um away.
+   The first revision keeps its own rule and its layout.
+4. A part that is no AND of existing nets and inputs may be the AND of input terms with the NAND
+   of existing nets and inputs, such as a flag that is kept unless a decoded write clears it.
+5. A tap follows a chain of buffers up to eight deep to the output nearest the spare, so that
+   the first revision's repeated ``live_count == 64`` net is taken near the register bridge.
+6. A rectifying gate joins the group of the gate that drives it, so that the two share a cluster.
+7. The patch's nets are named ``eco2_*``, apart from the first revision's ``eco_*``.
+
+Spare flop
+~~~~~~~~~~
+
+The new register goes onto a spare ``dfrtp_1`` (see Using a spare flop), chosen by these rules.
+
+- The registers that it joins are the flip-flops that the patched netlist clocks from the same
+  clock net, the ungated core clock, as ``window_full_seen`` itself. Their leaf nets of the tree
+  are the candidates for its CLK. A leaf with wire on met4 or met5 is not taken, since the leaf
+  is routed again whole on met1 to met3. Nor is a leaf that feeds only clock gates.
+- The flop stands within 150 um of its leaf's driver. The leaf drivers are ``buf_8`` to
+  ``buf_16``, whose reach is several times a drive-1 gate's 79 um. The extra pin and wire, about
+  150 um or 30 fF on a leaf of about 15 sinks, is judged by sign-off's clock and slew checks.
+- Among the free spare flops in clusters that still hold 8 or more free logic spares, for the
+  flop's own cone, the one nearest the registers that read it is taken.
+- RESET_B is the reset net of the nearest register that the patched netlist resets from the
+  same net as the new register, the core domain's synchronized reset, under the same wiring
+  rule. Recovery and removal on it are timed by sign-off as for every other reset pin.
+- D is the patch, Q feeds the patch. dont_touch is lifted on the flop, its cluster's tie net and
+  the leaf and reset nets.
+
+The spare keeps its name. Sign-off's equivalence check pairs registers by name or by behaviour,
+so it must pair the spare with ``window_full_seen`` of the resynthesized netlist by behaviour,
+with the same clock, edge and reset, which is proved, not assumed.
+
+Clock and timing targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new sink shifts the arrival of every sink on its leaf. The run record lists the arrival of
+each sink of that leaf before and after at ss, and the clock targets are checked again on the
+final extraction: a clock pin transition of at most 150 ps at tt, port registers within 0.3 ns of
+the mean arrival and a mean insertion delay of at most 4.0 ns at ss. Hold on the flop's D at ff
+is judged by sign-off with every other endpoint. The REVISION decode and the bit-3 path start
+at the bridge's address registers and end at ``read_hold``, like every other read path, and are
+timed at 12.66 ns.
+
+Scan
+~~~~
+
+The spare flop has no scan twin and stays off the scan chains, so bit 3 is not scan-testable.
+The test notes list it. The floorplan check of this revision counts the one spare flop whose
+clock is a tree leaf apart, by name from the ECO's report, and fails on any other flop without a
+scan twin.
+
+Masks and proof
+~~~~~~~~~~~~~~~
+
+At most mcon, met1, via, met2, via2 and met3 change, against the first revision and against the
+derivative. The DEF comparison and the GDS XOR of via3 to met5 are made against the first
+revision's layout. The sign-off configuration ``eco/mallow_rtx_w64-metal2.toml`` includes the
+derivative's locked limits unchanged and the targets of the first revision, and its
+equivalence check compares the final netlist with the resynthesized netlist of both patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - [frozen]
+     - value
+   * - ``start``
+     - the first metal revision's final DEF
+   * - ``keep``
+     - ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers``, ``clock_tree``
+   * - ``layers``
+     - ``via3``, ``met4``, ``via4``, ``met5``
+   * - ``except``
+     - the spare flop's ``clock_tree`` item, as the failure prints it, with the reason that a
+       spare flop joined a leaf of the tree
+
+Hand-off
+~~~~~~~~
+
+GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC, under the cell name ``mallow_rtx``.
+The integration notes say what differs from the first revision: STATUS bit 3, REVISION, the same
+pins, footprint and power intent, one more sink on the clock tree and one flop off the scan
+chains.
