@@ -4,14 +4,17 @@
 # points is the expected answer. Exit 0 would leave nothing to patch, and
 # exit 2 is no answer: both fail. It refuses paths through the build link,
 # so it runs in the resolved folder with its inputs one level below.
-METAL_DIFF_DIR = $(FLOW_BUILD)/metal_diff
+# A register that only the patched netlist has is cut first (eco/metal_cut.py),
+# and its data pin is then one of the points.
+METAL_DIFF_DIR = $(FLOW_BUILD)/$(METAL_KEY)_diff
 METAL_DIFF_REPORT = $(METAL_DIFF_DIR)/report.json
 
-$(METAL_DIFF_REPORT): $(KEYS)/metal_synth.key $(METAL_RESULTS)/1_2_yosys.v
+$(METAL_DIFF_REPORT): $(KEYS)/$(METAL_KEY)_synth.key $(METAL_RESULTS)/1_2_yosys.v $(ECO_DIR)/metal_cut.py
 	rm -rf $(METAL_DIFF_DIR)
 	mkdir -p $(METAL_DIFF_DIR)/inputs
-	cp $(METAL_RESULTS)/1_2_yosys.v $(METAL_DIFF_DIR)/inputs/patched.v
-	cp $(RESULTS)/1_2_yosys.v $(METAL_DIFF_DIR)/inputs/released.v
+	python3 $(ECO_DIR)/metal_cut.py --released $(METAL_START_SYNTH) --patched $(METAL_RESULTS)/1_2_yosys.v \
+	  --liberty $(METAL_LIBERTY) --out-released $(METAL_DIFF_DIR)/inputs/released.v \
+	  --out-patched $(METAL_DIFF_DIR)/inputs/patched.v --map $(METAL_DIFF_DIR)/cut.json
 	cd "$$(realpath $(METAL_DIFF_DIR))"; status=0; \
 	  $(EQCHECK) inputs/patched.v inputs/released.v --top $(DESIGN) $(addprefix --lib ,$(realpath $(SLOW_LIB_FILES))) \
 	    --paired --clock clk_core --clock clk_reg --const scan_en=0 --const scan_mode=0 \
