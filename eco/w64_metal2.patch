@@ -1,12 +1,18 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -610,13 +610,15 @@ The other bits of the write data are ignored and read as 0.
+@@ -606,17 +606,20 @@ The other bits of the write data are ignored and read as 0.
+      - bit 0 TX_ENABLE, bit 1 RX_ENABLE
+    * - 0x0008
+      - STATUS
+-     - RO
++     - RO, bit 3 W1C
       - 3
       - bit 0 TX_IDLE, bit 1 RX_IDLE, each 1 when its direction is disabled and emptied;
         bit 2 TX_WINDOW_FULL, 1 while no transmit-window entry is free for a new DTU (see
 -       `Window full`_)
 +       `Window full`_); bit 3 TX_WINDOW_FULL_SEEN, 1 once the window has been full, write 1
-+       to clear (see `Window full seen`_)
++       to clear (see `Window full seen`_). Idle is bits 0 and 1 both at 1, whatever bits 2
++       and 3 read
     * - 0x000C
       - DTU_SIZE
       - RW
@@ -19,7 +25,7 @@
     * - 0x0010
       - DELAY_BOUND
       - RW
-@@ -632,6 +634,11 @@ The other bits of the write data are ignored and read as 0.
+@@ -632,6 +635,12 @@ The other bits of the write data are ignored and read as 0.
       - RW
       - 0
       - bits 1:0, the most corrected bits that an accepted RRC word may have (0 to 3)
@@ -27,11 +33,12 @@
 +     - REVISION
 +     - RO
 +     - 2
-+     - the metal revision of the layout (see `Revision`_)
++     - 2 in ``mallow_rtx_w64-metal2``, unmapped and 0 in every other configuration (see
++       `Revision`_)
     * - 0x0020 + 4i
       - counter i
       - RO
-@@ -663,7 +670,50 @@ slow TPS-TC source. The bit is defined in the metal revision ``mallow_rtx_w64-me
+@@ -663,7 +672,62 @@ slow TPS-TC source. The bit is defined in the metal revision ``mallow_rtx_w64-me
    after it until 64 DTUs are built again; the first read after a core reset returns STATUS = 3.
  - Register-port reset alone. The core and its window keep their state, and the first read after
    the reset returns bit 2 as the window stands: 1 at a full window.
@@ -47,39 +54,51 @@
 +second metal revision ``mallow_rtx_w64-metal2``, which also has bit 2. In every other
 +configuration bit 3 is not mapped and reads 0.
 +
-+- Set. The bit is registered once in STATUS from bit 2's condition. It is set in each core cycle
-+  that follows a cycle in which the window is full, so it follows bit 2 one cycle late and the
-+  window two cycles late. It stays set after the window frees an entry.
-+- Clear. A STATUS write with bit 3 at 1 clears the bit. The core performs the write in some
-+  cycle W before ``reg_ack`` rises. From cycle W + 1 the bit reads 0, unless the window is full
-+  in cycle W, in which case the write leaves it set. A window that is still full sets it again
-+  one cycle later.
++Below, full(c) means that bit 2 would read 1 in core cycle c, and W is the core cycle in which
++the core performs a STATUS write. Bit 3's next state is full(c), or bit 3 kept unless a STATUS
++write with bit 3 at 1 is performed in c, so a set wins over a clear.
++
++- Set. Bit 3 reads 1 from cycle c + 1 for each c with full(c), one cycle after bit 2 and two
++  cycles after the window's state. It stays set after the window frees an entry.
++- Clear. A STATUS write with bit 3 at 1 performed in cycle W clears the bit from cycle W + 1,
++  unless full(W), in which case the write leaves it set. If full(W + 1) holds, the bit reads 1
++  again from W + 2. For example, an entry freed in cycle F makes full(F + 1) false, so a
++  clearing write with W = F leaves the bit set and one with W = F + 1 clears it.
 +- A STATUS write with bit 3 at 0 changes nothing. Bits 0 to 2 and bits 31:4 of STATUS are read
 +  only, and a write to any other word leaves bit 3 as it is.
-+- Order. The cycle W cannot be seen at the ports. A clearing write at a window that stays full
-+  from before ``reg_req`` rises until after ``reg_ack`` rises leaves the bit set. A clearing
-+  write at a window that stays not full over the same interval clears it, and a read that starts
-+  after the write's ``reg_ack`` has fallen returns bit 3 as 0 until the window is full again.
-+  Where the window fills or frees during the write's handshake, the order is free and either
-+  value may follow.
++- Order. The core performs each access in a single cycle W, at least three core cycles after
++  ``reg_req`` rises, because the request passes a register on ``clk_reg`` and a two-stage
++  synchronizer, and before ``reg_ack`` rises. W itself cannot be seen at the ports. A clearing
++  write at a window that stays full from before ``reg_req`` rises until after ``reg_ack``
++  rises leaves the bit set. A clearing write at a window that stays not full from three core
++  cycles before ``reg_req`` rises until after ``reg_ack`` rises clears it, and a read that
++  starts after the write's ``reg_ack`` has fallen returns bit 3 as 0 until the window is full
++  again. Where the window fills or frees within that interval, the order is free and either
++  value may follow, and the same holds for a read.
 +- TX disabled. Clearing TX_ENABLE empties the window, which leaves bit 3 as it is.
 +- Core reset. ``rst_core_n`` clears the bit. The first read after a core reset returns STATUS = 3.
 +- Register-port reset alone. The bit keeps its value, as every register in the core domain does,
-+  and the first read after the reset returns it as it stands.
++  and the first read after the reset returns it as it stands. A register-port reset during a
++  clearing write may leave either value.
++- Idle. Software tests idle on bits 0 and 1 alone. Once the window has been full, STATUS reads
++  0xB at rest until bit 3 is cleared, so software that compares the whole word with 3 first
++  writes 8 to STATUS.
 +- Reset value. Bit 3 resets to 0.
 +
 +Revision
 +~~~~~~~~
 +
 +REVISION (0x001C) is read only and reads 2 in the second metal revision
-+``mallow_rtx_w64-metal2``. Writes to it are ignored. The word is unmapped in every other
-+configuration and reads 0 there. Software tells the 64-DTU parts apart as follows.
++``mallow_rtx_w64-metal2``. Writes to it are ignored. The word is unmapped, and reads 0, in the
++block ``mallow_rtx``, its ECO revision, the derivative ``mallow_rtx_w64``, its 86 MHz grade
++``mallow_rtx_w64_86`` and the first metal revision ``mallow_rtx_w64-metal``. A later metal
++revision of the derivative reads a higher value. Software tells the parts apart as follows.
 +
 +- REVISION reads 2: the second metal revision, with STATUS bits 2 and 3.
-+- REVISION reads 0: the derivative ``mallow_rtx_w64`` or its first metal revision
-+  ``mallow_rtx_w64-metal``. No register tells these two apart. STATUS bit 2 reads 1 only in the
-+  first metal revision, and only while the window is full, so a read of 1 there shows the first
-+  metal revision and a read of 0 shows nothing.
++- REVISION reads 0: any other configuration. No register tells the derivative, its 86 MHz grade
++  and the first metal revision apart. STATUS bit 2 reads 1 only in the first metal revision, and
++  only while the window is full, so a read of 1 there shows the first metal revision and a read
++  of 0 shows nothing. The block's window of 48 DTUs is not readable either.
  
  
  Counters
@@ -270,7 +289,17 @@
    bound_low = 16;
    bound_high = 16;
    bound_settle_at = 0;
-@@ -221,6 +227,19 @@ task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected,
+@@ -210,7 +216,8 @@ task automatic reg_read(input logic [15:0] addr, output logic [31:0] value);
+   reg_access(1'b0, addr, 32'h0, value, done);
+   if (!done)
+     fail($sformatf("register read of 0x%04h did not complete", addr));
+-  if ((addr & 16'hFFFC) == ADDR_STATUS && value === 32'd3 && cfg_control == 2'b00)
++  // DTU_SIZE is writable once bits 0 and 1 read 1, whatever bit 3 reads
++  if ((addr & 16'hFFFC) == ADDR_STATUS && value[1:0] === 2'b11 && cfg_control == 2'b00)
+     status_idle_seen = 1'b1;
+ endtask
+ 
+@@ -221,6 +228,19 @@ task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected,
      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h", what, addr, value, expected));
  endtask
  
@@ -321,6 +350,15 @@
    end
    reg_write(ADDR_ID, 32'h0);
    reg_write(ADDR_STATUS, 32'h0);
+@@ -1598,7 +1607,7 @@ task automatic test_registers();
+   reg_check_config("DTU size 100");
+   reg_write(ADDR_DTU_SIZE, 128);
+ 
+-  // DTU_SIZE only while STATUS reads 3
++  // DTU_SIZE only while both directions are idle
+   for (int control = 1; control <= 3; control++) begin
+     set_control(control);
+     cycles(20);
 @@ -2102,9 +2111,13 @@ int window_full_between_clear = 0;
  
  // STATUS with TX enabled and RX disabled.
@@ -404,7 +442,7 @@
            fail($sformatf("STATUS read cut by the core reset reads 0x%08h (acknowledged after the reset: %0d)", value,
                           ack_after_reset));
          if (trace)
-@@ -2387,7 +2404,387 @@ task automatic test_window_full();
+@@ -2387,7 +2404,472 @@ task automatic test_window_full();
    reg_expect(ADDR_STATUS, window_status(window, 1'b1), "STATUS after the register-port reset");
  
    disable_all();
@@ -421,10 +459,17 @@
 +
 +// WINDOW FULL SEEN
 +
++localparam int SEEN_ACCESS_DELAY = 3;    // core cycles from reg_req rising to the earliest access
++
 +int seen_clear_kept = 0;
 +int seen_clear_cleared = 0;
 +int seen_clear_between = 0;
 +int seen_clear_between_kept = 0;
++int seen_reset_kept = 0;
++int seen_reset_cleared = 0;
++int seen_reset_done = 0;
++int seen_reset_acked_kept = 0;
++int seen_reset_acked_cleared = 0;
 +int seen_fill_reads = 0;
 +int seen_fill_lagging = 0;
 +
@@ -563,9 +608,10 @@
 +endtask
 +
 +// A clearing STATUS write against the ACK of the tail, placed as the reads of the window-full case
-+// are. The write is performed in a cycle from the edge of reg_req to that of reg_ack, and the
-+// window is full up to the cycle before the lag ends, so a write acknowledged by then keeps bit 3
-+// and one requested after it clears the bit. A read after the lag tells which.
++// are. Bit 2 reads 1 up to the cycle before the lag ends. The write must keep bit 3 when the
++// window is still full in the cycle in which reg_ack rises, and must clear it when the window is
++// no longer full three cycles before reg_req rises. In between either value may follow. A read
++// after the lag tells which.
 +task automatic seen_clear_at_ack(input int window, input int lead, input bit after_ack, input logic [31:0] clear);
 +  logic [7:0] tail;
 +  logic [31:0] unused;
@@ -614,14 +660,17 @@
 +    return;
 +  end
 +
++  // The bench counts cycles at the falling edge of clk_core, so an edge of reg_req or reg_ack
++  // stamped in cycle k falls in core cycle k or k + 1. The limits take reg_ack in k + 1 and
++  // reg_req in k.
 +  `WAIT_FOR(cycle >= word_at + WINDOW_FULL_LAG, 4 * WINDOW_FULL_LAG, "the lag of the ACK")
 +  reg_read(ADDR_STATUS, value);
-+  if (ack_at < word_at + WINDOW_FULL_LAG) begin
++  if (ack_at + 1 < word_at + WINDOW_FULL_LAG) begin
 +    seen_clear_kept++;
 +    if (value !== kept)
 +      fail($sformatf("STATUS write of 0x%08h acknowledged %0d cycles after the ACK of the tail %0d: STATUS reads 0x%08h, expected 0x%08h",
 +                     clear, ack_at - word_at, tail, value, kept));
-+  end else if (request_at >= word_at + WINDOW_FULL_LAG) begin
++  end else if (request_at - SEEN_ACCESS_DELAY >= word_at + WINDOW_FULL_LAG) begin
 +    seen_clear_cleared++;
 +    if (value !== STATUS_RX_IDLE)
 +      fail($sformatf("STATUS write of 0x%08h from %0d cycles after the ACK of the tail %0d: STATUS reads 0x%08h, expected 0x%08h",
@@ -641,12 +690,64 @@
 +    status_full_seen = 1'b0;
 +endtask
 +
++// A clearing STATUS write at a window that is not full, cut by a register-port reset from delay
++// clk_reg cycles after the write starts. Bit 3 may then read either value, and bits 0 to 2 follow
++// the core. A write that completed before the reset has cleared the bit.
++task automatic seen_clear_reset(input int window, input int delay);
++  logic [31:0] unused;
++  logic [31:0] value;
++  logic [31:0] kept;
++  bit acked;
++  bit done;
++
++  kept = window_status(window, 1'b0);
++  acked = 1'b0;
++  fork
++    reg_access(1'b1, ADDR_STATUS, STATUS_TX_WINDOW_FULL_SEEN, unused, done);
++    begin
++      repeat (delay)
++        @(negedge clk_reg);
++      reg_reset(160.0);
++    end
++    begin
++      wait (reg_ack === 1'b1 || rst_reg_n === 1'b0);
++      acked = rst_reg_n === 1'b1;
++    end
++  join
++  reg_read(ADDR_STATUS, value);
++
++  if (done) begin
++    seen_reset_done++;
++    if (value !== STATUS_RX_IDLE)
++      fail($sformatf("STATUS reads 0x%08h after a clearing write completed before the register-port reset, expected 0x%08h",
++                     value, STATUS_RX_IDLE));
++  end else if (value === kept && kept !== STATUS_RX_IDLE) begin
++    seen_reset_kept++;
++    if (acked)
++      seen_reset_acked_kept++;
++  end else if (value === STATUS_RX_IDLE) begin
++    seen_reset_cleared++;
++    if (acked)
++      seen_reset_acked_cleared++;
++  end else begin
++    fail($sformatf("STATUS reads 0x%08h right after a register-port reset %0d clk_reg cycles into a clearing write, expected 0x%08h or 0x%08h",
++                   value, delay, kept, STATUS_RX_IDLE));
++  end
++  if (trace)
++    note($sformatf("register-port reset %0d clk_reg cycles into a clearing write: STATUS 0x%08h, reg_ack rose before: %0d, write completed: %0d",
++                   delay, value, acked, done));
++  if (value !== kept)
++    status_full_seen = 1'b0;
++endtask
++
 +task automatic test_window_full_seen();
 +  int window;
 +  int payload;
++  int size;
 +  bit dropped;
 +  bit idle;
 +  logic [31:0] value;
++  logic [31:0] rest;
 +
 +  // A case before may leave a byte of its last packet on the port, which would make the packet
 +  // count below go negative once taken, so the byte is withdrawn first.
@@ -703,13 +804,13 @@
 +  seen_clear_between_kept = 0;
 +  seen_fill_reads = 0;
 +  seen_fill_lagging = 0;
-+  for (int lead = 12; lead >= -14; lead--) begin
++  for (int lead = 16; lead >= -14; lead--) begin
 +    seen_clear_at_ack(window, lead, 1'b0, lead % 2 == 0 ? STATUS_TX_WINDOW_FULL_SEEN : 32'hFFFF_FFFF);
-+    seen_refill(window, 12 - lead, $sformatf("after the clearing write at lead %0d", lead));
++    seen_refill(window, 16 - lead, $sformatf("after the clearing write at lead %0d", lead));
 +  end
 +  seen_clear_at_ack(window, 0, 1'b1, STATUS_TX_WINDOW_FULL_SEEN);
-+  seen_refill(window, 27, "after the clearing write once reg_ack rose");
-+  note($sformatf("clearing writes at the ACK of the tail: %0d acknowledged before the lag ended, %0d after it, %0d across it (%0d kept bit 3)",
++  seen_refill(window, 31, "after the clearing write once reg_ack rose");
++  note($sformatf("clearing writes at the ACK of the tail: %0d acknowledged at a full window, %0d requested from 3 cycles after it freed, %0d in between (%0d kept bit 3)",
 +                 seen_clear_kept, seen_clear_cleared, seen_clear_between, seen_clear_between_kept));
 +  note($sformatf("refills: %0d STATUS reads, %0d with bit 2 set and bit 3 not yet", seen_fill_reads, seen_fill_lagging));
 +  if (seen_clear_kept == 0 || seen_clear_cleared == 0)
@@ -726,6 +827,25 @@
 +  reg_expect(ADDR_STATUS, STATUS_RX_IDLE, "STATUS after the clearing write");
 +  seen_reg_reset(STATUS_RX_IDLE, "after the clearing write");
 +  seen_refill(window, 0, "after the register-port resets");
++
++  // register-port reset during a clearing write, one entry free
++  seen_reset_kept = 0;
++  seen_reset_cleared = 0;
++  seen_reset_done = 0;
++  seen_reset_acked_kept = 0;
++  seen_reset_acked_cleared = 0;
++  while (tx_packet_lengths.size() < 16)
++    tx_packet_lengths.push_back(payload);
++  for (int delay = 0; delay < 12; delay++) begin
++    window_full_ack_tail(window, WINDOW_FULL_LAG, 1'b0);
++    seen_clear_reset(window, delay);
++    window_full_refill(window);
++  end
++  note($sformatf("clearing writes cut by the register-port reset: %0d kept bit 3, %0d cleared it (after reg_ack rose %0d and %0d), %0d completed first",
++                 seen_reset_kept, seen_reset_cleared, seen_reset_acked_kept, seen_reset_acked_cleared, seen_reset_done));
++  if (seen_reset_kept + seen_reset_cleared == 0)
++    fail("no clearing write was cut by the register-port reset");
++  reg_expect(ADDR_STATUS, window_status(window, 1'b1), "STATUS at a full window after the cut writes");
 +
 +  // TX disabled at a full window: bit 2 falls and bit 3 stays
 +  set_control(2'b00);
@@ -747,16 +867,13 @@
 +  cycles(4 * dtu_n);
 +  reg_expect(ADDR_STATUS, idle_status(), "STATUS while TX stays disabled");
 +
-+  // The DTU_SIZE rule asks for STATUS = 3, which bit 3 alone now prevents. The note does not say
-+  // whether that is meant, so the outcome is only reported, and the size is written back once
-+  // STATUS reads 3.
-+  if (status_full_seen) begin
-+    reg_write(ADDR_DTU_SIZE, 124);
-+    reg_read(ADDR_DTU_SIZE, value);
-+    note($sformatf("DTU_SIZE write at STATUS 0x%08h with CONTROL 0: DTU_SIZE reads %0d", idle_status(), value));
-+  end
++  // DTU_SIZE taken at rest with bit 3 set
++  size = dtu_n;
++  reg_write(ADDR_DTU_SIZE, size - 4);
++  reg_expect(ADDR_DTU_SIZE, size - 4, $sformatf("DTU_SIZE written at STATUS 0x%08h with CONTROL 0", idle_status()));
++  reg_write(ADDR_DTU_SIZE, size);
++  reg_expect(ADDR_DTU_SIZE, size, "DTU_SIZE written back");
 +  seen_status_writes(window, 1'b0, 1'b0, "STATUS while TX is disabled");
-+  reg_write(ADDR_DTU_SIZE, dtu_n);
 +  reg_check_config("after the disable at a full window");
 +
 +  set_control(2'b01);
@@ -785,15 +902,21 @@
 +  full_window_fill(window, payload);
 +  reg_expect(ADDR_STATUS, window_status(window, 1'b1), "STATUS at a full window after the core reset");
 +
++  // idle after a full window, as software sees it
 +  disable_all();
-+  reg_expect(ADDR_STATUS, idle_status(), "STATUS at the end");
++  rest = STATUS_TX_IDLE | STATUS_RX_IDLE;
++  if (window == WINDOW_FULL_ENTRIES)
++    rest |= STATUS_TX_WINDOW_FULL_SEEN;
++  reg_expect(ADDR_STATUS, rest, "STATUS at rest after a full window");
++  cycles(4 * dtu_n);
++  reg_expect(ADDR_STATUS, rest, "STATUS at rest some time later");
 +  reg_write(ADDR_STATUS, STATUS_TX_WINDOW_FULL_SEEN);
 +  status_full_seen = 1'b0;
-+  reg_expect(ADDR_STATUS, 32'd3, "STATUS at the end after a clearing write");
++  reg_expect(ADDR_STATUS, 32'd3, "STATUS at rest after a write of 8");
  
    // bench defaults for the test that follows
    symbols_on = 1'b0;
-@@ -2413,6 +2810,7 @@ task automatic run_test();
+@@ -2413,6 +2895,7 @@ task automatic run_test();
      "registers": begin
        test_registers();
        test_window_full();
@@ -801,7 +924,7 @@
      end
      "reset_core": test_reset_core();
      "reset_reg":  test_reset_reg();
-@@ -2420,6 +2818,7 @@ task automatic run_test();
+@@ -2420,6 +2903,7 @@ task automatic run_test();
      "restart":    test_restart();
      "resize":     test_resize();
      "window_full": test_window_full();
