@@ -844,3 +844,148 @@ the review led to.
      - minor
      - The section lists the five cases with the first read after each reset.
      - section text, the window-full case
+
+Second metal revision
+---------------------
+
+The specification's section Second metal revision, with Spare cells and Metal revision as
+context and the interface note's Registers, Window full, Window full seen and Revision as the
+patch writes them, was reviewed against the requirements alone by a reviewer who had no part in
+them. The reviewer worked a clearing write that meets a full window, a core reset, the clock
+leaf's driver with one more sink, hold on the new flop at ff, the frozen check's clock-tree item,
+equivalence of a spare flop that keeps its name and the reach of the REVISION decode (findings
+L1 to L18). The review read the first draft, after the patch and its tests (R69) and a first
+trial layout (R70) but before any layout was taken. The sections, the note, the tests and the
+flow were then changed as stated, and the layout of R73 is the first made under all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The 150 um clock leaf rule rests on a signal reach. 150 um is 34.8 fF before the CLK
+       pin, the leaf is routed again whole, and its present load and transition at tt are not
+       given, so nothing shows that 150 ps, the 0.3 ns port register spread or the 4.0 ns mean
+       insertion delay still hold.
+     - major
+     - The rule stays a filter, with its figure corrected, and the leaf must feed no port
+       register. The run record reports the leaf's load, transition and each sink's arrival
+       before and after, and sign-off's clock checks judge the targets.
+     - R73 record, sign-off of R73
+   * - L2
+     - Hold on the flop's D at ff is not argued, and no cell can be added once sign-off finds a
+       miss.
+     - major
+     - The section lists the new paths and states the hold condition. The run record gives the
+       worst hold slack at ff on the flop's D, ``read_hold[1]``, ``read_hold[3]`` and each sink
+       of the leaf.
+     - R73 record, sign-off hold check
+   * - L3
+     - Drive-1 nets within 150 um of the inputs' centre may be tapped although such a gate
+       reaches 79 to 94 um, and the distance to the spare is not counted. The run cited is R62,
+       not R61.
+     - major
+     - The 150 um rule only admits candidates. A net of drive 1 or less that feeds a spare beyond
+       79 um of its driver is taken through a spare buffer where one is left, farthest first,
+       and warned of otherwise. Run reference corrected.
+     - R72 and R73 (two taps over the slew limit in R70 traced), sign-off slew check
+   * - L4
+     - The bridge's clusters have too few spares left, both XORs among them, so a rectifier goes
+       far and the old D net reaches it with no rule. Rule 6 and the first mapping disagree on
+       the rectifier's anchor.
+     - major
+     - The spares left at the bridge are counted in the section. A proved OR replaces the XOR,
+       the rectifier is anchored at its register, and a weak old D driver is rectified at its
+       inputs. Rule 6 is withdrawn.
+     - R70 (old D at 2.98 ns), R72 (0.838 ns), R73
+   * - L5
+     - How the spare flop is paired with ``window_full_seen`` is not said, and a wrong pairing,
+       an inversion, a gated clock or a register-port reset could pass unseen.
+     - major
+     - The run record quotes what the equivalence check reports of the pair, and sign-off's
+       gate-level bench runs the bench with the window-full-seen case on the final netlist.
+     - sign-off equivalence and gatesim of R73
+   * - L6
+     - Software that waits for STATUS = 3, as the old DTU_SIZE rule said, waits for ever once
+       the window has been full.
+     - major
+     - The note's STATUS and DTU_SIZE rows and the integration notes say that idle is bits 0 and
+       1 alone, or that such software first writes 8.
+     - the window-full-seen case (a DTU_SIZE write at 0xB, a write of 8 at 0xB)
+   * - L7
+     - "Full" meant two things, and the patch text did not say that a set wins over a clear.
+     - minor
+     - The note defines full(c) and gives the next state, with the worked cases of an entry
+       freed in cycle F.
+     - note text, the model's self-test
+   * - L8
+     - The Order rule needs the access at least two core cycles after ``reg_req`` and a
+       one-cycle strobe, neither stated, and a read meeting a fill had no rule.
+     - minor
+     - The note states one cycle, at least three core cycles after ``reg_req`` (a register and a
+       two-stage synchronizer), and gives the read the same rule.
+     - note text, the window-full-seen case
+   * - L9
+     - The flop's reset net is undefined on the layout's buffered tree, and a nearby register
+       of the register-port domain would clear the bit on that reset alone.
+     - minor
+     - The reset is the layout net of the nearest register that the patched netlist resets from
+       the same net, a branch of the core reset tree.
+     - the window-full-seen case's resets, sign-off recovery and removal
+   * - L10
+     - The bench cases were not listed, and a register-port reset during a clearing write had
+       no outcome.
+     - minor
+     - The section lists the cases, and the note allows either value after that reset.
+     - the window-full-seen case
+   * - L11
+     - The ``except`` entry did not say what the failure prints, nor that exactly one entry is
+       allowed.
+     - minor
+     - The table quotes the failure line and allows exactly the one flop, from the ECO's report.
+     - sign-off frozen check of R73
+   * - L12
+     - The floorplan check, read literally, fails on the tied spares, and takes the flop's name
+       from the ECO without confirming it.
+     - minor
+     - The check counts the tied spares apart and confirms that the named flop is a spare on a
+       leaf of the tree. The test notes list the flop and its cone.
+     - the floorplan own check of R73
+   * - L13
+     - The Registers table gave STATUS as read only and REVISION with no configuration.
+     - minor
+     - STATUS is RO with bit 3 W1C, and REVISION reads 2 in the second revision alone.
+     - note text
+   * - L14
+     - The RTL check, a mask check against the derivative and the run record's contents were
+       missing.
+     - minor
+     - Added to the section.
+     - sign-off rtl check of R73, R73 record
+   * - L15
+     - The flop's selection order, the stop rule and the figure of 8 spares were not given.
+     - note
+     - The section gives the order, the stop and where 8 comes from.
+     - section text
+   * - L16
+     - The new timing paths and the crossing of ``access_wdata[3]`` were not listed, nor why
+       taps follow buffers eight deep.
+     - note
+     - Listed, with the reason (five repeaters of the first revision).
+     - sign-off timing and crossings of R73
+   * - L17
+     - Synthesis might gate the new register, which would break the leaf rule and the pairing.
+     - note
+     - The patched netlist clocks it from ``clk_core`` directly, and the rule follows the
+       register's own clock net.
+     - R73 record
+   * - L18
+     - Every configuration that reads REVISION as 0 was not listed.
+     - note
+     - The note lists them and says what software cannot tell apart.
+     - note text

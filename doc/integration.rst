@@ -1163,3 +1163,33 @@ extractions and the SDC of each mode. The LEF and Liberty are committed under
 ``views/w64_metal`` and compared by the revision's sign-off. Its views carry the cell name
 ``mallow_rtx`` and the derivative's footprint, so a chip takes either the derivative or its
 metal revision.
+
+
+Derivative's second metal revision
+----------------------------------
+
+``mallow_rtx_w64-metal2`` is the first metal revision with STATUS bit 3, TX_WINDOW_FULL_SEEN, and
+the REVISION word at 0x001C reading 2 (interface note, sections Window full seen and Revision),
+made from the first revision's final layout in met1 to met3 alone and signed off on its own
+(``eco/mallow_rtx_w64-metal2.toml``). For a chip it differs from the first revision as follows:
+
+- STATUS bit 3 is sticky and cleared by a write of 8 to STATUS. Once the window has been full,
+  STATUS reads 0xB at rest instead of 3, so software tests idle on bits 0 and 1 alone, or clears
+  bit 3 first. A DTU_SIZE write is taken when bits 0 and 1 read 1, whatever bit 3 reads.
+- REVISION reads 2. It reads 0 in every other configuration, so software can tell this revision
+  from the others, but not the derivative, its 86 MHz grade and the first revision from each
+  other.
+- Pins, pin order, outline, macro placement, grid, feed points and power intent are the first
+  revision's, and so the derivative's. Every cell stands where it stands there, and via3, met4,
+  via4 and met5 hold the same shapes.
+- The clock tree has one more sink: a spare flop that holds bit 3 joins a leaf of the core clock
+  tree. The run record of the layout gives the leaf's load and the arrival of its sinks before
+  and after, and the tree meets the clock targets in the revision's sign-off.
+- The spare flop has no scan twin and is off the scan chains, so bit 3 and its cone are not
+  scan-testable, and the scan patterns change at ``read_hold[1]`` and ``read_hold[3]``. The chains,
+  their ports and their length are otherwise the first revision's.
+
+``make VARIANT=w64 views-w64_metal2`` builds the hand-off set under ``build/views/w64_metal2``:
+GDS, LEF abstract, Liberty at the three corners, the final netlist, SPEF and the SDC of each
+mode. The LEF and Liberty are committed under ``views/w64_metal2`` and compared by the
+revision's sign-off. The views carry the cell name ``mallow_rtx`` and the derivative's footprint.

@@ -2570,15 +2570,32 @@ the testbench and the interface note.
 - The model gains the bit's behaviour and the revision value, each with a self-test, and the
   testbench the window-full-seen case, run after the window-full case in the register run.
 
+The next state is ``tx_window_full | (window_full_seen & ~(write_status & access_wdata[3]))``,
+so a set wins over a clear (L7). The core performs an access in one cycle, at least three core
+cycles after ``reg_req`` rises (a register on ``clk_reg`` and a two-stage synchronizer), which
+the interface note's Order rule uses (L8).
+
+The window-full-seen case checks, each with the first read after it: the set at a full window
+and the bit kept after the window frees; the clear by a write of 1 at a window that is not full;
+writes with bit 3 at 0 and writes to every other word, which keep it; clearing writes at a full
+window, which keep it; clearing writes swept across the ACK that frees the tail, where both
+outcomes are accepted only inside the interval that the note leaves free; TX disabled at a full
+window; a core reset at a full window; a register-port reset alone, and one during a clearing
+write (either value); REVISION read and written; and bits 0 to 2 under every STATUS write (L10).
+
 The DTU_SIZE rule of the interface note said "only when STATUS reads 3", which a set bit 3
 would break (STATUS reads 0xB at rest), while the RTL checks bits 0 and 1 alone. The patch
-words the rule after the RTL: a write is taken only when STATUS bits 0 and 1 read 1.
+words the rule after the RTL: a write is taken only when STATUS bits 0 and 1 read 1. Software
+that waits for STATUS == 3 would wait for ever once the window has been full, so the note and
+the integration notes say that idle is tested on bits 0 and 1 alone, or that such software
+first writes 8 to STATUS (L6).
 
 Mapping
 ~~~~~~~
 
 The mapping of the first revision (section Metal revision, Mapping onto the spares) is kept,
-with these changes.
+with these changes. Each came from a failure of runs R70 and R71 or from the review (findings
+L1 to L18).
 
 1. The comparison is made against the first revision's synthesized netlist, which its layout
    is proved equal to. A register that only the patched netlist has stops a register-by-register
@@ -2588,67 +2605,147 @@ with these changes.
 2. The new register's next state is mapped whole from the patched netlist, D = F_new, over the
    same shared signals, its own output included.
 3. Nets are taken from the first revision's final netlist, so that its patch nets can serve
-   again. A net of drive 1 may be tapped where its driver stands within 150 um of the centre of
-   the part's inputs, because the slew failure of run R61 came from a tap 300 to 500 um away.
-   The first revision keeps its own rule and its layout.
+   again, such as its STATUS decode and its ``live_count == 64`` net. A net of drive 1 is
+   counted as a candidate where its driver stands within 150 um of the centre of the part's
+   inputs. Whether it may carry the wire to the spare that takes it is decided in step 8, not
+   here (L3).
 4. A part that is no AND of existing nets and inputs may be the AND of input terms with the NAND
    of existing nets and inputs, such as a flag that is kept unless a decoded write clears it.
-5. A tap follows a chain of buffers up to eight deep to the output nearest the spare, so that
-   the first revision's repeated ``live_count == 64`` net is taken near the register bridge.
-6. A rectifying gate joins the group of the gate that drives it, so that the two share a cluster.
-7. The patch's nets are named ``eco2_*``, apart from the first revision's ``eco_*``.
+   The flag's part is then the AND of ``window_full_seen`` with the NAND of the first revision's
+   STATUS decode, ``access_write`` and ``access_wdata[3]``.
+5. A tap follows a chain of buffers up to eight deep to the output nearest the spare, because
+   the first revision's repeated ``live_count == 64`` net runs through five repeaters from the
+   window tracker to the register bridge, and its last stage is the one near the bridge.
+6. Where the old next state is proved to imply the new one, the register is rectified by an OR,
+   D_new = D_old OR Delta, in place of the XOR (L4). A SAT proof of D_old AND NOT D_new = 0 over
+   the miter decides it, and a bad case with the two swapped must fail. Both points of this
+   patch only add ones (word 7 read 0, and STATUS bit 3 read 0), and the OR takes an ``or2_1``
+   or a ``mux2_1`` with a tie, of which the bridge's clusters still hold some, where both their
+   XORs are taken. The rectifier is anchored at its register.
+7. Where the old D comes from a gate of drive 0 that drives the register alone, the OR is made
+   at that gate's inputs instead: each pin of the smallest set that at 0 forces the gate's
+   output to 1 (found from the Liberty function), and whose net has no met4 wire, is ANDed with
+   NOT Delta, and the gate keeps its short net to the register. ``read_hold[3]``'s old D comes
+   from an ``o21ai_0`` 89 um from the nearest spare, whose wire to an OR there reached 0.838 ns
+   at ss against the 0.75 ns limit (run R72). Its B1 net has met4 wire, so A1 and A2 are taken,
+   with one inverter of Delta for both. The inverter and the two ANDs form one group, and the
+   functions with the fewest spares that can take them are fitted and taken first, so that the
+   inverter takes an ``a21oi_1`` with ties and leaves the cluster's MUX for an AND. An
+   ``a21oi_1`` and an ``o21ai_1`` with ties are added to the inverter's implementations.
+8. The gates of the spare flop's own cone and those that read its output are anchored at the
+   flop, and their groups are placed first, so that the flop's output stays in its cluster and
+   the nets that leave it come from gates, which take repeaters.
+9. A net of the layout whose driver is a logic gate of drive 1 or less and that now feeds patch
+   spares beyond a gate's reach (79 um) of that driver gets a spare ``buf_4`` within that reach
+   of the driver, and the far spares move onto the buffer's output. The bridge's clusters hold
+   four free buffers, and the repeaters take theirs first, so the nets with the farthest spare
+   come first. A register's output keeps its tap, as in the first revision (K1). Where no buffer
+   is left, the tap stays direct, the ECO warns, and sign-off's slew and capacitance checks judge
+   it (L3, L4).
+10. A spare whose pins the router cannot reach under the held wiring of the first revision is
+    left out by name (``spare_48_nand2_1_1`` in run R71).
+11. The patch's nets are named ``eco2_*``, apart from the first revision's ``eco_*``.
+12. These rules are settings of the second revision. The first revision's mapping and layout
+    stay as released: its patch, its spare choices and its patched DEF come out the same bytes
+    under the changed scripts.
+
+Spares left at the register bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first revision took 10 of the 14 spares of cluster 49 and 5 of cluster 48, the two clusters
+of the register bridge, both XORs among them. Left free were, in cluster 48, one NAND2, the AND2,
+OR2, MUX2, A21OI, O21AI and both ``buf_4``, and in cluster 49 the OR2 and both ``buf_4`` (and
+each cluster's flop). This patch needs about 15 gates, two rectifiers and a flop, so most of it
+goes to the nearest clusters that can hold a group whole, clusters 50 (u_registers, 265 um from
+the bridge) and 8 (on the grid, 253 um), and the bridge's spares go to the rectifiers and the
+tap buffers. A later patch of the bridge will find these clusters used too.
 
 Spare flop
 ~~~~~~~~~~
 
-The new register goes onto a spare ``dfrtp_1`` (see Using a spare flop), chosen by these rules.
+The new register goes onto a spare ``dfrtp_1`` (see Using a spare flop), chosen in this order.
 
-- The registers that it joins are the flip-flops that the patched netlist clocks from the same
-  clock net, the ungated core clock, as ``window_full_seen`` itself. Their leaf nets of the tree
-  are the candidates for its CLK. A leaf with wire on met4 or met5 is not taken, since the leaf
-  is routed again whole on met1 to met3. Nor is a leaf that feeds only clock gates.
-- The flop stands within 150 um of its leaf's driver. The leaf drivers are ``buf_8`` to
-  ``buf_16``, whose reach is several times a drive-1 gate's 79 um. The extra pin and wire, about
-  150 um or 30 fF on a leaf of about 15 sinks, is judged by sign-off's clock and slew checks.
-- Among the free spare flops in clusters that still hold 8 or more free logic spares, for the
-  flop's own cone, the one nearest the registers that read it is taken.
-- RESET_B is the reset net of the nearest register that the patched netlist resets from the
-  same net as the new register, the core domain's synchronized reset, under the same wiring
-  rule. Recovery and removal on it are timed by sign-off as for every other reset pin.
-- D is the patch, Q feeds the patch. dont_touch is lifted on the flop, its cluster's tie net and
-  the leaf and reset nets.
+1. The registers that it joins are the flip-flops that the patched netlist clocks from the same
+   clock net as ``window_full_seen`` itself, the ungated core clock (L17: the patched netlist
+   clocks it from ``clk_core`` directly; a register behind a clock gate would join that gate's
+   flops). Their leaf nets of the tree are the candidates for its CLK. A leaf with wire on met4
+   or met5 is not taken, since the leaf is routed again whole on met1 to met3, and clock gates
+   are not counted as registers.
+2. Only spare flops in clusters that still hold at least 8 free logic spares count, so that the
+   flop's own cone (6 gates for this patch) and the gates that read it fit beside it with 2 to
+   spare.
+3. Among those, the flop nearest the registers that read it (``read_hold[3]``) that has a
+   candidate leaf whose driver stands within 150 um is taken, with the nearest such leaf. The
+   mapping stops where no spare flop qualifies.
+4. RESET_B is the layout net on the RESET_B pin of the nearest register that the patched netlist
+   resets from the same net as the new register. That net is a branch of the buffered reset tree
+   of the core domain's synchronized reset, which the register-port reset does not reach (L9),
+   under the same wiring rule as the leaf.
+5. D is the patch, and Q feeds the patch. dont_touch is lifted on the flop, its cluster's tie net
+   and the leaf and reset nets.
+
+The clock leaf's drivers are ``buf_8`` to ``buf_16``. At 0.232 fF/um, 150 um of routed wire is
+34.8 fF before the ``dfrtp_1`` CLK pin, which a ``buf_8`` drives with a transition well under
+150 ps at tt by the Liberty, but the leaf's present load is not known before the ECO, so the rule
+is only a filter (L1). The leaf's load, transition and the arrival of each of its sinks before
+and after, at ss and ff, are reported from sign-off's extraction in the run record, and sign-off's
+clock checks judge the targets.
 
 The spare keeps its name. Sign-off's equivalence check pairs registers by name or by behaviour,
 so it must pair the spare with ``window_full_seen`` of the resynthesized netlist by behaviour,
-with the same clock, edge and reset, which is proved, not assumed.
+with the same clock, edge and reset. The run record quotes what the check reports of that pair,
+and the gate-level bench of sign-off runs the window-full-seen case on the final netlist (L5).
 
 Clock and timing targets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The new sink shifts the arrival of every sink on its leaf. The run record lists the arrival of
-each sink of that leaf before and after at ss, and the clock targets are checked again on the
-final extraction: a clock pin transition of at most 150 ps at tt, port registers within 0.3 ns of
-the mean arrival and a mean insertion delay of at most 4.0 ns at ss. Hold on the flop's D at ff
-is judged by sign-off with every other endpoint. The REVISION decode and the bit-3 path start
-at the bridge's address registers and end at ``read_hold``, like every other read path, and are
-timed at 12.66 ns.
+The new sink shifts the arrival of every sink on its leaf. The clock targets are checked again on
+the final extraction: a clock pin transition of at most 150 ps at tt, port registers within
+0.3 ns of the mean arrival and a mean insertion delay of at most 4.0 ns at ss. The leaf chosen
+feeds no port register.
+
+The patch adds these timed paths, all on the core clock at 12.66 ns, and sign-off's setup and
+hold checks judge each with every other endpoint (L2, L16):
+
+- from the window tracker's count registers through the first revision's decode and its
+  repeaters to the flop's D;
+- from ``access_strobe``, ``access_write``, ``access_wdata[3]`` and the address registers through
+  the STATUS decode to the flop's D;
+- from the flop's Q to its own D and to ``read_hold[3]``;
+- from the address registers through the word-7 decode to ``read_hold[1]``;
+- from the flop's leaf to the other sinks of that leaf, whose arrival moves.
+
+Hold on the flop's D at ff depends on its leaf arriving no later than the leaves of the
+registers that launch into it by more than their clock-to-output and the shortest patch path,
+less its hold time and the uncertainty. The shortest path is two spare gates from a register of
+the bridge, about 0.2 ns at ff, and the leaves of a tree built for 0.15 ns skew do not differ by
+that much, but no cell can be added once sign-off finds a miss, so the worst hold slack at ff
+on the flop's D, ``read_hold[1]``, ``read_hold[3]`` and on each sink of the leaf is reported in
+the run record. Recovery and removal on the flop's RESET_B are timed by sign-off like every
+other reset pin. ``access_wdata[3]`` is held from the register port's domain and sampled under
+the synchronized request, as the other write data, so the crossing check sees no new crossing.
 
 Scan
 ~~~~
 
-The spare flop has no scan twin and stays off the scan chains, so bit 3 is not scan-testable.
-The test notes list it. The floorplan check of this revision counts the one spare flop whose
-clock is a tree leaf apart, by name from the ECO's report, and fails on any other flop without a
-scan twin.
+The spare flop has no scan twin and stays off the scan chains, so bit 3 and its cone are not
+scan-testable, and ``read_hold[3]`` captures a value that depends on it. The test notes list the
+flop and its cone. The floorplan check of this revision counts the tied spare flops apart, as
+before, and the one spare flop named by the ECO's report apart as well, after it has confirmed
+from the layout that the named flop is a spare whose clock is a leaf of the tree. Any other flop
+without a scan twin fails it (L12). The scan patterns change at ``read_hold[1]`` and
+``read_hold[3]`` and are made again for this revision.
 
 Masks and proof
 ~~~~~~~~~~~~~~~
 
-At most mcon, met1, via, met2, via2 and met3 change, against the first revision and against the
-derivative. The DEF comparison and the GDS XOR of via3 to met5 are made against the first
-revision's layout. The sign-off configuration ``eco/mallow_rtx_w64-metal2.toml`` includes the
-derivative's locked limits unchanged and the targets of the first revision, and its
-equivalence check compares the final netlist with the resynthesized netlist of both patches.
+At most mcon, met1, via, met2, via2 and met3 change, against the first revision and, through it,
+against the derivative. The DEF comparison and the GDS XOR of via3 to met5 are made against the
+first revision's layout, and the run record also gives the XOR against the derivative (L14). The
+sign-off configuration ``eco/mallow_rtx_w64-metal2.toml`` includes the derivative's locked limits
+unchanged and the targets of the first revision. Its equivalence check compares the final netlist
+with the resynthesized netlist of both patches, and its RTL check compares it with the RTL of both
+patches.
 
 .. list-table::
    :header-rows: 1
@@ -2663,8 +2760,15 @@ equivalence check compares the final netlist with the resynthesized netlist of b
    * - ``layers``
      - ``via3``, ``met4``, ``via4``, ``met5``
    * - ``except``
-     - the spare flop's ``clock_tree`` item, as the failure prints it, with the reason that a
-       spare flop joined a leaf of the tree
+     - exactly one entry, the spare flop, as the ``clock_tree`` failure prints it, for example
+       ``clock_tree: 1 changes: spare_50_dfrtp_1_0 (was on spare_50_tie.LO, is on
+       clkbuf_leaf_69_clk_core.X)``, with the reason that the spare flop took the new register
+       and joined that leaf. The name comes from the ECO's report. Any other item, a second
+       sink or a change to a tree cell, fails (L11)
+
+The run record lists the spares used, the changed nets (``eco2_*``, the leaf, the reset net and
+the tapped nets), the masks that differ from the first revision and from the derivative, and the
+sign-off results.
 
 Hand-off
 ~~~~~~~~
