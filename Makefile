@@ -278,14 +278,17 @@ signoff-base: $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt
 # failed.
 # The derivative's metal revision follows, since it starts from the
 # derivative's routed layout and its bad cases read the grade's.
+# The second metal revision starts from the first one's final layout.
 DERIVATIVES = w64 w64_86
 METAL_STEPS = metal-layout views-w64_metal metal-signoff-w64 own-checks-w64_metal metal-checks \
   read-report-w64_metal read-clock-report-w64_metal
+METAL2_STEPS = metal2-layout views-w64_metal2 metal2-signoff-w64 own-checks-w64_metal2 metal2-checks \
+  read-report-w64_metal2 read-clock-report-w64_metal2
 SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv \
   read-clock-report-base read-clock-report-eco \
   $(foreach variant,$(DERIVATIVES),$(variant)-layout views-$(variant) signoff-$(variant) own-checks-$(variant) \
     read-report-$(variant) read-clock-report-$(variant)) \
-  $(METAL_STEPS)
+  $(METAL_STEPS) $(METAL2_STEPS)
 
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
@@ -349,6 +352,30 @@ read-report-w64_metal:
 read-clock-report-w64_metal:
 	$(MAKE) --no-print-directory -k VARIANT=w64 FLOW_VARIANT=w64_metal read-clock-report \
 	  READ_CLOCK_PARASITICS=$(METAL_SIGNOFF_OUT)/parasitics
+
+# SECOND METAL REVISION STEPS
+METAL2_SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff/mallow_rtx_w64-metal2
+METAL2 = $(MAKE) --no-print-directory VARIANT=w64 METAL_REVISION=w64_metal2
+
+.PHONY: $(METAL2_STEPS)
+
+metal2-layout:
+	$(METAL2) metal
+
+metal2-signoff-w64:
+	$(METAL2) metal-signoff
+
+own-checks-w64_metal2:
+	$(METAL2) own-checks REVISION=w64_metal2
+
+metal2-checks:
+	$(METAL2) metal-compare metal-compare-bad metal-held-layers metal-held-layers-bad metal-rises-bad
+
+read-report-w64_metal2:
+	$(METAL2) FLOW_VARIANT=w64_metal2 read-report
+
+read-clock-report-w64_metal2:
+	$(METAL2) -k FLOW_VARIANT=w64_metal2 read-clock-report READ_CLOCK_PARASITICS=$(METAL2_SIGNOFF_OUT)/parasitics
 
 signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.rpt $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \

@@ -1,5 +1,7 @@
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
+# A later revision names its nets apart from those of the revisions before it.
+set ::prefix [expr {[info exists ::env(ECO_NET_PREFIX)] ? $::env(ECO_NET_PREFIX) : "eco"}]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH)
@@ -39,6 +41,11 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set open 0 }
     if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne $low} { set open 0 }
   }
+  # A spare that the router cannot reach under held wiring is left out.
+  if {$open && [info exists ::env(ECO_AVOID_SPARES)] && [$inst getName] in $::env(ECO_AVOID_SPARES)} {
+    utl::info FLW 977 "metal eco: [$inst getName] left out, its pins have no access under the held wiring"
+    set open 0
+  }
   if {$open} {
     dict lappend ::free $cluster [list $cell $inst]
   }
@@ -50,7 +57,7 @@ utl::info FLW 961 "metal eco: [llength [join [dict values $::free]]] free spares
 # pin of the function on each spare pin, or a tie level. A cell of its own
 # kind comes first, and others are taken only where it is used up nearby.
 set ::implementations [dict create \
-  inv   {{inv_1 {A A}} {xor2_1 {A A B 1}} {mux2_1 {S A A0 1 A1 0}} {nand2_1 {A A B A}} {nor2_1 {A A B A}}} \
+  inv   {{inv_1 {A A}} {xor2_1 {A A B 1}} {mux2_1 {S A A0 1 A1 0}} {nand2_1 {A A B A}} {nor2_1 {A A B A}} {a21oi_1 {A1 A A2 1 B1 0}} {o21ai_1 {A1 A A2 0 B1 1}}} \
   buf   {{buf_4 {A A}} {buf_2 {A A}}} \
   nand2 {{nand2_1 {A A B B}} {a21oi_1 {A1 A A2 B B1 0}} {o21ai_1 {A1 A A2 0 B1 B}}} \
   nor2  {{nor2_1 {A A B B}} {o21ai_1 {A1 A A2 B B1 1}} {a21oi_1 {A1 A A2 1 B1 B}}} \
@@ -118,22 +125,37 @@ proc take_spare {function point {from {}} {limit inf} {preferred {}}} {
 set gates [dict create]
 set group_of [dict create]
 set targets {}
+set ::flops [dict create]
 foreach entry $::metal_patch {
   switch [lindex $entry 0] {
+    flop {
+      # A new register on a spare flop, with its clock leaf and reset net.
+      lassign $entry - register spare clock reset source
+      set inst [$block findInst $spare]
+      if {$inst eq "NULL"} {
+        utl::error FLW 971 "metal eco: no spare flop $spare"
+      }
+      dict set ::flops $register [list $inst $clock $reset $source [odb::dbNet_create $block ${::prefix}_flop_[dict size $::flops]]]
+    }
     gate {
       lassign $entry - name master inputs group
       dict set gates $name [list $master $inputs]
       dict set group_of $name $group
     }
     rectify {
-      lassign $entry - register pin master source
+      lassign $entry - register pin master source group
       set inst [$block findInst $register]
       if {$inst eq "NULL"} {
         utl::error FLW 963 "metal eco: no register $register"
       }
       set name rectify_[llength $targets]
       dict set gates $name [list $master [list A [list net [[$inst findITerm $pin] getNet]] B $source]]
-      dict set group_of $name $name
+      dict set group_of $name [expr {$group ne "" ? $group : $name}]
+      # From the second revision on, the rectifying gate joins the group of
+      # the gate that drives it, so that the two share a cluster.
+      if {[info exists ::env(ECO_RECTIFY_GROUP)] && [lindex $source 0] eq "gate" && [dict exists $group_of [lindex $source 1]]} {
+        dict set group_of $name [dict get $group_of [lindex $source 1]]
+      }
       lappend targets [list $name $inst $pin]
     }
   }
@@ -164,6 +186,9 @@ proc source_net {source} {
     net {
       return [lindex $source 1]
     }
+    flop {
+      return [lindex [dict get $::flops [lindex $source 1]] 4]
+    }
   }
   return ""
 }
@@ -189,6 +214,7 @@ proc leaf_places {name gates cache} {
     switch [lindex $source 0] {
       pin { lappend places [centre [[ord::get_db_block] findInst [lindex $source 1]]] }
       wire { lappend places [centre [[ord::get_db_block] findInst [lindex $source 2]]] }
+      flop { lappend places [centre [lindex [dict get $::flops [lindex $source 1]] 0]] }
       gate { lappend places {*}[leaf_places [lindex $source 1] $gates known] }
     }
   }
@@ -231,6 +257,30 @@ set anchors [dict create]
 foreach target $targets {
   lassign $target name inst
   dict set anchors $name [centre $inst]
+}
+# The gates of a spare flop's own cone and the gates that read its output
+# go to the flop, so that its output stays short and the nets that leave
+# its cluster come from gates, which take repeaters.
+dict for {register flop} $::flops {
+  set source [lindex $flop 3]
+  set place [centre [lindex $flop 0]]
+  if {[lindex $source 0] eq "gate"} {
+    dict set anchors [lindex $source 1] $place
+    regexp {^(p\d+_)} [lindex $source 1] -> cone
+  }
+  dict for {name gate} $gates {
+    if {[info exists cone] && [string first $cone $name] == 0} { dict set anchors $name $place }
+    foreach {pin input} [lindex $gate 1] {
+      if {$input eq [list flop $register]} { dict set anchors $name $place }
+    }
+  }
+}
+# The inverter of Delta that feeds the rectifiers at an old D driver's inputs
+# goes with them.
+dict for {name gate} $gates {
+  if {[string match *_not_delta $name] && [dict exists $loads $name]} {
+    dict set anchors $name [dict get $anchors [lindex [dict get $loads $name] 0]]
+  }
 }
 set pending [dict keys $gates]
 while {[llength $pending]} {
@@ -293,6 +343,13 @@ foreach name [dict keys $gates] {
 # The spares of a cluster that are left after the groups already placed.
 proc fits_in {cluster functions} {
   set spares [expr {[dict exists $::reserve $cluster] ? [dict get $::reserve $cluster] : {}}]
+  # From the second revision on, the functions with the fewest spares that can
+  # take them are fitted first, so that an inverter does not take the MUX that
+  # an AND needs.
+  if {[info exists ::env(ECO_FIT_CONSTRAINED_FIRST)]} {
+    set functions [lsort -command {apply {{a b} {
+      expr {[llength [dict get $::implementations $a]] - [llength [dict get $::implementations $b]]}}}} $functions]
+  }
   foreach function $functions {
     set taken 0
     foreach implementation [dict get $::implementations $function] {
@@ -311,7 +368,17 @@ set ::reserve [dict create]
 dict for {cluster spares} $::free { dict set ::reserve $cluster [lmap spare $spares { lindex $spare 0 }] }
 set group_members [dict create]
 foreach name $order { dict lappend group_members [dict get $group_of $name] $name }
+set ::gates_all $gates
 set group_cluster [dict create]
+# The groups anchored at a spare flop are placed first, so that the flop's
+# cone finds room in the flop's own cluster.
+set flop_places [lmap flop [dict values $::flops] { centre [lindex $flop 0] }]
+set first {}
+set rest {}
+dict for {group members} $group_members {
+  if {[dict get $anchors [lindex $members 0]] in $flop_places} { lappend first $group $members } else { lappend rest $group $members }
+}
+set group_members [dict create {*}$first {*}$rest]
 dict for {group members} $group_members {
   set functions [lmap name $members { function_of [lindex [dict get $gates $name] 0] }]
   set anchor [dict get $anchors [lindex $members 0]]
@@ -325,6 +392,13 @@ dict for {group members} $group_members {
       break
     }
   }
+}
+# From the second revision on, the gates are taken in the same order as
+# they were fitted: fewest spares that can take them first.
+if {[info exists ::env(ECO_FIT_CONSTRAINED_FIRST)]} {
+  set order [lsort -command {apply {{a b} {
+    expr {[llength [dict get $::implementations [function_of [lindex [dict get $::gates_all $a] 0]]]] -
+          [llength [dict get $::implementations [function_of [lindex [dict get $::gates_all $b] 0]]]]}}}} $order]
 }
 foreach name $order {
   set gate [dict get $gates $name]
@@ -354,23 +428,35 @@ proc changed {net} {
 # A tapped net of the layout is taken where its driver is nearest the
 # spare: at the net itself or at the output of a buffer that it feeds, which
 # carries the same value and spares a weak driver a long wire.
+# From the second revision on, the walk follows a chain of buffers further,
+# such as the first revision's repeaters (ECO_TAP_DEPTH).
 proc tap_point {net near} {
   set best $net
   set driver [$net getFirstOutput]
   set best_distance [expr {$driver eq "NULL" ? inf : [distance [centre [$driver getInst]] $near]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
-    set output [output_pin $inst]
-    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
-    set distance [distance [centre $inst] $near]
-    if {$distance < $best_distance} {
-      set best [$output getNet]
-      set best_distance $distance
+  set depth [expr {[info exists ::env(ECO_TAP_DEPTH)] ? $::env(ECO_TAP_DEPTH) : 1}]
+  set frontier [list $net]
+  for {set level 0} {$level < $depth} {incr level} {
+    set following {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
+        set output [output_pin $inst]
+        if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
+        lappend following [$output getNet]
+        set distance [distance [centre $inst] $near]
+        if {$distance < $best_distance} {
+          set best [$output getNet]
+          set best_distance $distance
+        }
+      }
     }
+    set frontier $following
   }
   return $best
 }
+
 
 proc level_net {cluster level} {
   set block [ord::get_db_block]
@@ -387,7 +473,7 @@ proc level_net {cluster level} {
 
 set outputs [dict create]
 dict for {name choice} $used {
-  dict set outputs $name [odb::dbNet_create $block eco_$name]
+  dict set outputs $name [odb::dbNet_create $block ${::prefix}_$name]
 }
 
 dict for {name choice} $used {
@@ -421,6 +507,36 @@ dict for {name choice} $used {
     [expr {double([lindex [centre $inst] 0]) / $dbu}] [expr {double([lindex [centre $inst] 1]) / $dbu}]]
 }
 
+# SPARE FLOPS
+# The flop's pins leave the tie net for the patch, the clock leaf and the
+# reset net, which are routed again whole.
+dict for {register flop} $::flops {
+  lassign $flop inst clock reset source q_net
+  $inst setDoNotTouch 0
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  [$block findNet spare_${cluster}_low] setDoNotTouch 0
+  set d_net [expr {[lindex $source 0] eq "gate" ? [dict get $outputs [lindex $source 1]] : [source_net $source]}]
+  foreach {pin net} [list CLK [$block findNet $clock] RESET_B [$block findNet $reset] D $d_net] {
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 972 "metal eco: no net for $pin of [$inst getName]"
+    }
+    $net setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    changed [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    changed $net
+  }
+  [$inst findITerm Q] connect $q_net
+  changed $q_net
+  set name flop_[dict size $used]
+  dict set used $name [list $cluster $inst {}]
+  dict set outputs $name $q_net
+  lappend report [format "%-22s %-26s %-22s %8.1f %8.1f" $register [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([lindex [centre $inst] 0]) / $dbu}] [expr {double([lindex [centre $inst] 1]) / $dbu}]]
+  utl::info FLW 973 "metal eco: $register on [$inst getName], clock $clock, reset $reset"
+}
+
 # RECTIFIED REGISTERS
 foreach target $targets {
   lassign $target name inst pin
@@ -445,10 +561,17 @@ dict for {name net} $outputs {
   }
   set span 0
   foreach sink $sinks { set span [expr {max($span, [distance $from [centre [$sink getInst]]])}] }
-  if {$span <= $gate_reach} continue
+  # From the second revision on (ECO_STAGED_REACH_UM), a spare whose output
+  # comes through a buffer stage of its own reaches further than a
+  # single-stage gate.
+  set reach_here $gate_reach
+  if {[info exists ::env(ECO_STAGED_REACH_UM)] && [regexp {__(and2|or2|mux2|buf)_} [[[lindex [dict get $used $name] 1] getMaster] getName]]} {
+    set reach_here [expr {round($::env(ECO_STAGED_REACH_UM) * $dbu)}]
+  }
+  if {$span <= $reach_here} continue
   if {[llength $sinks] != 1} {
-    utl::warn FLW 966 [format "metal eco: eco_%s has %d loads over %.1f um, left without repeaters" \
-      $name [llength $sinks] [expr {double($span) / $dbu}]]
+    utl::warn FLW 966 [format "metal eco: %s_%s has %d loads over %.1f um, left without repeaters" \
+      $::prefix $name [llength $sinks] [expr {double($span) / $dbu}]]
     continue
   }
   set sink [lindex $sinks 0]
@@ -456,13 +579,15 @@ dict for {name net} $outputs {
   set reach $gate_reach
   set current $net
   while {[distance $from $far] > $reach} {
+    utl::info FLW 974 [format "metal eco: repeater for %s_%s, %.1f um from its load" $::prefix $name \
+      [expr {double([distance $from $far]) / $dbu}]]
     set choice [take_spare buf $far $from $reach]
     lassign $choice cluster inst pins
     set place [centre $inst]
     if {$reach == $buffer_reach && [distance $place $far] >= [distance $from $far]} {
-      utl::error FLW 967 [format "metal eco: no repeater brings eco_%s nearer its load, %.1f um away at (%.1f, %.1f)" $name [expr {double([distance $from $far]) / $dbu}] [expr {double([lindex $far 0]) / $dbu}] [expr {double([lindex $far 1]) / $dbu}]]
+      utl::error FLW 967 [format "metal eco: no repeater brings %s_%s nearer its load, %.1f um away at (%.1f, %.1f)" $::prefix $name [expr {double([distance $from $far]) / $dbu}] [expr {double([lindex $far 0]) / $dbu}] [expr {double([lindex $far 1]) / $dbu}]]
     }
-    set next [odb::dbNet_create $block eco_${name}_repeat_$repeaters]
+    set next [odb::dbNet_create $block ${::prefix}_${name}_repeat_$repeaters]
     foreach {spare_pin value} $pins {
       set iterm [$inst findITerm $spare_pin]
       changed [$iterm getNet]
@@ -482,6 +607,71 @@ dict for {name net} $outputs {
   }
 }
 
+# TAP BUFFERS
+# From the second revision on (ECO_TAP_BUFFER), a net of the layout whose
+# driver is a logic gate of drive 1 or less and that now feeds patch spares
+# beyond a gate's reach of that driver gets a spare buffer within that reach
+# of the driver, and the far spares move onto the buffer's output, so that
+# the driver does not carry the wire to a far cluster. The buffers near a
+# unit are few and the repeaters take theirs first, so the nets with the
+# farthest spare come first. A register's output keeps its tap, as in the
+# first revision (finding K1).
+set tap_buffers 0
+set tap_report {}
+if {[info exists ::env(ECO_TAP_BUFFER)]} {
+  set patch_insts [lmap choice [dict values $used] { lindex $choice 1 }]
+  set far [dict create]
+  foreach inst $patch_insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] getName] in [lmap i $patch_insts { $i getName }]} continue
+      set master [[[$driver getInst] getMaster] getName]
+      if {![regexp {_[01]$} $master] || [regexp {__(s?df|dl|conb)} $master]} continue
+      set span [distance [centre [$driver getInst]] [centre $inst]]
+      if {$span <= $gate_reach} continue
+      dict lappend far [$net getName] [list $span $iterm]
+    }
+  }
+  set order [lsort -integer -decreasing -index 0 [lmap name [dict keys $far] {
+    list [tcl::mathfunc::max {*}[lmap entry [dict get $far $name] { lindex $entry 0 }]] $name }]]
+  foreach entry $order {
+    lassign $entry span name
+    set net [$block findNet $name]
+    set from [centre [[$net getFirstOutput] getInst]]
+    if {[catch {take_spare buf $from $from $gate_reach} choice]} {
+      utl::warn FLW 976 [format "metal eco: no buffer within reach of the driver of %s, tapped %.1f um away" \
+        $name [expr {double($span) / $dbu}]]
+      continue
+    }
+    lassign $choice cluster inst pins
+    set output [odb::dbNet_create $block ${::prefix}_tap_$tap_buffers]
+    foreach {spare_pin value} $pins {
+      set iterm [$inst findITerm $spare_pin]
+      changed [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [output_pin $inst] connect $output
+    foreach load [dict get $far $name] {
+      set iterm [lindex $load 1]
+      if {[lindex $load 0] <= $gate_reach} continue
+      $iterm disconnect
+      $iterm connect $output
+    }
+    changed $output
+    changed $net
+    incr tap_buffers
+    lappend tap_report [format "%-22s %-26s %-22s %8.1f %8.1f" "tap of $name" [$inst getName] \
+      [[$inst getMaster] getName] [expr {double([lindex [centre $inst] 0]) / $dbu}] \
+      [expr {double([lindex [centre $inst] 1]) / $dbu}]]
+    utl::info FLW 975 [format "metal eco: %s tapped through %s, %.1f um from its driver, for a spare %.1f um away" \
+      $name [$inst getName] [expr {double([distance [centre $inst] $from]) / $dbu}] [expr {double($span) / $dbu}]]
+  }
+}
+
 # WIRING OF THE CHANGED NETS
 set names {}
 dict for {name net} $changed {
@@ -496,9 +686,11 @@ close $channel
 set channel [open $::env(ECO_REPORT) w]
 puts $channel "Spare cells of the metal revision, places in um"
 puts $channel [format "%-22s %-26s %-22s %8s %8s" gate spare cell x y]
-puts $channel [join $report "\n"]
-puts $channel "\n[dict size $used] gates, $repeaters repeaters, [llength $names] nets to route"
+puts $channel [join [concat $report $tap_report] "\n"]
+set flop_count [dict size $::flops]
+set gate_count [expr {[dict size $used] - $flop_count}]
+puts $channel "\n$gate_count gates, [expr {$flop_count ? "$flop_count flops, " : ""}]$repeaters repeaters, [llength $names] nets to route"
 close $channel
-utl::info FLW 965 "metal eco: [dict size $used] gates and $repeaters repeaters on spares, [llength $names] nets to route"
+utl::info FLW 965 "metal eco: $gate_count gates, $flop_count flops and $repeaters repeaters on spares, [llength $names] nets to route"
 
 write_def $::env(ECO_DEF)

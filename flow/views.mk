@@ -7,7 +7,7 @@ views_default_goal := $(.DEFAULT_GOAL)
 
 REVISION ?= $(VARIANT)
 VIEWS_REVISIONS_base = base eco
-VIEWS_REVISIONS_w64 = w64 w64_metal
+VIEWS_REVISIONS_w64 = w64 w64_metal w64_metal2
 VIEWS_REVISIONS_w64_86 = w64_86
 VIEWS_REVISIONS = $(VIEWS_REVISIONS_$(VARIANT))
 VIEWS_ALL_REVISIONS = $(VIEWS_REVISIONS_base) $(VIEWS_REVISIONS_w64) $(VIEWS_REVISIONS_w64_86)
@@ -16,19 +16,23 @@ VIEWS_VARIANT_eco = base
 VIEWS_VARIANT_w64 = w64
 VIEWS_VARIANT_w64_86 = w64_86
 VIEWS_VARIANT_w64_metal = w64
+VIEWS_VARIANT_w64_metal2 = w64
 VIEWS_PERIOD_base = 13.16
 VIEWS_PERIOD_eco = 12.66
 VIEWS_PERIOD_w64 = $(MRTX_CORE_PERIOD)
 VIEWS_PERIOD_w64_86 = $(MRTX_CORE_PERIOD)
 VIEWS_PERIOD_w64_metal = $(MRTX_CORE_PERIOD)
+VIEWS_PERIOD_w64_metal2 = $(MRTX_CORE_PERIOD)
 VIEWS_TITLE_w64 = w64 derivative
 VIEWS_TITLE_w64_86 = w64 derivative at 86 MHz
 VIEWS_TITLE_w64_metal = w64 derivative, metal revision
+VIEWS_TITLE_w64_metal2 = w64 derivative, second metal revision
 VIEWS_RESULTS_base ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/base
 VIEWS_RESULTS_eco ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/eco
 VIEWS_RESULTS_w64 ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64
 VIEWS_RESULTS_w64_86 ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64_86
 VIEWS_RESULTS_w64_metal ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64_metal
+VIEWS_RESULTS_w64_metal2 ?= $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64_metal2
 VIEWS_THREADS ?= 4
 
 # The views of every variant lie in the project's build folder, apart from

@@ -436,7 +436,7 @@ def check_pins(design, core, notch, report):
     report.note(f"pins: {placed} placed")
 
 
-def check_scan(design, masters, settings, report):
+def check_scan(design, masters, settings, report, patch_flops=()):
     """The core chains on clk_core, then one chain on clk_reg."""
     pattern = re.compile(settings["SCAN_SYNC_FIRST_STAGE"])
     core_chains = number_setting(settings, "SCAN_CORE_CHAINS", report)
@@ -558,10 +558,28 @@ def check_scan(design, masters, settings, report):
 
     spares = [name for name in plain if re.match(r"spare_\d+_", name) and tied(name)]
     plain = [name for name in plain if name not in spares]
+
+    # A spare flop that a metal revision took for a new register is off the
+    # chains too. It must be a spare, and its clock a leaf of the tree.
+    def on_leaf(component):
+        driver = drivers.get(net_of.get((component, "CLK")))
+        return driver is not None and re.search(r"__(clk)?buf_\d+$", components[driver[0]]["master"]) is not None
+
+    taken = []
+    for name in patch_flops:
+        if name not in plain:
+            report.fail(f"patch flop {name} is no spare flop without a scan twin in the layout")
+        elif not re.match(r"spare_\d+_", name) or not on_leaf(name):
+            report.fail(f"patch flop {name} is not a spare clocked by a leaf of the tree")
+        else:
+            taken.append(name)
+    plain = [name for name in plain if name not in taken]
     if plain:
         report.fail(f"{len(plain)} flops have no scan twin, first {plain[0]}")
     if spares:
         report.note(f"scan: {len(spares)} spare flops with a tied clock, off the chains")
+    for name in taken:
+        report.note(f"scan: spare flop {name} takes a register of the metal revision on a clock leaf, off the chains")
     report.note(f"scan: {chains} chains, {len(on_chain)} of {len(scan_flops)} scan flops stitched")
 
 
@@ -643,6 +661,8 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], default="placed",
                         help="placed: first placement, where utilization is judged; final: routed layout")
     parser.add_argument("--reference", help="DEF whose macros and pins the layout must keep")
+    parser.add_argument("--patch-flop", action="append", default=[],
+                        help="a spare flop that a metal revision took for a new register, from the ECO's report")
     args = parser.parse_args()
 
     report = Report()
@@ -664,7 +684,7 @@ def main():
     check_utilization(design, masters, core, notch, args.stage, target, report)
     check_macros(design, masters, settings, core, notch, report)
     check_pins(design, core, notch, report)
-    check_scan(design, masters, settings, report)
+    check_scan(design, masters, settings, report, args.patch_flop)
     check_layers(settings, report)
     if metal is not None:
         check_routes(design, metal, vias, report)

@@ -24,12 +24,13 @@ comma := ,
 # only read here and are no prerequisites, because a make call on them
 # could rebuild the shared flow.
 OWN_REVISIONS_base = base eco
-OWN_REVISIONS_w64 = w64 w64_metal
+OWN_REVISIONS_w64 = w64 w64_metal w64_metal2
 OWN_REVISIONS_w64_86 = w64_86
 OWN_PLACED_base = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_REFERENCE_eco = $(RESULTS)/6_final.def
 OWN_REFERENCE_NAME_eco = the base
 OWN_REFERENCE_NAME_w64_metal = the derivative
+OWN_REFERENCE_NAME_w64_metal2 = the first metal revision
 OWN_PERIOD_eco = $(ECO_PERIOD)
 OWN_PLACED_w64 = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_PERIOD_w64 = $(MRTX_CORE_PERIOD)
@@ -37,6 +38,11 @@ OWN_PLACED_w64_86 = $(OWN_RESULTS)/3_3_place_gp.def
 OWN_PERIOD_w64_86 = $(MRTX_CORE_PERIOD)
 OWN_REFERENCE_w64_metal = $(RESULTS)/6_final.def
 OWN_PERIOD_w64_metal = $(MRTX_CORE_PERIOD)
+OWN_REFERENCE_w64_metal2 = $(FLOW_BUILD)/results/sky130hd/$(DESIGN)/w64_metal/6_final.def
+OWN_PERIOD_w64_metal2 = $(MRTX_CORE_PERIOD)
+# The spare flop that the second metal revision took, from its ECO's report.
+OWN_FLOORPLAN_OPTIONS_w64_metal2 = $(addprefix --patch-flop ,$(shell awk '$$3 ~ /__dfrtp_/ { print $$2 }' \
+  $(FLOW_BUILD)/reports/sky130hd/$(DESIGN)/w64_metal2/spares.rpt 2>/dev/null))
 OWN_PLACED = $(OWN_PLACED_$(REVISION))
 OWN_REFERENCE = $(OWN_REFERENCE_$(REVISION))
 OWN_PERIOD = $(OWN_PERIOD_$(REVISION))
@@ -129,7 +135,7 @@ own-check-bad-reset-x:
 
 # FLOORPLAN
 # $(1) name, $(2) DEF, $(3) stage, $(4) reference DEF or nothing
-own_floorplan = { test -s $(2) && $(CHECK_FLOORPLAN) --def $(2) --stage $(3) $(if $(4),--reference $(4)) \
+own_floorplan = { test -s $(2) && $(CHECK_FLOORPLAN) --def $(2) --stage $(3) $(if $(4),--reference $(4)) $(OWN_FLOORPLAN_OPTIONS_$(REVISION)) \
   > $(OWN_OUT)/floorplan/$(1).log 2>&1 || { test -s $(2) || echo "FAIL: $(2) is missing" > $(OWN_OUT)/floorplan/$(1).log; false; }; }
 
 own-check-floorplan:
