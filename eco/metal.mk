@@ -68,7 +68,7 @@ METAL_SPARES = nand2_1 nor2_1 and2_1 or2_1 inv_1 buf_4 mux2_1 xor2_1 a21oi_1 o21
 METAL_LIBERTY = $(PDK_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 .PHONY: metal metal-sources metal-compare metal-compare-bad metal-held-layers metal-held-layers-bad metal-signoff \
-  metal-implementations metal-implementations-bad metal-rises-bad
+  metal-implementations metal-implementations-bad metal-rises-bad metal-leaf-report
 
 metal: $(METAL_RESULTS)/6_final.gds metal-compare
 
@@ -235,6 +235,28 @@ metal-rises-bad:
 	  $(METAL_REPORTS)/rises_bad.v $(METAL_LIBERTY) $(METAL_REPORTS)
 	grep -q 'proof did fail' $(METAL_REPORTS)/rises_bad_rises.log
 	@echo "metal-rises-bad: failed as expected: the swapped miter of $$(grep -m 1 -o 'read_hold[^ ]*' $(METAL_LOGS)/patch.log || echo the first point) is not proved"
+
+# CLOCK LEAF OF THE SPARE FLOP
+# The leaf's load, transitions and arrivals, and the slack at the flop and
+# the rectified registers, at each corner of a revision's sign-off run and of
+# the start's, before and after the flop joined.
+LEAF_NET_w64_metal2 = clknet_leaf_69_clk_core
+LEAF_ENDPOINTS_w64_metal2 = u_reg_bridge.read_hold[1]$$_DFFE_PP_/D u_reg_bridge.read_hold[3]$$_DFFE_PP_/D
+LEAF_REPORTS = $(PROJECT_DIR)/build/leaf_report/$(METAL_REVISION)
+
+metal-leaf-report:
+	mkdir -p $(LEAF_REPORTS)
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  for run in before after; do \
+	    signoff=$$([ $$run = after ] && echo $(PROJECT_DIR)/build/signoff/$(METAL_SIGNOFF_NAME_$(METAL_REVISION)) \
+	      || echo $(PROJECT_DIR)/build/signoff/$(METAL_SIGNOFF_NAME_w64_metal)); \
+	    env LEAF_SIGNOFF=$$signoff LEAF_CORNER=$$corner LEAF_NET=$(LEAF_NET_$(METAL_REVISION)) \
+	      LEAF_ENDPOINTS='$(LEAF_ENDPOINTS_$(METAL_REVISION))' \
+	      openroad -no_init -no_splash -threads 2 -exit $(PROJECT_DIR)/flow/leaf_report.tcl \
+	      > $(LEAF_REPORTS)/$${run}_$$corner.txt 2>&1 || { tail -5 $(LEAF_REPORTS)/$${run}_$$corner.txt; exit 1; }; \
+	  done; \
+	done
+	grep -h '^leaf\|^driver\|^sink spare\|^endpoint spare' $(LEAF_REPORTS)/after_*.txt
 
 # SIGN-OFF
 metal-signoff: $(METAL_RESULTS)/6_final.gds
