@@ -283,7 +283,7 @@ DERIVATIVES = w64 w64_86
 METAL_STEPS = metal-layout views-w64_metal metal-signoff-w64 own-checks-w64_metal metal-checks \
   read-report-w64_metal read-clock-report-w64_metal
 METAL2_STEPS = metal2-layout views-w64_metal2 metal2-signoff-w64 own-checks-w64_metal2 metal2-checks \
-  read-report-w64_metal2 read-clock-report-w64_metal2
+  metal2-leaf-report read-report-w64_metal2 read-clock-report-w64_metal2
 SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv \
   read-clock-report-base read-clock-report-eco \
   $(foreach variant,$(DERIVATIVES),$(variant)-layout views-$(variant) signoff-$(variant) own-checks-$(variant) \
@@ -371,6 +371,9 @@ own-checks-w64_metal2:
 metal2-checks:
 	$(METAL2) metal-compare metal-compare-bad metal-held-layers metal-held-layers-bad metal-rises-bad
 
+metal2-leaf-report:
+	$(METAL2) metal-leaf-report
+
 read-report-w64_metal2:
 	$(METAL2) FLOW_VARIANT=w64_metal2 read-report
 
@@ -384,7 +387,7 @@ signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.r
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; failed="$$failed $$step"; fi; \
 	  echo "make signoff: $$step $$verdict ($$(( $$(date +%s) - start )) s, log build/signoff/logs/$$step.log)"; \
-	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: \|^reads with budgeted \|^read clock pins no later\|^read clock report\|^compare \|^held layers\|^metal-\|^metal patch: .* gates' \
+	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: \|^reads with budgeted \|^read clock pins no later\|^read clock report\|^compare \|^held layers\|^metal-\|^metal patch: .* gates\|^leaf \|^sink spare' \
 	    $(SIGNOFF_LOGS)/$$step.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
