@@ -67,3 +67,10 @@ R64,b3e4902 + working tree,64,metal revision on R63,1.616,,0.100,0,,,sign-off el
 R65,f470cf7,64,derivative with k-means unit clusters and its metal revision,1.099,0,0.115,0,0,535370,sign-off whole --record (w64-metal),window tracker clusters at two k-means centroids; metal 23 gates 5 repeaters 56 nets; SIGNOFF PASS 31; 99.46 mW; no cell changed; 57 nets rerouted; held layers identical; own checks pass; derivative reads 384 of 384 worst 1.961 ns (flow)
 R66,9730b94 (patch),64,window-full testbench case,,,,,,,simulator (bench),fails on the derivative's RTL (11 errors); passes on the patched RTL with every earlier run; two one-cycle timing mutants survive
 R67,f470cf7 and 28bc06f,48 and 64,signoff all five configurations,2.899 / 2.399 / 1.099 / 0.931 / 1.099,0,,0,0,,sign-off whole --release,release 1.7 from a clean clone in 2 h 21 min: base and eco SIGNOFF PASS (lock compared apart); w64 failed on its record and passed 31 after the R65 record was added; w64_86 PASS 31; w64-metal PASS 32; every own script passes; block and grade byte-identical to release 1.6
+R68,239617c and f470cf7,64,derivative setup loss traced R60 to R65,1.909 / 1.099,,0.109 / 0.115,,,,sign-off slack (R60 rebuilt) and sessions on sign-off's extraction,RRC window check lost 0.968 ns in global routing (1.5 mm net on met1/met2) and the repair's sizing; placement the same within 11 um; no unit cluster shown to cause it
+R69,d55e489 (patch),64,window-full-seen and REVISION testbench case,,,,,,,simulator (bench),fails on the first metal revision's RTL; passes on the second with every earlier run; 18 of 21 own mutants killed; 3 one-cycle order mutants survive
+R70,345d37d + working tree,64,second metal revision first layouts,0.968,,0.115,0,0,,sign-off electrical slack frozen (w64-metal2),73 gates cut to 15 on the patch stage; old D of read_hold[3] 339 um to an XOR at 2.98 ns; a nor2_1 decode tapped 255 um away
+R71,345d37d + working tree,64,second metal revision ECO rules,,,,,,,ECO and route,OR rectification proved by SAT; tap buffers; flop cone at the flop; spare_48_nand2_1_1 without pin access left out
+R72,345d37d + working tree,64,second metal revision with OR rectifiers,1.099,,0.115,0,0,,sign-off electrical slack frozen (w64-metal2),one o21ai_0 old D 89 um from the nearest spare at 0.838 ns
+R73,345d37d + working tree,64,OR at the weak old D driver's inputs,1.099,,0.115,0,0,,sign-off electrical slack frozen (w64-metal2),two unbuffered decode taps at 0.807 and 0.773 ns after repeaters took the bridge's buffers
+R74,cd5ae15,64,second metal revision signed off,1.099,0,0.115,0,0,535370,sign-off whole --record (w64-metal2),spare flop spare_50_dfrtp_1_0 on clknet_leaf_69 (arrivals +43 ps at ss); 17 gates 6 buffers 44 nets; SIGNOFF PASS 31; 99.47 mW; IR 0.60%; clock slew 124 ps; held layers identical to the first revision and the derivative; own checks pass

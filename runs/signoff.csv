@@ -61,6 +61,22 @@ mallow_rtx_w64-metal,setup_slack_ns,1.0991
 mallow_rtx_w64-metal,synth_cells,42092
 mallow_rtx_w64-metal,timed_endpoints,40879
 mallow_rtx_w64-metal,wire_length_um,2.74034e+06
+mallow_rtx_w64-metal2,bench_rx_bytes_per_kcycle,1000
+mallow_rtx_w64-metal2,bench_tx_bytes_per_kcycle,1000
+mallow_rtx_w64-metal2,cell_area_um2,535366
+mallow_rtx_w64-metal2,core_area_um2,8.05848e+06
+mallow_rtx_w64-metal2,die_area_um2,8.12088e+06
+mallow_rtx_w64-metal2,eco_changed_instances,0
+mallow_rtx_w64-metal2,excepted_endpoints,5050
+mallow_rtx_w64-metal2,exceptions,10
+mallow_rtx_w64-metal2,hold_slack_ns,0.115455
+mallow_rtx_w64-metal2,max_delays_ns,52.66
+mallow_rtx_w64-metal2,period_ns,12.66
+mallow_rtx_w64-metal2,power_mw,99.4719
+mallow_rtx_w64-metal2,setup_slack_ns,1.09911
+mallow_rtx_w64-metal2,synth_cells,40525
+mallow_rtx_w64-metal2,timed_endpoints,40883
+mallow_rtx_w64-metal2,wire_length_um,2.74347e+06
 mallow_rtx_w64_86,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64_86,bench_tx_bytes_per_kcycle,1000
 mallow_rtx_w64_86,cell_area_um2,534077
