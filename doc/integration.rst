@@ -425,6 +425,14 @@ location after placement, and their order and lengths come with the netlist of e
 The clock gates take ``scan_en`` as their test enable, and all flops shift in ``shift`` mode.
 The SRAM arrays are not covered by scan and the block has no memory self-test.
 
+In the second metal revision of the derivative, ``mallow_rtx_w64-metal2``, the spare flop
+``spare_50_dfrtp_1_0`` holds STATUS bit 3 (``window_full_seen``) and has no scan twin, so it is
+on no chain. Its D cone (the first revision's ``live_count == 64`` net, the STATUS write decode
+and six spare gates) is observed only through that flop, and ``read_hold[3]`` captures a value
+that depends on it, so both are to be masked or set by a functional sequence in the scan
+patterns, which are made again for that revision. The 54 other spare flops are held in reset
+with their clock tied.
+
 
 SRAM timing
 -----------

@@ -5,6 +5,33 @@ Each release below is a commit that a release run rebuilt from a clean clone
 and judged with the sign-off command. The newest release comes first, and the
 README gives the release in progress.
 
+Release 1.7
+-----------
+
+All five configurations are **signed off** with the release bars.
+
+Release 1.7 lays the derivative out again with 770 spare cells in 55
+clusters, 48 on a 370 um grid and 7 among the registers of the units most
+likely to change, put into free sites after the clock tree so that the tree
+is release 1.6's. On that layout the metal revision adds STATUS bit 2: the
+patched RTL is synthesized again, its one changed register is found by a
+register-by-register comparison, and the difference is built on 23 spare
+gates and 5 spare buffers, reconnected and routed on met1 to met3 with every
+other wire held. No cell moved, and via3 to met5 are the derivative's, shape
+for shape (``doc/spec.rst``, sections Spare cells and Metal revision; review
+K1 to K22 in ``doc/design_review.rst``). The block's two revisions and the
+86 MHz grade take no spare cells: their netlists, DEFs and GDS are the same
+bytes as in release 1.6. Release run R67 (``make signoff
+SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release`` from a clean clone of
+f470cf7, 2 h 21 min, ``runs/r67_release.rst``) signed off all five
+configurations with every own script passing. Its derivative failed at first
+only on its sign-off record, which held R60's figures: R65's record was added
+(28bc06f) and the derivative's sign-off passed again in the same build. The
+block's lock was compared apart, because the clone stood outside the project
+folder. Release 1.7 is commit 28bc06f, whose layouts are f470cf7's; the
+commits after f470cf7 change only documents, run records, the sign-off record
+and the report lines of the held-layers check.
+
 Release 1.6
 -----------
 

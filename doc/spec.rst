@@ -2642,10 +2642,14 @@ L1 to L18).
    come first. A register's output keeps its tap, as in the first revision (K1). Where no buffer
    is left, the tap stays direct, the ECO warns, and sign-off's slew and capacitance checks judge
    it (L3, L4).
-10. A spare whose pins the router cannot reach under the held wiring of the first revision is
+10. A spare whose output comes through a buffer stage of its own (``and2_1``, ``or2_1``,
+    ``mux2_1``, a buffer) takes a repeater only beyond 120 um, against 79 um for a single-stage
+    gate, so that the bridge's few buffers serve the weak taps (R74). A ``buf_1`` tap 198 um
+    long reached 0.807 ns with its existing load in R73, so 120 um keeps a margin.
+11. A spare whose pins the router cannot reach under the held wiring of the first revision is
     left out by name (``spare_48_nand2_1_1`` in run R71).
-11. The patch's nets are named ``eco2_*``, apart from the first revision's ``eco_*``.
-12. These rules are settings of the second revision. The first revision's mapping and layout
+12. The patch's nets are named ``eco2_*``, apart from the first revision's ``eco_*``.
+13. These rules are settings of the second revision. The first revision's mapping and layout
     stay as released: its patch, its spare choices and its patched DEF come out the same bytes
     under the changed scripts.
 
@@ -2655,10 +2659,11 @@ Spares left at the register bridge
 The first revision took 10 of the 14 spares of cluster 49 and 5 of cluster 48, the two clusters
 of the register bridge, both XORs among them. Left free were, in cluster 48, one NAND2, the AND2,
 OR2, MUX2, A21OI, O21AI and both ``buf_4``, and in cluster 49 the OR2 and both ``buf_4`` (and
-each cluster's flop). This patch needs about 15 gates, two rectifiers and a flop, so most of it
-goes to the nearest clusters that can hold a group whole, clusters 50 (u_registers, 265 um from
-the bridge) and 8 (on the grid, 253 um), and the bridge's spares go to the rectifiers and the
-tap buffers. A later patch of the bridge will find these clusters used too.
+each cluster's flop). This patch needs 17 gates, a flop and 6 buffers (R74), so most of it goes
+to the nearest clusters that can hold a group whole, clusters 50 (u_registers, about 250 um from
+the bridge) and 8 (on the grid, about 200 um), and the bridge's spares go to the rectifiers, the
+OR at ``_55261_`` and the tap buffers. After this revision cluster 48 keeps its O21AI and flop,
+and cluster 49 only its flop, so a later patch of the bridge has almost nothing left there.
 
 Spare flop
 ~~~~~~~~~~

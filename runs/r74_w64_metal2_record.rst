@@ -37,7 +37,7 @@ Spares used
      - ``buf_4`` in clusters 8, 50, 48 x2 and 49 x2
      - two repeaters, four tap buffers
 
-The ECO used 17 gates, the flop and 6 buffers, and left 741 - 24 spares free. 44 nets were
+The ECO used 17 gates, the flop and 6 buffers, 24 of the 741 spares that the first revision left free. 44 nets were
 routed (sign-off counts 45 nets rerouted, the ECO's list and the clock leaf's new shape
 included), with 0 routing violations and no antenna fault.
 
