@@ -2662,7 +2662,7 @@ OR2, MUX2, A21OI, O21AI and both ``buf_4``, and in cluster 49 the OR2 and both `
 each cluster's flop). This patch needs 17 gates, a flop and 6 buffers (R74), so most of it goes
 to the nearest clusters that can hold a group whole, clusters 50 (u_registers, about 250 um from
 the bridge) and 8 (on the grid, about 200 um), and the bridge's spares go to the rectifiers, the
-OR at ``_55261_`` and the tap buffers. After this revision cluster 48 keeps its O21AI and flop,
+OR at ``_55261_`` and the tap buffers. After this revision cluster 48 keeps its OR2, O21AI and flop,
 and cluster 49 only its flop, so a later patch of the bridge has almost nothing left there.
 
 Spare flop
