@@ -41,6 +41,19 @@ The ECO used 17 gates, the flop and 6 buffers, 24 of the 741 spares that the fir
 routed (sign-off counts 45 nets rerouted, the ECO's list and the clock leaf's new shape
 included), with 0 routing violations and no antenna fault.
 
+The nets routed again, from the ECO's list: the patch's own nets, the tie nets of the clusters
+used, the clock leaf, the reset net and the tapped nets of the layout::
+
+   _01373_ _01383_ _01391_ _23336_ _23354_ clknet_leaf_69_clk_core eco2_flop_0 eco2_p0_delta_w
+   eco2_p0_delta_w_repeat_0 eco2_p0_w_cover__0_ eco2_p0_w_cover__1_ eco2_p0_w_cover__2_
+   eco2_p0_w_cover__3_ eco2_p1_delta_w eco2_p1_delta_w_repeat_1 eco2_p1_not_delta
+   eco2_p1_w_cover__0_ eco2_p2_b_cover__0_ eco2_p2_b_cover__1_ eco2_p2_b_cover__2_
+   eco2_p2_b_cover__3_ eco2_p2_delta eco2_p2_delta_b eco2_rectify_0 eco2_rectify_1
+   eco2_rectify_2 eco2_tap_0 eco2_tap_1 eco2_tap_2 eco2_tap_3 eco_p0_delta_a_repeat_4
+   eco_p0_delta_b net519 net520 net9032 net9697 spare_48_high spare_48_low spare_49_low
+   spare_50_high spare_50_low spare_8_low u_reg_bridge.access_wdata\[3\]
+   u_reg_bridge.access_write
+
 Sign-off
 --------
 
