@@ -5,6 +5,20 @@ Each release below is a commit that a release run rebuilt from a clean clone
 and judged with the sign-off command. The newest release comes first, and the
 README gives the release in progress.
 
+Release 1.8
+-----------
+
+All six configurations are **signed off** with the release bars, the lock
+compared in each: the block's base and ECO revisions, the derivative, its
+86 MHz grade and the derivative's two metal revisions. Release 1.8 adds the
+second metal revision ``mallow_rtx_w64-metal2`` (STATUS bit 3 on a spare flop
+and the REVISION word), made from the first metal revision's layout in met1
+to met3 alone (runs R69 to R74, review L1 to L18), and traces the
+derivative's setup loss of release 1.7 (R68). Release run R75 rebuilt all six
+from a clean clone of e01b3c2 in 3 h 12 min (``runs/r75_release.rst``), and the other
+five configurations are the same bytes as in release 1.7. Release 1.8 is
+commit e01b3c2.
+
 Release 1.7
 -----------
 

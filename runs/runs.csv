@@ -74,3 +74,4 @@ R71,345d37d + working tree,64,second metal revision ECO rules,,,,,,,ECO and rout
 R72,345d37d + working tree,64,second metal revision with OR rectifiers,1.099,,0.115,0,0,,sign-off electrical slack frozen (w64-metal2),one o21ai_0 old D 89 um from the nearest spare at 0.838 ns
 R73,345d37d + working tree,64,OR at the weak old D driver's inputs,1.099,,0.115,0,0,,sign-off electrical slack frozen (w64-metal2),two unbuffered decode taps at 0.807 and 0.773 ns after repeaters took the bridge's buffers
 R74,cd5ae15,64,second metal revision signed off,1.099,0,0.115,0,0,535370,sign-off whole --record (w64-metal2),spare flop spare_50_dfrtp_1_0 on clknet_leaf_69 (arrivals +43 ps at ss); 17 gates 6 buffers 44 nets; SIGNOFF PASS 31; 99.47 mW; IR 0.60%; clock slew 124 ps; held layers identical to the first revision and the derivative; own checks pass
+R75,e01b3c2,48 and 64,signoff all six configurations,2.899 / 2.399 / 1.099 / 0.931 / 1.099 / 1.099,0,,0,0,,sign-off whole --release,release 1.8 from a clean clone beside the project in 3 h 12 min: all six SIGNOFF PASS with the lock compared in each; every own script and metal check passes; the other five byte-identical to release 1.7 and the second metal revision to R74
