@@ -764,7 +764,7 @@ again for at most 7 of them (SIDs s - u to s - 1). Software should allow for up 
 DTUs delivered twice when it clears RX_ENABLE while the far end is sending, the bound found by
 the protocol models of the Mallow-RTX design specification (verification plan).
 
-An enable written while its idle bit is still 0 takes effect once the clearing has finished.
+An RX_ENABLE written while RX_IDLE is still 0 takes effect once the clearing has finished.
 
 DTU_SIZE can change only while STATUS reads 3, so that no DTU of the old size is left in either
 buffer. To change N, software clears CONTROL, waits for STATUS to read 3, writes DTU_SIZE and
@@ -790,14 +790,13 @@ and keep apart the two outcomes of a core reset during a register access describ
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_core_n`` is asserted, and for two ``clk_core`` cycles after its release:
+While ``rst_core_n`` is asserted, and for two ``clk_core`` cycles after its release,
+``tps_tx_ready``, ``pms_tx_ready``, ``pms_tx_valid``, ``pms_tx_sod``, ``tps_rx_valid``,
+``tps_rx_sop`` and ``rrc_tx_valid`` are 0. A DTU or packet on the way out is cut short.
 
-- ``tps_tx_ready``, ``pms_tx_ready``, ``pms_tx_valid``, ``pms_tx_sod``, ``tps_rx_valid``,
-  ``tps_rx_sop`` and ``rrc_tx_valid`` are 0. A DTU or packet on the way out is cut short.
-- Inputs on ``tps_tx``, ``pms_tx_req``, ``rrc_rx``, ``pms_rx`` and both symbol pulses are ignored.
-
-Inputs are taken from the third ``clk_core`` cycle after the release, counting the cycle in which
-``rst_core_n`` rises as cycle 0.
+Counting the cycle in which ``rst_core_n`` rises as cycle 0, inputs on ``tps_tx``,
+``pms_tx_req``, ``rrc_rx``, ``pms_rx`` and both symbol pulses are ignored while the reset is
+asserted and in cycles 0 and 1. They are taken from cycle 2 on.
 
 The reset returns every register to its reset value, clears the counters, empties the window,
 the buffer and the output FIFO, forgets the base, and sets the SID counter and both symbol counts
