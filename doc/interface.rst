@@ -356,6 +356,13 @@ c. A framer request finds no data DTU to send while the open DTU holds at least 
 A DTU without a data byte is never closed. Under rule (c) data wait at most one DTU time
 after a request. A closed DTU is a live entry of the transmit window.
 
+Bytes leave the input FIFO only for the data part of an open DTU. While the block writes the
+padding, count and check bytes of the DTU before, which takes up to N cycles, or while no window
+entry is free, bytes that have moved wait in the FIFO. A close by rule (c) ends the open DTU after
+the bytes already taken into it, and bytes still in the FIFO go into the next DTU. A closed DTU
+can be picked only once its last check byte has been written. Until then a request that finds no
+other data DTU gets an idle DTU.
+
 Transmit window
 ~~~~~~~~~~~~~~~
 
@@ -487,19 +494,20 @@ DTU is accepted with a negative age, the offset is lowered by that amount, which
 to 0 and raises the ages of the DTUs already held. Duplicates and discarded DTUs leave the
 offset alone.
 
-The base is forgotten after DELAY_BOUND + 2 receive symbols in which no DTU was kept in the
-release table and no correct idle DTU arrived, once the release table is empty and no DTU is
-being read out. Duplicates, reserve discards and stale drops are not kept DTUs. A correct idle
-DTU (count 0, decoded with no error or corrected) restarts that count while the base is known,
-so a line that carries only idle DTUs keeps its base. After a data DTU has been discarded as a
-duplicate, idle DTUs no longer restart the count until the next DTU is kept. A far end that
-restarted alone is therefore taken again at most DELAY_BOUND + 2 symbols after its first DTU.
+The receiver counts ``pms_rx_sym`` pulses from the last DTU kept in the release table. The base
+is forgotten at the (DELAY_BOUND + 2)th pulse, or later once the release table is empty and no
+DTU is being read out, and the RRC word of that pulse is still sent. Duplicates, reserve
+discards and stale drops are not kept DTUs. A correct idle DTU (count 0, decoded with no error
+or corrected) restarts that count while the base is known, so a line that carries only idle
+DTUs keeps its base. After a data DTU has been discarded as a duplicate, idle DTUs no longer
+restart the count until the next DTU is kept. A far end that restarted alone is therefore taken
+again at most DELAY_BOUND + 2 symbols after its first DTU.
 
 A forget keeps the timestamp offset. While the base is unknown and an offset is kept, a correct
 data DTU whose age with that offset is DELAY_BOUND or more is dropped and counted as
-RX_DTUS_DROPPED, and the base stays unknown. The kept offset is dropped after a further
-DELAY_BOUND + 2 symbols without a new base, whatever idle DTUs arrive. A core reset and clearing
-RX_ENABLE keep no offset.
+RX_DTUS_DROPPED, and the base stays unknown. The kept offset is dropped at the
+(DELAY_BOUND + 2)th pulse after the forget if no new base has been set, whatever idle DTUs
+arrive. A core reset and clearing RX_ENABLE keep no offset.
 
 While the base is known, a correct data DTU is handled as follows:
 
@@ -515,12 +523,13 @@ Release
 
 DTUs are released in SID order. When the DTU with the next SID is held, it is released and the
 next SID moves on by one. If its age is above DELAY_BOUND at that moment it is dropped instead.
-When the next SID is missing and the oldest held later DTU has reached an age of DELAY_BOUND or
-more, the next SID is skipped. Each SID skipped adds one to RX_SIDS_SKIPPED, including the u SIDs
+When the next SID is missing and any held later DTU has reached an age of DELAY_BOUND or more,
+the next SID is skipped. Each SID skipped adds one to RX_SIDS_SKIPPED, including the u SIDs
 below the one that set the base when they do not arrive.
 
 After a new base and after a skipped or dropped SID, DTUs without flag bit 0 are discarded instead
-of released until the next one with flag bit 0, so that no packet is joined to another.
+of released until the next one with flag bit 0, so that no packet is joined to another. A DTU
+past the bound is dropped and counted as dropped even when it lacks flag bit 0.
 
 A DTU is judged against the bound when its release starts. A long stall on ``tps_rx_ready``
 therefore delays the DTUs behind it and can turn them into drops.
@@ -568,10 +577,11 @@ The register port works on ``clk_reg`` with a 4-phase handshake.
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack``. Only then may ``reg_req`` rise again.
 
-Inputs are sampled at rising edges of ``clk_reg``. While both clocks run, ``reg_ack`` rises
-within 16 ``clk_reg`` cycles of ``reg_req`` rising or of the end of the last reset, whichever is
-later, and falls within 16 cycles of ``reg_req`` falling. Two accesses never overlap, because
-the protocol does not allow a new request before ``reg_ack`` has fallen.
+Inputs are sampled at rising edges of ``clk_reg``. ``clk_reg`` may stop while ``reg_req`` and
+``reg_ack`` are both 0, and the core and its traffic go on. While both clocks run, ``reg_ack``
+rises within 16 ``clk_reg`` cycles of ``reg_req`` rising or of the end of the last reset,
+whichever is later, and falls within 16 cycles of ``reg_req`` falling. Two accesses never
+overlap, because the protocol does not allow a new request before ``reg_ack`` has fallen.
 
 A write takes effect in the core before ``reg_ack`` rises. Its effects at the other ports follow
 within 8 ``clk_core`` cycles after ``reg_ack`` rises, because the configuration is registered
@@ -619,7 +629,8 @@ The other bits of the write data are ignored and read as 0.
      - DELAY_BOUND
      - RW
      - 16
-     - bits 5:0, in symbols. A write with bits 5:0 zero is ignored.
+     - bits 5:0, in symbols. A write with bits 5:0 zero is ignored. The far end must use the
+       same bound for the DTUs it sends.
    * - 0x0014
      - RETX_HOLDOFF
      - RW
@@ -685,7 +696,9 @@ Each counter adds 1 for each event below. An event that is not listed changes no
    * - 8
      - 0x0040
      - RX_DTUS_RECEIVED
-     - a complete DTU is taken from the deframer
+     - decoding of a complete DTU from the deframer ends. The count is made in the same cycle as
+       counters 9 to 11, up to about 2N + 48 cycles after the DTU's last byte. A DTU whose
+       decoding is abandoned by clearing RX_ENABLE is not counted.
    * - 9
      - 0x0044
      - RX_DTUS_CORRECTED
@@ -701,7 +714,7 @@ Each counter adds 1 for each event below. An event that is not listed changes no
    * - 12
      - 0x0050
      - RX_DTUS_RELEASED
-     - a DTU is released to the TPS-TC
+     - the release of a DTU to the TPS-TC starts. A DTU cut short by clearing RX_ENABLE counts.
    * - 13
      - 0x0054
      - RX_DTUS_DROPPED
@@ -855,8 +868,8 @@ accept both.
    * - framer request while two requests are outstanding
      - Not taken, because ``pms_tx_ready`` is 0. It has no effect.
    * - TPS-TC bytes that move around a request that closes the open DTU by rule (c)
-     - The order is free. Where the closed DTU ends among those bytes is not fixed, but no byte
-       is lost or reordered.
+     - The order is free. Bytes that moved up to N cycles before the request can go into the
+       next DTU, and longer while no window entry is free. No byte is lost or reordered.
    * - DTU opened within two cycles of a ``pms_tx_sym`` pulse
      - The order is free. Its timestamp is the count before or after the pulse.
    * - arrival of a DTU whose slot is the last free one

@@ -276,18 +276,19 @@ the offset, so that a retransmission received first after a reset cannot make fr
 too old. Setting the base also sets the splice-discard state, so the first DTU released after a
 base always starts a packet.
 
-The base is forgotten only after DELAY_BOUND + 2 receive symbols in which no DTU was kept and no
-correct idle DTU arrived, and only while the release table is empty and nothing is being read
-out. The two extra symbols cover a retransmission sent at an age equal to the bound and one
-symbol of line delay. Idle DTUs hold the base, so a line that carries no data keeps it. Once a
-data DTU has been discarded as a duplicate, idle DTUs stop holding the base until a DTU is kept
-again. A far end that restarted alone sends SIDs behind our next SID with idle DTUs between
-them, and would otherwise be locked out until its SIDs passed the old next SID.
+The base is forgotten at the earliest at the (DELAY_BOUND + 2)th receive symbol pulse after the
+last DTU kept or the last correct idle DTU that holds the base, and only while the release table
+is empty and nothing is being read out. The two extra symbols cover a retransmission sent at an
+age equal to the bound and one symbol of line delay. Idle DTUs hold the base, so a line that
+carries no data keeps it. Once a data DTU has been discarded as a duplicate, idle DTUs stop
+holding the base until a DTU is kept again. A far end that restarted alone sends SIDs behind our
+next SID with idle DTUs between them, and would otherwise be locked out until its SIDs passed
+the old next SID.
 
 A forget clears the next SID and keeps the offset. Every DTU kept before the forget has reached
 the bound by then, so the first data DTU after it is dropped if its age with the kept offset has
-reached the bound, and cannot set a new base. The kept offset expires after a further
-DELAY_BOUND + 2 symbols without a base, whatever idle DTUs arrive, so that a far end whose
+reached the bound, and cannot set a new base. The kept offset expires at the (DELAY_BOUND + 2)th
+pulse after the forget if no base has been set, whatever idle DTUs arrive, so that a far end whose
 timestamps have jumped back is not locked out. The quiet count is 7 bits wide and stops at 127.
 
 Earlier revisions set next SID = s - 95, so that a DTU sent before s and still live in a far-end
