@@ -513,7 +513,7 @@ While the base is known, a correct data DTU is handled as follows:
 
 - A DTU whose SID is before the next SID, or whose SID is already held, is a duplicate and is
   discarded.
-- A DTU other than the next SID is discarded when 60 DTUs other than the next SID are already
+- A DTU other than the next SID is discarded when 59 DTUs other than the next SID are already
   held (the slot reserve). A DTU that is being released counts as held. The RRC requests the
   discarded DTU again later.
 - Every other DTU is accepted and held until release.
@@ -873,9 +873,10 @@ accept both.
    * - DTU opened within two cycles of a ``pms_tx_sym`` pulse
      - The order is free. Its timestamp is the count before or after the pulse.
    * - arrival of a DTU whose slot is the last free one
-     - The DTU is stored and decoded as usual. The slot reserve keeps 60 + 1 + 3 = 64 slots
-       (held DTUs, next SID, arrival and decoding) to make sure an arriving DTU finds a slot.
-       Should none be free, the DTU is ignored and not counted.
+     - The DTU is stored and decoded as usual. A DTU whose release has started is held besides
+       the 59 of the slot reserve, so up to 60 DTUs other than the next SID are held. With the
+       next SID and three slots for arrival and decoding, 60 + 1 + 3 = 64 slots make sure an
+       arriving DTU finds a slot. Should none be free, the DTU is ignored and not counted.
    * - next SID arrives in the cycle in which it is skipped
      - The order is free. It is released, or discarded as a duplicate.
    * - DELAY_BOUND written while traffic runs

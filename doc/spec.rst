@@ -257,7 +257,10 @@ data through SRAM port 1, and sends the bytes to the skid FIFO at the west edge.
 the macros to the FIFO is 0.8 mm and has a register stage at the macro and another near the
 FIFO.
 
-At most 60 decoded DTUs other than the next SID are held. One more slot is kept for the next SID
+A decoded DTU other than the next SID is held only while fewer than 59 such DTUs are held,
+counting one that is being read out. The next SID keeps its slot while it is read out, and the
+SID after it can arrive meanwhile and be held as the new next SID. At most 60 DTUs other than the
+next SID are then held, the 59 and the one being read out. One more slot is kept for the next SID
 and three for arrival and decoding (60 + 1 + 3 = 64). An arriving DTU therefore always finds a
 slot, and a retransmission of the next SID is never refused, whatever the far end's window.
 
@@ -845,8 +848,8 @@ The testbench has twelve runs:
        full-window case: the edges of the applied range (ACK and NACK tail - 1, NACK head, words
        at head + 1 and tail - 2) at a full window, with the head in every slot in turn
    * - reorder
-     - lost DTUs, skip, drop, splice discard, slot reserve with far-end windows of 64 and 96,
-       duplicates
+     - lost DTUs, skip, drop, splice discard, slot reserve with far-end windows of 64 and 96
+       and with the next SID held while the DTU before it is read out, duplicates
    * - packets
      - packets across DTU boundaries at N = 64 and 128, a short packet then silence, back-pressure
        on both TPS-TC ports, RRC words through a release stalled past the delay bound

@@ -516,7 +516,7 @@ class RxRelease:
 
     def __init__(self, delay_bound=16, slots=64, idle_keeps_base=True):
         self.delay_bound = delay_bound
-        self.reserve = slots - 4
+        self.reserve = slots - 5       # the next SID, one being read out, three arriving
         self.idle_keeps_base = idle_keeps_base
         self.symbol_count = 0
         self.counts = dict.fromkeys(RX_EVENTS, 0)

@@ -33,8 +33,11 @@ module mrtx_rx_release (
 );
 
   localparam int         SLOTS = 64;
-  localparam int         RESERVE = 60;
   localparam int         CREDITS = 4;
+
+  // A DTU being read out keeps its slot while the SID after it can be held as the next SID,
+  // so other DTUs are admitted only below 59. That keeps three slots for arrival and decoding.
+  localparam int         RESERVE = 59;
 
   // RECEIVE SYMBOLS
   logic       sym_pulse_q;
