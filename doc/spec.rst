@@ -194,9 +194,20 @@ masked out of the value loaded. The pick ANDs it with the live and not acknowled
 it from the tail, finds the first set bit with a parallel prefix over TX_WINDOW bits, clears that
 entry's pending bit and returns its slot. This is about 15 gate levels, 6 ns at the slow corner.
 
-With no eligible entry the pick returns the oldest built and unsent DTU and moves the unsent
-pointer in the same cycle, else it asks for an idle DTU. Picks in consecutive cycles therefore
-never return one entry twice.
+With no eligible entry the pick returns the oldest entry that is built, never sent and neither
+acknowledged nor expired, else it asks for an idle DTU. Such entries form one run in slot order,
+so the oldest is the one whose neighbour below is not in the run (or the tail entry). This is a
+two-input gate per entry on registered flags, found in the pick cycle. The sent bit is set at the
+end of that cycle, so picks in consecutive cycles never return one entry twice.
+
+Acknowledged and expired entries are freed from the tail one a cycle, but no rule waits for that.
+The pick reads the per-entry flags, and the search for retransmissions starts from the tail slot,
+below which the freed entries lie. The RRC range check keeps tail - 1 in a register that a taken
+word sets from its own SID (ACK s gives s, NACK s gives s - 1 unless s is already tail - 1), so a
+word in the next cycle is checked against the new tail. Expiry moves the tail as well. The SID of
+the first entry that has not expired is registered from the same per-entry run search, and a
+word must also lie at or after that SID - 1. This compare runs beside the range compare and adds
+one input to the gate that takes the word.
 
 Acknowledge to pick
 ~~~~~~~~~~~~~~~~~~~
@@ -846,7 +857,9 @@ The testbench has twelve runs:
        of the tail while it is sent at a full window, a NACK of an entry that wrapped below a
        tail being sent, a NACK that meets its pick in the first cycle, at every slot; then the
        full-window case: the edges of the applied range (ACK and NACK tail - 1, NACK head, words
-       at head + 1 and tail - 2) at a full window, with the head in every slot in turn
+       at head + 1 and tail - 2) at a full window, with the head in every slot in turn; then, at
+       N = 64, the tail just after it moves: a NACK below the new tail 1 to 43 cycles after a
+       large ACK, and the next built DTU after an ACK or an expiry that retires unsent ones
    * - reorder
      - lost DTUs, skip, drop, splice discard, slot reserve with far-end windows of 64 and 96
        and with the next SID held while the DTU before it is read out, duplicates
@@ -882,6 +895,21 @@ The case ends when the head has stood in every slot, and the run ends with the n
 run R38 it took 51 steps and 4 fillings at 48 and 71 steps and 8 fillings at 64, and made the
 retransmit run 65,600 and 122,200 cycles longer (283,459 and 383,300 cycles in all). The run's
 watchdog of 400,000 cycles is extended by 200,000 for it.
+
+The tail case follows, also in the retransmit run. After a resize to N = 64 and a drain it sends
+every RRC word itself, at a delay bound of 63 and a holdoff of 0:
+
+- 46 DTUs are built with the framer silent and sent once, and two symbols later ACK t + 41 is
+  followed d cycles later by NACK t + 40 with a run of 3, for d = 1, 2, 3, 4, 5, 8, 13, 20, 30,
+  41, 42 and 43. The NACK lies below tail - 1, so the discard counter adds 1, no DTU is sent
+  again and all six requests that follow get idle DTUs.
+- 12 DTUs are built and 1 to 4 of them sent, and an ACK then retires the next 5 to 8, which were
+  never sent. One request taken 5 to 15 cycles after the ACK must get the next built DTU.
+- At a delay bound of 1, one DTU is sent and one to three more are built unsent in one symbol,
+  and one more in the next. A request taken 3 to 10 cycles after the pulse at which the older
+  ones expire must get the young one.
+
+The watchdog is extended by another 200,000 cycles for this case.
 
 The workload run prints ``FIGURE tx_bytes_per_kcycle`` and ``FIGURE rx_bytes_per_kcycle``, and
 both must be at least 1000. Each figure is 1000 times 32 DTU lengths divided by the cycles

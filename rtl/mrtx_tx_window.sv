@@ -33,7 +33,9 @@ module mrtx_tx_window #(
   output logic [SLOT_BITS-1:0] unsent_slot,
   input  logic [TX_WINDOW-1:0] pick_onehot,
   input  logic                 pick_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                 pick_new,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 pick_idle,
   input  logic [SLOT_BITS-1:0] pick_slot,
   input  logic                 read_active,
@@ -61,6 +63,17 @@ module mrtx_tx_window #(
 
   function automatic logic [TX_WINDOW-1:0] rotate(input logic [TX_WINDOW-1:0] onehot);
     return {onehot[TX_WINDOW-2:0], onehot[TX_WINDOW-1]};
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] encode(input logic [TX_WINDOW-1:0] onehot);
+    logic [SLOT_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < TX_WINDOW; i++) begin
+      if (onehot[i]) begin
+        index = index | SLOT_BITS'(i);
+      end
+    end
+    return index;
   endfunction
 
   function automatic logic [TX_WINDOW-1:0] decode(input logic valid, input logic [SLOT_BITS-1:0] slot);
@@ -180,16 +193,20 @@ module mrtx_tx_window #(
 
   // WINDOW CHECK
 
-  // window_base is tail - 1 and window_span counts SIDs from there to the
-  // head, both loaded from next-state values so that the check is exact.
+  // The range is [window_base, window_base + window_span] with window_base at
+  // tail - 1 as the words taken so far leave it. Expiry moves the tail too, and
+  // is checked apart against expiry_base so that it adds no depth here.
   logic [7:0] window_base;
   logic [7:0] window_span;
+  logic [7:0] expiry_base;
   logic [7:0] word_offset;
+  logic [7:0] expiry_offset;
   logic       word_inside;
   logic       word_taken;
 
   assign word_offset = decoded_info[10:3] - window_base;
-  assign word_inside = word_offset <= window_span;
+  assign expiry_offset = decoded_info[10:3] - expiry_base;
+  assign word_inside = (word_offset <= window_span) & ~expiry_offset[7];
   assign word_taken = decoded_valid & decoded_accept & word_inside;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -371,12 +388,9 @@ module mrtx_tx_window #(
   assign free_hit = free_tail ? tail_onehot : '0;
   assign live_count_next = live_count + COUNT_BITS'(close_valid_q) - COUNT_BITS'(free_tail);
 
-  logic [7:0] tail_sid;
-  logic [7:0] tail_sid_next;
   logic [7:0] head_sid;        // newest built SID
   logic [7:0] head_sid_next;
 
-  assign tail_sid_next = tail_sid + 8'(free_tail);
   assign head_sid_next = head_sid + 8'(built_valid_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -384,10 +398,7 @@ module mrtx_tx_window #(
       tail <= '0;
       tail_onehot <= TX_WINDOW'(1);
       tail_mask <= '1;
-      tail_sid <= '0;
       head_sid <= 8'hFF;
-      window_base <= 8'hFF;
-      window_span <= '0;
       live_count <= '0;
     end else begin
       if (free_tail) begin
@@ -395,10 +406,7 @@ module mrtx_tx_window #(
         tail_onehot <= rotate(tail_onehot);
         tail_mask <= (tail == SLOT_BITS'(TX_WINDOW - 1)) ? '1 : (tail_mask & ~tail_onehot);
       end
-      tail_sid <= tail_sid_next;
       head_sid <= head_sid_next;
-      window_base <= tail_sid_next - 8'd1;
-      window_span <= head_sid_next - tail_sid_next + 8'd1;
       live_count <= live_count_next;
     end
   end
@@ -409,30 +417,65 @@ module mrtx_tx_window #(
     end
   end
 
-  // UNSENT POINTER
+  // LIVE TAIL
 
-  logic unsent_valid;
-  logic unsent_built;
-  logic unsent_sent;
-  logic unsent_dead;
-  logic skip_unsent;
+  // Acknowledged and expired entries are freed one a cycle from the tail, but
+  // both form a prefix of the window in SID order, so the live tail is found
+  // without waiting: a taken word sets it from its own SID, and expiry from
+  // the first entry that has not expired. The two are kept apart and the later
+  // one wins, so that a word never waits for the expiry search.
+  logic [TX_WINDOW-1:0] unexpired;
+  logic [TX_WINDOW-1:0] unexpired_first;
+  logic [7:0]           unexpired_sid;
+  logic                 word_keeps_base;
+  logic [7:0]           word_base;
+  logic [7:0]           word_span;
+  logic [7:0]           base_lead;
+  logic [7:0]           hold_base;
+  logic [7:0]           hold_span;
 
-  assign unsent_valid = |(unsent_onehot & valid);
-  assign unsent_built = |(unsent_onehot & built);
-  assign unsent_sent = |(unsent_onehot & sent);
-  assign unsent_dead = |(unsent_onehot & (acked | expired));
-  assign new_ready = enable & unsent_valid & unsent_built & ~unsent_sent & ~unsent_dead;
-  assign skip_unsent = unsent_valid & unsent_built & ~unsent_sent & (unsent_dead | clearing);
+  assign unexpired = valid & ~expired;
+  assign unexpired_first = unexpired & (~rotate(unexpired) | tail_onehot);
+
+  always_comb begin
+    unexpired_sid = '0;
+    for (int e = 0; e < TX_WINDOW; e++) begin
+      unexpired_sid = unexpired_sid | (unexpired_first[e] ? entry_sid[e] : 8'd0);
+    end
+  end
+
+  // ACK s leaves the tail at s + 1 and NACK s at s, except NACK tail - 1
+  assign word_keeps_base = decoded_info[11] & (word_offset == 8'd0);
+  assign word_base = word_keeps_base ? window_base : decoded_info[10:3] - 8'(decoded_info[11]);
+  assign word_span = word_keeps_base ? head_sid_next - window_base
+                                     : head_sid_next - decoded_info[10:3] + 8'(decoded_info[11]);
+
+  assign base_lead = window_base - expiry_base;
+  assign hold_base = base_lead[7] ? expiry_base : window_base;
+  assign hold_span = head_sid_next - hold_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unsent_slot <= '0;
-      unsent_onehot <= TX_WINDOW'(1);
-    end else if (pick_new | skip_unsent) begin
-      unsent_slot <= next_slot(unsent_slot);
-      unsent_onehot <= rotate(unsent_onehot);
+      expiry_base <= 8'hFF;
+      window_base <= 8'hFF;
+      window_span <= '0;
+    end else begin
+      expiry_base <= (|unexpired_first) ? unexpired_sid - 8'd1 : head_sid_next;
+      window_base <= word_taken ? word_base : hold_base;
+      window_span <= word_taken ? word_span : hold_span;
     end
   end
+
+  // OLDEST UNSENT ENTRY
+
+  // Entries that are built, never sent and still live form one run in slot
+  // order, so its first entry is the one whose neighbour below is not in it.
+  logic [TX_WINDOW-1:0] fresh;
+
+  assign fresh = valid & built & ~sent & ~acked & ~expired;
+  assign unsent_onehot = fresh & (~rotate(fresh) | tail_onehot);
+  assign unsent_slot = encode(unsent_onehot);
+  assign new_ready = enable & (|unsent_onehot);
 
   // ALLOCATION FOR THE FRAMER
 
