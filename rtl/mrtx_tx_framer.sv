@@ -100,6 +100,7 @@ module mrtx_tx_framer #(
 
   logic [7:0] fifo_data [FIFO_DEPTH];
   logic       fifo_sop [FIFO_DEPTH];
+  logic [7:0] fifo_symbol [FIFO_DEPTH];   // symbol count when the byte was taken
   logic [1:0] fifo_write;
   logic [1:0] fifo_read;
   logic [2:0] fifo_count;
@@ -109,11 +110,13 @@ module mrtx_tx_framer #(
   logic       head_valid;
   logic [7:0] head_data;
   logic       head_sop;
+  logic [7:0] head_symbol;
 
   assign push = port_valid & ready_seen & enable;
   assign head_valid = fifo_count != 3'd0;
   assign head_data = fifo_data[fifo_read];
   assign head_sop = fifo_sop[fifo_read];
+  assign head_symbol = fifo_symbol[fifo_read];
   assign fifo_count_next = enable ? (fifo_count + 3'(push) - 3'(pop)) : 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,10 +135,14 @@ module mrtx_tx_framer #(
     end
   end
 
+  // A symbol pulse reaches symbol_count_q two cycles after the byte of the
+  // same cycle is taken, so the count kept with a byte misses a pulse in
+  // that cycle or the one before. The interface leaves that order free.
   always_ff @(posedge clk) begin
     if (push) begin
       fifo_data[fifo_write] <= port_data;
       fifo_sop[fifo_write] <= port_sop;
+      fifo_symbol[fifo_write] <= symbol_count_q;
     end
   end
 
@@ -241,7 +248,7 @@ module mrtx_tx_framer #(
   always_ff @(posedge clk) begin
     if (open_now) begin
       dtu_slot <= alloc_slot_q;
-      dtu_timestamp <= symbol_count_q;
+      dtu_timestamp <= head_symbol;
       dtu_packet_start <= head_sop;
     end
   end
