@@ -1,6 +1,6 @@
 --- a/rtl/mallow_rtx.sv
 +++ b/rtl/mallow_rtx.sv
-@@ -87,6 +87,7 @@
+@@ -87,6 +87,7 @@ module mallow_rtx #(
    logic        cfg_tx_enable;
    logic        cfg_rx_enable;
    logic        tx_idle;
@@ -8,7 +8,7 @@
    logic        rx_idle;
    logic [7:0]  tx_events;
    logic [9:0]  rx_events;
-@@ -119,6 +120,7 @@
+@@ -119,6 +120,7 @@ module mallow_rtx #(
      .access_wdata       (access_wdata),
      .access_rdata       (access_rdata),
      .tx_idle            (tx_idle),
@@ -16,7 +16,7 @@
      .rx_idle            (rx_idle),
      .tx_events          (tx_events),
      .rx_events          (rx_events),
-@@ -250,6 +252,7 @@
+@@ -250,6 +252,7 @@ module mallow_rtx #(
      .read_active         (tx_read_active),
      .output_busy         (tx_output_busy),
      .tx_idle             (tx_idle),
@@ -26,7 +26,7 @@
      .event_acked         (tx_event_acked),
 --- a/rtl/mrtx_registers.sv
 +++ b/rtl/mrtx_registers.sv
-@@ -10,6 +10,7 @@
+@@ -10,6 +10,7 @@ module mrtx_registers (
    output logic [31:0] access_rdata,
    input  logic        tx_idle,
    input  logic        rx_idle,
@@ -34,7 +34,7 @@
    input  logic [7:0]  tx_events,
    input  logic [9:0]  rx_events,
    output logic [7:0]  cfg_dtu_size,
-@@ -160,7 +161,7 @@
+@@ -160,7 +161,7 @@ module mrtx_registers (
          access_rdata = {30'd0, cfg_rx_enable, cfg_tx_enable};
        end
        WORD_STATUS: begin
@@ -45,7 +45,7 @@
          access_rdata = {24'd0, cfg_dtu_size};
 --- a/rtl/mrtx_tx_window.sv
 +++ b/rtl/mrtx_tx_window.sv
-@@ -39,6 +39,7 @@
+@@ -41,6 +41,7 @@ module mrtx_tx_window #(
    input  logic                 read_active,
    input  logic                 output_busy,
    output logic                 tx_idle,
@@ -53,7 +53,7 @@
    output logic                 event_built,
    output logic                 event_expired,
    output logic                 event_acked,
-@@ -371,6 +372,10 @@
+@@ -388,6 +389,10 @@ module mrtx_tx_window #(
    assign free_hit = free_tail ? tail_onehot : '0;
    assign live_count_next = live_count + COUNT_BITS'(close_valid_q) - COUNT_BITS'(free_tail);
  
@@ -61,12 +61,12 @@
 +  // and with it tps_tx_ready, at 0.
 +  assign tx_window_full = (live_count == COUNT_BITS'(TX_WINDOW));
 +
-   logic [7:0] tail_sid;
-   logic [7:0] tail_sid_next;
    logic [7:0] head_sid;        // newest built SID
+   logic [7:0] head_sid_next;
+ 
 --- a/model/mrtx_model.py
 +++ b/model/mrtx_model.py
-@@ -501,6 +501,16 @@
+@@ -501,6 +501,16 @@ class TxWindow:
          self.freed_reading = 0
  
  
@@ -83,7 +83,7 @@
  # RECEIVE RELEASE
  
  RX_EVENTS = ("received", "corrected", "uncorrectable", "idle", "released", "dropped",
-@@ -894,6 +904,25 @@
+@@ -894,6 +904,25 @@ def _test_window():
      return "pick order, holdoff, window range, expiry, read protection"
  
  
@@ -109,7 +109,7 @@
  def _test_release():
      release = RxRelease(delay_bound=4)
      bad = corrupt(build_dtu(64, 7, 0, True, b"z"), random.Random(1))
-@@ -976,6 +1005,7 @@
+@@ -976,6 +1005,7 @@ SELF_TESTS = (
      ("golay", _test_golay),
      ("dtu", _test_dtu),
      ("window", _test_window),
@@ -119,7 +119,7 @@
  )
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -608,7 +608,9 @@
+@@ -618,7 +618,9 @@ The other bits of the write data are ignored and read as 0.
       - STATUS
       - RO
       - 3
@@ -130,7 +130,7 @@
     * - 0x000C
       - DTU_SIZE
       - RW
-@@ -636,6 +638,34 @@
+@@ -647,6 +649,34 @@ The other bits of the write data are ignored and read as 0.
       - 0
       - 32 bits, wrap around, cleared only by a core reset
  
@@ -167,7 +167,7 @@
  
 --- a/tb/mrtx_tb_registers.svh
 +++ b/tb/mrtx_tb_registers.svh
-@@ -10,6 +10,11 @@
+@@ -10,6 +10,11 @@ localparam logic [15:0] ADDR_RRC_MAX_ERRORS = 16'h0018;
  localparam logic [15:0] ADDR_COUNTERS       = 16'h0020;
  localparam logic [31:0] ID_VALUE            = 32'h4D52_5458;
  
@@ -181,7 +181,7 @@
  localparam int TX_RETRANSMITS        = 2;
 --- a/tb/mrtx_tb_tests.svh
 +++ b/tb/mrtx_tb_tests.svh
-@@ -2091,6 +2091,312 @@
+@@ -2429,6 +2429,312 @@ task automatic test_resize();
    drain(40 * sym_period);
  endtask
  
@@ -494,10 +494,10 @@
  // RUN SELECTION
  
  task automatic run_test();
-@@ -2104,12 +2410,16 @@
+@@ -2446,12 +2752,16 @@ task automatic run_test();
+       test_packets();
+       test_open_timestamp();
      end
-     "reorder":    test_reorder();
-     "packets":    test_packets();
 -    "registers":  test_registers();
 +    "registers": begin
 +      test_registers();

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -606,17 +606,20 @@ The other bits of the write data are ignored and read as 0.
+@@ -616,17 +616,20 @@ The other bits of the write data are ignored and read as 0.
       - bit 0 TX_ENABLE, bit 1 RX_ENABLE
     * - 0x0008
       - STATUS
@@ -25,7 +25,7 @@
     * - 0x0010
       - DELAY_BOUND
       - RW
-@@ -632,6 +635,12 @@ The other bits of the write data are ignored and read as 0.
+@@ -643,6 +646,12 @@ The other bits of the write data are ignored and read as 0.
       - RW
       - 0
       - bits 1:0, the most corrected bits that an accepted RRC word may have (0 to 3)
@@ -38,7 +38,7 @@
     * - 0x0020 + 4i
       - counter i
       - RO
-@@ -663,7 +672,62 @@ slow TPS-TC source. The bit is defined in the metal revision ``mallow_rtx_w64-me
+@@ -674,7 +683,62 @@ slow TPS-TC source. The bit is defined in the metal revision ``mallow_rtx_w64-me
    after it until 64 DTUs are built again; the first read after a core reset returns STATUS = 3.
  - Register-port reset alone. The core and its window keep their state, and the first read after
    the reset returns bit 2 as the window stands: 1 at a full window.
@@ -321,7 +321,7 @@
    list = '{ADDR_ID, ADDR_CONTROL, ADDR_DTU_SIZE, ADDR_DELAY_BOUND, ADDR_RETX_HOLDOFF, ADDR_RRC_MAX_ERRORS};
 --- a/tb/mrtx_tb_tests.svh
 +++ b/tb/mrtx_tb_tests.svh
-@@ -1091,6 +1091,8 @@ task automatic full_window_fill(input int window, input int payload);
+@@ -1099,6 +1099,8 @@ task automatic full_window_fill(input int window, input int payload);
              (window > 0 ? window + 16 : 120) * dtu_n, "a full transmit window")
    framer_mode = 0;
    `WAIT_FOR(tx_request_cycles.size() == 0 && tx_index == 0, 400, "the framer to be idle")
@@ -330,7 +330,7 @@
  endtask
  
  // NACK head at a full window: every other entry is acknowledged and the head is sent again
-@@ -1567,9 +1569,16 @@ task automatic test_registers();
+@@ -1905,9 +1907,16 @@ task automatic test_registers();
    // unmapped words read 0, and writes to them or to read-only words are ignored
    unmapped = '{16'h001C, 16'h0068, 16'h006C, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
    foreach (unmapped[i]) begin
@@ -350,7 +350,7 @@
    end
    reg_write(ADDR_ID, 32'h0);
    reg_write(ADDR_STATUS, 32'h0);
-@@ -1598,7 +1607,7 @@ task automatic test_registers();
+@@ -1936,7 +1945,7 @@ task automatic test_registers();
    reg_check_config("DTU size 100");
    reg_write(ADDR_DTU_SIZE, 128);
  
@@ -359,7 +359,7 @@
    for (int control = 1; control <= 3; control++) begin
      set_control(control);
      cycles(20);
-@@ -2102,9 +2111,13 @@ int window_full_between_clear = 0;
+@@ -2440,9 +2449,13 @@ int window_full_between_clear = 0;
  
  // STATUS with TX enabled and RX disabled.
  function automatic logic [31:0] window_status(input int window, input bit full);
@@ -375,7 +375,7 @@
  endfunction
  
  // One packet of a DTU payload, closed by its last byte while the framer is silent, then one
-@@ -2138,6 +2151,8 @@ task automatic window_full_refill(input int window);
+@@ -2476,6 +2489,8 @@ task automatic window_full_refill(input int window);
    if (forward_distance(tx_next_sid, tx_ack_floor) != window)
      fail($sformatf("the window holds %0d DTUs after a refill, expected %0d", forward_distance(tx_next_sid, tx_ack_floor),
                     window));
@@ -384,7 +384,7 @@
  endtask
  
  // ACK of the tail against one STATUS read. With lead above 0 the word comes lead cycles before
-@@ -2228,6 +2243,7 @@ task automatic test_window_full();
+@@ -2566,6 +2581,7 @@ task automatic test_window_full();
    bit done;
    bit reset_over;
    bit ack_after_reset;
@@ -392,7 +392,7 @@
    logic [31:0] value;
  
    // The word may change while the core is reset, when the case follows another.
-@@ -2271,7 +2287,7 @@ task automatic test_window_full();
+@@ -2609,7 +2625,7 @@ task automatic test_window_full();
    cycles(20);
    tx_packet_left = 0;
    tx_packet_lengths.delete();
@@ -401,7 +401,7 @@
  
    // one entry at a time, up to one short of full
    tx_src_on = 1'b1;
-@@ -2312,9 +2328,9 @@ task automatic test_window_full();
+@@ -2650,9 +2666,9 @@ task automatic test_window_full();
      reg_read(ADDR_STATUS, value);
      if (trace)
        note($sformatf("STATUS 0x%08h after the disable", value));
@@ -413,7 +413,7 @@
        cleared = 1'b1;
      else if (value !== window_status(window, 1'b1) || cleared)
        fail($sformatf("STATUS reads 0x%08h while TX is disabled at a full window (bit 2 read 0 before: %0d)", value, cleared));
-@@ -2324,11 +2340,11 @@ task automatic test_window_full();
+@@ -2662,11 +2678,11 @@ task automatic test_window_full();
    cycles(8);
    tx_restart(1'b0);
    cycles(4 * dtu_n);
@@ -427,7 +427,7 @@
    full_window_fill(window, payload);
    reg_expect(ADDR_STATUS, window_status(window, 1'b1), "STATUS at a full window after the disable");
  
-@@ -2337,12 +2353,13 @@ task automatic test_window_full();
+@@ -2675,12 +2691,13 @@ task automatic test_window_full();
    for (int delay = 0; delay <= 6; delay += 2) begin
      reset_over = 1'b0;
      ack_after_reset = 1'b0;
@@ -442,7 +442,7 @@
            fail($sformatf("STATUS read cut by the core reset reads 0x%08h (acknowledged after the reset: %0d)", value,
                           ack_after_reset));
          if (trace)
-@@ -2387,7 +2404,472 @@ task automatic test_window_full();
+@@ -2725,7 +2742,472 @@ task automatic test_window_full();
    reg_expect(ADDR_STATUS, window_status(window, 1'b1), "STATUS after the register-port reset");
  
    disable_all();
@@ -916,7 +916,7 @@
  
    // bench defaults for the test that follows
    symbols_on = 1'b0;
-@@ -2413,6 +2895,7 @@ task automatic run_test();
+@@ -2755,6 +3237,7 @@ task automatic run_test();
      "registers": begin
        test_registers();
        test_window_full();
@@ -924,7 +924,7 @@
      end
      "reset_core": test_reset_core();
      "reset_reg":  test_reset_reg();
-@@ -2420,6 +2903,7 @@ task automatic run_test();
+@@ -2762,6 +3245,7 @@ task automatic run_test();
      "restart":    test_restart();
      "resize":     test_resize();
      "window_full": test_window_full();
