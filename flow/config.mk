@@ -96,7 +96,11 @@ export CLOCK_GATE_CELLS = sky130_fd_sc_hd__sdlclkp_*
 export SRAM_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.17
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+# The tree's cells are named in full: left to choose, the builder fell back
+# to the clkbuf family alone on some netlists, which took the mean insertion
+# at ss from 3.3 ns to 4.2 ns and over the 4.0 ns target.
+export CTS_BUFFERS = $(foreach size,2 4 6 8 12 16,sky130_fd_sc_hd__buf_$(size)) $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size)) $(foreach size,2 4 6 8 12 16,sky130_fd_sc_hd__inv_$(size))
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -buf_list "$(CTS_BUFFERS)"
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_clock_tree.tcl
