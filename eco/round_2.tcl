@@ -98,13 +98,17 @@ proc distance {inst point} {
 # Each used dout pin of a macro is followed, through buffers and inverters,
 # to the enable mux of its capture flop. The mux's other data input is the
 # flop's own output.
-proc is_repeater {inst} {
-  set master [$inst getMaster]
-  expr {![$master isSequential] && [regexp {__(buf|inv|clkbuf)_[0-9]+$} [$master getName]]}
+# Repair also uses the clock inverters and the delay cells of the kit as
+# repeaters on data nets.
+proc is_inverter {inst} {
+  regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]
 }
 
-proc is_inverter {inst} {
-  regexp {__inv_[0-9]+$} [[$inst getMaster] getName]
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential]} { return 0 }
+  expr {[is_inverter $inst]
+    || [regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [$master getName]]}
 }
 
 proc output_net {inst} {
