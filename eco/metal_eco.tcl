@@ -425,6 +425,23 @@ proc changed {net} {
   if {$net ne "NULL" && $net ne ""} { dict set changed [$net getName] $net }
 }
 
+# A tapped net is routed again whole on met1 to met3, so a net with wire
+# on via3 or above cannot take a tap.
+proc held_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} { return 0 }
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in {via3 met4 via4 met5}} { return 1 }
+    if {$op == $odb::dbWireDecoder_TECH_VIA && [regexp {^M[345]M[45]} [[$decoder getTechVia] getName]]} { return 1 }
+    if {$op == $odb::dbWireDecoder_VIA && [regexp {^M[345]M[45]} [[$decoder getVia] getName]]} { return 1 }
+  }
+}
+
 # A tapped net of the layout is taken where its driver is nearest the
 # spare: at the net itself or at the output of a buffer that it feeds, which
 # carries the same value and spares a weak driver a long wire.
@@ -433,7 +450,7 @@ proc changed {net} {
 proc tap_point {net near} {
   set best $net
   set driver [$net getFirstOutput]
-  set best_distance [expr {$driver eq "NULL" ? inf : [distance [centre [$driver getInst]] $near]}]
+  set best_distance [expr {$driver eq "NULL" || [held_wire $net] ? inf : [distance [centre [$driver getInst]] $near]}]
   set depth [expr {[info exists ::env(ECO_TAP_DEPTH)] ? $::env(ECO_TAP_DEPTH) : 1}]
   set frontier [list $net]
   for {set level 0} {$level < $depth} {incr level} {
@@ -446,13 +463,16 @@ proc tap_point {net near} {
         if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
         lappend following [$output getNet]
         set distance [distance [centre $inst] $near]
-        if {$distance < $best_distance} {
+        if {$distance < $best_distance && ![held_wire [$output getNet]]} {
           set best [$output getNet]
           set best_distance $distance
         }
       }
     }
     set frontier $following
+  }
+  if {$best_distance == inf} {
+    utl::error FLW 978 "metal eco: [$net getName] and its buffered copies are wired on held layers, so none can be tapped"
   }
   return $best
 }
@@ -546,10 +566,95 @@ foreach target $targets {
   $iterm connect [dict get $outputs $name]
 }
 
+# A spare taken by name, as a repeater chain plans it.
+proc take_instance {cluster inst} {
+  $inst setDoNotTouch 0
+  [[ord::get_db_block] findNet spare_${cluster}_low] setDoNotTouch 0
+  set spares [dict get $::free $cluster]
+  set index [lsearch -exact -index 1 $spares $inst]
+  dict set ::free $cluster [lreplace $spares $index $index]
+}
+
+# The chain with the fewest hops, and the shortest of those, from a patch
+# gate to its load over the free buffer spares: the first within the gate's
+# reach, each next within a hop of the last and the load within a hop of the
+# final one. A cluster that the macros have moved can lie more than a hop
+# from every neighbour on the straight way to the load, so the chain may
+# leave that way.
+proc repeater_chain {from far first_reach hop_reach} {
+  set nodes {}
+  dict for {cluster spares} $::free {
+    foreach spare $spares {
+      if {[lindex $spare 0] eq "buf_4"} {
+        lappend nodes [list $cluster [lindex $spare 1] [centre [lindex $spare 1]]]
+        break
+      }
+    }
+  }
+  set hop_cost 1000000000
+  set cost [dict create]
+  set back [dict create]
+  set open {}
+  foreach node $nodes {
+    lassign $node cluster inst place
+    set length [distance $from $place]
+    if {$length <= $first_reach} {
+      dict set cost $cluster [expr {$hop_cost + $length}]
+      dict set back $cluster {}
+      lappend open $cluster
+    }
+  }
+  set place_of [dict create]
+  set inst_of [dict create]
+  foreach node $nodes {
+    lassign $node cluster inst place
+    dict set place_of $cluster $place
+    dict set inst_of $cluster $inst
+  }
+  set done [dict create]
+  set best {}
+  set best_cost inf
+  while {[llength $open]} {
+    set current {}
+    set current_cost inf
+    foreach cluster $open {
+      if {[dict get $cost $cluster] < $current_cost} {
+        set current $cluster
+        set current_cost [dict get $cost $cluster]
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $current]
+    dict set done $current 1
+    if {$current_cost >= $best_cost} break
+    set here [dict get $place_of $current]
+    set last [distance $here $far]
+    if {$last <= $hop_reach && $current_cost + $last < $best_cost} {
+      set best $current
+      set best_cost [expr {$current_cost + $last}]
+    }
+    foreach node $nodes {
+      lassign $node cluster inst place
+      if {[dict exists $done $cluster]} continue
+      set length [distance $here $place]
+      if {$length > $hop_reach} continue
+      set next_cost [expr {$current_cost + $hop_cost + $length}]
+      if {![dict exists $cost $cluster] || $next_cost < [dict get $cost $cluster]} {
+        dict set cost $cluster $next_cost
+        dict set back $cluster $current
+        if {$cluster ni $open} { lappend open $cluster }
+      }
+    }
+  }
+  set chain {}
+  for {set cluster $best} {$cluster ne {}} {set cluster [dict get $back $cluster]} {
+    set chain [linsert $chain 0 [list $cluster [dict get $inst_of $cluster]]]
+  }
+  return $chain
+}
+
 # REPEATERS
-# A patch net longer than its driver's reach gets repeaters from the
-# clusters on its way: the first within the gate's reach of its driver,
-# each next within a buffer's reach of the last and nearest the load.
+# A patch net longer than its driver's reach gets the chain of repeaters
+# that repeater_chain plans over the clusters' free buffers.
 set gate_reach [expr {round($::env(ECO_GATE_REACH_UM) * $dbu)}]
 set buffer_reach [expr {round($::env(ECO_BUFFER_REACH_UM) * $dbu)}]
 set repeaters 0
@@ -576,24 +681,25 @@ dict for {name net} $outputs {
   }
   set sink [lindex $sinks 0]
   set far [centre [$sink getInst]]
-  set reach $gate_reach
+  if {[distance $from $far] <= $gate_reach} continue
+  set chain [repeater_chain $from $far $gate_reach $buffer_reach]
+  if {![llength $chain]} {
+    utl::error FLW 967 [format "metal eco: no chain of repeaters takes %s_%s to its load, %.1f um away at (%.1f, %.1f)" \
+      $::prefix $name [expr {double([distance $from $far]) / $dbu}] [expr {double([lindex $far 0]) / $dbu}] \
+      [expr {double([lindex $far 1]) / $dbu}]]
+  }
   set current $net
-  while {[distance $from $far] > $reach} {
+  foreach hop $chain {
+    lassign $hop cluster inst
     utl::info FLW 974 [format "metal eco: repeater for %s_%s, %.1f um from its load" $::prefix $name \
       [expr {double([distance $from $far]) / $dbu}]]
-    set choice [take_spare buf $far $from $reach]
-    lassign $choice cluster inst pins
+    take_instance $cluster $inst
     set place [centre $inst]
-    if {$reach == $buffer_reach && [distance $place $far] >= [distance $from $far]} {
-      utl::error FLW 967 [format "metal eco: no repeater brings %s_%s nearer its load, %.1f um away at (%.1f, %.1f)" $::prefix $name [expr {double([distance $from $far]) / $dbu}] [expr {double([lindex $far 0]) / $dbu}] [expr {double([lindex $far 1]) / $dbu}]]
-    }
     set next [odb::dbNet_create $block ${::prefix}_${name}_repeat_$repeaters]
-    foreach {spare_pin value} $pins {
-      set iterm [$inst findITerm $spare_pin]
-      changed [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $current
-    }
+    set iterm [$inst findITerm A]
+    changed [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $current
     [output_pin $inst] connect $next
     $sink disconnect
     $sink connect $next
@@ -602,7 +708,6 @@ dict for {name net} $outputs {
       [[$inst getMaster] getName] [expr {double([lindex $place 0]) / $dbu}] [expr {double([lindex $place 1]) / $dbu}]]
     set from $place
     set current $next
-    set reach $buffer_reach
     incr repeaters
   }
 }
