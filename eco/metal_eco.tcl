@@ -450,7 +450,8 @@ proc held_wire {net} {
 proc tap_point {net near} {
   set best $net
   set driver [$net getFirstOutput]
-  set best_distance [expr {$driver eq "NULL" || [held_wire $net] ? inf : [distance [centre [$driver getInst]] $near]}]
+  set usable [expr {![held_wire $net]}]
+  set best_distance [expr {$driver eq "NULL" || !$usable ? inf : [distance [centre [$driver getInst]] $near]}]
   set depth [expr {[info exists ::env(ECO_TAP_DEPTH)] ? $::env(ECO_TAP_DEPTH) : 1}]
   set frontier [list $net]
   for {set level 0} {$level < $depth} {incr level} {
@@ -466,12 +467,13 @@ proc tap_point {net near} {
         if {$distance < $best_distance && ![held_wire [$output getNet]]} {
           set best [$output getNet]
           set best_distance $distance
+          set usable 1
         }
       }
     }
     set frontier $following
   }
-  if {$best_distance == inf} {
+  if {!$usable} {
     utl::error FLW 978 "metal eco: [$net getName] and its buffered copies are wired on held layers, so none can be tapped"
   }
   return $best
