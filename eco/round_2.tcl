@@ -932,6 +932,20 @@ while 1 {
   }
 }
 note "[llength $removed] repeaters and diodes removed from shortened read nets"
+
+# ROUTED LIMITS
+# A moved flop's other nets can detour round the macros, which the
+# placement estimates behind repair_electrical miss, so limits that the
+# routed extraction shows broken are repaired on it and routed again.
+set routed_violators [electrical_violators]
+if {$routed_violators} {
+  note "$routed_violators slew, load or fanout violators on the routed extraction, repaired on it"
+  remove_fillers
+  foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+  repair_routed_timing -rounds 2 -skip_hold -skip_layers -extract_args [list -ext_model_file $::env(ECO_RCX_MAX)] \
+    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+  lay_fill
+}
 foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } }
 foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
 foreach inst $held_flags { $inst setDoNotTouch 1 }
@@ -960,7 +974,10 @@ dict for {group keys} $ruled_out {
 set misses [breaks $after_clock]
 if {[dict get $after setup_slow] < 0} { lappend misses "setup [dict get $after setup_slow] ns" }
 if {[dict get $after hold_slow] < 0 || [dict get $after hold_fast] < 0} { lappend misses "hold" }
-if {[dict get $after electrical]} { lappend misses "[dict get $after electrical] electrical violators" }
+if {[dict get $after electrical]} {
+  lappend misses "[dict get $after electrical] electrical violators"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 dict for {key capture} $captures {
   if {$key ni $moved_keys} continue
   set reach [lindex [dict get $capture after_figures] 0]
