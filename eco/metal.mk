@@ -31,10 +31,7 @@ METAL_START_SYNTH_w64_metal2 = $(METAL_START_w64_metal2)/1_2_yosys.v
 METAL_START_KEY_w64_metal2 = $(KEYS)/metal_route.key
 METAL_LAYOUT_NETLIST_w64_metal2 = --layout-netlist $(METAL_START_w64_metal2)/6_final.v \
   --near-tap-reach $(ECO_NEAR_TAP_REACH_UM) --or-rectify --rectify-upstream
-# spare_48_nand2_1_1 lies under the first revision's wiring in its cluster,
-# and the router found no access to its output (run R71).
-METAL_ECO_SETTINGS_w64_metal2 = ECO_TAP_DEPTH=8 ECO_TAP_BUFFER=1 ECO_FIT_CONSTRAINED_FIRST=1 ECO_STAGED_REACH_UM=120 \
-  ECO_AVOID_SPARES="spare_48_nand2_1_1"
+METAL_ECO_SETTINGS_w64_metal2 = ECO_TAP_DEPTH=8 ECO_TAP_BUFFER=1 ECO_FIT_CONSTRAINED_FIRST=1 ECO_STAGED_REACH_UM=120
 METAL_CONFIG_w64_metal2 = eco/mallow_rtx_w64-metal2.toml
 METAL_SIGNOFF_NAME_w64_metal2 = mallow_rtx_w64-metal2
 
@@ -240,7 +237,7 @@ metal-rises-bad:
 # The leaf's load, transitions and arrivals, and the slack at the flop and
 # the rectified registers, at each corner of a revision's sign-off run and of
 # the start's, before and after the flop joined.
-LEAF_NET_w64_metal2 = clknet_leaf_69_clk_core
+LEAF_NET_w64_metal2 = clknet_leaf_51_clk_core
 LEAF_ENDPOINTS_w64_metal2 = u_reg_bridge.read_hold[1]$$_DFFE_PP_/D u_reg_bridge.read_hold[3]$$_DFFE_PP_/D
 LEAF_REPORTS = $(PROJECT_DIR)/build/leaf_report/$(METAL_REVISION)
 
