@@ -426,12 +426,12 @@ The clock gates take ``scan_en`` as their test enable, and all flops shift in ``
 The SRAM arrays are not covered by scan and the block has no memory self-test.
 
 In the second metal revision of the derivative, ``mallow_rtx_w64-metal2``, the spare flop
-``spare_50_dfrtp_1_0`` holds STATUS bit 3 (``window_full_seen``) and has no scan twin, so it is
-on no chain. Its D cone (the first revision's ``live_count == 64`` net, the STATUS write decode
-and six spare gates) is observed only through that flop, and ``read_hold[3]`` captures a value
-that depends on it, so both are to be masked or set by a functional sequence in the scan
-patterns, which are made again for that revision. The 54 other spare flops are held in reset
-with their clock tied.
+``spare_49_dfrtp_1_0`` (run R77) holds STATUS bit 3 (``window_full_seen``) and has no scan twin,
+so it is on no chain. Its D cone (the first revision's ``live_count == 64`` net, the STATUS
+write decode and six spare gates) is observed only through that flop, and ``read_hold[3]``
+captures a value that depends on it, so both are to be masked or set by a functional sequence in
+the scan patterns, which are made again for that revision. The 54 other spare flops are held in
+reset with their clock tied.
 
 
 SRAM timing
@@ -1159,10 +1159,9 @@ signed off on its own (``eco/mallow_rtx_w64-metal.toml``). Only that bit differs
 - The clock tree and its arrivals are the derivative's. The patch adds one path from the window
   count registers to the STATUS read capture, timed at 12.66 ns like every core path.
 - Its timing model is its own and was not compared arc by arc with the derivative's. Every port
-  meets its budget in the revision's sign-off, as in the derivative's. The patch's new path,
-  into the STATUS read capture, keeps 2.714 ns of setup slack at ss, and the revision's worst
-  setup slack, +1.099 ns at ss, is on a path of the window tracker's RRC decoder that the patch
-  does not touch (run R65).
+  is held to its budget in the revision's sign-off, as in the derivative's. The setup slack of
+  the patch's new path, into the STATUS read capture, and the revision's worst setup slack at
+  ss are given in run R78.
 
 ``make VARIANT=w64 views-w64_metal`` builds the revision's hand-off set under
 ``build/views/w64_metal``, as for the derivative: GDS, LEF abstract, Liberty at ss_100C_1v60,
@@ -1190,9 +1189,10 @@ made from the first revision's final layout in met1 to met3 alone and signed off
 - Pins, pin order, outline, macro placement, grid, feed points and power intent are the first
   revision's, and so the derivative's. Every cell stands where it stands there, and via3, met4,
   via4 and met5 hold the same shapes.
-- The clock tree has one more sink: a spare flop that holds bit 3 joins a leaf of the core clock
-  tree. The run record of the layout gives the leaf's load and the arrival of its sinks before
-  and after, and the tree meets the clock targets in the revision's sign-off.
+- The clock tree has one more sink: the spare flop that holds bit 3 (``spare_49_dfrtp_1_0``)
+  joins the leaf ``clknet_leaf_51_clk_core`` of the core clock tree (run R77). Run R78 gives the
+  leaf's load and the arrival of its sinks before and after, and the tree is held to the clock
+  targets in the revision's sign-off.
 - The spare flop has no scan twin and is off the scan chains, so bit 3 and its cone are not
   scan-testable, and the scan patterns change at ``read_hold[1]`` and ``read_hold[3]``. The chains,
   their ports and their length are otherwise the first revision's.

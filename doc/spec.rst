@@ -2466,11 +2466,12 @@ Mapping onto the spares
    part's inputs alone are evaluated on its truth table, and a net that gives the part, or a
    few nets and inputs whose AND give it, are taken in place of new gates. A net is tapped only
    where its driver has a drive of 2 or more, at itself or at a buffer up to three levels behind
-   it, and only where it has no wire on met4 or met5, because a tapped net is routed again whole
-   on met1 to met3. Both rules came from run R61, where a tapped ``nor2_1`` broke the slew limit
-   and a tapped net lost its via3 and met4 shapes. Under them one buffered decode net of the
-   release layout qualifies, and the address part is its AND with nine address and strobe
-   registers, in 13 gates.
+   it, and only where it has no wire on via3 or above, because a tapped net is routed again
+   whole on met1 to met3. Both rules came from run R61, where a tapped ``nor2_1`` broke the slew
+   limit and a tapped net lost its via3 and met4 shapes. The ECO applies the wiring rule again
+   when it picks the buffered copy to tap, and it stops where every copy is wired on via3 or
+   above. In run R77 two decode nets of the layout qualify, and the address part is their AND
+   with six address and strobe registers, in 10 gates. The count part takes 8 gates.
 6. A part that needs more than a cluster holds (about nine gates, eight of them NAND or NOR) is
    split again into the AND or OR of two halves of its inputs, where that is exact, so that each
    half is a group that fits one cluster and one net joins them. In run R62, with no layout net
@@ -2485,12 +2486,20 @@ Mapping onto the spares
    ``o21ai_1`` with B1 at 1, for example). Every pin of a used spare is connected to the patch
    or to a tie level, never left open (K14). A table of these implementations is checked
    against the kit's Liberty before every ECO.
-9. A patch net longer than its driver's reach (79 um for a gate) gets a ``buf_4`` within that
-   reach, then one ``buf_4`` every 450 um at most, each nearer the load than the last. The ECO
-   stops where no spare is left that meets this.
+9. A patch net longer than its driver's reach (79 um for a gate) gets a chain of repeaters on
+   the free ``buf_4`` spares, one from each cluster it passes. The first stands within 79 um of
+   the gate, each next within 450 um of the last, and the load within 450 um of the final one.
+   Of the chains that meet this, the one with the fewest hops is taken, and then the shortest.
+   The chain may leave the straight way to the load, because the macros can move a cluster more
+   than a hop from every neighbour on that way. The ECO stops where no such chain exists.
 10. dont_touch is lifted on the reconnected spares and tie cells. No cell is added, removed,
     resized or moved. The ECO writes every spare that it used, with its gate and place, and the
     list of changed nets (K15).
+
+In run R77 the count part sits in cluster 34, 1,912 um from its load at the register bridge,
+and its net reaches the bridge through the ``buf_4`` of clusters 34, 51, 27, 19, 18, 17 and 50.
+The address part, the AND and the XOR stand in clusters 48 and 49 at the bridge. The revision
+takes 20 gates and 7 repeaters and changes 54 nets.
 
 The nets that the patch taps keep their drivers (K1). Their added wire, the slew and load of
 every changed net and the slack of every path through them are judged by sign-off's electrical
@@ -2511,7 +2520,9 @@ Three checks back the masks (K9). The [frozen] table of sign-off compares the fi
 the derivative's. A script compares the two DEFs net by net and fails on any change to a net that
 is not in the changed list, to a special net or to the fill on a held layer. The GDS of the
 revision is compared with the derivative's on via3, met4, via4 and met5, their pins and fill by
-an XOR of each layer, which must be empty.
+an XOR of each layer, which must be empty. In run R77 the DEF comparison held 54,672 nets and
+found no shape of the 54 changed nets on via3, met4, via4 or met5 and no difference in the held
+fill.
 
 Proof
 ~~~~~
@@ -2626,8 +2637,8 @@ Mapping
 ~~~~~~~
 
 The mapping of the first revision (section Metal revision, Mapping onto the spares) is kept,
-with these changes. Each came from a failure of runs R70 and R71 or from the review (findings
-L1 to L18).
+with these changes. Each came from a failure of a run (R70 to R74 and R77) or from the review
+(findings L1 to L18).
 
 1. The comparison is made against the first revision's synthesized netlist, which its layout
    is proved equal to. A register that only the patched netlist has stops a register-by-register
@@ -2639,15 +2650,17 @@ L1 to L18).
 3. Nets are taken from the first revision's final netlist, so that its patch nets can serve
    again, such as its STATUS decode and its ``live_count == 64`` net. A net of drive 1 is
    counted as a candidate where its driver stands within 150 um of the centre of the part's
-   inputs. Whether it may carry the wire to the spare that takes it is decided in step 8, not
+   inputs. Whether it may carry the wire to the spare that takes it is decided in item 9, not
    here (L3).
 4. A part that is no AND of existing nets and inputs may be the AND of input terms with the NAND
    of existing nets and inputs, such as a flag that is kept unless a decoded write clears it.
    The flag's part is then the AND of ``window_full_seen`` with the NAND of the first revision's
    STATUS decode, ``access_write`` and ``access_wdata[3]``.
 5. A tap follows a chain of buffers up to eight deep to the output nearest the spare, because
-   the first revision's repeated ``live_count == 64`` net runs through five repeaters from the
-   window tracker to the register bridge, and its last stage is the one near the bridge.
+   the first revision's repeated ``live_count == 64`` net runs through seven repeaters from the
+   window tracker to the register bridge (run R77), and its last stage is the one near the
+   bridge. A copy wired on via3 or above is passed over, as in the first revision. A net of the
+   patch that has no driver yet, such as the new flop's output, is tapped as itself.
 6. Where the old next state is proved to imply the new one, the register is rectified by an OR,
    D_new = D_old OR Delta, in place of the XOR (L4). A SAT proof of D_old AND NOT D_new = 0 over
    the miter decides it, and a bad case with the two swapped must fail. Both points of this
@@ -2657,13 +2670,17 @@ L1 to L18).
 7. Where the old D comes from a gate of drive 0 that drives the register alone, the OR is made
    at that gate's inputs instead: each pin of the smallest set that at 0 forces the gate's
    output to 1 (found from the Liberty function), and whose net has no met4 wire, is ANDed with
-   NOT Delta, and the gate keeps its short net to the register. ``read_hold[3]``'s old D comes
-   from an ``o21ai_0`` 89 um from the nearest spare, whose wire to an OR there reached 0.838 ns
-   at ss against the 0.75 ns limit (run R72). Its B1 net has met4 wire, so A1 and A2 are taken,
-   with one inverter of Delta for both. The inverter and the two ANDs form one group, and the
-   functions with the fewest spares that can take them are fitted and taken first, so that the
-   inverter takes an ``a21oi_1`` with ties and leaves the cluster's MUX for an AND. An
-   ``a21oi_1`` and an ``o21ai_1`` with ties are added to the inverter's implementations.
+   NOT Delta, and the gate keeps its short net to the register. The rule came from run R72,
+   where ``read_hold[3]``'s old D came from an ``o21ai_0`` 89 um from the nearest spare and its
+   wire to an OR there reached 0.838 ns at ss against the 0.75 ns limit. In run R77 the old D of
+   both registers comes from an ``o21ai_0`` whose B1 net has met4 wire (``_56513_`` for
+   ``read_hold[3]`` and ``_56476_`` for ``read_hold[1]``), so A1 and A2 are taken, with one
+   inverter of Delta for both. The inverter and the two ANDs form one group, and the functions
+   with the fewest spares that can take them are fitted and taken first, so that the inverter
+   does not take a MUX that an AND needs. An ``a21oi_1`` and an ``o21ai_1`` with ties are added
+   to the inverter's implementations. In run R77 the group of ``read_hold[3]`` went to cluster 8
+   and that of ``read_hold[1]`` to cluster 16, each on the cluster's ``inv_1``, ``and2_1`` and
+   ``mux2_1``.
 8. The gates of the spare flop's own cone and those that read its output are anchored at the
    flop, and their groups are placed first, so that the flop's output stays in its cluster and
    the nets that leave it come from gates, which take repeaters.
@@ -2673,29 +2690,60 @@ L1 to L18).
    four free buffers, and the repeaters take theirs first, so the nets with the farthest spare
    come first. A register's output keeps its tap, as in the first revision (K1). Where no buffer
    is left, the tap stays direct, the ECO warns, and sign-off's slew and capacitance checks judge
-   it (L3, L4).
+   it (L3, L4). In run R77 the repeaters took three of the four and one tap was buffered. Six
+   weak taps stayed direct, 172.9 to 528.5 um from their drivers, and run R78 gives their slew
+   and load.
 10. A spare whose output comes through a buffer stage of its own (``and2_1``, ``or2_1``,
     ``mux2_1``, a buffer) takes a repeater only beyond 120 um, against 79 um for a single-stage
     gate, so that the bridge's few buffers serve the weak taps (R74). A ``buf_1`` tap 198 um
     long reached 0.807 ns with its existing load in R73, so 120 um keeps a margin.
 11. A spare whose pins the router cannot reach under the held wiring of the first revision is
-    left out by name (``spare_48_nand2_1_1`` in run R71).
+    left out by name. Run R71 left out ``spare_48_nand2_1_1``, whose output the router could not
+    reach. In run R77 the first revision takes that spare itself, and the second revision routed
+    with no spare left out.
 12. The patch's nets are named ``eco2_*``, apart from the first revision's ``eco_*``.
-13. These rules are settings of the second revision. The first revision's mapping and layout
-    stay as released: its patch, its spare choices and its patched DEF come out the same bytes
-    under the changed scripts.
+13. These rules are settings of the second revision, and the first revision's mapping does not
+    use them. The repeater chains of item 9 of the first revision's mapping and the tap wiring
+    rule serve both. Both revisions are made again on the derivative's layout of run R76 with
+    the present scripts (run R77), so the first revision's patch, spare choices and patched DEF
+    differ from those of release 1.8.
 
 Spares left at the register bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first revision took 10 of the 14 spares of cluster 49 and 5 of cluster 48, the two clusters
-of the register bridge, both XORs among them. Left free were, in cluster 48, one NAND2, the AND2,
-OR2, MUX2, A21OI, O21AI and both ``buf_4``, and in cluster 49 the OR2 and both ``buf_4`` (and
-each cluster's flop). This patch needs 17 gates, a flop and 6 buffers (R74), so most of it goes
-to the nearest clusters that can hold a group whole, clusters 50 (u_registers, about 250 um from
-the bridge) and 8 (on the grid, about 200 um), and the bridge's spares go to the rectifiers, the
-OR at ``_55261_`` and the tap buffers. After this revision cluster 48 keeps its OR2, O21AI and flop,
-and cluster 49 only its flop, so a later patch of the bridge has almost nothing left there.
+Clusters 48 and 49 stand at the register bridge, and cluster 50 among the registers of
+``u_registers``. The table gives the spares of each that the two revisions take in run R77, by
+function, and those left free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 36 24
+
+   * - cluster
+     - first revision
+     - second revision
+     - left free
+   * - 48
+     - NAND2 x2, NOR2 x2, INV, O21AI, A21OI, XOR2, MUX2
+     - OR2, ``buf_4`` x2
+     - AND2, flop
+   * - 49
+     - XOR2, AND2, NAND2
+     - NAND2, NOR2 x2, INV, A21OI, O21AI, MUX2, ``buf_4`` x2, flop
+     - OR2
+   * - 50
+     - ``buf_4``
+     - NAND2 x2, NOR2 x2, INV, A21OI, XOR2, MUX2, ``buf_4``
+     - O21AI, AND2, OR2, flop
+
+The first revision builds its address part in the bridge clusters and takes both of their XORs,
+one as its rectifier and one as an inverter. Its chain of repeaters ends on a ``buf_4`` of
+cluster 50. The second revision needs 22 gates, a flop, 8 repeaters and a tap buffer. The flop,
+its cone and the part of ``read_hold[3]`` go to the bridge, the part of ``read_hold[1]`` to
+cluster 50, and the two groups that make the ORs to clusters 8 and 16 on the grid. The repeaters
+and the tap buffer take all four buffers of the bridge. After both revisions the bridge keeps an
+AND2, an OR2 and the flop of cluster 48, and cluster 50 keeps three gates and its flop, so a
+later patch of the bridge has almost nothing left near it.
 
 Spare flop
 ~~~~~~~~~~
@@ -2721,12 +2769,16 @@ The new register goes onto a spare ``dfrtp_1`` (see Using a spare flop), chosen 
 5. D is the patch, and Q feeds the patch. dont_touch is lifted on the flop, its cluster's tie net
    and the leaf and reset nets.
 
-The clock leaf's drivers are ``buf_8`` to ``buf_16``. At 0.232 fF/um, 150 um of routed wire is
-34.8 fF before the ``dfrtp_1`` CLK pin, which a ``buf_8`` drives with a transition well under
-150 ps at tt by the Liberty, but the leaf's present load is not known before the ECO, so the rule
-is only a filter (L1). The leaf's load, transition and the arrival of each of its sinks before
-and after, at ss and ff, are reported from sign-off's extraction in the run record, and sign-off's
-clock checks judge the targets.
+In run R77 cluster 49 still holds ten free logic spares after the first revision, and its flop
+``spare_49_dfrtp_1_0`` takes ``window_full_seen``. Its CLK joins ``clknet_leaf_51_clk_core``,
+which has 12 sinks before the flop joins and is driven by ``clkbuf_leaf_51_clk_core`` (a
+``buf_6``) 14.6 um away, and its RESET_B joins ``net10213``.
+
+At 0.232 fF/um, 150 um of routed wire is 34.8 fF before the ``dfrtp_1`` CLK pin. The leaf
+drivers of the tree of run R76 are buffers from ``clkbuf_2`` to ``buf_16``, and the leaf's
+present load is not known before the ECO, so the rule is only a filter (L1). The leaf's load,
+transition and the arrival of each of its sinks before and after, at ss and ff, are reported
+from sign-off's extraction in the run record, and sign-off's clock checks judge the targets.
 
 The spare keeps its name. Sign-off's equivalence check pairs registers by name or by behaviour,
 so it must pair the spare with ``window_full_seen`` of the resynthesized netlist by behaviour,
@@ -2739,7 +2791,8 @@ Clock and timing targets
 The new sink shifts the arrival of every sink on its leaf. The clock targets are checked again on
 the final extraction: a clock pin transition of at most 150 ps at tt, port registers within
 0.3 ns of the mean arrival and a mean insertion delay of at most 4.0 ns at ss. The leaf chosen
-feeds no port register.
+in run R77 clocks twelve registers of the bridge (``access_address``, ``done_flag`` and
+``read_hold``), none of them a port register.
 
 The patch adds these timed paths, all on the core clock at 12.66 ns, and sign-off's setup and
 hold checks judge each with every other endpoint (L2, L16):
@@ -2752,15 +2805,16 @@ hold checks judge each with every other endpoint (L2, L16):
 - from the address registers through the word-7 decode to ``read_hold[1]``;
 - from the flop's leaf to the other sinks of that leaf, whose arrival moves.
 
-Hold on the flop's D at ff depends on its leaf arriving no later than the leaves of the
-registers that launch into it by more than their clock-to-output and the shortest patch path,
-less its hold time and the uncertainty. The shortest path is two spare gates from a register of
-the bridge, about 0.2 ns at ff, and the leaves of a tree built for 0.15 ns skew do not differ by
-that much, but no cell can be added once sign-off finds a miss, so the worst hold slack at ff
-on the flop's D, ``read_hold[1]``, ``read_hold[3]`` and on each sink of the leaf is reported in
-the run record. Recovery and removal on the flop's RESET_B are timed by sign-off like every
-other reset pin. ``access_wdata[3]`` is held from the register port's domain and sampled under
-the synchronized request, as the other write data, so the crossing check sees no new crossing.
+Hold on the flop's D at ff depends on its leaf arriving no later than the leaves of the registers
+that launch into it by more than their clock-to-output and the shortest patch path, less its hold
+time and the uncertainty. In run R77 the shortest path from another register runs from
+``access_wdata[3]`` of the bridge through four spare gates. Two spare gates take about 0.2 ns at
+ff, and the leaves of a tree built for 0.15 ns skew do not differ by that much, but no cell can be
+added once sign-off finds a miss, so the worst hold slack at ff on the flop's D, ``read_hold[1]``,
+``read_hold[3]`` and on each sink of the leaf is reported in the run record. Recovery and removal
+on the flop's RESET_B are timed by sign-off like every other reset pin. ``access_wdata[3]`` is held
+from the register port's domain and sampled under the synchronized request, as the other write
+data, so the crossing check sees no new crossing.
 
 Scan
 ~~~~
@@ -2798,10 +2852,13 @@ patches.
      - ``via3``, ``met4``, ``via4``, ``met5``
    * - ``except``
      - exactly one entry, the spare flop, as the ``clock_tree`` failure prints it, for example
-       ``clock_tree: 1 changes: spare_50_dfrtp_1_0 (was on spare_50_tie.LO, is on
-       clkbuf_leaf_69_clk_core.X)``, with the reason that the spare flop took the new register
+       ``clock_tree: 1 changes: spare_49_dfrtp_1_0 (was on spare_49_tie.LO, is on
+       clkbuf_leaf_51_clk_core.X)``, with the reason that the spare flop took the new register
        and joined that leaf. The name comes from the ECO's report. Any other item, a second
        sink or a change to a tree cell, fails (L11)
+
+In run R77 the DEF comparison held 54,706 nets and found no shape of the 54 changed nets on
+via3, met4, via4 or met5 and no difference in the held fill.
 
 The run record lists the spares used, the changed nets (``eco2_*``, the leaf, the reset net and
 the tapped nets), the masks that differ from the first revision and from the derivative, and the
