@@ -37,7 +37,10 @@ TIMING_SIM_PORTS = $(foreach macro,$(TIMING_SIM_TX_MACROS),'u_tx_queue.g_macro[$
 
 # First stages of the synchronizers between clk_reg and clk_core, and of the
 # reset synchronizers, whose checks the asynchronous bench clocks violate.
-TIMING_SIM_SYNCHRONIZERS = '_sync\.meta(\[[0-9]+\])?\$$'
+# The asynchronous release of a reset reaches both stages of its
+# synchronizer, and the second stage's D is still 0 at that edge, so its
+# removal check may fail without effect as well.
+TIMING_SIM_SYNCHRONIZERS = '_sync\.meta(\[[0-9]+\])?\$$|_reset_sync\.sync\$$'
 
 # SIMULATOR OPTIONS
 # Notifiers rest, so that a violation at a synchronizer does not turn the
