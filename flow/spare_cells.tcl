@@ -254,7 +254,7 @@ foreach entry $::env(SPARE_UNIT_CLUSTERS) {
   lassign [split $entry :] unit groups copies
   set points {}
   foreach inst [$block getInsts] {
-    if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {[string match [expr {[string match {*\**} $unit] ? $unit : "$unit.*"}] [$inst getName]] && [[$inst getMaster] isSequential]} {
       lappend points [centre_of $inst]
     }
   }

@@ -71,9 +71,14 @@ export SPARE_CLUSTER_CELLS = nand2_1:2 nor2_1:2 inv_1:1 buf_4:2 and2_1:1 or2_1:1
   a21oi_1:1 o21ai_1:1 dfrtp_1:1
 # Clusters of their own among the registers of each unit most likely to
 # change, as unit, register groups and clusters at each group's centroid:
-# two clusters at the register bridge, one for each of two groups of the
-# window tracker's registers, and one for each other unit.
-export SPARE_UNIT_CLUSTERS = u_reg_bridge:1:2 u_registers:1:1 u_tx_window:2:1 u_tx_pick:1:1 u_rx_release:1:1
+# three clusters at the register bridge, one for each of two groups of the
+# window tracker's registers, one at its window count registers, and one
+# for each other unit. A unit with a wildcard names its registers itself.
+# The count registers' Q pins reach no grid or group cluster within their
+# tap reach on the layout of the mended RTL (224 um, 0.93 ns at ss), and
+# two clusters at the bridge left no buffer for the weak taps of a second
+# patch there (runs R78 and R79).
+export SPARE_UNIT_CLUSTERS = u_reg_bridge:1:3 u_registers:1:1 u_tx_window:2:1 u_tx_window.live_count*:1:1 u_tx_pick:1:1 u_rx_release:1:1
 export SPARE_UNIT_REACH_UM = 40
 
 # GLOBAL ROUTE
