@@ -53,8 +53,8 @@ max = 0
 start = "$flow/results/sky130hd/mallow_rtx/w64_metal/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_49_dfrtp_1_0"]
-reason = "second metal-only revision of the derivative on its spare cells; the spare flop spare_49_dfrtp_1_0 takes the new register window_full_seen and joins the clock leaf clknet_leaf_51_clk_core"
+except = ["spare_50_dfrtp_1_0"]
+reason = "second metal-only revision of the derivative on its spare cells; the spare flop spare_50_dfrtp_1_0 takes the new register window_full_seen and joins the clock leaf clknet_leaf_51_clk_core"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
