@@ -37,9 +37,10 @@ macros, and both revisions share it; the LEF abstracts under ``views/`` give the
      - 107
 
 No pins lie on the north or east edges. Every port is registered, except ``tps_rx_ready``, which
-passes about ten gate levels (2.2 ns at ss) to the output unit's registers. Registers are not all
-near their pins: those of ``tps_tx_valid``, ``tps_tx_ready`` and ``pms_tx_data[4]`` lie 1.3, 1.5 and
-0.9 mm away behind buffers. The port slack below includes that wire.
+passes up to eleven cells (2.9 ns at ss in R78) to the output unit's registers. Registers are not
+all near their pins: in the layout signed off in R78, those of ``tps_tx_valid``, ``tps_tx_ready``
+and ``pms_tx_data[4]`` lie 1.0, 1.1 and 0.9 mm away behind buffers (x plus y). The port slack
+below includes that wire.
 
 The notch belongs to the chip. The block has no rows, no grid and no wires in it, and its
 abstract has no obstruction there. Most placers take the whole size of a macro as blocked, so
@@ -91,11 +92,11 @@ Port slack at 76 and 79 MHz
 Each interface keeps its external delay at both clock rates, and the block has what is left of the
 period, less 0.4 ns of uncertainty, as the Mallow-RTX design specification derives under Timing
 budgets. The table gives the worst setup slack of each interface at ss_100C_1v60 in ``func``,
-which is what remains of the block's share. R16 is the base at 13.16 ns, R17 is the same
-frozen layout timed at 12.66 ns, and R25 is the ECO revision after round 2 at 12.66 ns. Each was
-measured by ``flow/worst_paths.tcl`` (``make worst-paths``) in the run's own sign-off setup.
-Hold does not depend on the period. It is given at ff_n40C_1v95, with a minimum external delay
-of 0, for the base (R16) and the ECO revision (R25).
+which is what remains of the block's share. The base at 13.16 ns and the ECO revision at
+12.66 ns were signed off in R78, and each figure was measured by ``flow/worst_paths.tcl``
+(``make worst-paths``) on that run's sign-off, with its layout, extraction and libraries. The
+base layout was not timed at 12.66 ns in R78. Hold does not depend on the period. It is given at
+ff_n40C_1v95, with a minimum external delay of 0, for the base and the ECO revision (R78).
 
 .. list-table::
    :header-rows: 1
@@ -105,117 +106,117 @@ of 0, for the base (R16) and the ECO revision (R25).
      - clock
      - external delay
      - block share, 76 / 79 MHz
-     - setup, R16
-     - setup, R17
-     - setup, R25
-     - hold, ff, base
-     - hold, ff, ECO
+     - setup, base (R78)
+     - setup, base at 12.66 ns
+     - setup, ECO (R78)
+     - hold, ff, base (R78)
+     - hold, ff, ECO (R78)
    * - TPS-TC transmit in (``tps_tx_data``, ``tps_tx_valid``, ``tps_tx_sop``)
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +4.447 ns
-     - +3.947 ns
-     - +3.943 ns
-     - +0.152 ns
-     - +0.152 ns
+     - +4.487 ns
+     - not measured in R78
+     - +3.985 ns
+     - +0.184 ns
+     - +0.184 ns
    * - TPS-TC ``tps_tx_ready`` out
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +3.782 ns
-     - +3.282 ns
-     - +3.277 ns
-     - +0.758 ns
-     - +0.759 ns
+     - +4.306 ns
+     - not measured in R78
+     - +3.808 ns
+     - +0.602 ns
+     - +0.601 ns
    * - TPS-TC receive out (``tps_rx_data``, ``tps_rx_valid``, ``tps_rx_sop``)
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +4.253 ns
-     - +3.753 ns
-     - +3.755 ns
-     - +0.462 ns
-     - +0.463 ns
+     - +3.984 ns
+     - not measured in R78
+     - +3.483 ns
+     - +0.596 ns
+     - +0.596 ns
    * - TPS-TC ``tps_rx_ready`` in
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +3.312 ns
-     - +2.812 ns
-     - +2.799 ns
-     - +0.184 ns
-     - +0.186 ns
+     - +2.767 ns
+     - not measured in R78
+     - +2.268 ns
+     - +0.190 ns
+     - +0.191 ns
    * - PMS-TC framer in (``pms_tx_req``, ``pms_tx_sym``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +6.041 ns
-     - +5.541 ns
-     - +5.547 ns
-     - +0.197 ns
-     - +0.195 ns
+     - +6.170 ns
+     - not measured in R78
+     - +5.672 ns
+     - +0.191 ns
+     - +0.191 ns
    * - PMS-TC framer out (``pms_tx_ready``, ``pms_tx_data``, ``pms_tx_valid``, ``pms_tx_sod``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +5.426 ns
-     - +4.926 ns
-     - +4.917 ns
-     - +0.333 ns
-     - +0.334 ns
+     - +5.408 ns
+     - not measured in R78
+     - +4.901 ns
+     - +0.353 ns
+     - +0.354 ns
    * - PMS-TC deframer in (``pms_rx_*``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +5.781 ns
-     - +5.281 ns
-     - +5.276 ns
-     - +0.101 ns
-     - +0.103 ns
+     - +5.691 ns
+     - not measured in R78
+     - +5.188 ns
+     - +0.088 ns
+     - +0.088 ns
    * - RRC in (``rrc_rx_word``, ``rrc_rx_valid``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +5.678 ns
-     - +5.178 ns
-     - +5.174 ns
-     - +0.168 ns
-     - +0.169 ns
+     - +5.709 ns
+     - not measured in R78
+     - +5.210 ns
+     - +0.183 ns
+     - +0.183 ns
    * - RRC out (``rrc_tx_word``, ``rrc_tx_valid``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +6.552 ns
-     - +6.052 ns
-     - +6.053 ns
-     - +0.235 ns
-     - +0.235 ns
+     - +6.352 ns
+     - not measured in R78
+     - +5.852 ns
+     - +0.275 ns
+     - +0.275 ns
    * - register port in
      - ``clk_reg``
      - 10 ns of 20 ns
      - 9.6 / 9.6 ns
-     - +8.193 ns
-     - +8.193 ns
-     - +8.193 ns
-     - +0.134 ns
-     - +0.134 ns
+     - +8.099 ns
+     - not measured in R78
+     - +8.099 ns
+     - +0.136 ns
+     - +0.136 ns
    * - register port out
      - ``clk_reg``
      - 10 ns of 20 ns
      - 9.6 / 9.6 ns
-     - +7.576 ns
-     - +7.576 ns
-     - +7.576 ns
-     - +0.310 ns
-     - +0.310 ns
+     - +7.739 ns
+     - not measured in R78
+     - +7.739 ns
+     - +0.305 ns
+     - +0.305 ns
 
-Every ``clk_core`` interface loses exactly the 0.5 ns of the shorter period at 79 MHz, and the
-register port does not move. Round 2 changes no port register and moves the port slack by at
-most 15 ps. The least slack is that of ``tps_rx_ready``, whose input passes about ten gate levels
-to the output unit's byte count, with +2.80 ns at 79 MHz. The deframer
-inputs hold with the least margin, because their registers are clocked up to 0.23 ns after the
-mean arrival that the port delays count from.
+Every ``clk_core`` interface of the ECO revision has the base's slack less the 0.5 ns of the
+shorter period, within 8 ps, and the register port does not move. Round 2 moves only SRAM read
+capture flops and their muxes. The least slack is that of ``tps_rx_ready``, whose input passes
+up to eleven cells to the output unit's byte count, with +2.27 ns at 79 MHz. The deframer inputs
+hold with the least margin (+0.088 ns at ff), because their registers are clocked 0.21 ns after
+the register that the port delays count from, under the derates at ff.
 
 Power
 -----
@@ -244,13 +245,13 @@ north edge west of the notch, and the met5 straps on the west edge and on the ea
 the notch. The notch's inner edges carry no strap, and the chip powers the notch itself.
 
 Sign-off's power analysis of the final layouts, with the switching of the sign-off workload
-(``workload`` test, seed 1, at the revision's period), gives 113.8 mW for the base at 76 MHz (run
-R19) and 116.3 mW for the ECO revision at 79 MHz (run R25), about 63 and 65 mA per rail at 1.8 V.
-Of the base's figure, the seven SRAM macros take 85.5 mW and the logic 28.3 mW (11.5 mW of it
-in the clock tree). The plan's estimate had been 76 mW. The SRAM macros' power rests on their
-typical-only view and is an estimate. The
-static drop is held to 3% per rail, counted from the feed points, and sign-off found 0.81% (base,
-R19) and 0.83% (ECO, R25). Drops add across the hierarchy, so the chip's drop up to those
+(``workload`` test, seed 1, at the revision's period), gives 113.4 mW for the base at 76 MHz and
+115.9 mW for the ECO revision at 79 MHz (both R78), about 63 and 64 mA per rail at 1.8 V. Of the
+base's figure, the seven SRAM macros take 85.5 mW and the logic 27.9 mW (11.3 mW of it in the
+clock tree). The plan's estimate had been 76 mW. The SRAM macros' power rests on their
+typical-only view and is an estimate. The static drop is held to 3% per rail, counted from the
+feed points, and sign-off found at most 0.81% in the base and 0.83% in the ECO revision (R78,
+both on VDD at RX macro 3). Drops add across the hierarchy, so the chip's drop up to those
 points must fit in the chip's own share of the supply budget.
 
 Signals use met1 to met4 only. met5 over the block carries the grid alone.
@@ -289,12 +290,12 @@ Clock latency
 
 The clock tree's cells, places and drivers are frozen with the layout. ECO round 2 routed the
 leaf wires to its moved flops again, so the ECO revision's arrivals differ from the base's by a
-few picoseconds (below the table). The table gives the arrival of the rising edge at the clock pins, counted from the block's clock port
-and taken midway between the early and the late arrival under the 5% derates. The register means
-are the sign-off's ``clock_arrival`` figures of R16. The SRAM means and every minimum and maximum
-were measured by ``flow/worst_paths.tcl`` (``make worst-paths``) on R16's layout, with the
-extracted parasitics and the libraries of each corner, in the sign-off's own setup. R17 gave
-identical values.
+few picoseconds (below the table). The table gives the arrival of the rising edge at the clock
+pins of the base, counted from the block's clock port and taken midway between the early and the
+late arrival under the 5% derates. Every figure was measured by ``flow/worst_paths.tcl`` (``make
+worst-paths``) on the base's sign-off in R78, with the extracted parasitics and the libraries of
+each corner, in the sign-off's own setup. The register means agree with sign-off's
+``clock_arrival`` figures.
 
 .. list-table::
    :header-rows: 1
@@ -306,69 +307,70 @@ identical values.
      - min
      - max
      - spread
-   * - ``clk_core``, 7,961 registers
+   * - ``clk_core``, 7,939 registers
      - ss_100C_1v60
-     - 3.323 ns
-     - 3.222 ns
-     - 3.602 ns
-     - 0.380 ns
+     - 2.847 ns
+     - 2.701 ns
+     - 3.198 ns
+     - 0.498 ns
    * -
      - tt_025C_1v80
-     - 1.876 ns
-     - 1.786 ns
-     - 2.044 ns
-     - 0.258 ns
+     - 1.589 ns
+     - 1.481 ns
+     - 1.817 ns
+     - 0.336 ns
    * -
      - ff_n40C_1v95
-     - 1.271 ns
-     - 1.195 ns
-     - 1.370 ns
-     - 0.175 ns
+     - 1.068 ns
+     - 0.989 ns
+     - 1.223 ns
+     - 0.233 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (14 pins)
      - ss_100C_1v60
-     - 3.418 ns
-     - 3.251 ns
-     - 3.587 ns
-     - 0.337 ns
+     - 3.011 ns
+     - 2.780 ns
+     - 3.185 ns
+     - 0.405 ns
    * -
      - tt_025C_1v80
-     - 1.930 ns
-     - 1.789 ns
-     - 2.032 ns
-     - 0.243 ns
+     - 1.699 ns
+     - 1.554 ns
+     - 1.805 ns
+     - 0.250 ns
    * -
      - ff_n40C_1v95
-     - 1.299 ns
-     - 1.195 ns
-     - 1.359 ns
-     - 0.163 ns
+     - 1.141 ns
+     - 1.041 ns
+     - 1.214 ns
+     - 0.173 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 0.734 ns
-     - 0.731 ns
-     - 0.740 ns
+     - 0.803 ns
+     - 0.799 ns
+     - 0.808 ns
      - 0.009 ns
    * -
      - tt_025C_1v80
-     - 0.424 ns
-     - 0.420 ns
-     - 0.427 ns
-     - 0.007 ns
+     - 0.462 ns
+     - 0.455 ns
+     - 0.465 ns
+     - 0.010 ns
    * -
      - ff_n40C_1v95
-     - 0.295 ns
-     - 0.291 ns
-     - 0.298 ns
-     - 0.007 ns
+     - 0.318 ns
+     - 0.312 ns
+     - 0.321 ns
+     - 0.009 ns
 
-In the ECO revision (R25, measured the same way on its sign-off layout) the ``clk_core``
-registers' mean is 3.327, 1.878 and 1.272 ns at ss, tt and ff, with a spread of 0.394, 0.257 and
-0.174 ns, and the SRAM clock pins' mean is 3.425, 1.934 and 1.301 ns. ``clk_reg`` is unchanged.
+In the ECO revision (R78, measured the same way on its sign-off) the ``clk_core`` registers' mean
+is 2.849, 1.590 and 1.069 ns at ss, tt and ff, with a spread of 0.515, 0.342 and 0.234 ns, and
+the SRAM clock pins' mean is 3.014, 1.699 and 1.141 ns. ``clk_reg`` is unchanged.
 
-The port delays count from the register means, and the registers on port paths lie within
-0.278 ns of them in the base (R16) and 0.274 ns in the ECO revision (R25). A chip-level tree that balances the block's clock port as a plain sink
-must therefore allow for the mean insertion delay of each corner, so that the neighbours'
-registers are clocked together with the block's own.
+The port delays count from the register means. Sign-off's clock check in R78 finds the 107
+registers on port paths within 0.298, 0.208 and 0.140 ns of them at ss, tt and ff in the base,
+and within 0.319, 0.216 and 0.146 ns in the ECO revision. A chip-level tree that balances the
+block's clock port as a plain sink must therefore allow for the mean insertion delay of each
+corner, so that the neighbours' registers are clocked together with the block's own.
 
 Resets
 ------
@@ -441,13 +443,14 @@ The sky130 SRAM macros come with a typical Liberty view only, and give read data
 falling edge of the clock, so the read path has half a period. Sign-off applies a 10% derate to
 the macros, and every figure that rests on them is an estimate. That covers the half-period read
 margin, the macro pins' hold, the macro power and the block's power figure. Sign-off times the
-read with the view's read arc of 0.40 ns (0.44 ns derated) and finds +3.70 ns at 76 MHz (R16) and
-+3.45 ns at 79 MHz (R17) on the worst read. The macro's behavioural model gives read data 3 ns
-after the falling edge; with that figure derated in place of the arc, about 0.84 ns and 0.59 ns
-would be left. ECO round 2 raised the 79 MHz revision's worst read to +3.87 ns, 1.02 ns against
-the budget (R25, under Revisions). The same view serves the ss and ff corners, so the SRAM arcs do not scale with
-the corner. The block's Liberty views at
-the slow and fast corners contain no macro arc at a port, because every port is registered.
+read with the view's read arc, derated, and finds +3.01 ns at 76 MHz on the base's worst read
+(TX queue macro 0, ``dout1[15]``, 0.45 ns on the arc, R78). The macro's behavioural model gives
+read data 3 ns after the falling edge. With that figure derated in place of the arc, 0.16 ns
+would be left. The base layout was not timed at 79 MHz in R78. In the ECO revision the worst
+read is +3.72 ns, 0.85 ns against the budget (TX queue macro 0, ``dout1[12]``, R78, under
+Revisions). The same view serves the ss and ff corners, so the SRAM arcs do not scale with the
+corner. The block's Liberty views at the slow and fast corners contain no macro arc at a port,
+because every port is registered.
 
 
 Hand-off views
@@ -524,9 +527,9 @@ typical view only, which serves every corner, as in sign-off. Note the following
   crossings between ``clk_core`` and ``clk_reg`` and their waived hold checks are not in the model.
   The chip keeps them by treating the two clocks as asynchronous.
 - The views' SPEF and models come from the layout flow's extractor with the kit's rules, not from
-  sign-off's extraction. On the base layout (run R21) the maximum-rule SPEF holds 508.8 pF of
-  net capacitance against sign-off's 464.3 pF at ss (9.6% more), and the minimum-rule SPEF
-  399.3 pF against 383.1 pF at ff (4.2% more). The slow model is therefore a little pessimistic.
+  sign-off's extraction. On the base layout the maximum-rule SPEF of ``build/views/base`` holds
+  496.0 pF of net capacitance against 451.2 pF in sign-off's extraction at ss in R78 (9.9% more),
+  and the minimum-rule SPEF 389.6 pF against 373.2 pF at ff (4.4% more). The slow model is therefore a little pessimistic.
   At the fast corner the extra load slows the clock-to-output arcs, so hold at the chip read
   from the fast model can be a few picoseconds more optimistic than sign-off's own timing.
 - The period is not part of the model. The two revisions' models differ only where their layouts
@@ -562,18 +565,20 @@ clock tree, so the LEF has the same outline and pins and the chip can take eithe
 changing its floorplan. At most 4% of the instances of the base may be added or changed in the
 ECO revision. Every other target, hold included, is the same for both.
 
-The frozen base already met every target at 12.66 ns (run R17), so ECO round 1 found no path to
-repair and changed no instance (run R18); it is the round that reached 79 MHz. Round 2 (run R24)
-gives the SRAM reads of the 79 MHz revision margin against the specification's read budget. It
-moved 147 read capture flops and their muxes beside their ``dout`` pins, moved the mux alone to
-the pin for the captures that the frozen tree keeps in place, took the repeaters off the
-shortened nets and repaired the remaining reads. Over both rounds 1,018 of the base's 49,460
-instances changed (sign-off's frozen figures: 1,060, against the bound of 1,978). The outline,
-pins, macros, grid and every clock tree cell and driver are the base's, and only the leaf wires
-to the moved flops were routed again, so the ECO revision's views are its own and differ from
-the base's in the timing of those paths.
+The base layout already meets every target at 12.66 ns on the flow's extraction (+1.707 ns of
+setup at ss, run R77), so ECO round 1 found no endpoint under its margin and changed no
+instance; it is the round that reached 79 MHz. Round 2 (run R77) gives the SRAM reads of the
+79 MHz revision margin against the specification's read budget. It moved read capture flops and
+their muxes beside their ``dout`` pins in two passes (187 and 111 captures), moved the mux alone
+to the pin for the captures that the frozen tree keeps in place, took 260 repeaters and diodes
+off the shortened nets and repaired the remaining reads. It then repaired the 13 slew, load and
+fanout violations that the routed extraction showed. Over both rounds 945 of the base's 49,948
+instances changed (R77). Sign-off counts 982 in R78 (281 added, 260 removed, 83 resized and 358
+moved), against the bound of 1,978. The outline, pins, macros, grid and every clock tree cell
+and driver are the base's, and only the leaf wires to the moved flops were routed again, so the
+ECO revision's views are its own and differ from the base's in the timing of those paths.
 
-.. list-table:: Worst budgeted SRAM read of each macro port at 79 MHz, ss_100C_1v60, flow extraction (run R24)
+.. list-table:: Worst budgeted SRAM read of each macro port at 79 MHz, ss_100C_1v60, flow extraction (run R77)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -582,31 +587,31 @@ the base's in the timing of those paths.
      - against the budget
      - captures beyond 50 um
    * - RX buffer macros 0 to 3, ``dout0``
-     - +4.368 to +4.601 ns
-     - 1.506 to 1.759 ns
+     - +4.343 to +4.710 ns
+     - 1.547 to 1.880 ns
      - 0
    * - RX buffer macros 0 to 3, ``dout1``
-     - +4.214 to +4.278 ns
-     - 1.349 to 1.415 ns
-     - 25
+     - +4.088 to +4.467 ns
+     - 1.226 to 1.629 ns
+     - 55
    * - TX queue macro 0, ``dout1``
-     - +3.986 ns
-     - 1.122 ns
+     - +3.745 ns
+     - 0.878 ns
      - 32
    * - TX queue macro 1, ``dout1``
-     - +4.403 ns
-     - 1.538 ns
-     - 9
+     - +4.362 ns
+     - 1.501 ns
+     - 0
    * - TX queue macro 2, ``dout1``
-     - +3.808 ns
-     - 0.954 ns
-     - 32
+     - +4.180 ns
+     - 1.317 ns
+     - 28
 
 "Against the budget" puts the specification's derated 3.3 ns in place of the view's read arc.
-Sign-off's own timing of the revision gives the worst read +3.870 ns on the arc, 1.02 ns against
-the budget (TX queue macro 2, ``dout1[1]``). The target of 1.5 ns is missed on the reads whose
-capture could not move, and on some whose macro clock pin arrives about 0.5 ns after the capture
-flop under the 5% derates; the read figures rest on the typical-only view and are estimates.
+Sign-off's own timing of the revision in R78 gives the worst read +3.722 ns on the arc, 0.855 ns
+against the budget (TX queue macro 0, ``dout1[12]``). The target of 1.5 ns is missed on the
+ports whose captures could not all move. The read figures rest on the typical-only view and are
+estimates.
 
 
 Derivative with the planned window
@@ -616,11 +621,11 @@ Derivative with the planned window
 window of 64 DTUs and eight SRAM macros (four in the TX queue), and runs ``clk_core`` at 79 MHz
 (12.66 ns). It is closed directly at that clock, without an ECO, and is signed off on its own
 (``signoff/mallow_rtx_w64.toml``). It is larger than the block and needs a place of its own on
-the chip. From release 1.4 the derivative gates each SRAM port clock on its access (Gated SRAM
-clocks, below), which changes its power and its clock arrivals but not its outline, pins, ports
-or power intent. Unless a figure below says otherwise, it is from the derivative's sign-off run
-R43 (``--record``, the layout of release 1.4) or from ``make worst-paths`` on that run; the
-outline and pin tables hold for release 1.2 to 1.4 alike.
+the chip. The derivative gates each SRAM port clock on its access (Gated SRAM clocks, below),
+which sets its power and its clock arrivals but not its outline, pins, ports or power intent.
+Unless a figure below says otherwise, it is from the derivative's sign-off run R78 (``--record``,
+the layout of the mended RTL) or from ``make worst-paths`` on that run. The outline and pin
+tables match the views of that layout.
 
 Outline
 ~~~~~~~
@@ -710,8 +715,8 @@ Clock latency
 
 Rising edge of ``clk_core`` and ``clk_reg`` at the clock pins, counted from the block's clock
 ports, midway between the early and the late arrival under the 5% derates, on sign-off's
-extraction (``make worst-paths`` on R57, release 1.6's layout; its means agree with sign-off's
-``clock_arrival`` figures).
+extraction (``make worst-paths`` on R78, whose means agree with sign-off's ``clock_arrival``
+figures).
 
 .. list-table::
    :header-rows: 1
@@ -723,88 +728,80 @@ extraction (``make worst-paths`` on R57, release 1.6's layout; its means agree w
      - min
      - max
      - spread
-   * - ``clk_core``, 8,639 registers
+   * - ``clk_core``, 8,601 registers
      - ss_100C_1v60
-     - 3.439 ns
-     - 3.371 ns
-     - 3.864 ns
-     - 0.492 ns
+     - 3.270 ns
+     - 3.187 ns
+     - 3.620 ns
+     - 0.433 ns
    * -
      - tt_025C_1v80
-     - 1.927 ns
-     - 1.863 ns
-     - 2.159 ns
-     - 0.295 ns
+     - 1.825 ns
+     - 1.759 ns
+     - 2.027 ns
+     - 0.268 ns
    * -
      - ff_n40C_1v95
-     - 1.293 ns
-     - 1.241 ns
-     - 1.422 ns
-     - 0.181 ns
+     - 1.222 ns
+     - 1.175 ns
+     - 1.345 ns
+     - 0.169 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 3.140 ns
-     - 2.891 ns
-     - 3.548 ns
-     - 0.657 ns
+     - 3.021 ns
+     - 2.697 ns
+     - 3.522 ns
+     - 0.825 ns
    * -
      - tt_025C_1v80
-     - 1.747 ns
-     - 1.590 ns
-     - 1.956 ns
-     - 0.366 ns
+     - 1.682 ns
+     - 1.482 ns
+     - 1.973 ns
+     - 0.492 ns
    * -
      - ff_n40C_1v95
-     - 1.163 ns
-     - 1.055 ns
-     - 1.300 ns
-     - 0.245 ns
+     - 1.122 ns
+     - 0.983 ns
+     - 1.309 ns
+     - 0.326 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 1.033 ns
-     - 1.025 ns
-     - 1.047 ns
-     - 0.022 ns
+     - 1.418 ns
+     - 1.415 ns
+     - 1.422 ns
+     - 0.008 ns
    * -
      - tt_025C_1v80
-     - 0.586 ns
-     - 0.581 ns
-     - 0.596 ns
-     - 0.015 ns
+     - 0.789 ns
+     - 0.786 ns
+     - 0.794 ns
+     - 0.008 ns
    * -
      - ff_n40C_1v95
-     - 0.397 ns
-     - 0.393 ns
-     - 0.403 ns
-     - 0.010 ns
+     - 0.529 ns
+     - 0.526 ns
+     - 0.533 ns
+     - 0.006 ns
 
-Against release 1.3 (R35's layout) the ``clk_core`` registers' mean is 112 ps later at ss, 58
-ps at tt and 31 ps at ff, and the ``clk_reg`` mean 262 ps earlier at ss: the layout was placed
-again with the sixteen gates, which take the place of the buffers that drove each SRAM pin, and
-both trees were built again on that placement. The
-``clk_core`` registers include the 16 ``accessed`` registers of the gates (8,623 in 1.3).
-
-Release 1.6 moved three read SRAM clock pins (RX buffer 1 ``clk0``, 2 ``clk1`` and 3 ``clk0``)
-for read data hold, which narrowed the SRAM pins' spread from 1.512 to 0.657 ns at ss, and the
-registers' mean is 13 ps later at ss than in release 1.5 (R43, 3.426 ns).
+The ``clk_core`` registers include the 16 ``accessed`` registers of the gates. Both trees were
+built again on the mended RTL's layout, so a chip that balanced its tree to an earlier release's
+views must do so again from these.
 
 The port delays count from the register means, as in the block. The ``clk_core`` port registers
-lie within 0.124, 0.073 and 0.054 ns of the mean at ss, tt and ff (own clock report on R57) (108 registers; sign-off's
-limit is 0.5 ns, the specification's 0.3 ns), and the ``clk_reg`` ones within 16 ps. A
-chip-level tree that balances the block's clock port as a plain sink must allow for each
-corner's mean, as for the block.
+lie within 0.137, 0.083 and 0.050 ns of the mean at ss, tt and ff (sign-off's clock check in
+R78, 108 registers). Sign-off's limit is 0.5 ns and the specification's 0.3 ns. The ``clk_reg``
+ones lie within 4 ps. A chip-level tree that balances the block's clock port as a plain sink
+must allow for each corner's mean, as for the block.
 
 The twelve SRAM clock pins that read are hung, through their gates, on their capture flops'
 branch of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at
-least every 400 um, so that each arrives before its earliest capture flop: 0.318 to 0.596 ns
-before at ss and 0.120 to 0.217 ns at ff. Each also leads its latest capture flop by no more
-than 0.799 ns at ss and 0.278 ns at ff, under the read data hold bounds of 1.00 and 0.35 ns.
-Hold at those macros' input pins is 0.432 ns or more at ss and 0.150 ns or more at ff (``make
-VARIANT=w64 read-clock-report`` on R57's extraction). That is why the SRAM pins arrive up to
-0.55 ns before the register mean at ss. The SRAMs are inside the block and no port path runs through them, so this
-changes nothing at the ports, in the views' clock arrivals or for the chip's tree. The four port
-0 pins of the TX queue only write and stay on their own gate where the tree builder put it,
-after the register mean by the gate's delay.
+least every 400 um, so that each arrives before its earliest capture flop. That is why the SRAM
+pins arrive up to 0.57 ns before the register mean at ss. The SRAMs are inside the block and no
+port path runs through them, so this changes nothing at the ports, in the views' clock arrivals
+or for the chip's tree. The four port 0 pins of the TX queue only write and stay on their own
+gate where the tree builder put it, from 6 ps before to 0.25 ns after the register mean at ss.
+The read pins' leads over their earliest and latest capture flops, and hold at those macros'
+input pins, were not measured in R78.
 
 Gated SRAM clocks
 ~~~~~~~~~~~~~~~~~
@@ -816,11 +813,11 @@ inactive chip select before its clock stops low. The specification gives the des
 with the planned window, SRAM clock gating), and the design review its findings (G1 to G6).
 
 - Nothing changes at the block's edge: the ports, pins, clocks, port constraints and the views'
-  interface are those of release 1.3, and no port path passes a gate.
-- Each gate stands 5.0 to 11.9 um from its macro's clock pin (centre to pin) and adds 0.29 to
-  0.34 ns at ss and 0.10 to 0.12 ns at ff on the flow's extraction (the clock report of ``make
-  VARIANT=w64 final``, ``build/w64/reports/sky130hd/mallow_rtx/w64/6_clock.rpt``, lists every
-  gate). The gates are too small to be seen in the layout picture.
+  interface do not depend on the gates, and no port path passes a gate.
+- Each gate stands 5.0 to 12.1 um from its macro's clock pin (centre to pin) and adds 0.31 to
+  0.37 ns at ss and 0.10 to 0.12 ns at ff on the flow's extraction of the layout that R78 signed
+  off (the clock report of ``make VARIANT=w64 final``,
+  ``build/w64/reports/sky130hd/mallow_rtx/w64/6_clock.rpt``, lists every gate). The gates are too small to be seen in the layout picture.
 - The core reset keeps every port clock running while it is asserted: both chip selects and both
   ``accessed`` registers are set by it. The register-port reset alone touches neither.
 - The gates' test enable is tied low. In ``shift`` and in capture, ``scan_mode`` holds every chip
@@ -844,61 +841,38 @@ on the west edge and on the east edge below the notch; the feed points are liste
 inner edges carry none.
 
 Sign-off's power analysis with the workload at 12.66 ns (``workload`` test, seed 1, at the
-typical corner) gives the figures below. Release 1.3's are from its release run R39, release
-1.4's from R43. The eight macros' allowance of 8 mW each is the limits' figure for the array,
-which the view does not model.
+typical corner) gives the figures below (R78). The eight macros' allowance of 8 mW each is the
+limits' figure for the array, which the view does not model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 46 18
 
    * - figure
-     - release 1.3 (R39)
-     - release 1.4 (R43)
-     - change
+     - R78
    * - total
-     - 131.01 mW
-     - 99.43 mW
-     - -24.1%
+     - 98.07 mW
    * - eight macros, internal (port clock pins)
-     - 34.90 mW
      - 3.43 mW
-     - -90.2%
    * - eight macros, allowance
      - 64.00 mW
-     - 64.00 mW
-     -
    * - eight macros, leakage and switching
      - 0.15 mW
-     - 0.15 mW
-     -
    * - clock tree, with the 16 SRAM gates
-     - 13.70 mW
-     - 13.60 mW
-     - -0.7%
+     - 12.30 mW
    * - sequential
-     - 14.87 mW
-     - 14.93 mW
-     - +0.4%
+     - 14.77 mW
    * - combinational
-     - 3.39 mW
-     - 3.32 mW
-     - -2.1%
+     - 3.41 mW
    * - current on each rail at 1.8 V
-     - 72.8 mA
-     - 55.2 mA
-     -
+     - 54.5 mA
    * - static drop from the feed points, VDD
-     - 0.86% (15.5 mV)
      - 0.60% (10.8 mV)
-     -
    * - static drop from the feed points, VSS
-     - 0.76% (13.8 mV)
      - 0.54% (9.7 mV)
-     -
 
 The drop is worst at RX macro 3 on both rails, against 3%. The rail current is the total power
-over the supply voltage; the grid analysis found at most 3.3 mA in one segment of VDD and 3.8 mA
+over the supply voltage. The grid analysis found at most 3.3 mA in one segment of VDD and 3.7 mA
 of VSS. The SRAM power rests on the macros' typical-only view, so every figure here is an
 estimate, and the gated macros' saving in silicon is not known (Gated SRAM clocks). The chip's
 own drop up to the feed points adds to these.
@@ -917,14 +891,13 @@ What differs for the chip's floorplan
 - Every pin group moves as above, so the nets to the TPS-TC, the framer and deframer and the
   register and scan ports need their own routes.
 - ``clk_core`` must be 79 MHz from the start: there is no 76 MHz revision of the derivative.
-- The mean insertion delay at ss is 3.426 ns, 99 ps after the block's ECO revision (3.327 ns,
-  R25), and at tt and ff 1.919 and 1.288 ns; the chip's tree allows for it as for the block.
-  Release 1.3's derivative had 3.314, 1.861 and 1.257 ns, so a chip that balanced its tree to
-  release 1.3's views must do so again from release 1.4's.
-- Power is 99.4 mW against 116.3 mW for the block's ECO revision (estimates); the derivative
-  gates its SRAM port clocks and the block does not.
-- Scan has the block's nine chains and ports; the chains are longer (8,724 flops, 1,079 or 1,080
-  on each ``clk_core`` chain and 85 on the ``clk_reg`` chain).
+- The mean insertion delay at ss is 3.270 ns, 421 ps after the block's ECO revision (2.849 ns),
+  and at tt and ff 1.825 and 1.222 ns (all R78). The chip's tree allows for it as for the block.
+- Power is 98.1 mW against 115.9 mW for the block's ECO revision (R78, estimates). The
+  derivative gates its SRAM port clocks and the block does not.
+- Scan has the block's nine chains and ports. The chains are longer (8,686 flops, 1,069 to 1,076
+  on each ``clk_core`` chain and 85 on the ``clk_reg`` chain, against 988 to 993 on the block's,
+  as stitched in R76).
 
 The hand-off set is ``make VARIANT=w64 views`` (or ``make views-w64``): GDS, LEF abstract,
 Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each corner written in a session of its
