@@ -917,8 +917,8 @@ both views carry the cell name ``mallow_rtx`` and the same footprint, so only on
 stand in a chip's library. The grade is signed off at 11.63 ns only. Its layout was not signed
 off at 12.66 ns, and a chip that runs it at 79 MHz relies on no sign-off of ours.
 
-Unless a figure below says otherwise, it is from the grade's sign-off run R49 (``--record``, the
-layout of release 1.5) or from ``make worst-paths`` on that run, on sign-off's extraction.
+Unless a figure below says otherwise, it is from the grade's sign-off run R78 (``--record``, the
+layout of the mended RTL) or from ``make worst-paths`` on that run, on sign-off's extraction.
 
 Port timing
 ~~~~~~~~~~~
@@ -926,7 +926,7 @@ Port timing
 The external delays are those of the derivative, held at 11.63 ns: 6.3 ns for the TPS-TC, 4.7
 ns for the PMS-TC framer and deframer and the RRC ports, and 10 ns for the register port on its
 own 20 ns clock. The chip's neighbours must meet them at 86 MHz. Least setup slack at ss in
-``func``, against the derivative (R43):
+``func``, against the derivative (both R78):
 
 .. list-table::
    :header-rows: 1
@@ -938,26 +938,26 @@ own 20 ns clock. The chip's neighbours must meet them at 86 MHz. Least setup sla
      - 86 MHz grade
    * - TPS-TC inputs (``tps_rx_ready``)
      - 4.93 ns
-     - +2.149 ns
-     - +1.500 ns
+     - +2.108 ns
+     - +1.657 ns
    * - TPS-TC outputs
      - 4.93 ns
-     - +4.449 ns
-     - +3.237 ns
+     - +4.479 ns
+     - +3.394 ns
    * - PMS-TC inputs and outputs
      - 6.53 ns
-     - +5.742 ns
-     - +4.389 ns
+     - +5.520 ns
+     - +4.709 ns
    * - RRC inputs and outputs
      - 6.53 ns
-     - +5.773 ns
-     - +4.701 ns
+     - +5.822 ns
+     - +4.840 ns
    * - register port
      - 9.6 ns
-     - +8.067 ns
-     - +8.065 ns
+     - +8.037 ns
+     - +8.107 ns
 
-Hold at the ports is +0.51 ns or more at ss, and the block's worst hold is +0.088 ns at ff.
+Hold at the ports is +0.39 ns or more at ss, and the block's worst hold is +0.093 ns at ff.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -975,127 +975,121 @@ and the late arrival under the 5% derates.
      - min
      - max
      - spread
-   * - ``clk_core``, 8,639 registers
+   * - ``clk_core``, 8,601 registers
      - ss_100C_1v60
-     - 3.377 ns
-     - 3.264 ns
-     - 4.301 ns
-     - 1.037 ns
+     - 3.175 ns
+     - 3.064 ns
+     - 4.007 ns
+     - 0.943 ns
    * -
      - tt_025C_1v80
-     - 1.896 ns
-     - 1.802 ns
-     - 2.433 ns
-     - 0.632 ns
+     - 1.776 ns
+     - 1.688 ns
+     - 2.235 ns
+     - 0.546 ns
    * -
      - ff_n40C_1v95
-     - 1.278 ns
-     - 1.205 ns
-     - 1.624 ns
-     - 0.419 ns
+     - 1.189 ns
+     - 1.125 ns
+     - 1.482 ns
+     - 0.357 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 3.042 ns
-     - 2.474 ns
-     - 3.668 ns
-     - 1.194 ns
+     - 2.942 ns
+     - 2.461 ns
+     - 3.469 ns
+     - 1.008 ns
    * -
      - tt_025C_1v80
-     - 1.706 ns
-     - 1.375 ns
-     - 2.047 ns
-     - 0.672 ns
+     - 1.647 ns
+     - 1.380 ns
+     - 1.955 ns
+     - 0.575 ns
    * -
      - ff_n40C_1v95
-     - 1.145 ns
-     - 0.922 ns
-     - 1.363 ns
-     - 0.441 ns
+     - 1.096 ns
+     - 0.927 ns
+     - 1.292 ns
+     - 0.365 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 1.118 ns
-     - 1.110 ns
-     - 1.137 ns
-     - 0.027 ns
+     - 0.867 ns
+     - 0.861 ns
+     - 0.872 ns
+     - 0.010 ns
    * -
      - tt_025C_1v80
-     - 0.626 ns
-     - 0.623 ns
-     - 0.637 ns
-     - 0.014 ns
+     - 0.495 ns
+     - 0.489 ns
+     - 0.499 ns
+     - 0.010 ns
    * -
      - ff_n40C_1v95
-     - 0.424 ns
-     - 0.421 ns
-     - 0.430 ns
+     - 0.336 ns
+     - 0.331 ns
+     - 0.340 ns
      - 0.009 ns
 
-The ``clk_core`` register mean is 49 ps earlier than the 79 MHz derivative's at ss (3.426 ns),
-23 ps at tt and 10 ps at ff, and ``clk_reg`` is 91 ps later at ss; a chip balances its tree to
+The ``clk_core`` register mean is 95 ps earlier than the 79 MHz derivative's at ss (3.270 ns),
+49 ps at tt and 33 ps at ff, and ``clk_reg`` is 551 ps earlier at ss. A chip balances its tree to
 the grade's own figures. The registers' spread is wider because the 32 capture flops of the
 receive buffer's macro 0 port 1 are clocked about 0.5 ns late on purpose, behind a delay cell
 and a clock buffer, to give that port's reads their time (specification, Derivative's 86 MHz
-grade). They are inside the block and on no port path. The ``clk_core`` port registers lie
-within 0.262, 0.173 and 0.112 ns of the mean at ss, tt and ff (107 registers), the ``clk_reg``
-ones within 9 ps, and the clock pin slew is at most 133 ps at tt.
+grade). They are inside the block and on no port path. Sign-off's clock check finds the
+``clk_core`` port registers within 0.172, 0.103 and 0.061 ns of the mean at ss, tt and ff (107
+registers), the ``clk_reg`` ones within 5 ps, and the clock pin slew at most 123 ps at tt.
 
-These figures are release 1.6's layout (R54, ``make worst-paths`` on its sign-off run). The
-hold ECO put a ``clkbuf_1`` in front of the clock gate of the receive buffer's macro 2 port 1,
-which moved only that pin, 0.19 ns later at ss, and the SRAM pins' mean with it. The
-registers' arrivals are those of release 1.5.
-
-The twelve read SRAM clock pins lead their earliest capture flop by 0.490 to 0.810 ns at ss and
-0.173 to 0.300 ns at ff, and their latest by 0.618 to 0.892 ns at ss and 0.229 to 0.340 ns at
-ff, under the read data hold bounds of 1.00 and 0.35 ns. Hold at those macros' input pins is
-0.586 ns or more at ss and 0.224 ns or more at ff (``make VARIANT=w64_86 read-clock-report`` on
-R54's extraction).
+The twelve read SRAM clock pins arrive 2.461 to 3.455 ns at ss, and the four write-only port 0
+pins of the TX queue 3.205 to 3.469 ns. Their leads over their earliest and latest capture
+flops, held to the read data hold bounds of 1.00 ns at ss and 0.35 ns at ff, and hold at those
+macros' input pins were not measured in R78.
 
 Power
 ~~~~~
 
 Sign-off's power analysis with the workload at 11.63 ns (``workload`` test, seed 1, typical
-corner), against the 79 MHz derivative's R43. The macros' figure holds the limits' allowance
-of 8 mW each, which does not follow the clock.
+corner), against the 79 MHz derivative, both in R78. The macros' figure holds the limits'
+allowance of 8 mW each, which does not follow the clock.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - figure
-     - 79 MHz (R43)
-     - 86 MHz (R49)
+     - 79 MHz (R78)
+     - 86 MHz (R78)
      - change
    * - total
-     - 99.43 mW
-     - 101.89 mW
-     - +2.5%
+     - 98.07 mW
+     - 101.57 mW
+     - +3.6%
    * - eight macros, with the 64 mW allowance
      - 67.58 mW
      - 67.89 mW
      - +0.31 mW
    * - clock tree, with the 16 SRAM gates
-     - 13.60 mW
-     - 14.07 mW
-     - +3.5%
-   * - sequential
-     - 14.93 mW
-     - 16.24 mW
-     - +8.7%
-   * - combinational
-     - 3.32 mW
-     - 3.70 mW
+     - 12.30 mW
+     - 13.71 mW
      - +11.4%
+   * - sequential
+     - 14.77 mW
+     - 16.12 mW
+     - +9.1%
+   * - combinational
+     - 3.41 mW
+     - 3.86 mW
+     - +12.9%
    * - current on each rail at 1.8 V
-     - 55.2 mA
-     - 56.6 mA
+     - 54.5 mA
+     - 56.4 mA
      -
    * - static drop from the feed points, VDD
      - 0.60% (10.8 mV)
-     - 0.61% (11.0 mV)
+     - 0.63% (11.3 mV)
      -
    * - static drop from the feed points, VSS
      - 0.54% (9.7 mV)
-     - 0.55% (9.9 mV)
+     - 0.57% (10.2 mV)
      -
 
 The drop is worst at RX macro 3 on both rails, against 3%. The figures rest on the macros'
