@@ -211,12 +211,12 @@ ff_n40C_1v95, with a minimum external delay of 0, for the base and the ECO revis
      - +0.305 ns
      - +0.305 ns
 
-Every ``clk_core`` interface of the ECO revision has the base's slack less the 0.5 ns of the
-shorter period, within 8 ps, and the register port does not move. Round 2 moves only SRAM read
-capture flops and their muxes. The least slack is that of ``tps_rx_ready``, whose input passes
-up to eleven cells to the output unit's byte count, with +2.27 ns at 79 MHz. The deframer inputs
-hold with the least margin (+0.088 ns at ff), because their registers are clocked 0.21 ns after
-the register that the port delays count from, under the derates at ff.
+Every ``clk_core`` interface of the ECO revision has the base's slack less the 0.5 ns of the shorter
+period, within 8 ps, and the register port does not move. Round 2 moves no flop but SRAM read
+capture flops. The least slack is that of ``tps_rx_ready``, whose input passes up to eleven cells to
+the output unit's byte count, with +2.27 ns at 79 MHz. The deframer inputs hold with the least
+margin (+0.088 ns at ff), because their registers are clocked 0.21 ns after the register that the
+port delays count from, under the derates at ff.
 
 Power
 -----
@@ -529,9 +529,10 @@ typical view only, which serves every corner, as in sign-off. Note the following
 - The views' SPEF and models come from the layout flow's extractor with the kit's rules, not from
   sign-off's extraction. On the base layout the maximum-rule SPEF of ``build/views/base`` holds
   496.0 pF of net capacitance against 451.2 pF in sign-off's extraction at ss in R78 (9.9% more),
-  and the minimum-rule SPEF 389.6 pF against 373.2 pF at ff (4.4% more). The slow model is therefore a little pessimistic.
-  At the fast corner the extra load slows the clock-to-output arcs, so hold at the chip read
-  from the fast model can be a few picoseconds more optimistic than sign-off's own timing.
+  and the minimum-rule SPEF 389.6 pF against 373.2 pF at ff (4.4% more). The slow model is
+  therefore a little pessimistic. At the fast corner the extra load slows the clock-to-output
+  arcs, so hold at the chip read from the fast model can be a few picoseconds more optimistic
+  than sign-off's own timing.
 - The period is not part of the model. The two revisions' models differ only where their layouts
   differ.
 
@@ -565,18 +566,18 @@ clock tree, so the LEF has the same outline and pins and the chip can take eithe
 changing its floorplan. At most 4% of the instances of the base may be added or changed in the
 ECO revision. Every other target, hold included, is the same for both.
 
-The base layout already meets every target at 12.66 ns on the flow's extraction (+1.707 ns of
-setup at ss, run R77), so ECO round 1 found no endpoint under its margin and changed no
-instance; it is the round that reached 79 MHz. Round 2 (run R77) gives the SRAM reads of the
-79 MHz revision margin against the specification's read budget. It moved read capture flops and
-their muxes beside their ``dout`` pins in two passes (187 and 111 captures), moved the mux alone
-to the pin for the captures that the frozen tree keeps in place, took 260 repeaters and diodes
+The base layout already meets every target at 12.66 ns on the flow's extraction (+1.707 ns of setup
+at ss, run R77), so ECO round 1 found no endpoint under its margin and changed no instance; it is
+the round that reached 79 MHz. Round 2 (run R77) gives the SRAM reads of the 79 MHz revision margin
+against the specification's read budget. It moved read capture flops and their muxes beside their
+``dout`` pins in two passes (126 capture flops stand elsewhere than in the base), moved the mux
+alone to the pin for the captures that the frozen tree keeps in place, took 260 repeaters and diodes
 off the shortened nets and repaired the remaining reads. It then repaired the 13 slew, load and
 fanout violations that the routed extraction showed. Over both rounds 945 of the base's 49,948
 instances changed (R77). Sign-off counts 982 in R78 (281 added, 260 removed, 83 resized and 358
-moved), against the bound of 1,978. The outline, pins, macros, grid and every clock tree cell
-and driver are the base's, and only the leaf wires to the moved flops were routed again, so the
-ECO revision's views are its own and differ from the base's in the timing of those paths.
+moved), against the bound of 1,978. The outline, pins, macros, grid and every clock tree cell and
+driver are the base's, and only the leaf wires to the moved flops were routed again, so the ECO
+revision's views are its own and differ from the base's in the timing of those paths.
 
 .. list-table:: Worst budgeted SRAM read of each macro port at 79 MHz, ss_100C_1v60, flow extraction (run R77)
    :header-rows: 1
@@ -817,7 +818,8 @@ with the planned window, SRAM clock gating), and the design review its findings 
 - Each gate stands 5.0 to 12.1 um from its macro's clock pin (centre to pin) and adds 0.31 to
   0.37 ns at ss and 0.10 to 0.12 ns at ff on the flow's extraction of the layout that R78 signed
   off (the clock report of ``make VARIANT=w64 final``,
-  ``build/w64/reports/sky130hd/mallow_rtx/w64/6_clock.rpt``, lists every gate). The gates are too small to be seen in the layout picture.
+  ``build/w64/reports/sky130hd/mallow_rtx/w64/6_clock.rpt``, lists every gate). The gates are
+  too small to be seen in the layout picture.
 - The core reset keeps every port clock running while it is asserted: both chip selects and both
   ``accessed`` registers are set by it. The register-port reset alone touches neither.
 - The gates' test enable is tied low. In ``shift`` and in capture, ``scan_mode`` holds every chip
@@ -1128,7 +1130,7 @@ signed off on its own (``eco/mallow_rtx_w64-metal.toml``). Only that bit differs
 - Its timing model is its own and was not compared arc by arc with the derivative's. Every port
   is held to its budget in the revision's sign-off, as in the derivative's. The setup slack of
   the patch's new path, into the STATUS read capture, and the revision's worst setup slack at
-  ss are given in run R78.
+  ss were not measured in R78.
 
 ``make VARIANT=w64 views-w64_metal`` builds the revision's hand-off set under
 ``build/views/w64_metal``, as for the derivative: GDS, LEF abstract, Liberty at ss_100C_1v60,
@@ -1157,9 +1159,9 @@ made from the first revision's final layout in met1 to met3 alone and signed off
   revision's, and so the derivative's. Every cell stands where it stands there, and via3, met4,
   via4 and met5 hold the same shapes.
 - The clock tree has one more sink: the spare flop that holds bit 3 (``spare_49_dfrtp_1_0``)
-  joins the leaf ``clknet_leaf_51_clk_core`` of the core clock tree (run R77). Run R78 gives the
-  leaf's load and the arrival of its sinks before and after, and the tree is held to the clock
-  targets in the revision's sign-off.
+  joins the leaf ``clknet_leaf_51_clk_core`` of the core clock tree (run R77). The leaf's load
+  and the arrival of its sinks before and after were not measured in R78. The tree is held to
+  the clock targets in the revision's sign-off.
 - The spare flop has no scan twin and is off the scan chains, so bit 3 and its cone are not
   scan-testable, and the scan patterns change at ``read_hold[1]`` and ``read_hold[3]``. The chains,
   their ports and their length are otherwise the first revision's.
