@@ -794,15 +794,18 @@ R78, 108 registers). Sign-off's limit is 0.5 ns and the specification's 0.3 ns. 
 ones lie within 4 ps. A chip-level tree that balances the block's clock port as a plain sink
 must allow for each corner's mean, as for the block.
 
-The twelve SRAM clock pins that read are hung, through their gates, on their capture flops'
-branch of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at
-least every 400 um, so that each arrives before its earliest capture flop. That is why the SRAM
-pins arrive up to 0.57 ns before the register mean at ss. The SRAMs are inside the block and no
-port path runs through them, so this changes nothing at the ports, in the views' clock arrivals
-or for the chip's tree. The four port 0 pins of the TX queue only write and stay on their own
-gate where the tree builder put it, from 6 ps before to 0.25 ns after the register mean at ss.
-The read pins' leads over their earliest and latest capture flops, and hold at those macros'
-input pins, were not measured in R78.
+The twelve SRAM clock pins that read are hung, through their gates, on their capture flops' branch
+of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at least every
+400 um, so that each arrives before its earliest capture flop. On R78's extraction eleven of them
+lead their earliest capture flop by 0.323 to 0.674 ns at ss, and TX queue macro 1 ``clk1`` arrives 2
+ps after its earliest one. At ff all twelve lead, by 0.045 to 0.256 ns. Each leads its latest
+capture flop by no more than 0.790 ns at ss and 0.296 ns at ff, under the read data hold bounds of
+1.00 and 0.35 ns. Hold at those macros' input pins is 0.462 ns or more at ss and 0.173 ns or more at
+ff (``make VARIANT=w64 read-clock-report`` on R78's extraction). That is why the SRAM pins arrive up
+to 0.57 ns before the register mean at ss. The SRAMs are inside the block and no port path runs
+through them, so this changes nothing at the ports, in the views' clock arrivals or for the chip's
+tree. The four port 0 pins of the TX queue only write and stay on their own gate where the tree
+builder put it, from 6 ps before to 0.25 ns after the register mean at ss.
 
 Gated SRAM clocks
 ~~~~~~~~~~~~~~~~~
@@ -1041,10 +1044,11 @@ grade). They are inside the block and on no port path. Sign-off's clock check fi
 ``clk_core`` port registers within 0.172, 0.103 and 0.061 ns of the mean at ss, tt and ff (107
 registers), the ``clk_reg`` ones within 5 ps, and the clock pin slew at most 123 ps at tt.
 
-The twelve read SRAM clock pins arrive 2.461 to 3.455 ns at ss, and the four write-only port 0
-pins of the TX queue 3.205 to 3.469 ns. Their leads over their earliest and latest capture
-flops, held to the read data hold bounds of 1.00 ns at ss and 0.35 ns at ff, and hold at those
-macros' input pins were not measured in R78.
+The twelve read SRAM clock pins lead their earliest capture flop by 0.292 to 0.776 ns at ss and
+0.110 to 0.299 ns at ff, and their latest by 0.516 to 0.829 ns at ss and 0.193 to 0.307 ns at
+ff, under the read data hold bounds of 1.00 and 0.35 ns. Hold at those macros' input pins is
+0.310 ns or more at ss and 0.133 ns or more at ff (``make VARIANT=w64_86 read-clock-report`` on
+R78's extraction).
 
 Power
 ~~~~~
