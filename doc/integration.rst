@@ -428,11 +428,11 @@ The clock gates take ``scan_en`` as their test enable, and all flops shift in ``
 The SRAM arrays are not covered by scan and the block has no memory self-test.
 
 In the second metal revision of the derivative, ``mallow_rtx_w64-metal2``, the spare flop
-``spare_49_dfrtp_1_0`` (run R77) holds STATUS bit 3 (``window_full_seen``) and has no scan twin,
+``spare_50_dfrtp_1_0`` (run R79) holds STATUS bit 3 (``window_full_seen``) and has no scan twin,
 so it is on no chain. Its D cone (the first revision's ``live_count == 64`` net, the STATUS
 write decode and six spare gates) is observed only through that flop, and ``read_hold[3]``
 captures a value that depends on it, so both are to be masked or set by a functional sequence in
-the scan patterns, which are made again for that revision. The 54 other spare flops are held in
+the scan patterns, which are made again for that revision. The 56 other spare flops are held in
 reset with their clock tied.
 
 
@@ -1150,8 +1150,16 @@ Derivative's second metal revision
 
 ``mallow_rtx_w64-metal2`` is the first metal revision with STATUS bit 3, TX_WINDOW_FULL_SEEN, and
 the REVISION word at 0x001C reading 2 (interface note, sections Window full seen and Revision),
-made from the first revision's final layout in met1 to met3 alone and signed off on its own
-(``eco/mallow_rtx_w64-metal2.toml``). For a chip it differs from the first revision as follows:
+made from the first revision's final layout in met1 to met3 alone, with a sign-off configuration
+of its own (``eco/mallow_rtx_w64-metal2.toml``).
+
+On the present layout of the derivative the second metal revision is not signed off: its
+patch taps ``u_reg_bridge.access_wdata[3]`` from a spare 421 um away, and that register's output
+breaks the 0.75 ns slew limit at ss (1.235 ns on 8 pins, run R79). The notes below describe the
+revision as its patch and scripts make it, and the views in ``views/w64_metal2`` are not for use
+until it is signed off.
+
+For a chip it differs from the first revision as follows:
 
 - STATUS bit 3 is sticky and cleared by a write of 8 to STATUS. Once the window has been full,
   STATUS reads 0xB at rest instead of 3, so software tests idle on bits 0 and 1 alone, or clears
@@ -1162,9 +1170,9 @@ made from the first revision's final layout in met1 to met3 alone and signed off
 - Pins, pin order, outline, macro placement, grid, feed points and power intent are the first
   revision's, and so the derivative's. Every cell stands where it stands there, and via3, met4,
   via4 and met5 hold the same shapes.
-- The clock tree has one more sink: the spare flop that holds bit 3 (``spare_49_dfrtp_1_0``)
-  joins the leaf ``clknet_leaf_51_clk_core`` of the core clock tree (run R77). The leaf's load
-  and the arrival of its sinks before and after were not measured in R78. The tree is held to
+- The clock tree has one more sink: the spare flop that holds bit 3 (``spare_50_dfrtp_1_0``)
+  joins the leaf ``clknet_leaf_51_clk_core`` of the core clock tree (run R79). The leaf's load
+  and the arrival of its sinks before and after have not been measured on this layout. The tree is held to
   the clock targets in the revision's sign-off.
 - The spare flop has no scan twin and is off the scan chains, so bit 3 and its cone are not
   scan-testable, and the scan patterns change at ``read_hold[1]`` and ``read_hold[3]``. The chains,

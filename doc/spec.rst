@@ -1361,6 +1361,39 @@ sign-off (run R47) drew the same mutants with the same result: 28 of 30 general 
 with survivors 16 and 19, and 17 of 20 control mutants (85%) with survivors 102, 104 and 106.
 The readings above hold for it unchanged.
 
+The mended RTL of release 1.9 moved the draws (run R78). The block catches 26 of 30 general
+mutants (86.7%) and 18 of 20 control mutants (90%). Its survivors 7, 16 and 18 are the ones
+read above, and control survivor 102 is the deframer input's ``port_valid && rx_run`` that was
+103 before. Two are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - mutant
+     - place
+     - reading
+   * - 32
+     - ``mrtx_tx_window.sv:56``, bit 5 of ``a - b`` stuck at 1 in the expiry test
+     - **Can change an output; open.** The difference can then never be 0, so an entry whose
+       timestamp equals ``expire_limit`` expires one symbol late, at the next pulse, where the
+       difference is -1. A pick between those two pulses can then send a DTU past the bound.
+       The tail case's expiry part checks requests in that interval for a few slots only, and no
+       case covers every slot, so the mutant survives. A case that puts such a DTU in every slot
+       is owed.
+   * - 109
+     - ``mrtx_rx_input.sv:40``, ``port_valid`` never reset
+     - Cannot change an output (a reading of the RTL). The register only feeds ``take``
+       together with ``rx_run``, which the core reset clears and which rises only after
+       RX_ENABLE is written, by when ``port_valid`` has been loaded from the port again.
+
+The derivative's draw at a window of 64 catches 27 of 30 general mutants (90%) and 17 of 20
+control mutants (85%). Its survivors are mutant 8 (the word FIFO's empty test read above), 16
+and 19, and control mutants 101 (the deframer input), 103 (``scan_mode`` in the TX queue's chip
+select) and 105 (a gated RX buffer enable), each as read above under its earlier number. The
+86 MHz grade draws the same mutants, and there the check proved mutant 8 equivalent, so the
+grade catches 28 of 30 (93.3%) and 17 of 20.
+
 
 ECO plan
 --------
@@ -2303,10 +2336,15 @@ address terms, built in clusters 300 to 500 um from the address registers, broke
 on 45 pins. Each unit most likely to change therefore has clusters of its own among its
 registers, with their cells within 40 um of their position. A unit's registers are split into
 groups by k-means (Manhattan distance, started from the quantiles of their x), and each group
-has clusters at its centroid: two clusters at the register bridge, one at each of two groups of
-the window tracker's registers, and one each for the registers, the pick and the release
-tracker. In run R63, with both of the window tracker's clusters at its centroid, the window
-count registers stood 207 um from the nearest cluster and their taps reached 0.789 ns.
+has clusters at its centroid: three clusters at the register bridge, one at each of two groups
+of the window tracker's registers, one at the window count registers (``live_count``, named by a
+wildcard), and one each for the registers, the pick and the release tracker. In run R63, with
+both of the window tracker's clusters at its centroid, the window count registers stood 207 um
+from the nearest cluster and their taps reached 0.789 ns. The live tail of release 1.9 added
+registers to the window tracker, and in run R78 the count stood 224 um from every cluster, and
+its taps reached 0.931 ns, so the count has a cluster of its own. Two clusters at the bridge
+left the second metal revision no buffers for its weak taps there (R77), so the bridge has a
+third (R79).
 
 A unit cluster stays at the centroid of its register group, and no keep-out from a unit's
 critical paths or from a dense placement region is set, because run R68 found none that the
@@ -2336,14 +2374,14 @@ class that loses slack is traced before the layout is taken.
    * - pitch
      - 370 um
    * - clusters
-     - 55: 48 on the grid (24 at the centre of their square, 24 moved off a macro, halo or
-       notch) and 7 for units
+     - 57: 48 on the grid (24 at the centre of their square, 24 moved off a macro, halo or
+       notch) and 9 for units
    * - cells per cluster
      - 14 spares and 1 tie cell
    * - spares
-     - 770, 1.47% of the 52,252 logic cells, and 55 tie cells
+     - 798, SPAREPCT of the LOGICCELLS logic cells (run R80), and 57 tie cells
 
-The spares take 1.47% of the cells, over the 1% that was planned, because of the second NAND,
+The spares take SPAREPCT of the cells, over the 1% that was planned, because of the second NAND,
 NOR and buffer that the review asked for and the clusters of the units.
 
 Tie-offs and placement
@@ -2496,10 +2534,13 @@ Mapping onto the spares
     resized or moved. The ECO writes every spare that it used, with its gate and place, and the
     list of changed nets (K15).
 
-In run R77 the count part sits in cluster 34, 1,912 um from its load at the register bridge,
-and its net reaches the bridge through the ``buf_4`` of clusters 34, 51, 27, 19, 18, 17 and 50.
-The address part, the AND and the XOR stand in clusters 48 and 49 at the bridge. The revision
-takes 20 gates and 7 repeaters and changes 54 nets.
+In run R77 the count part sat in cluster 34, 1,912 um from its load at the register bridge,
+and its taps of the count registers, 224 um long, broke the slew limit in sign-off (R78). On the
+present layout, with a cluster at the count registers (section Spare cells, R79), the count part
+sits in that cluster (54), 5 to 15 um from its inputs, and its net reaches the bridge through
+the ``buf_4`` of clusters 54, 26, 18, 17 and 51. The address part, the AND and the XOR stand in
+clusters 48 and 49 at the bridge. The revision takes 20 gates and 5 repeaters and changes 51
+nets, and sign-off's record of it is run R80.
 
 The nets that the patch taps keep their drivers (K1). Their added wire, the slew and load of
 every changed net and the slack of every path through them are judged by sign-off's electrical
@@ -2858,7 +2899,12 @@ patches.
        sink or a change to a tree cell, fails (L11)
 
 In run R77 the DEF comparison held 54,706 nets and found no shape of the 54 changed nets on
-via3, met4, via4 or met5 and no difference in the held fill.
+via3, met4, via4 or met5 and no difference in the held fill. On the present layout (R79) the
+revision takes 20 gates, ``spare_50_dfrtp_1_0`` for the flop on ``clknet_leaf_51_clk_core``, 4
+repeaters and every tap buffer it asks for, and changes 46 nets with the same comparison result,
+but it is not signed off: its flag part reads ``u_reg_bridge.access_wdata[3]`` in cluster 49,
+421 um from that register, and the register's output reaches 1.235 ns at ss on 8 pins against
+the 0.75 ns limit. The mapping has no rule yet for a register tap beyond the register's reach.
 
 The run record lists the spares used, the changed nets (``eco2_*``, the leaf, the reset net and
 the tapped nets), the masks that differ from the first revision and from the derivative, and the
