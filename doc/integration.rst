@@ -624,9 +624,9 @@ window of 64 DTUs and eight SRAM macros (four in the TX queue), and runs ``clk_c
 (``signoff/mallow_rtx_w64.toml``). It is larger than the block and needs a place of its own on
 the chip. The derivative gates each SRAM port clock on its access (Gated SRAM clocks, below),
 which sets its power and its clock arrivals but not its outline, pins, ports or power intent.
-Unless a figure below says otherwise, it is from the derivative's sign-off run R78 (``--record``,
-the layout of the mended RTL) or from ``make worst-paths`` on that run. The outline and pin
-tables match the views of that layout.
+Unless a figure below says otherwise, it is from the derivative's sign-off run R80 (``--record``,
+the layout with the count and bridge spare clusters of R79) or from ``make worst-paths`` on that
+run. The outline and pin tables match the views of that layout.
 
 Outline
 ~~~~~~~
@@ -716,7 +716,7 @@ Clock latency
 
 Rising edge of ``clk_core`` and ``clk_reg`` at the clock pins, counted from the block's clock
 ports, midway between the early and the late arrival under the 5% derates, on sign-off's
-extraction (``make worst-paths`` on R78, whose means agree with sign-off's ``clock_arrival``
+extraction (``make worst-paths`` on R80, whose means agree with sign-off's ``clock_arrival``
 figures).
 
 .. list-table::
@@ -731,81 +731,81 @@ figures).
      - spread
    * - ``clk_core``, 8,601 registers
      - ss_100C_1v60
-     - 3.270 ns
-     - 3.187 ns
-     - 3.620 ns
-     - 0.433 ns
+     - 3.273 ns
+     - 3.192 ns
+     - 3.587 ns
+     - 0.395 ns
    * -
      - tt_025C_1v80
-     - 1.825 ns
-     - 1.759 ns
-     - 2.027 ns
-     - 0.268 ns
+     - 1.833 ns
+     - 1.769 ns
+     - 2.018 ns
+     - 0.249 ns
    * -
      - ff_n40C_1v95
-     - 1.222 ns
-     - 1.175 ns
-     - 1.345 ns
-     - 0.169 ns
+     - 1.228 ns
+     - 1.183 ns
+     - 1.346 ns
+     - 0.162 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 3.021 ns
-     - 2.697 ns
-     - 3.522 ns
-     - 0.825 ns
+     - 3.033 ns
+     - 2.704 ns
+     - 3.539 ns
+     - 0.835 ns
    * -
      - tt_025C_1v80
-     - 1.682 ns
-     - 1.482 ns
-     - 1.973 ns
-     - 0.492 ns
+     - 1.697 ns
+     - 1.492 ns
+     - 1.993 ns
+     - 0.501 ns
    * -
      - ff_n40C_1v95
-     - 1.122 ns
-     - 0.983 ns
-     - 1.309 ns
-     - 0.326 ns
+     - 1.132 ns
+     - 0.990 ns
+     - 1.324 ns
+     - 0.334 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 1.418 ns
-     - 1.415 ns
-     - 1.422 ns
-     - 0.008 ns
+     - 1.437 ns
+     - 1.434 ns
+     - 1.441 ns
+     - 0.007 ns
    * -
      - tt_025C_1v80
-     - 0.789 ns
-     - 0.786 ns
-     - 0.794 ns
-     - 0.008 ns
+     - 0.800 ns
+     - 0.797 ns
+     - 0.805 ns
+     - 0.007 ns
    * -
      - ff_n40C_1v95
-     - 0.529 ns
-     - 0.526 ns
-     - 0.533 ns
+     - 0.538 ns
+     - 0.536 ns
+     - 0.542 ns
      - 0.006 ns
 
 The ``clk_core`` registers include the 16 ``accessed`` registers of the gates. Both trees were
-built again on the mended RTL's layout, so a chip that balanced its tree to an earlier release's
-views must do so again from these.
+built again when the derivative was laid out with the spare clusters of R79, so a chip that
+balanced its tree to earlier views must do so again from these.
 
 The port delays count from the register means, as in the block. The ``clk_core`` port registers
-lie within 0.137, 0.083 and 0.050 ns of the mean at ss, tt and ff (sign-off's clock check in
-R78, 108 registers). Sign-off's limit is 0.5 ns and the specification's 0.3 ns. The ``clk_reg``
-ones lie within 4 ps. A chip-level tree that balances the block's clock port as a plain sink
+lie within 0.172, 0.104 and 0.065 ns of the mean at ss, tt and ff (sign-off's clock check in
+R80, 108 registers). Sign-off's limit is 0.5 ns and the specification's 0.3 ns. The ``clk_reg``
+ones lie within 3 ps. A chip-level tree that balances the block's clock port as a plain sink
 must allow for each corner's mean, as for the block.
 
 The twelve SRAM clock pins that read are hung, through their gates, on their capture flops' branch
 of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at least every
-400 um, so that each arrives before its earliest capture flop. On R78's extraction eleven of them
-lead their earliest capture flop by 0.323 to 0.674 ns at ss, and TX queue macro 1 ``clk1`` arrives 2
-ps after its earliest one. At ff all twelve lead, by 0.045 to 0.256 ns. Each leads its latest
-capture flop by no more than 0.790 ns at ss and 0.296 ns at ff, under the read data hold bounds of
-1.00 and 0.35 ns. Hold at those macros' input pins is 0.462 ns or more at ss and 0.173 ns or more at
-ff (``make VARIANT=w64 read-clock-report`` on R78's extraction). That is why the SRAM pins arrive up
+400 um, so that each arrives before its earliest capture flop. On R80's extraction eleven of them
+lead their earliest capture flop by 0.347 to 0.663 ns at ss, and TX queue macro 1 ``clk1`` arrives 1
+ps after its earliest one. At ff all twelve lead, by 0.048 to 0.256 ns. Each leads its latest
+capture flop by no more than 0.743 ns at ss and 0.285 ns at ff, under the read data hold bounds of
+1.00 and 0.35 ns. Hold at those macros' input pins is 0.445 ns or more at ss and 0.168 ns or more at
+ff (``make VARIANT=w64 read-clock-report`` on R80's extraction). That is why the SRAM pins arrive up
 to 0.57 ns before the register mean at ss. The SRAMs are inside the block and no port path runs
 through them, so this changes nothing at the ports, in the views' clock arrivals or for the chip's
 tree. The four port 0 pins of the TX queue only write and stay on their own gate where the tree
-builder put it, from 6 ps before to 0.25 ns after the register mean at ss.
+builder put it, from 6 ps before to 0.27 ns after the register mean at ss.
 
 Gated SRAM clocks
 ~~~~~~~~~~~~~~~~~
@@ -819,7 +819,7 @@ with the planned window, SRAM clock gating), and the design review its findings 
 - Nothing changes at the block's edge: the ports, pins, clocks, port constraints and the views'
   interface do not depend on the gates, and no port path passes a gate.
 - Each gate stands 5.0 to 12.1 um from its macro's clock pin (centre to pin) and adds 0.31 to
-  0.37 ns at ss and 0.10 to 0.12 ns at ff on the flow's extraction of the layout that R78 signed
+  0.37 ns at ss and 0.10 to 0.12 ns at ff on the flow's extraction of the layout that R80 signed
   off (the clock report of ``make VARIANT=w64 final``,
   ``build/w64/reports/sky130hd/mallow_rtx/w64/6_clock.rpt``, lists every gate). The gates are
   too small to be seen in the layout picture.
@@ -846,7 +846,7 @@ on the west edge and on the east edge below the notch; the feed points are liste
 inner edges carry none.
 
 Sign-off's power analysis with the workload at 12.66 ns (``workload`` test, seed 1, at the
-typical corner) gives the figures below (R78). The eight macros' allowance of 8 mW each is the
+typical corner) gives the figures below (R80). The eight macros' allowance of 8 mW each is the
 limits' figure for the array, which the view does not model.
 
 .. list-table::
@@ -854,7 +854,7 @@ limits' figure for the array, which the view does not model.
    :widths: 46 18
 
    * - figure
-     - R78
+     - R80
    * - total
      - 98.07 mW
    * - eight macros, internal (port clock pins)
@@ -864,7 +864,7 @@ limits' figure for the array, which the view does not model.
    * - eight macros, leakage and switching
      - 0.15 mW
    * - clock tree, with the 16 SRAM gates
-     - 12.30 mW
+     - 12.31 mW
    * - sequential
      - 14.77 mW
    * - combinational
@@ -896,13 +896,14 @@ What differs for the chip's floorplan
 - Every pin group moves as above, so the nets to the TPS-TC, the framer and deframer and the
   register and scan ports need their own routes.
 - ``clk_core`` must be 79 MHz from the start: there is no 76 MHz revision of the derivative.
-- The mean insertion delay at ss is 3.270 ns, 421 ps after the block's ECO revision (2.849 ns),
-  and at tt and ff 1.825 and 1.222 ns (all R78). The chip's tree allows for it as for the block.
-- Power is 98.1 mW against 115.9 mW for the block's ECO revision (R78, estimates). The
-  derivative gates its SRAM port clocks and the block does not.
+- The mean insertion delay at ss is 3.273 ns (R80), 424 ps after the block's ECO revision
+  (2.849 ns, R78), and at tt and ff 1.833 and 1.228 ns (R80). The chip's tree allows for it as
+  for the block.
+- Power is 98.1 mW (R80) against 115.9 mW for the block's ECO revision (R78), both estimates.
+  The derivative gates its SRAM port clocks and the block does not.
 - Scan has the block's nine chains and ports. The chains are longer (8,686 flops, 1,069 to 1,076
-  on each ``clk_core`` chain and 85 on the ``clk_reg`` chain, against 988 to 993 on the block's,
-  as stitched in R76).
+  on each ``clk_core`` chain and 85 on the ``clk_reg`` chain as stitched in the layout that R80
+  signed off, against 988 to 993 on the block's, as stitched in R76).
 
 The hand-off set is ``make VARIANT=w64 views`` (or ``make views-w64``): GDS, LEF abstract,
 Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each corner written in a session of its
@@ -1129,12 +1130,15 @@ signed off on its own (``eco/mallow_rtx_w64-metal.toml``). Only that bit differs
   the derivative hold.
 - The register map differs only in STATUS bit 2. Software that ignores bit 2 sees the
   derivative. The ID register is the same, so software cannot read which of the two it runs on.
-- The clock tree and its arrivals are the derivative's. The patch adds one path from the window
-  count registers to the STATUS read capture, timed at 12.66 ns like every core path.
+- The clock tree is the derivative's, and the mean arrivals of both clocks stay within 4 ps of
+  the derivative's at every corner (R80). The patch adds one path from the window count
+  registers to the STATUS read capture, timed at 12.66 ns like every core path.
 - Its timing model is its own and was not compared arc by arc with the derivative's. Every port
-  is held to its budget in the revision's sign-off, as in the derivative's. The setup slack of
-  the patch's new path, into the STATUS read capture, and the revision's worst setup slack at
-  ss were not measured in R78.
+  is held to its budget in the revision's sign-off, as in the derivative's. The revision's worst
+  setup slack at ss is +2.124 ns, on the same path as the derivative's (``tps_rx_ready`` into
+  the output unit's ``tps_rx_data[7]``), and its worst hold slack +0.091 ns at ff (both R80).
+  The setup slack of the patch's new path, into the STATUS read capture, was not measured in
+  R80.
 
 ``make VARIANT=w64 views-w64_metal`` builds the revision's hand-off set under
 ``build/views/w64_metal``, as for the derivative: GDS, LEF abstract, Liberty at ss_100C_1v60,
