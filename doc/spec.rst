@@ -1387,12 +1387,12 @@ read above, and control survivor 102 is the deframer input's ``port_valid && rx_
        together with ``rx_run``, which the core reset clears and which rises only after
        RX_ENABLE is written, by when ``port_valid`` has been loaded from the port again.
 
-The derivative's draw at a window of 64 catches 27 of 30 general mutants (90%) and 17 of 20
-control mutants (85%). Its survivors are mutant 8 (the word FIFO's empty test read above), 16
-and 19, and control mutants 101 (the deframer input), 103 (``scan_mode`` in the TX queue's chip
-select) and 105 (a gated RX buffer enable), each as read above under its earlier number. The
-86 MHz grade draws the same mutants, and there the check proved mutant 8 equivalent, so the
-grade catches 28 of 30 (93.3%) and 17 of 20.
+The derivative's draw at a window of 64 catches 28 of 30 general mutants (93.3%) and 17 of 20
+control mutants (85%) in run R80. Its survivors are mutants 16 and 19, and control mutants 101
+(the deframer input), 103 (``scan_mode`` in the TX queue's chip select) and 105 (a gated RX
+buffer enable), each as read above under its earlier number. Mutant 8 (the word FIFO's empty
+test read above) was proved equivalent in R80 and survived in R78 on the same RTL, as in release
+1.4. The 86 MHz grade draws the same mutants with the same result (R78).
 
 
 ECO plan
@@ -2379,9 +2379,9 @@ class that loses slack is traced before the layout is taken.
    * - cells per cluster
      - 14 spares and 1 tie cell
    * - spares
-     - 798, SPAREPCT of the LOGICCELLS logic cells (run R80), and 57 tie cells
+     - 798, 1.46% of the 54,734 placed cells (run R80), and 57 tie cells
 
-The spares take SPAREPCT of the cells, over the 1% that was planned, because of the second NAND,
+The spares take 1.46% of the cells, over the 1% that was planned, because of the second NAND,
 NOR and buffer that the review asked for and the clusters of the units.
 
 Tie-offs and placement

@@ -79,3 +79,4 @@ R76,386ff89 + working tree,48 and 64,first layouts of the mended RTL,2.43 / 2.11
 R77,fa76fe4 + working tree,48 and 64,ECO revision and metal revisions on the new layouts,1.701 (ECO round 2),0,0.124,0,0,,ECO and metal scripts,round 2: capture loop through clkinv_2; 13 routed slew pins repaired on the routed extraction; ECO 945 of 49948 changed; metal: repeater chain planned over the spares (cluster 34 isolated); held copy net542 passed over; metal 20 gates 7 repeaters 54 nets; metal2 22 gates flop 8 repeaters 54 nets
 R78,3999c93,48 and 64,record sign-off of the layouts of the mended RTL,2.379 / 1.871 / 2.108 / 1.656,0,0.087 / 0.088 / 0.101 / 0.093,0,0,493692 / 494519 / 541563 / 548174,sign-off whole --record,block 30 / ECO 31 / derivative 30 / grade 30 passed (SIGNOFF PASS); first metal revision FAIL electrical (43 pins on the live_count taps 224 um long; worst 0.931 ns); grade reads 368 of 384 at 1.5 ns (1.448 ns worst); grade timing sim removal at the reset synchronizer's second stage; one run lost to the out-of-memory killer with three sign-offs at once
 R79,3999c93 + working tree (scratch build),64,spare clusters for the metal patches,2.124,,0.091,0,0,,sign-off electrical slack (w64-metal and w64-metal2),trial 1 count cluster: first revision PASS; second 42 pins over (six unbuffered weak taps); trial 2 count cluster and third bridge cluster: first PASS; second 8 pins over on access_wdata[3] 421 um from its spare (1.235 ns); trial 3 two bridge groups: six weak taps again; trial 2 taken
+R80,73cbafb,64,record sign-off of the derivative with the count and bridge spare clusters,2.124 / 2.124,0,0.091 / 0.091,0,0,541902,sign-off whole --record (w64 and w64-metal),derivative 30 and first metal revision 31 passed (SIGNOFF PASS); 798 spares in 57 clusters; 384 of 384 reads at 1.5 ns (1.818 ns worst); TX queue 1 clk1 1 ps after its earliest capture flop at ss (read clock report FAIL at ss); metal 20 gates 5 repeaters 51 nets

@@ -1,66 +1,66 @@
 name,figure,value
 mallow_rtx,bench_rx_bytes_per_kcycle,1000
 mallow_rtx,bench_tx_bytes_per_kcycle,1000
-mallow_rtx,cell_area_um2,502504
+mallow_rtx,cell_area_um2,493692
 mallow_rtx,core_area_um2,7.10293e+06
 mallow_rtx,die_area_um2,7.16152e+06
-mallow_rtx,excepted_endpoints,4612
+mallow_rtx,excepted_endpoints,4504
 mallow_rtx,exceptions,10
-mallow_rtx,hold_slack_ns,0.098637
+mallow_rtx,hold_slack_ns,0.086542
 mallow_rtx,max_delays_ns,53.16
 mallow_rtx,period_ns,13.16
-mallow_rtx,power_mw,113.841
-mallow_rtx,setup_slack_ns,2.89883
-mallow_rtx,synth_cells,37172
-mallow_rtx,timed_endpoints,37617
-mallow_rtx,wire_length_um,2.57599e+06
+mallow_rtx,power_mw,113.427
+mallow_rtx,setup_slack_ns,2.37945
+mallow_rtx,synth_cells,39390
+mallow_rtx,timed_endpoints,37421
+mallow_rtx,wire_length_um,2.57908e+06
 mallow_rtx-eco,bench_rx_bytes_per_kcycle,1000
 mallow_rtx-eco,bench_tx_bytes_per_kcycle,1000
-mallow_rtx-eco,cell_area_um2,503928
+mallow_rtx-eco,cell_area_um2,494519
 mallow_rtx-eco,core_area_um2,7.10293e+06
 mallow_rtx-eco,die_area_um2,7.16152e+06
-mallow_rtx-eco,eco_changed_instances,1060
-mallow_rtx-eco,excepted_endpoints,4612
+mallow_rtx-eco,eco_changed_instances,982
+mallow_rtx-eco,excepted_endpoints,4504
 mallow_rtx-eco,exceptions,10
-mallow_rtx-eco,hold_slack_ns,0.102697
+mallow_rtx-eco,hold_slack_ns,0.087638
 mallow_rtx-eco,max_delays_ns,52.66
 mallow_rtx-eco,period_ns,12.66
-mallow_rtx-eco,power_mw,116.339
-mallow_rtx-eco,setup_slack_ns,2.39878
-mallow_rtx-eco,synth_cells,37172
-mallow_rtx-eco,timed_endpoints,37617
-mallow_rtx-eco,wire_length_um,2.68004e+06
+mallow_rtx-eco,power_mw,115.88
+mallow_rtx-eco,setup_slack_ns,1.87099
+mallow_rtx-eco,synth_cells,39390
+mallow_rtx-eco,timed_endpoints,37421
+mallow_rtx-eco,wire_length_um,2.67095e+06
 mallow_rtx_w64,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64,bench_tx_bytes_per_kcycle,1000
-mallow_rtx_w64,cell_area_um2,535366
+mallow_rtx_w64,cell_area_um2,541902
 mallow_rtx_w64,core_area_um2,8.05848e+06
 mallow_rtx_w64,die_area_um2,8.12088e+06
-mallow_rtx_w64,excepted_endpoints,5048
+mallow_rtx_w64,excepted_endpoints,4898
 mallow_rtx_w64,exceptions,10
-mallow_rtx_w64,hold_slack_ns,0.115455
+mallow_rtx_w64,hold_slack_ns,0.090878
 mallow_rtx_w64,max_delays_ns,52.66
 mallow_rtx_w64,period_ns,12.66
-mallow_rtx_w64,power_mw,99.4615
-mallow_rtx_w64,setup_slack_ns,1.09848
-mallow_rtx_w64,synth_cells,40645
-mallow_rtx_w64,timed_endpoints,40879
-mallow_rtx_w64,wire_length_um,2.73744e+06
+mallow_rtx_w64,power_mw,98.0738
+mallow_rtx_w64,setup_slack_ns,2.12366
+mallow_rtx_w64,synth_cells,41566
+mallow_rtx_w64,timed_endpoints,40582
+mallow_rtx_w64,wire_length_um,2.90512e+06
 mallow_rtx_w64-metal,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64-metal,bench_tx_bytes_per_kcycle,1000
-mallow_rtx_w64-metal,cell_area_um2,535366
+mallow_rtx_w64-metal,cell_area_um2,541902
 mallow_rtx_w64-metal,core_area_um2,8.05848e+06
 mallow_rtx_w64-metal,die_area_um2,8.12088e+06
 mallow_rtx_w64-metal,eco_changed_instances,0
-mallow_rtx_w64-metal,excepted_endpoints,5048
+mallow_rtx_w64-metal,excepted_endpoints,4898
 mallow_rtx_w64-metal,exceptions,10
-mallow_rtx_w64-metal,hold_slack_ns,0.115455
+mallow_rtx_w64-metal,hold_slack_ns,0.090878
 mallow_rtx_w64-metal,max_delays_ns,52.66
 mallow_rtx_w64-metal,period_ns,12.66
-mallow_rtx_w64-metal,power_mw,99.4625
-mallow_rtx_w64-metal,setup_slack_ns,1.0991
-mallow_rtx_w64-metal,synth_cells,42092
-mallow_rtx_w64-metal,timed_endpoints,40879
-mallow_rtx_w64-metal,wire_length_um,2.74034e+06
+mallow_rtx_w64-metal,power_mw,98.0752
+mallow_rtx_w64-metal,setup_slack_ns,2.12359
+mallow_rtx_w64-metal,synth_cells,43077
+mallow_rtx_w64-metal,timed_endpoints,40582
+mallow_rtx_w64-metal,wire_length_um,2.90776e+06
 mallow_rtx_w64-metal2,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64-metal2,bench_tx_bytes_per_kcycle,1000
 mallow_rtx_w64-metal2,cell_area_um2,535366
@@ -79,16 +79,16 @@ mallow_rtx_w64-metal2,timed_endpoints,40883
 mallow_rtx_w64-metal2,wire_length_um,2.74347e+06
 mallow_rtx_w64_86,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64_86,bench_tx_bytes_per_kcycle,1000
-mallow_rtx_w64_86,cell_area_um2,534077
+mallow_rtx_w64_86,cell_area_um2,548174
 mallow_rtx_w64_86,core_area_um2,8.05848e+06
 mallow_rtx_w64_86,die_area_um2,8.12088e+06
-mallow_rtx_w64_86,excepted_endpoints,5050
+mallow_rtx_w64_86,excepted_endpoints,4908
 mallow_rtx_w64_86,exceptions,10
-mallow_rtx_w64_86,hold_slack_ns,0.087502
+mallow_rtx_w64_86,hold_slack_ns,0.09303
 mallow_rtx_w64_86,max_delays_ns,51.63
 mallow_rtx_w64_86,period_ns,11.63
-mallow_rtx_w64_86,power_mw,101.897
-mallow_rtx_w64_86,setup_slack_ns,0.930519
-mallow_rtx_w64_86,synth_cells,40472
-mallow_rtx_w64_86,timed_endpoints,40880
-mallow_rtx_w64_86,wire_length_um,2.82028e+06
+mallow_rtx_w64_86,power_mw,101.572
+mallow_rtx_w64_86,setup_slack_ns,1.65647
+mallow_rtx_w64_86,synth_cells,41510
+mallow_rtx_w64_86,timed_endpoints,40587
+mallow_rtx_w64_86,wire_length_um,2.88902e+06
