@@ -50,5 +50,13 @@ over the earliest flop, 0.121 ns over the latest), against the target of a lead 
 R78's layout had the same pin 2 ps late. At ff all 12 pins lead, and every lead is under the
 bound (0.743 ns at worst against 1.000 ns). No fix was tried here.
 
+The first revision's metal checks passed: the DEF comparison, the GDS comparison of via3 to met5
+(all the same) and the table of spare implementations, each with its bad case failing for its
+own reason (the comparison against the grade's layout found 1,972,768 differences, the GDS one
+differs on met3 fill, the swapped table has 2 wrong implementations). Their first run in the
+second checkout, where the grade had not been built, "failed as expected" on the grade's missing
+DEF, which proves nothing; the grade was built there (the same flow as R76) and the checks were
+run again.
+
 Not run: the second metal revision's sign-off (R79 found its slew failure), and the release
 bars.
