@@ -89,7 +89,7 @@ Three things failed on the way.
    run at seed 4, where the timestamp check and the tail case had been written apart: the
    check's first-byte records were not dropped for DTUs that the tail case retires unsent, and
    the case started its packets while a request was still open. The testbench was mended
-   (commit c20977d); the RTL was not changed. Under that load the grid check took 40 minutes and
+   (commit cb6f7c7); the RTL was not changed. Under that load the grid check took 40 minutes and
    one gate-level run timed out at 20 minutes; alone, the gate-level group took 192 s on the
    mended bench.
 

@@ -2,7 +2,7 @@ R78: record sign-off of the layouts of the mended RTL
 =====================================================
 
 R78 ran ``make signoff``'s steps with ``SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record`` on
-the layouts of R76 and R77, at commit 3999c93 (the commits after it up to R79 change only run
+the layouts of R76 and R77, at commit 0ac483b (the commits after it up to R79 change only run
 records and documents), in the project's build folder. The steps went in parallel streams, two
 sign-offs at a time: a first try with three at once lost the grade's run to the machine's
 out-of-memory killer after 995 s, and it was run again alone. ``--record`` wrote each

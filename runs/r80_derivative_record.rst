@@ -3,7 +3,7 @@ R80: record sign-off of the derivative with its new spare clusters
 
 R80 signs off the derivative laid out with the spare clusters of R79 (trial 2: a cluster at the
 window count registers and a third at the register bridge) and its first metal revision, at
-commit 73cbafb, with ``--record``. It ran in a second checkout of the project beside the first,
+commit c53f0cd, with ``--record``. It ran in a second checkout of the project beside the first,
 with a build folder of its own, so that the block's and the grade's R78 builds stayed as they
 were; the two sign-offs ran side by side. The views of both were rebuilt and committed before
 the runs, and the rebuilt check compared them::

@@ -75,8 +75,8 @@ R72,345d37d + working tree,64,second metal revision with OR rectifiers,1.099,,0.
 R73,345d37d + working tree,64,OR at the weak old D driver's inputs,1.099,,0.115,0,0,,sign-off electrical slack frozen (w64-metal2),two unbuffered decode taps at 0.807 and 0.773 ns after repeaters took the bridge's buffers
 R74,cd5ae15,64,second metal revision signed off,1.099,0,0.115,0,0,535370,sign-off whole --record (w64-metal2),spare flop spare_50_dfrtp_1_0 on clknet_leaf_69 (arrivals +43 ps at ss); 17 gates 6 buffers 44 nets; SIGNOFF PASS 31; 99.47 mW; IR 0.60%; clock slew 124 ps; held layers identical to the first revision and the derivative; own checks pass
 R75,e01b3c2,48 and 64,signoff all six configurations,2.899 / 2.399 / 1.099 / 0.931 / 1.099 / 1.099,0,,0,0,,sign-off whole --release,release 1.8 from a clean clone beside the project in 3 h 12 min: all six SIGNOFF PASS with the lock compared in each; every own script and metal check passes; the other five byte-identical to release 1.7 and the second metal revision to R74
-R76,386ff89 + working tree,48 and 64,first layouts of the mended RTL,2.43 / 2.11 / 1.42,0,,0,0,,flow estimate (final),block 39390 cells (+2218); tree builder fell back to the clkbuf family (mean insertion 4.205 ns block and 4.818 ns grade at ss); buffers and inverters named: 2.702 / 3.119 / 3.058 ns; block global route 2 tracks in reserves on one netlist
-R77,fa76fe4 + working tree,48 and 64,ECO revision and metal revisions on the new layouts,1.701 (ECO round 2),0,0.124,0,0,,ECO and metal scripts,round 2: capture loop through clkinv_2; 13 routed slew pins repaired on the routed extraction; ECO 945 of 49948 changed; metal: repeater chain planned over the spares (cluster 34 isolated); held copy net542 passed over; metal 20 gates 7 repeaters 54 nets; metal2 22 gates flop 8 repeaters 54 nets
-R78,3999c93,48 and 64,record sign-off of the layouts of the mended RTL,2.379 / 1.871 / 2.108 / 1.656,0,0.087 / 0.088 / 0.101 / 0.093,0,0,493692 / 494519 / 541563 / 548174,sign-off whole --record,block 30 / ECO 31 / derivative 30 / grade 30 passed (SIGNOFF PASS); first metal revision FAIL electrical (43 pins on the live_count taps 224 um long; worst 0.931 ns); grade reads 368 of 384 at 1.5 ns (1.448 ns worst); grade timing sim removal at the reset synchronizer's second stage; one run lost to the out-of-memory killer with three sign-offs at once
-R79,3999c93 + working tree (scratch build),64,spare clusters for the metal patches,2.124,,0.091,0,0,,sign-off electrical slack (w64-metal and w64-metal2),trial 1 count cluster: first revision PASS; second 42 pins over (six unbuffered weak taps); trial 2 count cluster and third bridge cluster: first PASS; second 8 pins over on access_wdata[3] 421 um from its spare (1.235 ns); trial 3 two bridge groups: six weak taps again; trial 2 taken
-R80,73cbafb,64,record sign-off of the derivative with the count and bridge spare clusters,2.124 / 2.124,0,0.091 / 0.091,0,0,541902,sign-off whole --record (w64 and w64-metal),derivative 30 and first metal revision 31 passed (SIGNOFF PASS); 798 spares in 57 clusters; 384 of 384 reads at 1.5 ns (1.818 ns worst); TX queue 1 clk1 1 ps after its earliest capture flop at ss (read clock report FAIL at ss); metal 20 gates 5 repeaters 51 nets
+R76,c6552f0 + working tree,48 and 64,first layouts of the mended RTL,2.43 / 2.11 / 1.42,0,,0,0,,flow estimate (final),block 39390 cells (+2218); tree builder fell back to the clkbuf family (mean insertion 4.205 ns block and 4.818 ns grade at ss); buffers and inverters named: 2.702 / 3.119 / 3.058 ns; block global route 2 tracks in reserves on one netlist
+R77,e382672 + working tree,48 and 64,ECO revision and metal revisions on the new layouts,1.701 (ECO round 2),0,0.124,0,0,,ECO and metal scripts,round 2: capture loop through clkinv_2; 13 routed slew pins repaired on the routed extraction; ECO 945 of 49948 changed; metal: repeater chain planned over the spares (cluster 34 isolated); held copy net542 passed over; metal 20 gates 7 repeaters 54 nets; metal2 22 gates flop 8 repeaters 54 nets
+R78,0ac483b,48 and 64,record sign-off of the layouts of the mended RTL,2.379 / 1.871 / 2.108 / 1.656,0,0.087 / 0.088 / 0.101 / 0.093,0,0,493692 / 494519 / 541563 / 548174,sign-off whole --record,block 30 / ECO 31 / derivative 30 / grade 30 passed (SIGNOFF PASS); first metal revision FAIL electrical (43 pins on the live_count taps 224 um long; worst 0.931 ns); grade reads 368 of 384 at 1.5 ns (1.448 ns worst); grade timing sim removal at the reset synchronizer's second stage; one run lost to the out-of-memory killer with three sign-offs at once
+R79,0ac483b + working tree (scratch build),64,spare clusters for the metal patches,2.124,,0.091,0,0,,sign-off electrical slack (w64-metal and w64-metal2),trial 1 count cluster: first revision PASS; second 42 pins over (six unbuffered weak taps); trial 2 count cluster and third bridge cluster: first PASS; second 8 pins over on access_wdata[3] 421 um from its spare (1.235 ns); trial 3 two bridge groups: six weak taps again; trial 2 taken
+R80,c53f0cd,64,record sign-off of the derivative with the count and bridge spare clusters,2.124 / 2.124,0,0.091 / 0.091,0,0,541902,sign-off whole --record (w64 and w64-metal),derivative 30 and first metal revision 31 passed (SIGNOFF PASS); 798 spares in 57 clusters; 384 of 384 reads at 1.5 ns (1.818 ns worst); TX queue 1 clk1 1 ps after its earliest capture flop at ss (read clock report FAIL at ss); metal 20 gates 5 repeaters 51 nets
