@@ -181,7 +181,7 @@
  localparam int TX_RETRANSMITS        = 2;
 --- a/tb/mrtx_tb_tests.svh
 +++ b/tb/mrtx_tb_tests.svh
-@@ -2435,6 +2435,312 @@ task automatic test_resize();
+@@ -2529,6 +2529,312 @@ task automatic test_resize();
    drain(40 * sym_period);
  endtask
  
@@ -494,7 +494,7 @@
  // RUN SELECTION
  
  task automatic run_test();
-@@ -2452,12 +2758,16 @@ task automatic run_test();
+@@ -2546,12 +2852,16 @@ task automatic run_test();
        test_packets();
        test_open_timestamp();
      end

@@ -321,7 +321,7 @@
    list = '{ADDR_ID, ADDR_CONTROL, ADDR_DTU_SIZE, ADDR_DELAY_BOUND, ADDR_RETX_HOLDOFF, ADDR_RRC_MAX_ERRORS};
 --- a/tb/mrtx_tb_tests.svh
 +++ b/tb/mrtx_tb_tests.svh
-@@ -1099,6 +1099,8 @@ task automatic full_window_fill(input int window, input int payload);
+@@ -1102,6 +1102,8 @@ task automatic full_window_fill(input int window, input int payload);
              (window > 0 ? window + 16 : 120) * dtu_n, "a full transmit window")
    framer_mode = 0;
    `WAIT_FOR(tx_request_cycles.size() == 0 && tx_index == 0, 400, "the framer to be idle")
@@ -330,7 +330,7 @@
  endtask
  
  // NACK head at a full window: every other entry is acknowledged and the head is sent again
-@@ -1911,9 +1913,16 @@ task automatic test_registers();
+@@ -2005,9 +2007,16 @@ task automatic test_registers();
    // unmapped words read 0, and writes to them or to read-only words are ignored
    unmapped = '{16'h001C, 16'h0068, 16'h006C, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
    foreach (unmapped[i]) begin
@@ -350,7 +350,7 @@
    end
    reg_write(ADDR_ID, 32'h0);
    reg_write(ADDR_STATUS, 32'h0);
-@@ -1942,7 +1951,7 @@ task automatic test_registers();
+@@ -2036,7 +2045,7 @@ task automatic test_registers();
    reg_check_config("DTU size 100");
    reg_write(ADDR_DTU_SIZE, 128);
  
@@ -359,7 +359,7 @@
    for (int control = 1; control <= 3; control++) begin
      set_control(control);
      cycles(20);
-@@ -2446,9 +2455,13 @@ int window_full_between_clear = 0;
+@@ -2540,9 +2549,13 @@ int window_full_between_clear = 0;
  
  // STATUS with TX enabled and RX disabled.
  function automatic logic [31:0] window_status(input int window, input bit full);
@@ -375,7 +375,7 @@
  endfunction
  
  // One packet of a DTU payload, closed by its last byte while the framer is silent, then one
-@@ -2482,6 +2495,8 @@ task automatic window_full_refill(input int window);
+@@ -2576,6 +2589,8 @@ task automatic window_full_refill(input int window);
    if (forward_distance(tx_next_sid, tx_ack_floor) != window)
      fail($sformatf("the window holds %0d DTUs after a refill, expected %0d", forward_distance(tx_next_sid, tx_ack_floor),
                     window));
@@ -384,7 +384,7 @@
  endtask
  
  // ACK of the tail against one STATUS read. With lead above 0 the word comes lead cycles before
-@@ -2572,6 +2587,7 @@ task automatic test_window_full();
+@@ -2666,6 +2681,7 @@ task automatic test_window_full();
    bit done;
    bit reset_over;
    bit ack_after_reset;
@@ -392,7 +392,7 @@
    logic [31:0] value;
  
    // The word may change while the core is reset, when the case follows another.
-@@ -2615,7 +2631,7 @@ task automatic test_window_full();
+@@ -2709,7 +2725,7 @@ task automatic test_window_full();
    cycles(20);
    tx_packet_left = 0;
    tx_packet_lengths.delete();
@@ -401,7 +401,7 @@
  
    // one entry at a time, up to one short of full
    tx_src_on = 1'b1;
-@@ -2656,9 +2672,9 @@ task automatic test_window_full();
+@@ -2750,9 +2766,9 @@ task automatic test_window_full();
      reg_read(ADDR_STATUS, value);
      if (trace)
        note($sformatf("STATUS 0x%08h after the disable", value));
@@ -413,7 +413,7 @@
        cleared = 1'b1;
      else if (value !== window_status(window, 1'b1) || cleared)
        fail($sformatf("STATUS reads 0x%08h while TX is disabled at a full window (bit 2 read 0 before: %0d)", value, cleared));
-@@ -2668,11 +2684,11 @@ task automatic test_window_full();
+@@ -2762,11 +2778,11 @@ task automatic test_window_full();
    cycles(8);
    tx_restart(1'b0);
    cycles(4 * dtu_n);
@@ -427,7 +427,7 @@
    full_window_fill(window, payload);
    reg_expect(ADDR_STATUS, window_status(window, 1'b1), "STATUS at a full window after the disable");
  
-@@ -2681,12 +2697,13 @@ task automatic test_window_full();
+@@ -2775,12 +2791,13 @@ task automatic test_window_full();
    for (int delay = 0; delay <= 6; delay += 2) begin
      reset_over = 1'b0;
      ack_after_reset = 1'b0;
@@ -442,7 +442,7 @@
            fail($sformatf("STATUS read cut by the core reset reads 0x%08h (acknowledged after the reset: %0d)", value,
                           ack_after_reset));
          if (trace)
-@@ -2731,7 +2748,472 @@ task automatic test_window_full();
+@@ -2825,7 +2842,472 @@ task automatic test_window_full();
    reg_expect(ADDR_STATUS, window_status(window, 1'b1), "STATUS after the register-port reset");
  
    disable_all();
@@ -916,7 +916,7 @@
  
    // bench defaults for the test that follows
    symbols_on = 1'b0;
-@@ -2761,6 +3243,7 @@ task automatic run_test();
+@@ -2855,6 +3337,7 @@ task automatic run_test();
      "registers": begin
        test_registers();
        test_window_full();
@@ -924,7 +924,7 @@
      end
      "reset_core": test_reset_core();
      "reset_reg":  test_reset_reg();
-@@ -2768,6 +3251,7 @@ task automatic run_test();
+@@ -2862,6 +3345,7 @@ task automatic run_test();
      "restart":    test_restart();
      "resize":     test_resize();
      "window_full": test_window_full();
