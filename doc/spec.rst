@@ -1375,12 +1375,22 @@ read above, and control survivor 102 is the deframer input's ``port_valid && rx_
      - reading
    * - 32
      - ``mrtx_tx_window.sv:56``, bit 5 of ``a - b`` stuck at 1 in the expiry test
-     - **Can change an output; open.** The difference can then never be 0, so an entry whose
-       timestamp equals ``expire_limit`` expires one symbol late, at the next pulse, where the
-       difference is -1. A pick between those two pulses can then send a DTU past the bound.
-       The tail case's expiry part checks requests in that interval for a few slots only, and no
-       case covers every slot, so the mutant survives. A case that puts such a DTU in every slot
-       is owed.
+     - **Can change an output; caught in R81.** The difference can then never be 0, so an
+       entry whose timestamp equals ``expire_limit`` expires one symbol late, at the next pulse,
+       where the difference is -1. A pick between those two pulses can then send a DTU past the
+       bound. The tail case of the retransmit run now ends with rounds at a delay bound of 1 in
+       which 1 to 4 unsent DTUs opened in one symbol expire at their limit, and two requests 128
+       to 160 cycles after that pulse must get the DTU built a symbol later and then an idle
+       DTU. Over the rounds such a DTU stands in each of the 48 slots, and in each of the 64 at
+       the derivative's window. A copy of the RTL with the mutation made by hand in entry 30,
+       the sign-off's entry, failed retransmit (seed 4) with "requests 128 cycles after the
+       pulse that expired DTUs 221 to 222 (slots 29 to 30) got DTU 222 and DTU 223 where DTU
+       223 and an idle DTU were due". The same mutation in entries 0 and 47 failed in their
+       slots. In entry 17 the tail case's earlier expiry part fails first, and with that part
+       left out of a scratch copy of the bench the new rounds fail in slot 17. The real RTL
+       passes seeds 1 to 8. The mutants check of a sign-off limited to the design, bench,
+       coverage and mutants checks (run R81) caught the mutant with the same failure, and the
+       block then catches 27 of 30 general mutants (90%) and 18 of 20 control mutants (90%).
    * - 109
      - ``mrtx_rx_input.sv:40``, ``port_valid`` never reset
      - Cannot change an output (a reading of the RTL). The register only feeds ``take``
