@@ -137,11 +137,6 @@ proc read_leads {name} {
   return $leads
 }
 
-proc leads_fit {leads} {
-  lassign $leads - slow_latest - fast_latest
-  expr {$slow_latest <= $::env(SRAM_READ_LEAD_MAX_SLOW_NS) && $fast_latest <= $::env(SRAM_READ_LEAD_MAX_FAST_NS)}
-}
-
 # The cell takes the gate's place and the legalizer moves it beside the
 # gate. Its output net takes no brackets, which the parasitics writer mangles.
 proc insert_read_trim {name cell} {
@@ -182,9 +177,53 @@ proc remove_read_trim {trim} {
   odb::dbNet_destroy $net
 }
 
+proc leads_fit {leads} {
+  lassign $leads - slow_latest - fast_latest
+  if {![info exists ::env(SRAM_READ_LEAD_MAX_SLOW_NS)] || $::env(SRAM_READ_LEAD_MAX_SLOW_NS) eq ""} { return 1 }
+  expr {$slow_latest <= $::env(SRAM_READ_LEAD_MAX_SLOW_NS) && $fast_latest <= $::env(SRAM_READ_LEAD_MAX_FAST_NS)}
+}
+
+# LATE READ CLOCK PINS
+# Where the settings ask for it, a read SRAM clock pin that leads its
+# earliest capture flop by less than SRAM_READ_LEAD_MIN_SLOW_NS at ss on
+# this extraction has the clock buffers of its own line, from the driver at
+# its branch to its gate, swapped for SRAM_READ_FAST_REPEATER. The line's
+# wire delay is what the placement estimates foretell worst.
+proc first_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc fast_line {name} {
+  lassign [split $name /] macro_name pin_name
+  set macro [$::block findInst $macro_name]
+  set gate [[[[$macro findITerm $pin_name] getNet] getFirstOutput] getInst]
+  set input [$gate findITerm CLK]
+  if {$input eq "NULL"} { set input [first_input $gate] }
+  set prefix "[$gate getName]_"
+  set line {}
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set inst_name [$inst getName]
+    if {[string first $prefix $inst_name] != 0 || \
+        ![regexp {^(driver|repeater[0-9]+)$} [string range $inst_name [string length $prefix] end]]} break
+    if {[[$inst getMaster] getName] in [list $::env(SRAM_CLOCK_DRIVER) $::env(SRAM_CLOCK_REPEATER)]} { lappend line $inst }
+    set net [[first_input $inst] getNet]
+  }
+  return $line
+}
+
 set trims {}
+set fast {}
 set read_before {}
-if {[info exists ::env(SRAM_READ_LEAD_MAX_SLOW_NS)] && $::env(SRAM_READ_LEAD_MAX_SLOW_NS) ne ""} {
+set read_limits [expr {[info exists ::env(SRAM_READ_LEAD_MAX_SLOW_NS)] && $::env(SRAM_READ_LEAD_MAX_SLOW_NS) ne ""}]
+set read_floor [expr {[info exists ::env(SRAM_READ_LEAD_MIN_SLOW_NS)] && $::env(SRAM_READ_LEAD_MIN_SLOW_NS) ne ""}]
+if {$read_limits || $read_floor} {
   set dbu [$block getDbUnitsPerMicron]
   source $::env(PROJECT_DIR)/flow/read_captures.tcl
   set read_flops {}
@@ -197,12 +236,18 @@ if {[info exists ::env(SRAM_READ_LEAD_MAX_SLOW_NS)] && $::env(SRAM_READ_LEAD_MAX
     set leads [read_leads $name]
     dict set read_before $name $leads
     puts [format "hold eco: %s leads %.3f to %.3f ns at ss, %.3f to %.3f ns at ff" $name {*}$leads]
-    if {![leads_fit $leads]} { lappend trims [list $name 0] }
+    if {$read_floor && [lindex $leads 0] < $::env(SRAM_READ_LEAD_MIN_SLOW_NS)} {
+      set line [fast_line $name]
+      if {![llength $line]} { error "hold eco: $name leads its earliest capture flop by [lindex $leads 0] ns, with no clock buffer on its line" }
+      lappend fast [list $name $line]
+    } elseif {$read_limits && ![leads_fit $leads]} {
+      lappend trims [list $name 0]
+    }
   }
 }
 
 # NOTHING TO MEND
-if {![dict size $misses] && ![llength $bypasses] && ![llength $trims]} {
+if {![dict size $misses] && ![llength $bypasses] && ![llength $trims] && ![llength $fast]} {
   file copy -force $::env(HOLD_ECO_INPUT) $::env(HOLD_ECO_OUTPUT)
   exit
 }
@@ -250,6 +295,15 @@ foreach trim $trims {
   puts "hold eco: $cell in front of the clock gate of $name"
 }
 set trims $placed
+
+foreach entry $fast {
+  lassign $entry name line
+  foreach inst $line {
+    $inst swapMaster [[ord::get_db] findMaster $::env(SRAM_READ_FAST_REPEATER)]
+    lappend added $inst
+  }
+  puts "hold eco: [llength $line] clock buffers of the line of $name now $::env(SRAM_READ_FAST_REPEATER)"
+}
 
 # LEGALIZE NEW CELLS ONLY
 # Every other placed cell is locked, so that detailed placement moves only
@@ -376,6 +430,10 @@ dict for {name before} $read_before {
   set trimmed [expr {[lsearch -exact -index 0 $trims $name] >= 0}]
   if {![leads_fit $after] || ($trimmed && [lindex $after 0] < $::env(SRAM_CLOCK_LEAD_NS))} {
     error "hold eco: $name is outside its read lead limits after the change"
+  }
+  if {$read_floor && [lindex $after 0] < $::env(SRAM_READ_LEAD_MIN_SLOW_NS)} {
+    error [format "hold eco: %s leads its earliest capture flop by %.3f ns at ss after the change, under %.3f ns" \
+      $name [lindex $after 0] $::env(SRAM_READ_LEAD_MIN_SLOW_NS)]
   }
 }
 report_worst_slack -min -digits 3

@@ -93,3 +93,11 @@ export GRT_RESERVE_TRACKS_MAX = 1
 # mean at ss loses the single-load buffer above its leaf. In run R41 one RX
 # address register ended 0.301 ns after the mean, against 0.3 ns.
 export PORT_REGISTER_LATE_NS = 0.25
+# A read pin that leads its earliest capture flop by less than 0.1 ns at ss
+# on the routed extraction has the clkbuf_8 of its line swapped for buf_12,
+# about 0.08 ns faster each at ss. In run R80 TX queue macro 1 port 1 hung
+# 2.0 mm from its branch through a driver and four repeaters. It led by
+# 0.243 ns on estimates but arrived 0.027 ns after its earliest flop on the
+# routed extraction and 0.001 ns after it in sign-off's.
+export SRAM_READ_LEAD_MIN_SLOW_NS = 0.10
+export SRAM_READ_FAST_REPEATER = sky130_fd_sc_hd__buf_12
