@@ -31,7 +31,13 @@ METAL_START_SYNTH_w64_metal2 = $(METAL_START_w64_metal2)/1_2_yosys.v
 METAL_START_KEY_w64_metal2 = $(KEYS)/metal_route.key
 METAL_LAYOUT_NETLIST_w64_metal2 = --layout-netlist $(METAL_START_w64_metal2)/6_final.v \
   --near-tap-reach $(ECO_NEAR_TAP_REACH_UM) --or-rectify --rectify-upstream
-METAL_ECO_SETTINGS_w64_metal2 = ECO_TAP_DEPTH=8 ECO_TAP_BUFFER=1 ECO_FIT_CONSTRAINED_FIRST=1 ECO_STAGED_REACH_UM=120
+# A tap beyond its driver's reach goes through a spare buffer within that
+# reach: 79 um for a gate of drive 1, 160 um for a register of drive 1 with
+# its own loads (finding K1), and 200 um for a driver of drive 2, about half
+# the 390 um that an and2_2 drives alone at ss, the rest being left to the
+# loads that it has.
+METAL_ECO_SETTINGS_w64_metal2 = ECO_TAP_DEPTH=8 ECO_TAP_BUFFER=1 ECO_FIT_CONSTRAINED_FIRST=1 ECO_STAGED_REACH_UM=120 \
+  ECO_REGISTER_REACH_UM=160 ECO_DRIVE2_REACH_UM=200
 METAL_CONFIG_w64_metal2 = eco/mallow_rtx_w64-metal2.toml
 METAL_SIGNOFF_NAME_w64_metal2 = mallow_rtx_w64-metal2
 

@@ -722,12 +722,17 @@ dict for {name net} $outputs {
 # the driver does not carry the wire to a far cluster. The buffers near a
 # unit are few and the repeaters take theirs first, so the nets with the
 # farthest spare come first. A register's output keeps its tap, as in the
-# first revision (finding K1).
+# first revision (finding K1), unless ECO_REGISTER_REACH_UM is set, and a
+# driver of drive 2 keeps its tap unless ECO_DRIVE2_REACH_UM is set; beyond
+# those reaches their taps get a buffer in the same way.
 set tap_buffers 0
 set tap_report {}
 if {[info exists ::env(ECO_TAP_BUFFER)]} {
+  set register_reach [expr {[info exists ::env(ECO_REGISTER_REACH_UM)] ? round($::env(ECO_REGISTER_REACH_UM) * $dbu) : inf}]
+  set drive2_reach [expr {[info exists ::env(ECO_DRIVE2_REACH_UM)] ? round($::env(ECO_DRIVE2_REACH_UM) * $dbu) : inf}]
   set patch_insts [lmap choice [dict values $used] { lindex $choice 1 }]
   set far [dict create]
+  set reach_of [dict create]
   foreach inst $patch_insts {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -736,10 +741,16 @@ if {[info exists ::env(ECO_TAP_BUFFER)]} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] getName] in [lmap i $patch_insts { $i getName }]} continue
       set master [[[$driver getInst] getMaster] getName]
-      if {![regexp {_[01]$} $master] || [regexp {__(s?df|dl|conb)} $master]} continue
+      if {![regexp {_([0-9]+)$} $master -> drive] || $drive > 2 || [regexp {__(dl|conb)} $master]} continue
+      if {$drive == 2} {
+        set reach $drive2_reach
+      } else {
+        set reach [expr {[regexp {__s?df} $master] ? $register_reach : $gate_reach}]
+      }
       set span [distance [centre [$driver getInst]] [centre $inst]]
-      if {$span <= $gate_reach} continue
+      if {$span <= $reach} continue
       dict lappend far [$net getName] [list $span $iterm]
+      dict set reach_of [$net getName] $reach
     }
   }
   set order [lsort -integer -decreasing -index 0 [lmap name [dict keys $far] {
@@ -748,7 +759,8 @@ if {[info exists ::env(ECO_TAP_BUFFER)]} {
     lassign $entry span name
     set net [$block findNet $name]
     set from [centre [[$net getFirstOutput] getInst]]
-    if {[catch {take_spare buf $from $from $gate_reach} choice]} {
+    set reach [dict get $reach_of $name]
+    if {[catch {take_spare buf $from $from $reach} choice]} {
       utl::warn FLW 976 [format "metal eco: no buffer within reach of the driver of %s, tapped %.1f um away" \
         $name [expr {double($span) / $dbu}]]
       continue
@@ -764,7 +776,7 @@ if {[info exists ::env(ECO_TAP_BUFFER)]} {
     [output_pin $inst] connect $output
     foreach load [dict get $far $name] {
       set iterm [lindex $load 1]
-      if {[lindex $load 0] <= $gate_reach} continue
+      if {[lindex $load 0] <= $reach} continue
       $iterm disconnect
       $iterm connect $output
     }
