@@ -46,3 +46,10 @@ export SRAM_READ_LEAD_MAX_SLOW_NS = 0.915
 export SRAM_READ_LEAD_MAX_FAST_NS = 0.342
 export SRAM_READ_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__clkdlybuf4s25_1
+# The derivative's floor on a read pin's lead over its earliest capture
+# flop (flow/w64.mk) is set here from the reads. TX queue macro 2's reads
+# keep 1.5 ns at 11.63 ns with a lead of about 0.38 ns on the final
+# extraction, and fill took 0.056 to 0.07 ns of the lead that the hold ECO
+# measures. In run R78 the pin led by 0.377 ns there and 0.307 ns at the end,
+# and 16 of its reads kept 1.448 ns.
+export SRAM_READ_LEAD_MIN_SLOW_NS = 0.43
