@@ -1361,10 +1361,10 @@ sign-off (run R47) drew the same mutants with the same result: 28 of 30 general 
 with survivors 16 and 19, and 17 of 20 control mutants (85%) with survivors 102, 104 and 106.
 The readings above hold for it unchanged.
 
-The mended RTL of release 1.9 moved the draws (run R78). The block catches 26 of 30 general
-mutants (86.7%) and 18 of 20 control mutants (90%). Its survivors 7, 16 and 18 are the ones
-read above, and control survivor 102 is the deframer input's ``port_valid && rx_run`` that was
-103 before. Two are new.
+The mended RTL of release 1.9 moved the draws (run R78). The block catches 27 of 30 general
+mutants (90%) and 18 of 20 control mutants (90%) with the tail case's expiry rounds (run R81).
+Its survivors 7, 16 and 18 are the ones read above, and control survivor 102 is the deframer
+input's ``port_valid && rx_run`` that was 103 before. Two mutants are new.
 
 .. list-table::
    :header-rows: 1
@@ -1375,22 +1375,11 @@ read above, and control survivor 102 is the deframer input's ``port_valid && rx_
      - reading
    * - 32
      - ``mrtx_tx_window.sv:56``, bit 5 of ``a - b`` stuck at 1 in the expiry test
-     - **Can change an output; caught in R81.** The difference can then never be 0, so an
-       entry whose timestamp equals ``expire_limit`` expires one symbol late, at the next pulse,
-       where the difference is -1. A pick between those two pulses can then send a DTU past the
-       bound. The tail case of the retransmit run now ends with rounds at a delay bound of 1 in
-       which 1 to 4 unsent DTUs opened in one symbol expire at their limit, and two requests 128
-       to 160 cycles after that pulse must get the DTU built a symbol later and then an idle
-       DTU. Over the rounds such a DTU stands in each of the 48 slots, and in each of the 64 at
-       the derivative's window. A copy of the RTL with the mutation made by hand in entry 30,
-       the sign-off's entry, failed retransmit (seed 4) with "requests 128 cycles after the
-       pulse that expired DTUs 221 to 222 (slots 29 to 30) got DTU 222 and DTU 223 where DTU
-       223 and an idle DTU were due". The same mutation in entries 0 and 47 failed in their
-       slots. In entry 17 the tail case's earlier expiry part fails first, and with that part
-       left out of a scratch copy of the bench the new rounds fail in slot 17. The real RTL
-       passes seeds 1 to 8. The mutants check of a sign-off limited to the design, bench,
-       coverage and mutants checks (run R81) caught the mutant with the same failure, and the
-       block then catches 27 of 30 general mutants (90%) and 18 of 20 control mutants (90%).
+     - Caught by retransmit (seed 4). The difference can then never be 0, so an entry whose
+       timestamp equals ``expire_limit`` expires one symbol late, and a pick between those two
+       pulses can send a DTU past the bound. The tail case ends with rounds at a delay bound of
+       1 that put such a DTU in every slot of the window, and two requests 128 to 160 cycles
+       after its pulse must get the DTU built a symbol later and then an idle DTU.
    * - 109
      - ``mrtx_rx_input.sv:40``, ``port_valid`` never reset
      - Cannot change an output (a reading of the RTL). The register only feeds ``take``
@@ -2000,6 +1989,16 @@ the pin's own clock gate. The pin takes the level and cell that lead the earlies
 while keeping that bound, and the 0.40 ns lead over the earliest flop where one reaches it.
 Only the derivative's settings turn this on (``SRAM_CLOCK_LEAD_MAX_NS``,
 ``SRAM_CLOCK_TRIM_CELLS``).
+
+The clock step still judges on placement estimates, and a long repeated line can arrive late
+on the routed layout. The derivative's TX queue 1 ``clk1`` hangs 2.0 mm from its branch through
+five ``clkbuf_8``; it led its earliest flop by 0.243 ns on estimates and arrived 1 ps after it
+in sign-off's extraction (run R80). The hold ECO on the routed database therefore swaps the
+``clkbuf_8`` of a pin's own line for ``buf_12``, about 0.08 ns faster each at ss, where the pin
+leads its earliest flop at ss by less than a floor on the flow's routed extraction
+(``SRAM_READ_LEAD_MIN_SLOW_NS``, ``SRAM_READ_FAST_REPEATER``). The derivative's floor is 0.10 ns
+(run R82). The grade's is 0.43 ns: its worst reads keep 1.5 ns with a lead of about 0.38 ns on
+the final extraction, and fill takes 0.056 to 0.07 ns of the lead after the hold ECO (run R84).
 
 Release 1.5
 ~~~~~~~~~~~
@@ -2723,27 +2722,28 @@ with these changes. Each came from a failure of a run (R70 to R74 and R77) or fr
    output to 1 (found from the Liberty function), and whose net has no met4 wire, is ANDed with
    NOT Delta, and the gate keeps its short net to the register. The rule came from run R72,
    where ``read_hold[3]``'s old D came from an ``o21ai_0`` 89 um from the nearest spare and its
-   wire to an OR there reached 0.838 ns at ss against the 0.75 ns limit. In run R77 the old D of
-   both registers comes from an ``o21ai_0`` whose B1 net has met4 wire (``_56513_`` for
-   ``read_hold[3]`` and ``_56476_`` for ``read_hold[1]``), so A1 and A2 are taken, with one
-   inverter of Delta for both. The inverter and the two ANDs form one group, and the functions
-   with the fewest spares that can take them are fitted and taken first, so that the inverter
-   does not take a MUX that an AND needs. An ``a21oi_1`` and an ``o21ai_1`` with ties are added
-   to the inverter's implementations. In run R77 the group of ``read_hold[3]`` went to cluster 8
-   and that of ``read_hold[1]`` to cluster 16, each on the cluster's ``inv_1``, ``and2_1`` and
+   wire to an OR there reached 0.838 ns at ss against the 0.75 ns limit. On the present
+   derivative the old D of both registers comes from an ``o21ai_0`` (``_56513_`` for
+   ``read_hold[3]`` and ``_56476_`` for ``read_hold[1]``), whose B1 is taken, each with an
+   inverter of Delta. A layout whose B1 net had met4 wire took A1 and A2 instead (runs R77 and
+   R82). The inverter and the AND form one group, and the functions with the fewest spares that
+   can take them are fitted and taken first, so that the inverter does not take a MUX that an
+   AND needs. An ``a21oi_1`` and an ``o21ai_1`` with ties are added to the inverter's
+   implementations. Both groups go to cluster 8, on its ``inv_1``, ``xor2_1``, ``and2_1`` and
    ``mux2_1``.
 8. The gates of the spare flop's own cone and those that read its output are anchored at the
    flop, and their groups are placed first, so that the flop's output stays in its cluster and
    the nets that leave it come from gates, which take repeaters.
-9. A net of the layout whose driver is a logic gate of drive 1 or less and that now feeds patch
-   spares beyond a gate's reach (79 um) of that driver gets a spare ``buf_4`` within that reach
-   of the driver, and the far spares move onto the buffer's output. The bridge's clusters hold
-   four free buffers, and the repeaters take theirs first, so the nets with the farthest spare
-   come first. A register's output keeps its tap, as in the first revision (K1). Where no buffer
-   is left, the tap stays direct, the ECO warns, and sign-off's slew and capacitance checks judge
-   it (L3, L4). In run R77 the repeaters took three of the four and one tap was buffered. Six
-   weak taps stayed direct, 172.9 to 528.5 um from their drivers, and run R78 gives their slew
-   and load.
+9. A net of the layout that now feeds patch spares beyond its driver's reach gets a spare
+   ``buf_4`` within that reach of the driver, and the far spares move onto the buffer's output.
+   The reach is 79 um for a gate of drive 1 or less, 160 um for a register of drive 1 or less
+   (K1), and 200 um for a driver of drive 2, about half of the 390 um that an ``and2_2`` drives
+   alone at ss, the rest being left to the loads that the net has (run R83). The repeaters take
+   their buffers first, and the nets with the farthest spare come next. Where no buffer is left,
+   the tap stays direct, the ECO warns, and sign-off's slew and capacitance checks judge it (L3,
+   L4). On the present derivative two taps are buffered: ``u_reg_bridge.access_wdata[3]``, an
+   ``sdfxtp_1`` read 425 um away, through cluster 51, 118 um from it, and ``_01544_``, an
+   ``and2_2`` output read 367 um away, through cluster 16, 182 um from it (R83).
 10. A spare whose output comes through a buffer stage of its own (``and2_1``, ``or2_1``,
     ``mux2_1``, a buffer) takes a repeater only beyond 120 um, against 79 um for a single-stage
     gate, so that the bridge's few buffers serve the weak taps (R74). A ``buf_1`` tap 198 um
@@ -2762,9 +2762,10 @@ with these changes. Each came from a failure of a run (R70 to R74 and R77) or fr
 Spares left at the register bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clusters 48 and 49 stand at the register bridge, and cluster 50 among the registers of
-``u_registers``. The table gives the spares of each that the two revisions take in run R77, by
-function, and those left free.
+Clusters 48, 49 and 50 stand at the register bridge, and cluster 51 among the registers of
+``u_registers``. The table gives the spares of each that the two revisions take on the present
+derivative (runs R82 and R83), by function, and those left free. Each cluster holds two NAND2,
+two NOR2, two ``buf_4``, one each of INV, AND2, OR2, MUX2, XOR2, A21OI and O21AI, and a flop.
 
 .. list-table::
    :header-rows: 1
@@ -2776,25 +2777,29 @@ function, and those left free.
      - left free
    * - 48
      - NAND2 x2, NOR2 x2, INV, O21AI, A21OI, XOR2, MUX2
-     - OR2, ``buf_4`` x2
-     - AND2, flop
+     - OR2, ``buf_4``
+     - AND2, ``buf_4``, flop
    * - 49
-     - XOR2, AND2, NAND2
-     - NAND2, NOR2 x2, INV, A21OI, O21AI, MUX2, ``buf_4`` x2, flop
-     - OR2
+     - NAND2
+     - NAND2, NOR2 x2, INV, A21OI, XOR2, MUX2, ``buf_4``
+     - AND2, OR2, O21AI, ``buf_4``, flop
    * - 50
+     - XOR2, AND2
+     - NAND2 x2, NOR2 x2, INV, A21OI, O21AI, MUX2, flop
+     - OR2, ``buf_4`` x2
+   * - 51
      - ``buf_4``
-     - NAND2 x2, NOR2 x2, INV, A21OI, XOR2, MUX2, ``buf_4``
-     - O21AI, AND2, OR2, flop
+     - ``buf_4``
+     - every logic spare and the flop
 
-The first revision builds its address part in the bridge clusters and takes both of their XORs,
-one as its rectifier and one as an inverter. Its chain of repeaters ends on a ``buf_4`` of
-cluster 50. The second revision needs 22 gates, a flop, 8 repeaters and a tap buffer. The flop,
-its cone and the part of ``read_hold[3]`` go to the bridge, the part of ``read_hold[1]`` to
-cluster 50, and the two groups that make the ORs to clusters 8 and 16 on the grid. The repeaters
-and the tap buffer take all four buffers of the bridge. After both revisions the bridge keeps an
-AND2, an OR2 and the flop of cluster 48, and cluster 50 keeps three gates and its flop, so a
-later patch of the bridge has almost nothing left near it.
+The first revision builds its decode part in the bridge clusters and its count part in the
+count registers' cluster 54, whose output reaches the bridge through a chain of five repeaters, the
+last on a ``buf_4`` of cluster 51. The second revision needs 20 gates, a flop, 4 repeaters and
+2 tap buffers. The flop, its cone and the parts of both registers go to the bridge, and the two
+groups that make the ORs to cluster 8 on the grid. After both revisions the bridge keeps an AND2
+or two, an OR2, an O21AI, three ``buf_4`` and two flops, and cluster 51 keeps all its logic, so a
+later patch of the bridge finds little beside the bridge registers but a full cluster about
+110 um from the nearest of them.
 
 Spare flop
 ~~~~~~~~~~
