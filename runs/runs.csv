@@ -80,3 +80,8 @@ R77,e382672 + working tree,48 and 64,ECO revision and metal revisions on the new
 R78,0ac483b,48 and 64,record sign-off of the layouts of the mended RTL,2.379 / 1.871 / 2.108 / 1.656,0,0.087 / 0.088 / 0.101 / 0.093,0,0,493692 / 494519 / 541563 / 548174,sign-off whole --record,block 30 / ECO 31 / derivative 30 / grade 30 passed (SIGNOFF PASS); first metal revision FAIL electrical (43 pins on the live_count taps 224 um long; worst 0.931 ns); grade reads 368 of 384 at 1.5 ns (1.448 ns worst); grade timing sim removal at the reset synchronizer's second stage; one run lost to the out-of-memory killer with three sign-offs at once
 R79,0ac483b + working tree (scratch build),64,spare clusters for the metal patches,2.124,,0.091,0,0,,sign-off electrical slack (w64-metal and w64-metal2),trial 1 count cluster: first revision PASS; second 42 pins over (six unbuffered weak taps); trial 2 count cluster and third bridge cluster: first PASS; second 8 pins over on access_wdata[3] 421 um from its spare (1.235 ns); trial 3 two bridge groups: six weak taps again; trial 2 taken
 R80,c53f0cd,64,record sign-off of the derivative with the count and bridge spare clusters,2.124 / 2.124,0,0.091 / 0.091,0,0,541902,sign-off whole --record (w64 and w64-metal),derivative 30 and first metal revision 31 passed (SIGNOFF PASS); 798 spares in 57 clusters; 384 of 384 reads at 1.5 ns (1.818 ns worst); TX queue 1 clk1 1 ps after its earliest capture flop at ss (read clock report FAIL at ss); metal 20 gates 5 repeaters 51 nets
+R81,f979985,48 and 64,mutant 32 case,,,,,,,sign-off lock design bench coverage mutants,tail case expiry rounds put a DTU at its limit in every slot; hand-made mutant in entries 30 0 47 (17 and 63 at a window of 64 in a scratch bench) fails; block 27 of 30 general and 18 of 20 control caught
+R82,b24943e,64,the derivative's late read clock pin,2.078,0,0.125,0,0,,flow routed extraction and sign-off parasitics,levels 10: stops at the root; capture delay at the tree: 12 of 12 but a new layout on which the second metal revision lost its mapping; hold ECO line swap to buf_12 for pins under 0.10 ns: TX queue 1 clk1 0.025 to 0.588 ns over its earliest flop at ss
+R83,eb4d7ec,64,tap buffers for the second metal revision,2.124,,0.091,0,0,,sign-off electrical slack (w64-metal2),register reach 160 um: access_wdata[3] buffered; 8 pins 0.7513 ns on an and2_2 tap 367 um; drive-2 reach 200 um: both buffered; electrical and slack PASS
+R84,860e52d,64,the grade's read floor,,,,0,0,,flow extraction read report and sign-off parasitics,floor 0.45 ns: TX queue 2 clk1 reached 0.441 ns and the hold ECO stopped; floor 0.43 ns: 384 of 384 reads (1.506 ns worst); 12 of 12 read pins in the window at ss and ff (largest 0.877 and 0.340 ns)
+R85,1100396,64,record sign-off of the derivative both metal revisions and the grade,2.124 / 2.124 / 2.123 / 1.672,0,0.090 / 0.090 / 0.090 / 0.076,0,0,541934 / 541934 / 541934 / 548193,sign-off whole --record,derivative 30 / first metal 31 / second metal 31 / grade 30 passed (SIGNOFF PASS); reads 384 of 384 on each; read pins 12 and 12 of 12 in the window on each; metal checks and own checks pass
