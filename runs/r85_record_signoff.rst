@@ -6,8 +6,8 @@ changed in R82 to R84: the derivative with the faster line of TX queue macro 1 p
 metal revision, its second metal revision with the new tap buffers, and the grade with the
 swapped lines of TX queue macro 2 port 1 and RX buffer macro 2 port 0. The block and its ECO
 revision keep R78's layouts (the same bytes) and R78's sign-off. The views were rebuilt and
-committed before the runs, at commit d757425 (code as in the release commit 1100396, which adds
-only the recorded figures, run records and documents). Two sign-offs ran side by side::
+committed before the runs, at commit d757425; the commits after it up to 1100396 add only the
+recorded figures, run records and documents. Two sign-offs ran side by side::
 
    SIGNOFF PASS mallow_rtx_w64: 30 passed; not applicable: frozen, levels, faults, record
    SIGNOFF PASS mallow_rtx_w64-metal: 31 passed; not applicable: levels, faults, record
