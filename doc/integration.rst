@@ -428,7 +428,7 @@ The clock gates take ``scan_en`` as their test enable, and all flops shift in ``
 The SRAM arrays are not covered by scan and the block has no memory self-test.
 
 In the second metal revision of the derivative, ``mallow_rtx_w64-metal2``, the spare flop
-``spare_50_dfrtp_1_0`` (run R79) holds STATUS bit 3 (``window_full_seen``) and has no scan twin,
+``spare_50_dfrtp_1_0`` (run R85) holds STATUS bit 3 (``window_full_seen``) and has no scan twin,
 so it is on no chain. Its D cone (the first revision's ``live_count == 64`` net, the STATUS
 write decode and six spare gates) is observed only through that flop, and ``read_hold[3]``
 captures a value that depends on it, so both are to be masked or set by a functional sequence in
@@ -624,9 +624,9 @@ window of 64 DTUs and eight SRAM macros (four in the TX queue), and runs ``clk_c
 (``signoff/mallow_rtx_w64.toml``). It is larger than the block and needs a place of its own on
 the chip. The derivative gates each SRAM port clock on its access (Gated SRAM clocks, below),
 which sets its power and its clock arrivals but not its outline, pins, ports or power intent.
-Unless a figure below says otherwise, it is from the derivative's sign-off run R80 (``--record``,
-the layout with the count and bridge spare clusters of R79) or from ``make worst-paths`` on that
-run. The outline and pin tables match the views of that layout.
+Unless a figure below says otherwise, it is from the derivative's sign-off run R85 (``--record``,
+the layout of run R82) or from ``make worst-paths`` on that run. The outline and pin tables match
+the views of that layout.
 
 Outline
 ~~~~~~~
@@ -716,7 +716,7 @@ Clock latency
 
 Rising edge of ``clk_core`` and ``clk_reg`` at the clock pins, counted from the block's clock
 ports, midway between the early and the late arrival under the 5% derates, on sign-off's
-extraction (``make worst-paths`` on R80, whose means agree with sign-off's ``clock_arrival``
+extraction (``make worst-paths`` on R85, whose means agree with sign-off's ``clock_arrival``
 figures).
 
 .. list-table::
@@ -731,40 +731,40 @@ figures).
      - spread
    * - ``clk_core``, 8,601 registers
      - ss_100C_1v60
-     - 3.273 ns
-     - 3.192 ns
-     - 3.587 ns
-     - 0.395 ns
+     - 3.282 ns
+     - 3.200 ns
+     - 3.597 ns
+     - 0.397 ns
    * -
      - tt_025C_1v80
-     - 1.833 ns
-     - 1.769 ns
-     - 2.018 ns
-     - 0.249 ns
+     - 1.839 ns
+     - 1.774 ns
+     - 2.024 ns
+     - 0.250 ns
    * -
      - ff_n40C_1v95
-     - 1.228 ns
-     - 1.183 ns
-     - 1.346 ns
-     - 0.162 ns
+     - 1.231 ns
+     - 1.186 ns
+     - 1.350 ns
+     - 0.163 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 3.033 ns
-     - 2.704 ns
-     - 3.539 ns
-     - 0.835 ns
+     - 3.003 ns
+     - 2.712 ns
+     - 3.547 ns
+     - 0.836 ns
    * -
      - tt_025C_1v80
-     - 1.697 ns
-     - 1.492 ns
-     - 1.993 ns
+     - 1.680 ns
+     - 1.497 ns
+     - 1.998 ns
      - 0.501 ns
    * -
      - ff_n40C_1v95
-     - 1.132 ns
-     - 0.990 ns
-     - 1.324 ns
-     - 0.334 ns
+     - 1.121 ns
+     - 0.993 ns
+     - 1.327 ns
+     - 0.335 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
      - 1.437 ns
@@ -784,28 +784,29 @@ figures).
      - 0.542 ns
      - 0.006 ns
 
-The ``clk_core`` registers include the 16 ``accessed`` registers of the gates. Both trees were
-built again when the derivative was laid out with the spare clusters of R79, so a chip that
-balanced its tree to earlier views must do so again from these.
+The ``clk_core`` registers include the 16 ``accessed`` registers of the gates. A chip that
+balanced its tree to earlier views of the derivative must do so again from these.
 
 The port delays count from the register means, as in the block. The ``clk_core`` port registers
-lie within 0.172, 0.104 and 0.065 ns of the mean at ss, tt and ff (sign-off's clock check in
-R80, 108 registers). Sign-off's limit is 0.5 ns and the specification's 0.3 ns. The ``clk_reg``
+lie within 0.173, 0.104 and 0.066 ns of the mean at ss, tt and ff (sign-off's clock check in
+R85, 108 registers). Sign-off's limit is 0.5 ns and the specification's 0.3 ns. The ``clk_reg``
 ones lie within 3 ps. A chip-level tree that balances the block's clock port as a plain sink
 must allow for each corner's mean, as for the block.
 
 The twelve SRAM clock pins that read are hung, through their gates, on their capture flops' branch
-of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at least every
-400 um, so that each arrives before its earliest capture flop. On R80's extraction eleven of them
-lead their earliest capture flop by 0.347 to 0.663 ns at ss, and TX queue macro 1 ``clk1`` arrives 1
-ps after its earliest one. At ff all twelve lead, by 0.048 to 0.256 ns. Each leads its latest
-capture flop by no more than 0.743 ns at ss and 0.285 ns at ff, under the read data hold bounds of
-1.00 and 0.35 ns. Hold at those macros' input pins is 0.445 ns or more at ss and 0.168 ns or more at
-ff (``make VARIANT=w64 read-clock-report`` on R80's extraction). That is why the SRAM pins arrive up
-to 0.57 ns before the register mean at ss. The SRAMs are inside the block and no port path runs
-through them, so this changes nothing at the ports, in the views' clock arrivals or for the chip's
-tree. The four port 0 pins of the TX queue only write and stay on their own gate where the tree
-builder put it, from 6 ps before to 0.27 ns after the register mean at ss.
+of the tree, up to eight levels above the leaf, with clock buffers repeating the wire at least
+every 400 um, so that each arrives before its earliest capture flop. The 2.0 mm line to TX queue
+macro 1 ``clk1`` runs through five ``buf_12`` in place of ``clkbuf_8`` (run R82). On sign-off's
+extraction all twelve pins lead their earliest capture flop, by 0.347 to 0.663 ns at ss and 0.146
+to 0.283 ns at ff. Each leads its latest capture flop by no more than 0.751 ns at ss and 0.312 ns
+at ff (TX queue macro 1 ``clk1``), under the read data hold bounds of 1.00 and 0.35 ns. Hold at
+those macros' input pins is 0.600 ns or more at ss and 0.210 ns or more at ff (``make VARIANT=w64
+read-clock-report`` on R85's extraction). That is why the SRAM pins arrive up to 0.57 ns before the
+register mean at ss. The SRAMs are inside the block and no port path runs through them, so this
+changes nothing at the ports, in the views' clock arrivals or for the chip's tree. The four port 0
+pins of the TX queue only write and stay on their own gate where the tree builder put it, from 5 ps
+before to 0.27 ns after the register mean at ss. All 384 budgeted reads keep the 1.5 ns target,
+with 1.906 ns at worst on the flow's extraction.
 
 Gated SRAM clocks
 ~~~~~~~~~~~~~~~~~
@@ -818,8 +819,8 @@ with the planned window, SRAM clock gating), and the design review its findings 
 
 - Nothing changes at the block's edge: the ports, pins, clocks, port constraints and the views'
   interface do not depend on the gates, and no port path passes a gate.
-- Each gate stands 5.0 to 12.1 um from its macro's clock pin (centre to pin) and adds 0.31 to
-  0.37 ns at ss and 0.10 to 0.12 ns at ff on the flow's extraction of the layout that R80 signed
+- Each gate stands 5.0 to 12.1 um from its macro's clock pin (centre to pin) and adds 0.307 to
+  0.367 ns at ss and 0.105 to 0.117 ns at ff on the flow's extraction of the layout that R85 signed
   off (the clock report of ``make VARIANT=w64 final``,
   ``build/w64/reports/sky130hd/mallow_rtx/w64/6_clock.rpt``, lists every gate). The gates are
   too small to be seen in the layout picture.
@@ -846,7 +847,7 @@ on the west edge and on the east edge below the notch; the feed points are liste
 inner edges carry none.
 
 Sign-off's power analysis with the workload at 12.66 ns (``workload`` test, seed 1, at the
-typical corner) gives the figures below (R80). The eight macros' allowance of 8 mW each is the
+typical corner) gives the figures below (R85). The eight macros' allowance of 8 mW each is the
 limits' figure for the array, which the view does not model.
 
 .. list-table::
@@ -854,9 +855,9 @@ limits' figure for the array, which the view does not model.
    :widths: 46 18
 
    * - figure
-     - R80
+     - R85
    * - total
-     - 98.07 mW
+     - 98.10 mW
    * - eight macros, internal (port clock pins)
      - 3.43 mW
    * - eight macros, allowance
@@ -864,7 +865,7 @@ limits' figure for the array, which the view does not model.
    * - eight macros, leakage and switching
      - 0.15 mW
    * - clock tree, with the 16 SRAM gates
-     - 12.31 mW
+     - 12.34 mW
    * - sequential
      - 14.77 mW
    * - combinational
@@ -896,13 +897,13 @@ What differs for the chip's floorplan
 - Every pin group moves as above, so the nets to the TPS-TC, the framer and deframer and the
   register and scan ports need their own routes.
 - ``clk_core`` must be 79 MHz from the start: there is no 76 MHz revision of the derivative.
-- The mean insertion delay at ss is 3.273 ns (R80), 424 ps after the block's ECO revision
-  (2.849 ns, R78), and at tt and ff 1.833 and 1.228 ns (R80). The chip's tree allows for it as
+- The mean insertion delay at ss is 3.282 ns (R85), 432 ps after the block's ECO revision
+  (2.849 ns, R78), and at tt and ff 1.839 and 1.231 ns (R85). The chip's tree allows for it as
   for the block.
-- Power is 98.1 mW (R80) against 115.9 mW for the block's ECO revision (R78), both estimates.
+- Power is 98.1 mW (R85) against 115.9 mW for the block's ECO revision (R78), both estimates.
   The derivative gates its SRAM port clocks and the block does not.
 - Scan has the block's nine chains and ports. The chains are longer (8,686 flops, 1,069 to 1,076
-  on each ``clk_core`` chain and 85 on the ``clk_reg`` chain as stitched in the layout that R80
+  on each ``clk_core`` chain and 85 on the ``clk_reg`` chain as stitched in the layout that R85
   signed off, against 988 to 993 on the block's, as stitched in R76).
 
 The hand-off set is ``make VARIANT=w64 views`` (or ``make views-w64``): GDS, LEF abstract,
@@ -923,8 +924,8 @@ both views carry the cell name ``mallow_rtx`` and the same footprint, so only on
 stand in a chip's library. The grade is signed off at 11.63 ns only. Its layout was not signed
 off at 12.66 ns, and a chip that runs it at 79 MHz relies on no sign-off of ours.
 
-Unless a figure below says otherwise, it is from the grade's sign-off run R78 (``--record``, the
-layout of the mended RTL) or from ``make worst-paths`` on that run, on sign-off's extraction.
+Unless a figure below says otherwise, it is from the grade's sign-off run R85 (``--record``, the
+layout of run R84) or from ``make worst-paths`` on that run, on sign-off's extraction.
 
 Port timing
 ~~~~~~~~~~~
@@ -932,7 +933,7 @@ Port timing
 The external delays are those of the derivative, held at 11.63 ns: 6.3 ns for the TPS-TC, 4.7
 ns for the PMS-TC framer and deframer and the RRC ports, and 10 ns for the register port on its
 own 20 ns clock. The chip's neighbours must meet them at 86 MHz. Least setup slack at ss in
-``func``, against the derivative (both R78):
+``func``, against the derivative (both R85):
 
 .. list-table::
    :header-rows: 1
@@ -944,26 +945,26 @@ own 20 ns clock. The chip's neighbours must meet them at 86 MHz. Least setup sla
      - 86 MHz grade
    * - TPS-TC inputs (``tps_rx_ready``)
      - 4.93 ns
-     - +2.108 ns
-     - +1.657 ns
+     - +2.124 ns
+     - +1.671 ns
    * - TPS-TC outputs
      - 4.93 ns
-     - +4.479 ns
-     - +3.394 ns
+     - +4.475 ns
+     - +3.377 ns
    * - PMS-TC inputs and outputs
      - 6.53 ns
-     - +5.520 ns
-     - +4.709 ns
+     - +5.560 ns
+     - +4.706 ns
    * - RRC inputs and outputs
      - 6.53 ns
-     - +5.822 ns
+     - +5.815 ns
      - +4.840 ns
    * - register port
      - 9.6 ns
-     - +8.037 ns
+     - +8.032 ns
      - +8.107 ns
 
-Hold at the ports is +0.39 ns or more at ss, and the block's worst hold is +0.093 ns at ff.
+Hold at the ports is +0.39 ns or more at ss, and the grade's worst hold is +0.076 ns at ff.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -983,43 +984,43 @@ and the late arrival under the 5% derates.
      - spread
    * - ``clk_core``, 8,601 registers
      - ss_100C_1v60
-     - 3.175 ns
+     - 3.177 ns
      - 3.064 ns
-     - 4.007 ns
-     - 0.943 ns
+     - 4.025 ns
+     - 0.961 ns
    * -
      - tt_025C_1v80
-     - 1.776 ns
+     - 1.777 ns
      - 1.688 ns
-     - 2.235 ns
-     - 0.546 ns
+     - 2.245 ns
+     - 0.556 ns
    * -
      - ff_n40C_1v95
-     - 1.189 ns
+     - 1.190 ns
      - 1.125 ns
-     - 1.482 ns
-     - 0.357 ns
+     - 1.488 ns
+     - 0.364 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (16 pins, after their gates)
      - ss_100C_1v60
-     - 2.942 ns
+     - 2.924 ns
      - 2.461 ns
-     - 3.469 ns
-     - 1.008 ns
+     - 3.473 ns
+     - 1.012 ns
    * -
      - tt_025C_1v80
-     - 1.647 ns
+     - 1.637 ns
      - 1.380 ns
-     - 1.955 ns
-     - 0.575 ns
+     - 1.956 ns
+     - 0.576 ns
    * -
      - ff_n40C_1v95
-     - 1.096 ns
+     - 1.089 ns
      - 0.927 ns
-     - 1.292 ns
-     - 0.365 ns
+     - 1.293 ns
+     - 0.366 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 0.867 ns
+     - 0.866 ns
      - 0.861 ns
      - 0.872 ns
      - 0.010 ns
@@ -1036,26 +1037,29 @@ and the late arrival under the 5% derates.
      - 0.340 ns
      - 0.009 ns
 
-The ``clk_core`` register mean is 95 ps earlier than the 79 MHz derivative's at ss (3.270 ns),
-49 ps at tt and 33 ps at ff, and ``clk_reg`` is 551 ps earlier at ss. A chip balances its tree to
+The ``clk_core`` register mean is 105 ps earlier than the 79 MHz derivative's at ss (3.282 ns),
+62 ps at tt and 42 ps at ff, and ``clk_reg`` is 571 ps earlier at ss. A chip balances its tree to
 the grade's own figures. The registers' spread is wider because the 32 capture flops of the
 receive buffer's macro 0 port 1 are clocked about 0.5 ns late on purpose, behind a delay cell
 and a clock buffer, to give that port's reads their time (specification, Derivative's 86 MHz
 grade). They are inside the block and on no port path. Sign-off's clock check finds the
-``clk_core`` port registers within 0.172, 0.103 and 0.061 ns of the mean at ss, tt and ff (107
+``clk_core`` port registers within 0.188, 0.112 and 0.071 ns of the mean at ss, tt and ff (107
 registers), the ``clk_reg`` ones within 5 ps, and the clock pin slew at most 123 ps at tt.
 
-The twelve read SRAM clock pins lead their earliest capture flop by 0.292 to 0.776 ns at ss and
-0.110 to 0.299 ns at ff, and their latest by 0.516 to 0.829 ns at ss and 0.193 to 0.307 ns at
-ff, under the read data hold bounds of 1.00 and 0.35 ns. Hold at those macros' input pins is
-0.310 ns or more at ss and 0.133 ns or more at ff (``make VARIANT=w64_86 read-clock-report`` on
-R78's extraction).
+The lines of TX queue macro 2 ``clk1`` and RX buffer macro 2 ``clk0`` use ``buf_12`` in place of
+``clkbuf_8`` (run R84). The twelve read SRAM clock pins lead their earliest capture flop by 0.388 to
+0.776 ns at ss and 0.145 to 0.299 ns at ff, and their latest by 0.538 to 0.877 ns at ss and 0.209
+to 0.340 ns at ff, under the read data hold bounds of 1.00 and 0.35 ns. RX buffer macro 2
+``clk0`` has the largest lead over its latest flop at both corners, 10 ps under the bound at ff.
+Hold at those macros' input pins is 0.292 ns or more at ss and 0.126 ns or more at ff (``make
+VARIANT=w64_86 read-clock-report`` on R85's extraction). All 384 budgeted reads keep the 1.5 ns
+target, with 1.506 ns at worst (TX queue macro 2 ``dout1[12]``) on the flow's extraction.
 
 Power
 ~~~~~
 
 Sign-off's power analysis with the workload at 11.63 ns (``workload`` test, seed 1, typical
-corner), against the 79 MHz derivative, both in R78. The macros' figure holds the limits'
+corner), against the 79 MHz derivative, both in R85. The macros' figure holds the limits'
 allowance of 8 mW each, which does not follow the clock.
 
 .. list-table::
@@ -1063,21 +1067,21 @@ allowance of 8 mW each, which does not follow the clock.
    :widths: 46 18 18 18
 
    * - figure
-     - 79 MHz (R78)
-     - 86 MHz (R78)
+     - 79 MHz (R85)
+     - 86 MHz (R85)
      - change
    * - total
-     - 98.07 mW
-     - 101.57 mW
-     - +3.6%
+     - 98.10 mW
+     - 101.59 mW
+     - +3.5%
    * - eight macros, with the 64 mW allowance
      - 67.58 mW
      - 67.89 mW
      - +0.31 mW
    * - clock tree, with the 16 SRAM gates
-     - 12.30 mW
-     - 13.71 mW
-     - +11.4%
+     - 12.34 mW
+     - 13.72 mW
+     - +11.2%
    * - sequential
      - 14.77 mW
      - 16.12 mW
@@ -1085,7 +1089,7 @@ allowance of 8 mW each, which does not follow the clock.
    * - combinational
      - 3.41 mW
      - 3.86 mW
-     - +12.9%
+     - +13.2%
    * - current on each rail at 1.8 V
      - 54.5 mA
      - 56.4 mA
@@ -1131,14 +1135,14 @@ signed off on its own (``eco/mallow_rtx_w64-metal.toml``). Only that bit differs
 - The register map differs only in STATUS bit 2. Software that ignores bit 2 sees the
   derivative. The ID register is the same, so software cannot read which of the two it runs on.
 - The clock tree is the derivative's, and the mean arrivals of both clocks stay within 4 ps of
-  the derivative's at every corner (R80). The patch adds one path from the window count
+  the derivative's at every corner (R85). The patch adds one path from the window count
   registers to the STATUS read capture, timed at 12.66 ns like every core path.
 - Its timing model is its own and was not compared arc by arc with the derivative's. Every port
   is held to its budget in the revision's sign-off, as in the derivative's. The revision's worst
-  setup slack at ss is +2.124 ns, on the same path as the derivative's (``tps_rx_ready`` into
-  the output unit's ``tps_rx_data[7]``), and its worst hold slack +0.091 ns at ff (both R80).
-  The setup slack of the patch's new path, into the STATUS read capture, was not measured in
-  R80.
+  setup slack at ss is +2.123 ns, on the same path as the derivative's (``tps_rx_ready`` into
+  the output unit's ``tps_rx_data[7]``), and its worst hold slack +0.090 ns at ff (both R85).
+  Every path into the STATUS read capture (``u_reg_bridge.read_hold[2]``), the patch's new one
+  included, has +3.131 ns or more at ss (R85).
 
 ``make VARIANT=w64 views-w64_metal`` builds the revision's hand-off set under
 ``build/views/w64_metal``, as for the derivative: GDS, LEF abstract, Liberty at ss_100C_1v60,
@@ -1155,13 +1159,8 @@ Derivative's second metal revision
 ``mallow_rtx_w64-metal2`` is the first metal revision with STATUS bit 3, TX_WINDOW_FULL_SEEN, and
 the REVISION word at 0x001C reading 2 (interface note, sections Window full seen and Revision),
 made from the first revision's final layout in met1 to met3 alone, with a sign-off configuration
-of its own (``eco/mallow_rtx_w64-metal2.toml``).
-
-On the present layout of the derivative the second metal revision is not signed off: its
-patch taps ``u_reg_bridge.access_wdata[3]`` from a spare 421 um away, and that register's output
-breaks the 0.75 ns slew limit at ss (1.235 ns on 8 pins, run R79). The notes below describe the
-revision as its patch and scripts make it, and the views in ``views/w64_metal2`` are not for use
-until it is signed off.
+of its own (``eco/mallow_rtx_w64-metal2.toml``). It is signed off on the present layout of the
+derivative (R85), and the figures below are from that run.
 
 For a chip it differs from the first revision as follows:
 
@@ -1174,10 +1173,17 @@ For a chip it differs from the first revision as follows:
 - Pins, pin order, outline, macro placement, grid, feed points and power intent are the first
   revision's, and so the derivative's. Every cell stands where it stands there, and via3, met4,
   via4 and met5 hold the same shapes.
-- The clock tree has one more sink: the spare flop that holds bit 3 (``spare_50_dfrtp_1_0``)
-  joins the leaf ``clknet_leaf_51_clk_core`` of the core clock tree (run R79). The leaf's load
-  and the arrival of its sinks before and after have not been measured on this layout. The tree is held to
-  the clock targets in the revision's sign-off.
+- The clock tree has one more sink. The spare flop that holds bit 3 (``spare_50_dfrtp_1_0``)
+  joins the leaf ``clknet_leaf_51_clk_core`` of the core clock tree, a ``buf_6`` that drives 12
+  registers in the first revision. On sign-off's extraction at ss the leaf's load rises from 40.6
+  to 45.3 fF and its transition from 0.143 to 0.157 ns, and its sinks arrive 13 ps later, at
+  3.487 ns. At ff they arrive 5 ps later, at 1.320 ns (``make metal2-leaf-report``). The
+  ``clk_core`` means stay within 1 ps of the first revision's at every corner, and the ``clk_reg``
+  means are 8, 5 and 3 ps later at ss, tt and ff. The tree is held to the clock targets in the
+  revision's sign-off.
+- Its worst setup slack at ss is +2.123 ns, on the derivative's path, and its worst hold slack
+  +0.090 ns at ff. The read captures that the patch feeds, ``u_reg_bridge.read_hold[1]``
+  (REVISION) and ``read_hold[3]`` (bit 3), keep +2.505 and +3.168 ns of setup slack at ss.
 - The spare flop has no scan twin and is off the scan chains, so bit 3 and its cone are not
   scan-testable, and the scan patterns change at ``read_hold[1]`` and ``read_hold[3]``. The chains,
   their ports and their length are otherwise the first revision's.
