@@ -25,9 +25,9 @@ recorded figures, run records and documents. Two sign-offs ran side by side::
      - grade
    * - setup slack at ss, hold slack at ff
      - +2.124 ns, +0.090 ns
-     - +2.124 ns, +0.090 ns
      - +2.123 ns, +0.090 ns
-     - +1.672 ns, +0.076 ns
+     - +2.123 ns, +0.090 ns
+     - +1.671 ns, +0.076 ns
    * - power on the workload
      - 98.10 mW
      - 98.11 mW
@@ -55,7 +55,7 @@ recorded figures, run records and documents. Two sign-offs ran side by side::
      - 12 and 12 of 12
 
 Against R80 the derivative's setup slack is the same (+2.124 ns, the same worst path class) and
-its hold slack 1 ps less; the grade's setup slack is 16 ps more and its hold slack 17 ps less than
+its hold slack 1 ps less; the grade's setup slack is 15 ps more and its hold slack 17 ps less than
 in R78 (+1.656 and +0.093 ns). The derivative's read pins lead their earliest capture flop by
 0.347 to 0.663 ns at ss and 0.146 to 0.283 ns at ff, and their latest by at most 0.751 and
 0.312 ns (TX queue macro 1 port 1), with hold at the macros' inputs 0.600 ns or more at ss and

@@ -84,4 +84,4 @@ R81,f979985,48 and 64,mutant 32 case,,,,,,,sign-off lock design bench coverage m
 R82,b24943e,64,the derivative's late read clock pin,2.078,0,0.125,0,0,,flow routed extraction and sign-off parasitics,levels 10: stops at the root; capture delay at the tree: 12 of 12 but a new layout on which the second metal revision lost its mapping; hold ECO line swap to buf_12 for pins under 0.10 ns: TX queue 1 clk1 0.025 to 0.588 ns over its earliest flop at ss
 R83,eb4d7ec,64,tap buffers for the second metal revision,2.124,,0.091,0,0,,sign-off electrical slack (w64-metal2),register reach 160 um: access_wdata[3] buffered; 8 pins 0.7513 ns on an and2_2 tap 367 um; drive-2 reach 200 um: both buffered; electrical and slack PASS
 R84,860e52d,64,the grade's read floor,,,,0,0,,flow extraction read report and sign-off parasitics,floor 0.45 ns: TX queue 2 clk1 reached 0.441 ns and the hold ECO stopped; floor 0.43 ns: 384 of 384 reads (1.506 ns worst); 12 of 12 read pins in the window at ss and ff (largest 0.877 and 0.340 ns)
-R85,d757425,64,record sign-off of the derivative both metal revisions and the grade,2.124 / 2.124 / 2.123 / 1.672,0,0.090 / 0.090 / 0.090 / 0.076,0,0,541934 / 541934 / 541934 / 548193,sign-off whole --record,derivative 30 / first metal 31 / second metal 31 / grade 30 passed (SIGNOFF PASS); reads 384 of 384 on each; read pins 12 and 12 of 12 in the window on each; metal checks and own checks pass
+R85,d757425,64,record sign-off of the derivative both metal revisions and the grade,2.124 / 2.123 / 2.123 / 1.671,0,0.090 / 0.090 / 0.090 / 0.076,0,0,541934 / 541934 / 541934 / 548193,sign-off whole --record,derivative 30 / first metal 31 / second metal 31 / grade 30 passed (SIGNOFF PASS); reads 384 of 384 on each; read pins 12 and 12 of 12 in the window on each; metal checks and own checks pass
