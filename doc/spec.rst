@@ -2742,7 +2742,7 @@ with these changes. Each came from a failure of a run (R70 to R74 and R77) or fr
    their buffers first, and the nets with the farthest spare come next. Where no buffer is left,
    the tap stays direct, the ECO warns, and sign-off's slew and capacitance checks judge it (L3,
    L4). On the present derivative two taps are buffered: ``u_reg_bridge.access_wdata[3]``, an
-   ``sdfxtp_1`` read 425 um away, through cluster 51, 118 um from it, and ``_01544_``, an
+   ``sdfxtp_1`` read 425 um away (centre to centre), through cluster 51, 118 um from it, and ``_01544_``, an
    ``and2_2`` output read 367 um away, through cluster 16, 182 um from it (R83).
 10. A spare whose output comes through a buffer stage of its own (``and2_1``, ``or2_1``,
     ``mux2_1``, a buffer) takes a repeater only beyond 120 um, against 79 um for a single-stage
@@ -2913,13 +2913,10 @@ patches.
        and joined that leaf. The name comes from the ECO's report. Any other item, a second
        sink or a change to a tree cell, fails (L11)
 
-In run R77 the DEF comparison held 54,706 nets and found no shape of the 54 changed nets on
-via3, met4, via4 or met5 and no difference in the held fill. On the present layout (R79) the
-revision takes 20 gates, ``spare_50_dfrtp_1_0`` for the flop on ``clknet_leaf_51_clk_core``, 4
-repeaters and every tap buffer it asks for, and changes 46 nets with the same comparison result,
-but it is not signed off: its flag part reads ``u_reg_bridge.access_wdata[3]`` in cluster 49,
-421 um from that register, and the register's output reaches 1.235 ns at ss on 8 pins against
-the 0.75 ns limit. The mapping has no rule yet for a register tap beyond the register's reach.
+On the present layout (R83, R85) the revision takes 20 gates, ``spare_50_dfrtp_1_0`` for the
+flop on ``clknet_leaf_51_clk_core``, 4 repeaters and 2 tap buffers, and changes 50 nets. The DEF
+comparison held 54,683 nets and found no shape of the changed nets on via3, met4, via4 or met5
+and no difference in the held fill, and the revision is signed off (R85).
 
 The run record lists the spares used, the changed nets (``eco2_*``, the leaf, the reset net and
 the tapped nets), the masks that differ from the first revision and from the derivative, and the
