@@ -85,3 +85,4 @@ R82,b24943e,64,the derivative's late read clock pin,2.078,0,0.125,0,0,,flow rout
 R83,eb4d7ec,64,tap buffers for the second metal revision,2.124,,0.091,0,0,,sign-off electrical slack (w64-metal2),register reach 160 um: access_wdata[3] buffered; 8 pins 0.7513 ns on an and2_2 tap 367 um; drive-2 reach 200 um: both buffered; electrical and slack PASS
 R84,860e52d,64,the grade's read floor,,,,0,0,,flow extraction read report and sign-off parasitics,floor 0.45 ns: TX queue 2 clk1 reached 0.441 ns and the hold ECO stopped; floor 0.43 ns: 384 of 384 reads (1.506 ns worst); 12 of 12 read pins in the window at ss and ff (largest 0.877 and 0.340 ns)
 R85,d757425,64,record sign-off of the derivative both metal revisions and the grade,2.124 / 2.123 / 2.123 / 1.671,0,0.090 / 0.090 / 0.090 / 0.076,0,0,541934 / 541934 / 541934 / 548193,sign-off whole --record,derivative 30 / first metal 31 / second metal 31 / grade 30 passed (SIGNOFF PASS); reads 384 of 384 on each; read pins 12 and 12 of 12 in the window on each; metal checks and own checks pass
+R86,1100396,48 and 64,signoff all six configurations,2.379 / 1.871 / 2.124 / 1.671 / 2.123 / 2.123,0,0.087 / 0.088 / 0.090 / 0.076 / 0.090 / 0.090,0,0,,sign-off whole --release,release 1.9 from a clean clone beside the project in 2 h 28 min as two streams: all six SIGNOFF PASS with the lock and the record compared; every own script and metal check passes; every DEF and GDS the same bytes as the R78 and R85 layouts
