@@ -5,6 +5,27 @@ Each release below is a commit that a release run rebuilt from a clean clone
 and judged with the sign-off command. The newest release comes first, and the
 README gives the release in progress.
 
+Release 1.9
+-----------
+
+All six configurations are **signed off** with the release bars, the lock
+compared in each. Release 1.9 mends four faults of the RTL that every
+configuration shared (a DTU timestamp taken late, a slot reserve one short,
+an RRC range and a pick that lagged behind the live tail), each with a
+testbench case, and corrects the interface note. All six were laid out again
+from the mended RTL (R76, R77). The derivative takes two more spare clusters
+(R79), its hold ECO brings a late read clock pin into the read window (R82),
+the grade's brings its reads to the 1.5 ns target (R84), and the second
+metal revision buffers its far register and drive-2 taps (R83). The tail
+case catches the block's mutant 32 (R81). Record sign-off: R78 (block, ECO
+revision) and R85 (derivative, both metal revisions, grade). Release run R86
+rebuilt all six from a clean clone of 1100396 in 2 h 28 min, each SIGNOFF
+PASS with the record and lock compared and every own check passing
+(``runs/r86_release.rst``); their DEFs and GDS are the bytes that R78 and R85
+signed off. The README lists what stays open.
+Release 1.9 is commit 1100396; the commits after it change only documents,
+run records and the README.
+
 Release 1.8
 -----------
 
