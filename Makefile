@@ -285,13 +285,22 @@ METAL_STEPS = metal-layout views-w64_metal metal-signoff-w64 own-checks-w64_meta
 METAL2_STEPS = metal2-layout views-w64_metal2 metal2-signoff-w64 own-checks-w64_metal2 metal2-checks \
   metal2-leaf-report read-report-w64_metal2 read-clock-report-w64_metal2
 SIGNOFF_STEPS = views signoff-base eco-signoff own-checks-base own-checks-eco eco-count eco-equiv \
-  read-clock-report-base read-clock-report-eco \
+  read-report-eco read-clock-report-base read-clock-report-eco \
   $(foreach variant,$(DERIVATIVES),$(variant)-layout views-$(variant) signoff-$(variant) own-checks-$(variant) \
     read-report-$(variant) read-clock-report-$(variant)) \
   $(METAL_STEPS) $(METAL2_STEPS)
 
 own-checks-base own-checks-eco: own-checks-%:
 	$(MAKE) --no-print-directory own-checks REVISION=$*
+
+# The ECO revision's reads on sign-off's slow extraction, held to its read
+# floors (eco/eco.mk).
+.PHONY: read-report-eco
+
+read-report-eco:
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco read-report READ_REPORT_PERIOD=$(ECO_PERIOD) \
+	  READ_REPORT_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  READ_REPORT_FLOOR=$(ECO_READ_FLOOR_NS) READ_REPORT_MIN_REACHING=$(ECO_READ_FLOOR_REACHING)
 
 # The block's read clock pins, against the read data hold bound, reported
 # without failing on it.
@@ -387,7 +396,7 @@ signoff: $(RESULTS)/3_3_place_gp.def $(RESULTS)/6_final.gds $(REPORTS)/6_clock.r
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; failed="$$failed $$step"; fi; \
 	  echo "make signoff: $$step $$verdict ($$(( $$(date +%s) - start )) s, log build/signoff/logs/$$step.log)"; \
-	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: \|^reads with budgeted \|^read clock pins no later\|^read clock report\|^compare \|^held layers\|^metal-\|^metal patch: .* gates\|^leaf \|^sink spare' \
+	  grep -h '^SIGNOFF \|^own-check \|^eco instances \|^equiv: \|^reads with budgeted \|^worst budgeted \|^read floor \|^read clock pins no later\|^read clock report\|^compare \|^held layers\|^metal-\|^metal patch: .* gates\|^leaf \|^sink spare' \
 	    $(SIGNOFF_LOGS)/$$step.log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \

@@ -103,6 +103,15 @@ eco-count: $(ECO_RESULTS)/6_final.def
 	python3 $(ECO_DIR)/count_changes.py --base $(RESULTS)/6_final.def --eco $< \
 	  --limit-percent $(ECO_LIMIT_PERCENT) | tee $(ECO_REPORTS)/instance_count.rpt
 
+# READ FLOORS
+# The revision misses its read target of 1.5 ns (pending row
+# eco-sram-read-budget), and no layout may take its reads below the figures
+# that it gave in release 1.8: a worst budgeted read of 1.02 ns on sign-off's
+# slow extraction and 273 of its 352 reads at the target. The step
+# read-report-eco fails below either.
+ECO_READ_FLOOR_NS = 1.02
+ECO_READ_FLOOR_REACHING = 273
+
 # The bad case changes 2 of 25 cells (8%) and must fail.
 eco-count-bad:
 	mkdir -p $(FLOW_BUILD)

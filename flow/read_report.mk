@@ -5,6 +5,11 @@
 # the transmit pick loop. Functional mode at the slow corner, on the final
 # extraction. The derivative sets its own period in MRTX_CORE_PERIOD.
 READ_REPORT_PERIOD ?= $(if $(MRTX_CORE_PERIOD),$(MRTX_CORE_PERIOD),13.16)
+# The flow's final extraction, unless a step names sign-off's. A floor, where
+# a step sets one, fails the report below it.
+READ_REPORT_SPEF ?= $(RESULTS)/6_final.spef
+READ_REPORT_FLOOR ?=
+READ_REPORT_MIN_REACHING ?=
 
 .PHONY: read-report
 
@@ -12,7 +17,8 @@ READ_REPORT_PERIOD ?= $(if $(MRTX_CORE_PERIOD),$(MRTX_CORE_PERIOD),13.16)
 # file as a prerequisite, so that it never starts a stage of the flow.
 read-report:
 	mkdir -p $(REPORTS) $(LOGS)
-	env READ_REPORT_ODB=$(RESULTS)/6_final.odb READ_REPORT_SPEF=$(RESULTS)/6_final.spef \
+	env READ_REPORT_ODB=$(RESULTS)/6_final.odb READ_REPORT_SPEF=$(READ_REPORT_SPEF) \
+	  READ_REPORT_FLOOR=$(READ_REPORT_FLOOR) READ_REPORT_MIN_REACHING=$(READ_REPORT_MIN_REACHING) \
 	  READ_REPORT_PERIOD=$(READ_REPORT_PERIOD) READ_REPORT_OUT=$(REPORTS)/sram_reads.rpt \
 	  $(PNR_SCRIPT) $(PROJECT_DIR)/flow/read_report.tcl 2>&1 | tee $(LOGS)/sram_reads.log
 

@@ -276,6 +276,29 @@ line [format "reads with budgeted slack of %.1f ns or more: %d of %d" $read_targ
 line [format "capture flops beyond %s um of their pin: %d of %d" $reach_limit $far $count]
 line [format "largest distance: %.1f um (%s)" [dict get $captures $farthest reach] $farthest]
 
+# Floors. A revision may hold its worst budgeted read and its count of
+# reads at the target to the figures that it gave before (READ_REPORT_FLOOR
+# in ns, READ_REPORT_MIN_REACHING), and the report then fails below either,
+# after it is written.
+set floor_misses {}
+foreach {name text} {READ_REPORT_FLOOR {worst budgeted read} READ_REPORT_MIN_REACHING {reads at the target}} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} continue
+  if {![string is double -strict $::env($name)]} { error "read report: $name is not a number: $::env($name)" }
+}
+if {[info exists ::env(READ_REPORT_FLOOR)] && $::env(READ_REPORT_FLOOR) ne ""} {
+  set worst_figure [format %.3f [dict get $captures $worst_budgeted budgeted]]
+  set verdict [expr {$worst_figure >= $::env(READ_REPORT_FLOOR) ? "PASS" : "FAIL"}]
+  line [format "read floor %s: worst budgeted read %.3f ns against a floor of %.3f ns (%s)" \
+    $verdict $worst_figure $::env(READ_REPORT_FLOOR) $worst_budgeted]
+  if {$verdict eq "FAIL"} { lappend floor_misses "worst budgeted read" }
+}
+if {[info exists ::env(READ_REPORT_MIN_REACHING)] && $::env(READ_REPORT_MIN_REACHING) ne ""} {
+  set verdict [expr {$reaching >= $::env(READ_REPORT_MIN_REACHING) ? "PASS" : "FAIL"}]
+  line [format "read floor %s: %d of %d reads at %.1f ns or more against at least %d" \
+    $verdict $reaching $count $read_target $::env(READ_REPORT_MIN_REACHING)]
+  if {$verdict eq "FAIL"} { lappend floor_misses "reads at the target" }
+}
+
 # Clock pins
 line ""
 line "CLOCK PINS"
@@ -333,3 +356,6 @@ set report [open $out_file w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+if {[llength $floor_misses]} {
+  error "read report: below the floor on [join $floor_misses { and }], see $out_file"
+}
