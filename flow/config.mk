@@ -78,6 +78,13 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/macro_registers.tcl
+# Read captures are followed through their enable muxes, and flop and mux
+# are placed beside the dout pin, as the plan asks, so that the clock tree
+# builds their leaves there: at the TX queue and at RX buffer macros 0 to 2.
+# With macro 3's captures as well, global routing overflowed by 766 tracks
+# where the receive array's channels cross; the ECO revision's round 2
+# brings that macro's captures to its pins.
+export MACRO_REGISTER_ENABLE_MUX = u_tx_queue.* u_rx_buffer.g_macro?[012]?.*
 export MACRO_REGISTER_REACH_UM = 6
 export MACRO_REGISTER_SPREAD_UM = 120
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -2,8 +2,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(MACRO_REGISTER_REACH_UM) * $dbu)}]
 
-# The block's layout follows neither enable muxes nor port registers.
-set ::follow_enables [expr {[info exists ::env(MACRO_REGISTER_ENABLE_MUX)] && $::env(MACRO_REGISTER_ENABLE_MUX)}]
+# Read captures are followed through their enable muxes at every macro
+# (MACRO_REGISTER_ENABLE_MUX = 1) or at the macros whose instance names,
+# without escapes, match one of its patterns, and at none where it is unset
+# or 0.
+set ::enable_mux_macros [expr {[info exists ::env(MACRO_REGISTER_ENABLE_MUX)] ? $::env(MACRO_REGISTER_ENABLE_MUX) : 0}]
+if {$::enable_mux_macros eq "1"} { set ::enable_mux_macros * } elseif {$::enable_mux_macros eq "0"} { set ::enable_mux_macros {} }
+set ::follow_enables 0
 set ::enable_muxes {}
 
 proc is_register {inst} {
@@ -99,6 +104,10 @@ proc outside {macro iterm reach} {
 set targets {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} continue
+  set ::follow_enables 0
+  foreach pattern $::enable_mux_macros {
+    if {[string match $pattern [string map {\\ {}} [$macro getName]]]} { set ::follow_enables 1 }
+  }
   foreach iterm [$macro getITerms] {
     if {![is_signal $iterm] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
     foreach inst [registers_at $iterm] {
@@ -145,6 +154,8 @@ dict for {name points} $targets {
     lappend ::held_registers [$mux getName]
   }
 }
+# Port registers follow enable muxes wherever any macro's captures do.
+set ::follow_enables [expr {[llength $::enable_mux_macros] > 0}]
 utl::info FLW 930 "macro registers: [llength $::held_registers] placed beside SRAM pins"
 
 # SRAM CLOCK GATES
