@@ -946,6 +946,50 @@ if {$routed_violators} {
     -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
   lay_fill
 }
+
+# LIMITS WITH FILL
+# The routed repair extracts without the fill, whose coupling can still
+# take a long net over a limit: an enable net of muxes moved alone to
+# their pins ended 0.02 ns over the slew limit this way. Such nets are
+# repaired on the filled extraction, with the fill taken out only for the
+# routing, at most three times.
+set fill_tries 0
+while 1 {
+  time_routed limits_$fill_tries
+  set fill_violators [electrical_violators]
+  if {!$fill_violators || $fill_tries == 3} break
+  incr fill_tries
+  note "$fill_violators slew, load or fanout violators on the filled extraction, repaired on it (try $fill_tries)"
+  remove_fillers
+  foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] ||
+        [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  if {![llength $changed]} {
+    global_route -end_incremental
+    note "limits with fill, try $fill_tries: the repair changed no cell"
+    lay_fill
+    time_routed limits_$fill_tries
+    break
+  }
+  set saved_shortened $::shortened
+  set ::shortened {}
+  set rerouted [legalize_and_route $changed]
+  set ::shortened $saved_shortened
+  note "limits with fill, try $fill_tries: [llength $changed] cells added or changed, $rerouted nets routed again"
+  lay_fill
+}
 foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } }
 foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
 foreach inst $held_flags { $inst setDoNotTouch 1 }
