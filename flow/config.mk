@@ -108,6 +108,23 @@ export CTS_MAX_SLEW = 0.17
 # at ss from 3.3 ns to 4.2 ns and over the 4.0 ns target.
 export CTS_BUFFERS = $(foreach size,2 4 6 8 12 16,sky130_fd_sc_hd__buf_$(size)) $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size)) $(foreach size,2 4 6 8 12 16,sky130_fd_sc_hd__inv_$(size))
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -buf_list "$(CTS_BUFFERS)"
+# A read has only the half period after the falling edge, so each read SRAM
+# clock pin hangs on its capture flops' branch and leads the earliest of
+# them, within a bound on its lead over the latest, as in the derivative,
+# whose settings file gives the reasons for each figure. In the ECO
+# revision this took the worst budgeted read from 1.507 to 1.676 ns on the
+# flow's extraction, where TX queue macro 2's pin had led its flops by
+# 0.11 ns at ss on sign-off's (run R87).
+export SRAM_CLOCK_ON_CAPTURE_BRANCH = 1
+export SRAM_CLOCK_DRIVER = sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_4
+export SRAM_CLOCK_REPEATER = sky130_fd_sc_hd__clkbuf_8
+export SRAM_CLOCK_REPEATER_UM = 400
+export SRAM_CLOCK_LEVELS = 8
+export SRAM_CLOCK_LEAD_NS = 0.40
+export SRAM_CLOCK_LEAD_MAX_NS = 0.58
+export SRAM_CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_clock_tree.tcl
