@@ -1,35 +1,35 @@
 name,figure,value
 mallow_rtx,bench_rx_bytes_per_kcycle,1000
 mallow_rtx,bench_tx_bytes_per_kcycle,1000
-mallow_rtx,cell_area_um2,493692
+mallow_rtx,cell_area_um2,494060
 mallow_rtx,core_area_um2,7.10293e+06
 mallow_rtx,die_area_um2,7.16152e+06
 mallow_rtx,excepted_endpoints,4504
 mallow_rtx,exceptions,10
-mallow_rtx,hold_slack_ns,0.086542
+mallow_rtx,hold_slack_ns,0.092884
 mallow_rtx,max_delays_ns,53.16
 mallow_rtx,period_ns,13.16
-mallow_rtx,power_mw,113.427
-mallow_rtx,setup_slack_ns,2.37945
+mallow_rtx,power_mw,114.234
+mallow_rtx,setup_slack_ns,1.94184
 mallow_rtx,synth_cells,39390
 mallow_rtx,timed_endpoints,37421
-mallow_rtx,wire_length_um,2.57908e+06
+mallow_rtx,wire_length_um,2.59562e+06
 mallow_rtx-eco,bench_rx_bytes_per_kcycle,1000
 mallow_rtx-eco,bench_tx_bytes_per_kcycle,1000
-mallow_rtx-eco,cell_area_um2,494519
+mallow_rtx-eco,cell_area_um2,494061
 mallow_rtx-eco,core_area_um2,7.10293e+06
 mallow_rtx-eco,die_area_um2,7.16152e+06
-mallow_rtx-eco,eco_changed_instances,982
+mallow_rtx-eco,eco_changed_instances,79
 mallow_rtx-eco,excepted_endpoints,4504
 mallow_rtx-eco,exceptions,10
-mallow_rtx-eco,hold_slack_ns,0.087638
+mallow_rtx-eco,hold_slack_ns,0.093705
 mallow_rtx-eco,max_delays_ns,52.66
 mallow_rtx-eco,period_ns,12.66
-mallow_rtx-eco,power_mw,115.88
-mallow_rtx-eco,setup_slack_ns,1.87099
+mallow_rtx-eco,power_mw,116.525
+mallow_rtx-eco,setup_slack_ns,1.40871
 mallow_rtx-eco,synth_cells,39390
 mallow_rtx-eco,timed_endpoints,37421
-mallow_rtx-eco,wire_length_um,2.67095e+06
+mallow_rtx-eco,wire_length_um,2.59865e+06
 mallow_rtx_w64,bench_rx_bytes_per_kcycle,1000
 mallow_rtx_w64,bench_tx_bytes_per_kcycle,1000
 mallow_rtx_w64,cell_area_um2,541934
