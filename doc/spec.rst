@@ -372,17 +372,15 @@ so we budget 3 ns. Every ``dout`` bit is captured by a flop at the rising edge t
 c+1. Read data are unknown at any other time and must not be used. Port 0 returns the old data
 on a write, and port 1 must never read an address that port 0 writes in the same cycle.
 
-``dout`` may drive only 27.6 fF. The plan placed each capture flop within 50 um of its pin, by a
-script ahead of global placement; that script was never written, and the global placer places
-the capture flops and the registers that drive the macro inputs with the rest. In the base layout
-(run R16, unchanged in R19) 20, 31 and 32 of the 32 capture flops of TX queue macros 0, 1 and 2
-lie more than 50 um from the nearer of their two ``dout`` pins, up to 0.48 mm. The layout flow
-buffers those nets, sign-off's load and slew limits on the macro pins pass, and the worst SRAM
-read keeps +3.70 ns at 76 MHz and +3.45 ns at 79 MHz (run R17) on the Liberty's read arc. This
-departure from the plan is listed among the weaknesses in the README. In the 79 MHz revision,
-ECO round 2 moved 147 captures beside their pins and left 98 flops beyond 50 um where the frozen
-clock tree would not take the move; its worst read keeps +3.87 ns on the arc, 1.02 ns against the
-budget (run R24, under ECO plan).
+``dout`` may drive only 27.6 fF. The plan places each capture flop within 50 um of its pin, by a
+script ahead of global placement. The block's layout follows every ``dout`` bit of the TX queue
+macros and of RX buffer macros 0 to 2 through its enable mux to the capture flop and places flop
+and mux beside the pin, so that the clock tree builds their leaves there. RX buffer macro 3's
+captures are left to the global placer, because with them as well global routing overflowed by
+766 tracks where the receive array's channels cross (run R87). In the base layout 21 of that
+macro's 64 capture flops lie more than 50 um from their pin, up to 149 um, and every other
+capture flop lies within 22 um of its pin (run R87). In the 79 MHz revision ECO round 2 moves
+those 21 beside their pins (under ECO plan).
 
 The macros come with a typical Liberty view only. Sign-off applies a 10% derate to them, and
 every SRAM timing figure in this document is an estimate. The Liberty also sets a 40 ps slew
@@ -709,13 +707,18 @@ its 10% macro derate. These figures are estimates.
      - 2.63 ns
 
 The margin covers the ``dout`` wire and the setup of the capture flop. Sign-off times the read
-with the Liberty's read arc (0.40 ns, 0.44 ns derated), not the model's 3 ns, and finds +3.70 ns
-at 76 MHz (R16) and +3.45 ns at 79 MHz (R17), with the ``dout`` wire and buffers included. Had the
-derated 3.3 ns stood in place of the arc, about 0.84 ns and 0.59 ns would be left. No check of
-sign-off uses the 3 ns figure; the columns above are the budget's hand calculation. ECO round 2
-computes it for every read of the 79 MHz revision and brings the worst to 1.02 ns (R24). Part of
-the 2.63 ns goes to the clock: a macro's clock pin can arrive about 0.5 ns after its capture
-flops' under the 5% derates, where the two branches share little of the tree.
+with the Liberty's read arc (0.40 ns, 0.44 ns derated), not the model's 3 ns; no check of
+sign-off uses the 3 ns figure, and the columns above are the budget's hand calculation. The read
+report (``make read-report``) and ECO round 2 compute it for every read, with the derated 3.3 ns
+in place of the arc. Part of the 2.63 ns goes to the clock: a macro clock pin that arrives after
+its capture flops' takes that time from the read. The block's read clock pins therefore hang on
+their capture flops' branch, as in the derivative (SRAM clock pins, under Derivative with the
+planned window). On the flow's extraction the base keeps 1.894 ns at worst at 76 MHz (RX buffer
+macro 3, ``dout0[31]``, 149 um from its pin), and every read of the 79 MHz revision keeps 1.676 ns
+or more after round 2, all within 50 um of their pins; on sign-off's extraction the ECO
+revision's worst read keeps 1.600 ns (RX buffer macro 2, ``dout1[19]``) and 352 of its 352 reads
+keep 1.5 ns (run R87). ``make read-report-eco`` holds the revision's worst read on sign-off's
+extraction to at least 1.02 ns and 273 of its reads to 1.5 ns, the figures of release 1.8.
 
 
 Transmit window size
@@ -1431,9 +1434,13 @@ moved flop must keep the clock targets (150 ps clock pin slew at typical, port r
 - Where the flop must stay, the mux alone moves to the pin and drives the route to the flop.
 - Reads still under the target are repaired with the budgeted read in place of the macro's arc,
   so that setup repair sizes and buffers only their cells.
+- Slew, load and fanout limits that the routed extraction shows broken are repaired on it, and
+  those that only the extraction with the metal fill shows broken are repaired on that one.
 
-The leaf buffers of the TX queue macros 0 and 2 stand on the far side of their macros from the
-``dout1`` pins, so those captures stay where they are (run R24).
+Where a group's move would break a clock target, the round keeps the flops in place and moves
+only the muxes. In the present base layout the tree's leaves already stand by the pins of the
+placed captures, and the round moves all 21 far captures of RX buffer macro 3 in one pass (run
+R87).
 
 
 Derivative with the planned window
@@ -1547,8 +1554,8 @@ are its own, and it needs its own place on the chip. Its LEF abstract gives them
 Placement and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three things that the block's layout did not reach (runs R16 and R24) are designed in from the
-first placement.
+Three things are designed in from the first placement. The block's layout has the first at six
+of its seven macros and the third (Memories and SRAM read, above), and not the second.
 
 - Read captures. Every ``dout`` bit is followed through its enable mux to the capture flop, and
   flop and mux are placed beside the pin ahead of global placement, so that every capture flop
@@ -1566,7 +1573,7 @@ first placement.
   Its own ``clkbuf_4`` stays beside the pin, a ``clkbuf_8`` (``clkinv_4`` on an inverted net of
   the inverter tree) beside the branch's driver takes the wire, so that the branch takes only a
   pin load, and further ``clkbuf_8`` repeat the wire at least every 400 um. The port 0 clock
-  pins of the TX queue, which only write, stay on their own buffer as in the block.
+  pins of the TX queue, which only write, stay on their own buffer.
 
   The lead and the repeaters come from the sign-off extraction of the routed layouts. With 150
   ps, four levels and one buffer on the whole wire (run R29), one pin arrived 128 ps after its
@@ -2128,9 +2135,10 @@ clock pin slew at 139 ps at typical (run R48), so their hold time is that of the
 flops. Paths that start at these flops lose the delay, and sign-off times them.
 
 The block's eleven read pins (port 1 of the three TX queue macros and both ports of the four
-RX buffer macros) lead their latest flops by 0.31 ns at most at ss and 0.14 ns at ff, and seven
-of them arrive after their earliest flop at ss, as its read budget row in the pending
-list records. The block keeps its layout in this release.
+RX buffer macros) hang on their capture branch too. On sign-off's extraction they lead their
+latest flops by 0.628 ns at most at ss and 0.250 ns at ff, inside the bounds, and ten of them
+arrive no later than their earliest flop; RX buffer macro 2 ``clk1`` arrives 0.117 ns after its
+earliest flop at ss and 0.034 ns after it at ff (run R87). The block only reports its window.
 
 Checks
 ~~~~~~
