@@ -37,10 +37,9 @@ macros, and both revisions share it; the LEF abstracts under ``views/`` give the
      - 107
 
 No pins lie on the north or east edges. Every port is registered, except ``tps_rx_ready``, which
-passes up to eleven cells (2.9 ns at ss in R78) to the output unit's registers. Registers are not
-all near their pins: in the layout signed off in R78, those of ``tps_tx_valid``, ``tps_tx_ready``
-and ``pms_tx_data[4]`` lie 1.0, 1.1 and 0.9 mm away behind buffers (x plus y). The port slack
-below includes that wire.
+passes up to twelve cells (2.7 ns at ss in R87) to the output unit's registers. Registers are not
+all near their pins, and some reach them through buffers. The port slack below includes that
+wire. The distance of each register from its pin was not measured in R87.
 
 The notch belongs to the chip. The block has no rows, no grid and no wires in it, and its
 abstract has no obstruction there. Most placers take the whole size of a macro as blocked, so
@@ -93,10 +92,11 @@ Each interface keeps its external delay at both clock rates, and the block has w
 period, less 0.4 ns of uncertainty, as the Mallow-RTX design specification derives under Timing
 budgets. The table gives the worst setup slack of each interface at ss_100C_1v60 in ``func``,
 which is what remains of the block's share. The base at 13.16 ns and the ECO revision at
-12.66 ns were signed off in R78, and each figure was measured by ``flow/worst_paths.tcl``
+12.66 ns were signed off in R87, and each figure was measured by ``flow/worst_paths.tcl``
 (``make worst-paths``) on that run's sign-off, with its layout, extraction and libraries. The
-base layout was not timed at 12.66 ns in R78. Hold does not depend on the period. It is given at
-ff_n40C_1v95, with a minimum external delay of 0, for the base and the ECO revision (R78).
+base layout was not timed at 12.66 ns on sign-off's extraction in R87. Hold does not depend on the
+period. It is given at ff_n40C_1v95, with a minimum external delay of 0, for the base and the ECO
+revision (R87).
 
 .. list-table::
    :header-rows: 1
@@ -106,117 +106,117 @@ ff_n40C_1v95, with a minimum external delay of 0, for the base and the ECO revis
      - clock
      - external delay
      - block share, 76 / 79 MHz
-     - setup, base (R78)
+     - setup, base (R87)
      - setup, base at 12.66 ns
-     - setup, ECO (R78)
-     - hold, ff, base (R78)
-     - hold, ff, ECO (R78)
+     - setup, ECO (R87)
+     - hold, ff, base (R87)
+     - hold, ff, ECO (R87)
    * - TPS-TC transmit in (``tps_tx_data``, ``tps_tx_valid``, ``tps_tx_sop``)
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +4.487 ns
-     - not measured in R78
-     - +3.985 ns
-     - +0.184 ns
-     - +0.184 ns
+     - +4.141 ns
+     - not measured in R87
+     - +3.640 ns
+     - +0.103 ns
+     - +0.103 ns
    * - TPS-TC ``tps_tx_ready`` out
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +4.306 ns
-     - not measured in R78
-     - +3.808 ns
-     - +0.602 ns
-     - +0.601 ns
+     - +3.894 ns
+     - not measured in R87
+     - +3.395 ns
+     - +0.685 ns
+     - +0.685 ns
    * - TPS-TC receive out (``tps_rx_data``, ``tps_rx_valid``, ``tps_rx_sop``)
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +3.984 ns
-     - not measured in R78
-     - +3.483 ns
-     - +0.596 ns
-     - +0.596 ns
+     - +3.944 ns
+     - not measured in R87
+     - +3.442 ns
+     - +0.578 ns
+     - +0.579 ns
    * - TPS-TC ``tps_rx_ready`` in
      - ``clk_core``
      - 6.3 ns
      - 6.46 / 5.96 ns
-     - +2.767 ns
-     - not measured in R78
-     - +2.268 ns
-     - +0.190 ns
-     - +0.191 ns
+     - +2.839 ns
+     - not measured in R87
+     - +2.341 ns
+     - +0.140 ns
+     - +0.139 ns
    * - PMS-TC framer in (``pms_tx_req``, ``pms_tx_sym``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +6.170 ns
-     - not measured in R78
-     - +5.672 ns
-     - +0.191 ns
-     - +0.191 ns
+     - +6.187 ns
+     - not measured in R87
+     - +5.686 ns
+     - +0.153 ns
+     - +0.153 ns
    * - PMS-TC framer out (``pms_tx_ready``, ``pms_tx_data``, ``pms_tx_valid``, ``pms_tx_sod``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +5.408 ns
-     - not measured in R78
-     - +4.901 ns
-     - +0.353 ns
-     - +0.354 ns
+     - +5.615 ns
+     - not measured in R87
+     - +5.116 ns
+     - +0.376 ns
+     - +0.376 ns
    * - PMS-TC deframer in (``pms_rx_*``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +5.691 ns
-     - not measured in R78
-     - +5.188 ns
-     - +0.088 ns
-     - +0.088 ns
+     - +5.376 ns
+     - not measured in R87
+     - +4.872 ns
+     - +0.148 ns
+     - +0.147 ns
    * - RRC in (``rrc_rx_word``, ``rrc_rx_valid``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +5.709 ns
-     - not measured in R78
-     - +5.210 ns
-     - +0.183 ns
-     - +0.183 ns
+     - +6.103 ns
+     - not measured in R87
+     - +5.602 ns
+     - +0.186 ns
+     - +0.186 ns
    * - RRC out (``rrc_tx_word``, ``rrc_tx_valid``)
      - ``clk_core``
      - 4.7 ns
      - 8.06 / 7.56 ns
-     - +6.352 ns
-     - not measured in R78
-     - +5.852 ns
-     - +0.275 ns
-     - +0.275 ns
+     - +6.345 ns
+     - not measured in R87
+     - +5.846 ns
+     - +0.288 ns
+     - +0.288 ns
    * - register port in
      - ``clk_reg``
      - 10 ns of 20 ns
      - 9.6 / 9.6 ns
-     - +8.099 ns
-     - not measured in R78
-     - +8.099 ns
-     - +0.136 ns
-     - +0.136 ns
+     - +7.716 ns
+     - not measured in R87
+     - +7.716 ns
+     - +0.134 ns
+     - +0.134 ns
    * - register port out
      - ``clk_reg``
      - 10 ns of 20 ns
      - 9.6 / 9.6 ns
-     - +7.739 ns
-     - not measured in R78
-     - +7.739 ns
-     - +0.305 ns
-     - +0.305 ns
+     - +7.820 ns
+     - not measured in R87
+     - +7.820 ns
+     - +0.291 ns
+     - +0.291 ns
 
 Every ``clk_core`` interface of the ECO revision has the base's slack less the 0.5 ns of the shorter
-period, within 8 ps, and the register port does not move. Round 2 moves no flop but SRAM read
-capture flops. The least slack is that of ``tps_rx_ready``, whose input passes up to eleven cells to
-the output unit's byte count, with +2.27 ns at 79 MHz. The deframer inputs hold with the least
-margin (+0.088 ns at ff), because their registers are clocked 0.21 ns after the register that the
-port delays count from, under the derates at ff.
+period, within 4 ps, and the register port does not move. Round 2 moves no flop but SRAM read
+capture flops. The least slack is that of ``tps_rx_ready``, whose input passes up to twelve cells to
+the output unit's byte count, with +2.34 ns at 79 MHz. The TPS-TC transmit inputs hold with the
+least margin (+0.103 ns at ff), because their registers are clocked 0.12 ns after the register that
+the port delays count from, under the derates at ff.
 
 Power
 -----
@@ -245,12 +245,12 @@ north edge west of the notch, and the met5 straps on the west edge and on the ea
 the notch. The notch's inner edges carry no strap, and the chip powers the notch itself.
 
 Sign-off's power analysis of the final layouts, with the switching of the sign-off workload
-(``workload`` test, seed 1, at the revision's period), gives 113.4 mW for the base at 76 MHz and
-115.9 mW for the ECO revision at 79 MHz (both R78), about 63 and 64 mA per rail at 1.8 V. Of the
-base's figure, the seven SRAM macros take 85.5 mW and the logic 27.9 mW (11.3 mW of it in the
+(``workload`` test, seed 1, at the revision's period), gives 114.2 mW for the base at 76 MHz and
+116.5 mW for the ECO revision at 79 MHz (both R87), about 63 and 65 mA per rail at 1.8 V. Of the
+base's figure, the seven SRAM macros take 85.5 mW and the logic 28.7 mW (12.2 mW of it in the
 clock tree). The plan's estimate had been 76 mW. The SRAM macros' power rests on their
 typical-only view and is an estimate. The static drop is held to 3% per rail, counted from the
-feed points, and sign-off found at most 0.81% in the base and 0.83% in the ECO revision (R78,
+feed points, and sign-off found at most 0.82% in the base and 0.83% in the ECO revision (R87,
 both on VDD at RX macro 3). Drops add across the hierarchy, so the chip's drop up to those
 points must fit in the chip's own share of the supply budget.
 
@@ -293,7 +293,7 @@ leaf wires to its moved flops again, so the ECO revision's arrivals differ from 
 few picoseconds (below the table). The table gives the arrival of the rising edge at the clock
 pins of the base, counted from the block's clock port and taken midway between the early and the
 late arrival under the 5% derates. Every figure was measured by ``flow/worst_paths.tcl`` (``make
-worst-paths``) on the base's sign-off in R78, with the extracted parasitics and the libraries of
+worst-paths``) on the base's sign-off in R87, with the extracted parasitics and the libraries of
 each corner, in the sign-off's own setup. The register means agree with sign-off's
 ``clock_arrival`` figures.
 
@@ -309,68 +309,82 @@ each corner, in the sign-off's own setup. The register means agree with sign-off
      - spread
    * - ``clk_core``, 7,939 registers
      - ss_100C_1v60
-     - 2.847 ns
-     - 2.701 ns
-     - 3.198 ns
-     - 0.498 ns
+     - 3.508 ns
+     - 3.368 ns
+     - 3.808 ns
+     - 0.440 ns
    * -
      - tt_025C_1v80
-     - 1.589 ns
-     - 1.481 ns
-     - 1.817 ns
-     - 0.336 ns
+     - 1.984 ns
+     - 1.895 ns
+     - 2.149 ns
+     - 0.254 ns
    * -
      - ff_n40C_1v95
-     - 1.068 ns
-     - 0.989 ns
-     - 1.223 ns
-     - 0.233 ns
+     - 1.340 ns
+     - 1.287 ns
+     - 1.441 ns
+     - 0.154 ns
    * - ``clk_core``, SRAM ``clk0`` and ``clk1`` (14 pins)
      - ss_100C_1v60
-     - 3.011 ns
-     - 2.780 ns
-     - 3.185 ns
-     - 0.405 ns
+     - 3.240 ns
+     - 2.910 ns
+     - 3.675 ns
+     - 0.765 ns
    * -
      - tt_025C_1v80
-     - 1.699 ns
-     - 1.554 ns
-     - 1.805 ns
-     - 0.250 ns
+     - 1.833 ns
+     - 1.642 ns
+     - 2.082 ns
+     - 0.440 ns
    * -
      - ff_n40C_1v95
-     - 1.141 ns
-     - 1.041 ns
-     - 1.214 ns
-     - 0.173 ns
+     - 1.230 ns
+     - 1.098 ns
+     - 1.389 ns
+     - 0.292 ns
    * - ``clk_reg``, 85 registers
      - ss_100C_1v60
-     - 0.803 ns
-     - 0.799 ns
-     - 0.808 ns
-     - 0.009 ns
+     - 0.833 ns
+     - 0.829 ns
+     - 0.842 ns
+     - 0.013 ns
    * -
      - tt_025C_1v80
-     - 0.462 ns
-     - 0.455 ns
-     - 0.465 ns
-     - 0.010 ns
+     - 0.479 ns
+     - 0.474 ns
+     - 0.483 ns
+     - 0.009 ns
    * -
      - ff_n40C_1v95
-     - 0.318 ns
-     - 0.312 ns
-     - 0.321 ns
-     - 0.009 ns
+     - 0.329 ns
+     - 0.326 ns
+     - 0.333 ns
+     - 0.007 ns
 
-In the ECO revision (R78, measured the same way on its sign-off) the ``clk_core`` registers' mean
-is 2.849, 1.590 and 1.069 ns at ss, tt and ff, with a spread of 0.515, 0.342 and 0.234 ns, and
-the SRAM clock pins' mean is 3.014, 1.699 and 1.141 ns. ``clk_reg`` is unchanged.
+In the ECO revision (R87, measured the same way on its sign-off) the ``clk_core`` registers' mean
+is 3.509, 1.984 and 1.341 ns at ss, tt and ff, with a spread of 0.442, 0.254 and 0.154 ns, and
+the SRAM clock pins' mean is 3.241, 1.834 and 1.230 ns. ``clk_reg`` is unchanged.
 
-The port delays count from the register means. Sign-off's clock check in R78 finds the 107
-registers on port paths within 0.298, 0.208 and 0.140 ns of them at ss, tt and ff in the base,
-and within 0.319, 0.216 and 0.146 ns in the ECO revision. A chip-level tree that balances the
-block's clock port as a plain sink must therefore allow for the mean insertion delay of each
-corner, so that the neighbours' registers are clocked together with the block's own.
+The port delays count from the register means. Sign-off's clock check in R87 finds the 108
+``clk_core`` registers on port paths within 0.300, 0.161 and 0.090 ns of them at ss, tt and ff in
+the base, and within 0.301, 0.162 and 0.091 ns in the ECO revision, and the 57 ``clk_reg`` ones
+within 8 ps. A chip-level tree that balances the block's clock port as a plain sink must therefore
+allow for the mean insertion delay of each corner, so that the neighbours' registers are clocked
+together with the block's own.
+
+The eleven SRAM clock pins that read (``clk0`` and ``clk1`` of the RX buffer macros, ``clk1`` of the
+TX queue macros) hang on their capture flops' branch of the tree, so that each arrives before the
+earliest of its capture flops, and the SRAM pins' mean is 0.27 ns before the register mean at ss. On
+sign-off's extraction (R87) ten of the eleven do so at ss and at ff in both revisions, leading their
+earliest capture flop by 0.385 to 0.582 ns at ss and 0.152 to 0.234 ns at ff. RX buffer macro 2
+``clk1`` arrives 0.117 ns after its earliest capture flop at ss and 0.034 ns after it at ff. Each
+pin leads its latest capture flop by no more than 0.628 ns at ss and 0.250 ns at ff in the base and
+0.634 and 0.257 ns in the ECO revision (RX buffer macro 3 ``clk0``), under the read data hold bounds
+of 1.0 and 0.35 ns. Hold at those macros' input pins is 0.299 ns or more at ss and 0.093 ns or more
+at ff in the base, and 0.301 and 0.094 ns in the ECO revision. The SRAMs are inside the block and no
+port path runs through them, so this changes nothing at the ports, in the views' clock arrivals or
+for the chip's tree. The three port 0 pins of the TX queue only write.
 
 Resets
 ------
@@ -439,15 +453,17 @@ reset with their clock tied.
 SRAM timing
 -----------
 
-The sky130 SRAM macros come with a typical Liberty view only, and give read data after the
-falling edge of the clock, so the read path has half a period. Sign-off applies a 10% derate to
-the macros, and every figure that rests on them is an estimate. That covers the half-period read
-margin, the macro pins' hold, the macro power and the block's power figure. Sign-off times the
-read with the view's read arc, derated, and finds +3.01 ns at 76 MHz on the base's worst read
-(TX queue macro 0, ``dout1[15]``, 0.45 ns on the arc, R78). The macro's behavioural model gives
-read data 3 ns after the falling edge. With that figure derated in place of the arc, 0.16 ns
-would be left. The base layout was not timed at 79 MHz in R78. In the ECO revision the worst
-read is +3.72 ns, 0.85 ns against the budget (TX queue macro 0, ``dout1[12]``, R78, under
+The sky130 SRAM macros come with a typical Liberty view only, and give read data after the falling
+edge of the clock, so the read path has half a period. Sign-off applies a 10% derate to the macros,
+and every figure that rests on them is an estimate. That covers the half-period read margin, the
+macro pins' hold, the macro power and the block's power figure. Sign-off times the read with the
+view's read arc, derated, and finds +4.72 ns at 76 MHz on the base's worst read (RX buffer macro 2,
+``dout1[19]``, 0.43 ns on the arc, R87). The macro's behavioural model gives read data 3 ns after
+the falling edge. With that figure derated in place of the arc, 1.85 ns would be left on that read.
+On the flow's extraction the base's worst read keeps 1.894 ns against the budget (RX buffer macro 3,
+``dout0[31]``, whose capture flop stands 149 um from its pin), and all 352 reads keep 1.5 ns (R87).
+The base layout was not timed at 79 MHz on sign-off's extraction in R87. In the ECO revision the
+worst read is +4.47 ns, 1.60 ns against the budget (RX buffer macro 2, ``dout1[19]``, R87, under
 Revisions). The same view serves the ss and ff corners, so the SRAM arcs do not scale with the
 corner. The block's Liberty views at the slow and fast corners contain no macro arc at a port,
 because every port is registered.
@@ -528,8 +544,8 @@ typical view only, which serves every corner, as in sign-off. Note the following
   The chip keeps them by treating the two clocks as asynchronous.
 - The views' SPEF and models come from the layout flow's extractor with the kit's rules, not from
   sign-off's extraction. On the base layout the maximum-rule SPEF of ``build/views/base`` holds
-  496.0 pF of net capacitance against 451.2 pF in sign-off's extraction at ss in R78 (9.9% more),
-  and the minimum-rule SPEF 389.6 pF against 373.2 pF at ff (4.4% more). The slow model is
+  497.8 pF of net capacitance against 451.2 pF in sign-off's extraction at ss in R87 (10.3% more),
+  and the minimum-rule SPEF 390.9 pF against 373.9 pF at ff (4.6% more). The slow model is
   therefore a little pessimistic. At the fast corner the extra load slows the clock-to-output
   arcs, so hold at the chip read from the fast model can be a few picoseconds more optimistic
   than sign-off's own timing.
@@ -566,53 +582,62 @@ clock tree, so the LEF has the same outline and pins and the chip can take eithe
 changing its floorplan. At most 4% of the instances of the base may be added or changed in the
 ECO revision. Every other target, hold included, is the same for both.
 
-The base layout already meets every target at 12.66 ns on the flow's extraction (+1.707 ns of setup
-at ss, run R77), so ECO round 1 found no endpoint under its margin and changed no instance; it is
-the round that reached 79 MHz. Round 2 (run R77) gives the SRAM reads of the 79 MHz revision margin
-against the specification's read budget. It moved read capture flops and their muxes beside their
-``dout`` pins in two passes (126 capture flops stand elsewhere than in the base), moved the mux
-alone to the pin for the captures that the frozen tree keeps in place, took 260 repeaters and diodes
-off the shortened nets and repaired the remaining reads. It then repaired the 13 slew, load and
-fanout violations that the routed extraction showed. Over both rounds 945 of the base's 49,948
-instances changed (R77). Sign-off counts 982 in R78 (281 added, 260 removed, 83 resized and 358
-moved), against the bound of 1,978. The outline, pins, macros, grid and every clock tree cell and
-driver are the base's, and only the leaf wires to the moved flops were routed again, so the ECO
-revision's views are its own and differ from the base's in the timing of those paths.
+The base layout already meets every target at 12.66 ns on the flow's extraction (+1.160 ns of setup
+at ss, run R87), so ECO round 1 found no endpoint under its margin and changed no instance; it is
+the round that reached 79 MHz. Round 2 (run R87) gives the SRAM reads of the 79 MHz revision margin
+against the specification's read budget. In both revisions the read capture flops and their enable
+muxes of the TX queue macros and of RX buffer macros 0 to 2 are placed beside their ``dout`` pins
+before global placement, and each read SRAM clock pin hangs on its capture flops' branch of the tree
+(Clock latency, above). The captures of RX buffer macro 3 are left to the placer, and in the base 21
+of them lie more than 50 um from their pins. Round 2 moved those 21 to their pins in one pass, took
+16 repeaters and diodes off the shortened read nets and repaired the 12 slew, load and fanout
+violators that the routed extraction showed. By its own count it changed 79 of the base's 50,099
+instances (15 added, 16 removed, 6 resized and 42 moved), and sign-off counts the same 79 (R87),
+against the bound of 1,978. The outline, pins, macros, grid and every clock tree cell and driver are
+the base's, and only the leaf wires to the moved flops were routed again, so the ECO revision's
+views are its own and differ from the base's in the timing of those paths.
 
-.. list-table:: Worst budgeted SRAM read of each macro port at 79 MHz, ss_100C_1v60, flow extraction (run R77)
+.. list-table:: Worst budgeted SRAM read of each macro port at 79 MHz, ss_100C_1v60 (run R87)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - macro port
-     - on the view's arc
-     - against the budget
+     - on the view's arc, flow extraction
+     - against the budget, flow extraction
+     - against the budget, sign-off's extraction
      - captures beyond 50 um
    * - RX buffer macros 0 to 3, ``dout0``
-     - +4.343 to +4.710 ns
-     - 1.547 to 1.880 ns
+     - +4.938 to +5.199 ns
+     - 2.081 to 2.334 ns
+     - 2.020 to 2.322 ns
      - 0
    * - RX buffer macros 0 to 3, ``dout1``
-     - +4.088 to +4.467 ns
-     - 1.226 to 1.629 ns
-     - 55
+     - +4.541 to +5.090 ns
+     - 1.676 to 2.225 ns
+     - 1.600 to 2.197 ns
+     - 0
    * - TX queue macro 0, ``dout1``
-     - +3.745 ns
-     - 0.878 ns
-     - 32
+     - +5.008 ns
+     - 2.145 ns
+     - 2.128 ns
+     - 0
    * - TX queue macro 1, ``dout1``
-     - +4.362 ns
-     - 1.501 ns
+     - +5.123 ns
+     - 2.257 ns
+     - 2.230 ns
      - 0
    * - TX queue macro 2, ``dout1``
-     - +4.180 ns
-     - 1.317 ns
-     - 28
+     - +5.031 ns
+     - 2.173 ns
+     - 2.125 ns
+     - 0
 
-"Against the budget" puts the specification's derated 3.3 ns in place of the view's read arc.
-Sign-off's own timing of the revision in R78 gives the worst read +3.722 ns on the arc, 0.855 ns
-against the budget (TX queue macro 0, ``dout1[12]``). The target of 1.5 ns is missed on the
-ports whose captures could not all move. The read figures rest on the typical-only view and are
-estimates.
+"Against the budget" puts the specification's derated 3.3 ns in place of the view's read arc. The
+flow's figures are taken after round 2. On them the worst read is RX buffer macro 2 ``dout1``,
+and no capture flop stands more than 50 um from its pin (46.0 um at most). Sign-off's own
+extraction of the revision (R87) gives the worst read +4.466 ns on the arc, 1.600 ns against the
+budget (RX buffer macro 2, ``dout1[19]``), and 352 of the 352 reads keep the target of 1.5 ns on
+both extractions. The read figures rest on the typical-only view and are estimates.
 
 
 Derivative with the planned window
@@ -897,14 +922,14 @@ What differs for the chip's floorplan
 - Every pin group moves as above, so the nets to the TPS-TC, the framer and deframer and the
   register and scan ports need their own routes.
 - ``clk_core`` must be 79 MHz from the start: there is no 76 MHz revision of the derivative.
-- The mean insertion delay at ss is 3.282 ns (R85), 432 ps after the block's ECO revision
-  (2.849 ns, R78), and at tt and ff 1.839 and 1.231 ns (R85). The chip's tree allows for it as
+- The mean insertion delay at ss is 3.282 ns (R85), 227 ps before the block's ECO revision
+  (3.509 ns, R87), and at tt and ff 1.839 and 1.231 ns (R85). The chip's tree allows for it as
   for the block.
-- Power is 98.1 mW (R85) against 115.9 mW for the block's ECO revision (R78), both estimates.
+- Power is 98.1 mW (R85) against 116.5 mW for the block's ECO revision (R87), both estimates.
   The derivative gates its SRAM port clocks and the block does not.
 - Scan has the block's nine chains and ports. The chains are longer (8,686 flops, 1,069 to 1,076
   on each ``clk_core`` chain and 85 on the ``clk_reg`` chain as stitched in the layout that R85
-  signed off, against 988 to 993 on the block's, as stitched in R76).
+  signed off, against 988 to 993 on the block's, as stitched in R87).
 
 The hand-off set is ``make VARIANT=w64 views`` (or ``make views-w64``): GDS, LEF abstract,
 Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each corner written in a session of its
