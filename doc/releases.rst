@@ -5,6 +5,28 @@ Each release below is a commit that a release run rebuilt from a clean clone
 and judged with the sign-off command. The newest release comes first, and the
 README gives the release in progress.
 
+Release 1.10
+------------
+
+All six configurations are **signed off** with the release bars, the lock
+compared in each. Release 1.10 lays the block's base out again with the
+read captures of the TX queue and of RX buffer macros 0 to 2 beside their
+pins and each read SRAM clock pin on its capture flops' branch, and makes
+the 79 MHz ECO revision from it with the same rounds; round 2 also repairs
+limits that only the filled extraction shows broken. Every read of the ECO
+revision keeps the 1.5 ns target against the read budget (1.600 ns at worst
+on sign-off's extraction, 352 of 352), which closes the pending row
+``eco-sram-read-budget``, and ``make read-report-eco`` holds that revision to
+the read figures of release 1.8 (R87). The RTL is release 1.9's, and so
+are the layouts of the derivative, its grade and both metal revisions, byte
+for byte. Record
+sign-off: R87 (block, ECO revision) and R85 (derivative, both metal
+revisions, grade). Release run R88 rebuilt all six from a clean clone of
+8dfa198 in 2 h 50 min, each SIGNOFF PASS with the record and lock compared
+and every own check passing (``runs/r88_release.rst``). The README lists what
+stays open. Release 1.10 is commit 8dfa198; the commits after it change
+only documents, run records and the README.
+
 Release 1.9
 -----------
 

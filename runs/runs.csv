@@ -87,3 +87,4 @@ R84,860e52d,64,the grade's read floor,,,,0,0,,flow extraction read report and si
 R85,d757425,64,record sign-off of the derivative both metal revisions and the grade,2.124 / 2.123 / 2.123 / 1.671,0,0.090 / 0.090 / 0.090 / 0.076,0,0,541934 / 541934 / 541934 / 548193,sign-off whole --record,derivative 30 / first metal 31 / second metal 31 / grade 30 passed (SIGNOFF PASS); reads 384 of 384 on each; read pins 12 and 12 of 12 in the window on each; metal checks and own checks pass
 R86,1100396,48 and 64,signoff all six configurations,2.379 / 1.871 / 2.124 / 1.671 / 2.123 / 2.123,0,0.087 / 0.088 / 0.090 / 0.076 / 0.090 / 0.090,0,0,,sign-off whole --release,release 1.9 from a clean clone beside the project in 2 h 28 min as two streams: all six SIGNOFF PASS with the lock and the record compared; every own script and metal check passes; every DEF and GDS the same bytes as the R78 and R85 layouts
 R87,b490157,48,block read captures at their pins and read clock pins on the capture branch; record sign-off of the block and its ECO revision,1.942 / 1.409,0,0.093 / 0.094,,0,494060 / 494061,sign-off whole --record and read report on sign-off parasitics,trials: all RX macros overflowed GR by 766 tracks; TX only 1.279 ns; TX and RX 0 2 1.356 ns; TX and RX 0-2 1.507 ns flow 1.489 ns sign-off; read margin 1.479 ns; clock pins on the capture branch 1.676 ns flow 1.600 ns sign-off 352 of 352 (kept); read floor FAIL on the release 1.9 layout (0.855 ns 264 of 352) and PASS on this one; ECO changed 79
+R88,8dfa198,48 and 64,signoff all six configurations,1.942 / 1.409 / 2.124 / 1.671 / 2.123 / 2.123,0,0.093 / 0.094 / 0.090 / 0.076 / 0.090 / 0.090,0,0,,sign-off whole --release,release 1.10 from a clean clone beside the project in 2 h 50 min as two streams: all six SIGNOFF PASS with the lock and the record compared; all 41 steps pass; the ECO read floor passes (1.600 ns and 352 of 352 on sign-off parasitics); the block the bytes of R87 and the other four those of release 1.9
