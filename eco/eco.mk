@@ -104,11 +104,9 @@ eco-count: $(ECO_RESULTS)/6_final.def
 	  --limit-percent $(ECO_LIMIT_PERCENT) | tee $(ECO_REPORTS)/instance_count.rpt
 
 # READ FLOORS
-# The revision misses its read target of 1.5 ns (pending row
-# eco-sram-read-budget), and no layout may take its reads below the figures
-# that it gave in release 1.8: a worst budgeted read of 1.02 ns on sign-off's
-# slow extraction and 273 of its 352 reads at the target. The step
-# read-report-eco fails below either.
+# The step read-report-eco fails below the read figures of release 1.8: a
+# worst budgeted read of 1.02 ns on sign-off's slow extraction, or fewer than
+# 273 of its 352 reads at 1.5 ns.
 ECO_READ_FLOOR_NS = 1.02
 ECO_READ_FLOOR_REACHING = 273
 
